@@ -262,7 +262,7 @@ Arithmetic
 The multiply-add is IEEE 754 binary32 fused multiply-add ``fma(x, h, a) = x * h + a`` with a single rounding, round to nearest even, with these exceptions:
 
 - A subnormal input is read as zero of the same sign.
-- A finite nonzero result whose magnitude, rounded to 24 significant bits with an unbounded exponent range, is below 2^-126 is flushed to zero of the result's sign. The boundary case ``0x3F7FFFFF * 0x00800000 + 0`` is 2^-126 - 2^-150 exactly, rounds to 2^-126 and is therefore returned as ``0x00800000``. The case ``0x3F7FFFFE * 0x00800000 + 0`` returns +0.
+- A finite nonzero result whose magnitude, rounded to 24 significant bits with an unbounded exponent range, is below 2^-126 is flushed to zero of the result's sign (tininess after rounding). The case ``0x3F7FFFFF * 0x00800000 + 0`` is 2^-126 - 2^-150 exactly. It already has 24 significant bits, so it stays below 2^-126 and returns +0, although rounding to the subnormal grid would give 2^-126. The case ``0x3F118E00 * 0x00E12000 + 0`` is 2^-126 - 2^-151 exactly, a tie that rounds to even at 2^-126, and returns ``0x00800000``.
 - Every NaN result is the quiet NaN ``0x7FC00000``. This includes ``0 * inf``, ``inf - inf`` and any NaN input.
 - An exact zero sum of operands of opposite sign is +0. The sum of two zeros of the same sign keeps that sign.
 - Overflow gives infinity of the result's sign.
@@ -296,7 +296,7 @@ Results leave in the order in which EMIT operations name them. ``sample_out_vali
 Registers
 ---------
 
-A register access starts when ``reg_req`` rises with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The AVU raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid from the rising edge of ``reg_ack`` until ``reg_req`` falls. The host then lowers ``reg_req``, and the AVU lowers ``reg_ack``. The host must keep ``reg_req`` high until ``reg_ack`` rises, and may raise ``reg_req`` again only after ``reg_ack`` has fallen. The address, direction and write data must stay stable while ``reg_req`` is high. An access passes through two synchronizers in each direction and takes about four ``clk_reg`` cycles and four ``clk_core`` cycles when the core does not hold it.
+A register access starts when ``reg_req`` rises with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The AVU raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid from the rising edge of ``reg_ack`` until ``reg_req`` falls. The host then lowers ``reg_req``, and the AVU lowers ``reg_ack``. The host must keep ``reg_req`` high until ``reg_ack`` rises, and may raise ``reg_req`` again only after ``reg_ack`` has fallen. An access starts on a rising edge of ``reg_req`` only, so a request that the host holds high through a reset of the register domain is not started again. The host lowers ``reg_req`` and raises it for a new access. The address, direction and write data must stay stable while ``reg_req`` is high. An access passes through two synchronizers in each direction and takes about four ``clk_reg`` cycles and four ``clk_core`` cycles when the core does not hold it.
 
 Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-only registers are acknowledged and have no effect.
 
@@ -369,7 +369,7 @@ Each reset pin is asserted asynchronously and is synchronized by two flops in it
      - The queue, the executing operation, all accumulators, descriptors, written marks, counters and waiting results are lost, and registers take their reset values. The delay-line and coefficient memories keep their contents. A register access that is waiting for the core is performed after the reset ends.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
-     - The register port forgets its access. An access that the core holds is dropped and has no effect. After the reset, the port starts a new access only once the core has lowered its own acknowledge of the old one.
+     - The register port forgets its access. An access that the core holds is dropped and has no effect. After the reset, the port starts a new access only once the core has lowered its own acknowledge of the old one. The length covers the core's two synchronizer edges and one edge to drop its acknowledge (about 26 ns) plus two ``clk_reg`` edges for that acknowledge to reach the port, so a shorter reset can let the old acknowledge answer a new access.
    * - both
      - 4 cycles of each clock
      - As above. The two pins may rise and fall in any order.

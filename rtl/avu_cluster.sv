@@ -12,24 +12,57 @@ module avu_cluster #(
   output logic [63:0] lane_result
 );
 
-  // placeholder until the lanes are written
-  logic [31:0] coefficient [2];
+  logic                  reset;
+  logic [LANES-1:0]      memory_enable;
+  logic [LANES-1:0]      memory_write;
+  logic [LANES-1:0][8:0] memory_address;
+  logic [LANES-1:0]      mac_issue;
+  logic [LANES-1:0]      read_issue;
+  logic [LANES-1:0]      clear_issue;
+  logic [LANES-1:0][2:0] slot;
+  logic [LANES-1:0]      zero_addend;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    avu_sram_512x32 u_coefficients (
-      .clk        (clk_core),
-      .test_mode  (test_mode),
-      .enable     (lane_command[16*lane+15]),
-      .write      (lane_command[16*lane+14]),
-      .address    (lane_command[16*lane+9:16*lane+1]),
-      .write_data (lane_operand[32*lane+31:32*lane]),
-      .read_data  (coefficient[lane])
+  avu_cluster_control #(
+    .LANES (LANES)
+  ) u_control (
+    .clk            (clk_core),
+    .core_reset     (core_reset),
+    .lane_command   (lane_command),
+    .reset          (reset),
+    .memory_enable  (memory_enable),
+    .memory_write   (memory_write),
+    .memory_address (memory_address),
+    .mac_issue      (mac_issue),
+    .read_issue     (read_issue),
+    .clear_issue    (clear_issue),
+    .slot           (slot),
+    .zero_addend    (zero_addend)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    avu_lane u_lane (
+      .clk            (clk_core),
+      .reset          (reset),
+      .test_mode      (test_mode),
+      .scan_en        (scan_en),
+      .memory_enable  (memory_enable[lane]),
+      .memory_write   (memory_write[lane]),
+      .memory_address (memory_address[lane]),
+      .mac_issue      (mac_issue[lane]),
+      .read_issue     (read_issue[lane]),
+      .clear_issue    (clear_issue[lane]),
+      .slot           (slot[lane]),
+      .zero_addend    (zero_addend[lane]),
+      .operand        (lane_operand[32*lane+31:32*lane]),
+      .result         (lane_result[32*lane+31:32*lane])
     );
-    always_ff @(posedge clk_core) begin
-      lane_result[32*lane+31:32*lane] <= coefficient[lane];
-    end
   end
 
-  assign scan_out = '0;
+  if (LANES == 1) begin : g_single
+    assign lane_result[63:32] = 32'd0;
+  end
+
+  // chains are stitched after synthesis
+  assign scan_out = 4'd0;
 
 endmodule

@@ -1,0 +1,229 @@
+Fling-AVU specification
+=======================
+
+The AVU (audio vector unit) is a four-cluster FP32 vector unit for an automotive zone-audio DSP. It runs FIR filters, gains and cross-channel mixes over 64 audio channels for the host DSP, which issues decoded vector operations to it. It is built on IHP SG13G2 with the approved subset of the sg13g2 standard cells and closes at 115.2 MHz (8.68 ns) at the slow corner (1.08 V, 125 C). The design holds about 85,000 placed cells and 16 single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``).
+
+The behaviour at the ports, the operation encoding and the register map are given in the interface chapter. This chapter gives the structure, the pipeline, the floorplan, the clocks and the power plan, with the sizes and margins derived from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Top
+     - ``avu``
+     - 1
+     - 13,000 of its own (locked limit 26,000)
+   * - Lane cluster, hardened
+     - ``avu_cluster``
+     - ``u_cluster0`` to ``u_cluster3``
+     - 18,000 each (locked limit 36,000)
+
+The clusters are hardened once and placed four times. The top sees a cluster through its abstract and its timing models. The parameter ``LANES`` of ``avu_cluster`` (1 or 2) sets the lanes per cluster. It is 2, which gives eight multiply-adds per cycle. With 1 the frame capacity halves to 32 channels.
+
+Function
+--------
+
+Channel ``c`` belongs to lane ``c / 8`` and accumulator slot ``c % 8``. The two channels of pair ``p`` share one circular buffer, interleaved, described by a descriptor (base, length, pointer). Lane ``L``'s address generator serves pairs ``4L`` to ``4L + 3``. The reset placement puts those pairs in bank ``L`` with 128 words each, so a 64-tap FRAME meets no bank conflict.
+
+Operations are executed in order, and these rules keep each shared resource to one user at a time:
+
+- Samples are written only while no FRAME is gathering and no sample period is open between an advancing FRAME and the FRAME with ``last``. A FRAME starts only with the sample write buffer empty.
+- Descriptor writes from the register port are held over the same window.
+- A scoreboard counts, for each of the 64 accumulator entries, the writes issued and not yet made. An operation that reads or writes an entry waits until its count is zero. Taps of the running FRAME are exempt and are spaced by at least six cycles per slot instead.
+- Every class reaches the multiplier a fixed number of cycles after issue (gather 5, MIX 7), and the sequencer leaves two idle issue cycles after a MIX, so no two operations meet in one operand register.
+- A TABLE starts only after the operand pipelines are empty, and the next operation starts after its last beat is written, so table writes never meet coefficient reads.
+- EMIT reads an entry as soon as its count is zero, so early slots leave while later slots finish.
+
+The multiply-add is binary32 with a single rounding (round to nearest even). Subnormal inputs are read as zero, results that are tiny after rounding with an unbounded exponent are flushed to zero, and every NaN result is the canonical quiet NaN. The reference model (``model/avu_model.py``) computes the exact product and sum before the single rounding and applies the same rules.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Contents
+   * - Register port
+     - ``avu_reg_port``
+     - top, ``clk_reg``
+     - Request capture, four-phase handshake to ``clk_core`` through synchronizers, read data held for the return
+   * - Register file
+     - ``avu_reg_file``
+     - top
+     - Control, status, counters, descriptor window
+   * - Operation queue
+     - ``avu_op_queue``
+     - top
+     - Eight entries of 64 bits
+   * - Sequencer
+     - ``avu_sequencer``, ``avu_scoreboard``
+     - top
+     - Decode, FRAME loop (taps outer, slots inner), MIX, EMIT, CLEAR, TABLE, FENCE, 64 two-bit write counts
+   * - Descriptors
+     - ``avu_descriptors``
+     - top
+     - 32 pairs in flops, pointer advance
+   * - Address generators
+     - ``avu_addr_gen``
+     - top
+     - Eight, one per lane, one circular address per cycle
+   * - Bank arbiter
+     - ``avu_bank_arbiter``
+     - top
+     - Conflict check over eight gathers and one side request, grant, stall
+   * - Delay-line banks
+     - ``avu_delay_memory``
+     - top
+     - Eight ``avu_sram_512x32`` with a read register at each bank's output pins
+   * - Crossbar
+     - ``avu_crossbar``
+     - top
+     - 8x8, 32 bits, bank to lane, select between the bank read registers and the crossbar registers
+   * - Sample input
+     - ``avu_sample_in``
+     - top
+     - Port register, sample write buffer, written marks, missing-sample copy, history clear
+   * - Cluster interface
+     - ``avu_cluster_if``
+     - top (strip)
+     - Command registers, lane registers (crossbar, shuffle or table data onto each lane's operand bus), result registers
+   * - Lane shuffle
+     - ``avu_lane_shuffle``
+     - top (strip)
+     - 8x8, 32 bits, lane to lane, for MIX
+   * - Sample output, table load
+     - ``avu_sample_out``, ``avu_table_load``
+     - top
+     - Result FIFO and port register, table port register
+   * - Lane
+     - ``avu_lane``, ``avu_fma``, ``avu_accumulator_file``
+     - cluster
+     - Coefficient memory, operand registers, six-cycle FMA, eight accumulators
+   * - Cluster control
+     - ``avu_cluster_control``
+     - cluster
+     - Command decode, table writes into the coefficient memories
+
+The SRAMs, clock gates and synchronizers are used only through ``avu_sram_512x32``, ``avu_clock_gate`` and ``avu_sync``. The SRAM wrapper ties the BIST inputs inactive and ``A_DLY`` high, and disables the memory while ``test_mode`` is high.
+
+Pipeline
+--------
+
+A gather group is the eight lanes' reads for one slot and tap. Without a bank conflict it takes five cycles from address issue to operand at the multiplier.
+
+.. list-table:: Gather and coefficient paths (edge numbers from the issue edge)
+   :header-rows: 1
+
+   * - Edge
+     - Gather
+     - Coefficient
+   * - 0
+     - Address register in the address generator (issue)
+     - Issue register in the sequencer
+   * - 1
+     - Conflict check, grant and address mux drive the bank pins directly
+     - Command register
+   * - 2
+     - Bank read register at the SRAM output pins (6.4 ns clock to output at the slow corner)
+     - Command register in the strip above the cluster
+   * - 3
+     - Crossbar register, after a combinational select
+     - Coefficient SRAM in the cluster clocked with the decoded address
+   * - 4
+     - Lane register in the strip
+     - Coefficient read register
+   * - 5
+     - Operand register at the multiplier
+     - Operand register at the multiplier
+
+The conflict check, the grant and the stall of all eight gathers happen in the issue cycle. The stall freezes only the address registers and the sequencer. A lane granted in a stalled cycle keeps its data in its crossbar register, and the group moves on when it is complete, so a conflict reaches the clusters as a bubble and no stall signal crosses a cluster boundary.
+
+The FMA writes its accumulator six cycles after its operand register loads. Stage 1 holds Booth recoding and the first half of the partial-product tree, stage 2 the rest of the tree and the addend alignment, stage 3 the wide addition, stage 4 the leading-zero count and normalization, stage 5 rounding and special cases, and stage 6 the accumulator write. The addend is read from the accumulator file in the cycle after the operand register loads, so a slot can be issued again six cycles after its previous tap.
+
+Frame cycles
+------------
+
+A 64-channel, 64-tap frame issues 512 gather groups. Counted from the edge at which the FRAME is accepted (queue empty, EMIT of all channels queued behind it), the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Queue, decode and advance
+     - about 4
+   * - Issue of slot 0's last tap (504 groups before it)
+     - 504
+   * - Gather and FMA of that tap, to its write count falling to zero
+     - 8
+   * - EMIT read to the result at the port
+     - 6
+   * - 64 results through the one output port
+     - 64
+   * - Total
+     - about 586
+
+The specification's limit is 600 cycles, which leaves about 14 cycles for bank conflicts, so the sustained workload uses the reset placement. The register ``FRAME_CYCLES`` counts from FRAME start to its last accumulator write, near 525.
+
+Cell list
+---------
+
+The approved list is written by ``flow/approved_cells.tcl`` from the installed Liberty at build time. It removes tri-state cells, the bus holder, all latches except inside the integrated clock gates, the 4-input mux, the flop with asynchronous set and the smallest drive of every inverter and buffer, which includes the one-drive delay cells. The clock gates ``sg13g2_lgcp_1`` and ``sg13g2_slgcp_1`` stay. Hold is fixed with ``sg13g2_buf_2`` and larger. Scan chains get no lock-up latches, so no chain crosses between clock domains. ``flow/check_cells.tcl`` counts non-approved instances after every stage of each level and writes the cell-usage report.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 8.68 ns
+     - 50 ns
+     - 0.26 ns
+     - 0.05 ns
+   * - ``clk_reg``
+     - 20 ns
+     - 50 ns
+     - 0.6 ns
+     - 0.05 ns
+
+``clk_core`` comes from the audio PLL (2,400 times 48 kHz) and ``clk_reg`` is asynchronous to it. ``clk_core`` is built as a top-level tree that drives the four cluster clock pins, the eight banks and the top's registers. Each cluster builds its own tree, and the top balances against the latency in the cluster's timing models. The bank clocks arrive early relative to their read registers, because the 6.4 ns read leaves about 1.5 ns for the path to the read register once derates and uncertainty are taken. ``clk_reg`` has its own small tree at the west edge. The fanout limit of 8 of the cell library binds the trees.
+
+Each reset pin is synchronized by two plain flops in its own domain. Every flop's reset pin is tied inactive, so reset inside the design is synchronous. In test mode the pin drives the reset directly, so that scan controls it.
+
+Only the register port crosses between the domains. Its request and acknowledge levels pass through ``avu_sync``. Address, direction, write data and read data are held stable while the level that qualifies them is high, so they cross without synchronizers and are bounded by a maximum delay of one ``clk_core`` period.
+
+Scan and clock gating
+---------------------
+
+Clock gates are placed through ``avu_clock_gate`` on ``sg13g2_slgcp_1`` at each lane's operand and FMA stages, each accumulator entry, each descriptor, the operation queue entries and the crossbar, shuffle and FIFO registers. Their test enable is ``scan_en``. Every flop is a scan flop. Chains are stitched by location per clock domain, four in each cluster, and the top's ``scan_in[3:0]`` run through the four clusters in series. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, and in ``func`` mode both are 0.
+
+Floorplan
+---------
+
+The top outline is landscape at 1.3 to 1. A process monitor takes a keep-out in the north-east corner, one quarter of the width by one third of the height, with no cells, macros, signal routing or straps below TopMetal2. The four clusters stand in one row along the south edge with 40 um channels between them (covered by 20 um cluster halos), and cluster 3 lies below the keep-out. The eight banks form the bank block in the north-west, in two rows of four with their pin edges facing a central channel (north row R0, south row MX). The channel holds the bank read registers, address generators, arbiter and crossbar select. A strip runs between the bank block and the cluster row and continues east under the keep-out as a corridor of at least 60 um to cluster 3, so the crossbar to cluster 3 runs around the keep-out's south-west corner. The strip holds the cluster interface registers above each cluster and the lane shuffle. The operation queue, sequencer, descriptors and register port sit at the west end next to their pins. Operations, register port, clocks, resets and test ports are on the west edge. The sample and table ports stand at the bottoms of the three channels between clusters, one group to a channel.
+
+Every cluster signal pin is on the cluster's north edge. Inside a cluster lane 0 takes the north half and lane 1 the south half. The two coefficient SRAMs stand back to back across the middle, lane 0's mirrored (MX) so that its pins face north, with a corridor beside them for lane 1's signals.
+
+The outlines are derived from the synthesized cell area. A cluster's standard cells fill 52% of the area that its SRAMs and their halos leave free, and the top's fill 54% of the area that the clusters, banks, halos and the keep-out leave free. The derivation is repeated in the flow from the measured area of each synthesis, and the frozen outlines join the locked limits at RTL freeze. The measured figures of the current synthesis are in the README.
+
+Clusters route signals on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1. The top may use Metal1 to TopMetal2.
+
+Power
+-----
+
+The cluster's grid uses Metal1 rails, Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that are the cluster's supply pins. The top adds TopMetal1 and TopMetal2 straps and joins the clusters' TopMetal1 pins from TopMetal2. TopMetal2 straps are fed at their ends on the die edge, where the SoC grid meets them. Only TopMetal2 straps cross the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for over 50 um (TM2.bR). The static IR-drop limit of 3% is split into 1.5% at each level, because the drops of the two levels add. Strap and via currents are held to the DC current limits of the technology LEF.

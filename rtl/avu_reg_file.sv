@@ -1,0 +1,156 @@
+module avu_reg_file (
+  input  logic        clk_core,
+  input  logic        core_reset,
+  input  logic        access_request,
+  input  logic        access_write,
+  input  logic [7:0]  access_address,
+  input  logic [31:0] access_write_data,
+  output logic        access_ack,
+  output logic [31:0] access_read_data,
+  output logic        desc_write_valid,
+  output logic [5:0]  desc_write_index,
+  output logic [31:0] desc_write_data,
+  input  logic        desc_write_hold,
+  output logic [5:0]  desc_read_index,
+  input  logic [31:0] desc_read_data,
+  input  logic [3:0]  queue_level,
+  input  logic        engine_idle,
+  input  logic        frame_active,
+  input  logic        history_locked,
+  input  logic        illegal_op,
+  input  logic        fence_done,
+  input  logic [31:0] frame_cycles,
+  input  logic [31:0] stall_cycles
+);
+
+  localparam logic [7:0]  ADDRESS_ID = 8'h00;
+  localparam logic [7:0]  ADDRESS_STATUS = 8'h01;
+  localparam logic [7:0]  ADDRESS_ERROR = 8'h02;
+  localparam logic [7:0]  ADDRESS_FRAME_CYCLES = 8'h03;
+  localparam logic [7:0]  ADDRESS_STALL_CYCLES = 8'h04;
+  localparam logic [7:0]  ADDRESS_FENCE_COUNT = 8'h05;
+  localparam logic [31:0] ID_VALUE = 32'h4156_5531;
+
+  logic        request_synced;
+  logic        pending;
+  logic        performed;
+  logic        command_write;
+  logic [7:0]  command_address;
+  logic [31:0] command_write_data;
+  logic        descriptor_access;
+  logic        capture;
+  logic        perform;
+  logic        error_clear;
+  logic        illegal_error;
+  logic [31:0] fence_count;
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  avu_sync #(.WIDTH(1)) u_request_sync (
+    .clk (clk_core),
+    .d   (access_request),
+    .q   (request_synced)
+  );
+
+  // access control
+  assign descriptor_access = command_address[7:6] == 2'b01;
+  assign capture = request_synced & ~pending & ~performed & ~core_reset;
+  assign desc_write_valid = pending & request_synced & command_write & descriptor_access & ~core_reset;
+  assign perform = pending & request_synced & ~core_reset & ~(desc_write_valid & desc_write_hold);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      pending <= 1'b0;
+      access_ack <= 1'b0;
+    end else begin
+      if (capture) begin
+        pending <= 1'b1;
+      end else if (perform || !request_synced) begin
+        pending <= 1'b0;
+      end
+
+      access_ack <= request_synced & (performed | perform);
+    end
+  end
+
+  // performed is kept through a core reset on purpose. An access acknowledged
+  // just before the reset is acknowledged again afterwards and not repeated,
+  // because the register port may have missed the short acknowledge.
+  always_ff @(posedge clk_core) begin
+    if (!request_synced) begin
+      performed <= 1'b0;
+    end else if (perform) begin
+      performed <= 1'b1;
+    end
+  end
+
+  // command capture
+  always_ff @(posedge clk_core) begin
+    if (capture) begin
+      command_write <= access_write;
+      command_address <= access_address;
+      command_write_data <= access_write_data;
+    end
+  end
+
+  // descriptor port
+  assign desc_write_index = command_address[5:0];
+  assign desc_write_data = command_write_data;
+  assign desc_read_index = command_address[5:0];
+
+  // error and fence count
+  assign error_clear = perform & command_write & (command_address == ADDRESS_ERROR) & command_write_data[0];
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      illegal_error <= 1'b0;
+      fence_count <= '0;
+    end else begin
+      if (illegal_op) begin
+        illegal_error <= 1'b1;
+      end else if (error_clear) begin
+        illegal_error <= 1'b0;
+      end
+
+      if (fence_done) begin
+        fence_count <= fence_count + 32'd1;
+      end
+    end
+  end
+
+  // read data
+  assign status = {25'd0, history_locked, frame_active, queue_level, engine_idle & (queue_level == 4'd0)};
+
+  always_comb begin
+    read_value = '0;
+    if (descriptor_access) begin
+      read_value = desc_read_data;
+    end else begin
+      case (command_address)
+        ADDRESS_ID: read_value = ID_VALUE;
+        ADDRESS_STATUS: read_value = status;
+        ADDRESS_ERROR: read_value = {31'd0, illegal_error};
+        ADDRESS_FRAME_CYCLES: read_value = frame_cycles;
+        ADDRESS_STALL_CYCLES: read_value = stall_cycles;
+        ADDRESS_FENCE_COUNT: read_value = fence_count;
+        default: read_value = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (perform) begin
+      access_read_data <= read_value;
+    end
+  end
+
+  // handshake checks
+  always_ff @(posedge clk_core) begin
+    if (!core_reset) begin
+      request_data_stable: assert (!pending || (access_write == command_write && access_address == command_address && access_write_data == command_write_data));
+      ack_after_perform: assert (!access_ack || performed);
+      single_perform: assert (!(pending && performed));
+    end
+  end
+
+endmodule
