@@ -272,7 +272,7 @@ Delay lines and samples
 
 A sample for channel ``c`` in pair ``p`` is written to the delay-line word at address ``(base + P + (c & 1)) mod 4096``, where ``P`` is the pair's current pointer, and the channel is marked as written. A second sample for the same channel before the next advance overwrites the first. The order in which channels arrive has no effect.
 
-An advancing FRAME first copies, for every channel that is not marked as written, the word at offset ``(P - 2 + (c & 1)) mod length`` to offset ``P + (c & 1)`` of its pair, so that a missing sample repeats the previous period's value. It then sets every pointer to ``(P + 2) mod length`` and clears every written mark. After a reset all channels are marked as written. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses within the buffer's bank range and have no other effect.
+An advancing FRAME first copies, for every channel that is not marked as written, the word at offset ``(P - 2 + (c & 1)) mod length`` to offset ``P + (c & 1)`` of its pair, so that a missing sample repeats the previous period's value. It then sets every pointer to ``(P + 2) mod length`` and clears every written mark. After a reset all channels are marked as written. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses for that pair's samples and taps, and have no other effect.
 
 Sample input is closed (``sample_in_ready`` low) in these cases:
 

@@ -375,7 +375,6 @@ module avu_fma (
   logic [10:0] rounded_exponent;
   logic        underflow;
   logic        overflow;
-  logic        smallest_normal;
   logic [31:0] result;
 
   assign significand = stage4_normalized[75:52];
@@ -385,11 +384,10 @@ module avu_fma (
   assign rounded = {1'b0, significand[22:0]} + {23'd0, round_up};
   assign rounded_exponent = stage4_exponent + {10'd0, rounded[23]};
 
-  // A tiny result is flushed unless it rounds up to 2^-126 on the 2^-149 grid,
-  // which needs 24 leading ones below that boundary. This keeps
-  // 0x3F7FFFFF * 0x00800000 + 0 at 0x00800000.
-  assign underflow = stage4_exponent[10] | (stage4_exponent == 11'd0);
-  assign smallest_normal = (stage4_exponent == 11'd0) & (&significand);
+  // A result below 2^-126 is kept only when rounding to 24 bits carries it to
+  // 2^-126, which takes 24 ones and a set round bit. The significand is then odd,
+  // so the sticky bit does not matter, and the normal path gives 0x00800000.
+  assign underflow = stage4_exponent[10] | ((stage4_exponent == 11'd0) & ~(round_bit & (&significand)));
   assign overflow = ~rounded_exponent[10] & (rounded_exponent[9:0] >= 10'd255);
 
   always_comb begin
@@ -399,8 +397,6 @@ module avu_fma (
       result = {stage4_infinite_sign, 8'hFF, 23'd0};
     end else if (stage4_zero) begin
       result = {stage4_zero_sign, 31'd0};
-    end else if (smallest_normal) begin
-      result = {stage4_sign, 8'h01, 23'd0};
     end else if (underflow) begin
       result = {stage4_sign, 31'd0};
     end else if (overflow) begin

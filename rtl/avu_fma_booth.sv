@@ -27,23 +27,27 @@ module avu_fma_booth (
 
   // The sign extension of every row is folded into constant ones that make the
   // rows sum to the product modulo 2^75, the width at which the addend is added.
-  // Row 12 is never negative because the multiplier is unsigned.
-  always_comb begin
-    rows = '0;
-    for (int row = 0; row < 13; row++) begin
-      rows[row][2*row +: 25] = products[row];
+  // Row 12 is never negative because the multiplier is unsigned. The rows are
+  // built with constant shifts because Icarus does not take a loop variable as
+  // the base of a part-select.
+  for (genvar row = 0; row < 13; row++) begin : g_row
+    logic [74:0] placed;
+    logic [74:0] extension;
+
+    assign placed = {50'd0, products[row]} << (2 * row);
+
+    if (row == 0) begin : g_first
+      assign extension = {47'd0, ~negative[0], negative[0], negative[0], 25'd0};
+    end else if (row < 11) begin : g_middle
+      assign extension = (75'd1 << (2 * row + 26)) | ({74'd0, ~negative[row]} << (2 * row + 25))
+                       | ({74'd0, negative[row-1]} << (2 * row - 2));
+    end else if (row == 11) begin : g_eleven
+      assign extension = {27'h7FFFFFF, ~negative[11], 26'd0, negative[10], 20'd0};
+    end else begin : g_last
+      assign extension = {52'd0, negative[11], 22'd0};
     end
-    for (int row = 1; row < 13; row++) begin
-      rows[row][2*row-2] = negative[row-1];
-    end
-    rows[0][27:25] = {~negative[0], negative[0], negative[0]};
-    for (int row = 1; row < 12; row++) begin
-      rows[row][2*row+25] = ~negative[row];
-    end
-    for (int row = 1; row < 11; row++) begin
-      rows[row][2*row+26] = 1'b1;
-    end
-    rows[11][74:48] = '1;
+
+    assign rows[row] = placed | extension;
   end
 
 endmodule

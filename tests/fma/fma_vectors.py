@@ -8,7 +8,6 @@ from pathlib import Path
 QUIET_NAN = 0x7FC00000
 SMALLEST_NORMAL = Fraction(1, 2**126)
 OVERFLOW_LIMIT = Fraction(2**128)
-SUBNORMAL_STEP = Fraction(1, 2**149)
 
 
 def fields(word):
@@ -85,16 +84,12 @@ def fma(x, h, a):
     sign = 1 if exact < 0 else 0
     magnitude = abs(exact)
 
-    # tiny results round on the 2^-149 grid before the flush test, so that
-    # 0x3F7FFFFF * 0x00800000 + 0 gives 0x00800000 and 0x3F7FFFFE * 0x00800000 + 0 gives +0
-    if magnitude < SMALLEST_NORMAL:
-        rounded = round_to_step(magnitude, SUBNORMAL_STEP)
-        if rounded < SMALLEST_NORMAL:
-            return sign << 31
-        return encode(sign, rounded)
-
+    # tininess after rounding
     step = Fraction(2) ** (floor_log2(magnitude) - 23)
-    return encode(sign, round_to_step(magnitude, step))
+    rounded = round_to_step(magnitude, step)
+    if rounded < SMALLEST_NORMAL:
+        return sign << 31
+    return encode(sign, rounded)
 
 
 def make(sign, exponent, fraction):
@@ -150,6 +145,8 @@ def documented_cases():
         (0x3F7FFFFE, 0x00800000, 0x00000000),
         (0xBF7FFFFF, 0x00800000, 0x00000000),
         (0xBF7FFFFE, 0x00800000, 0x80000000),
+        (0x3F118E00, 0x00E12000, 0x00000000),
+        (0xBF118E00, 0x00E12000, 0x80000000),
         (0x00000000, 0x7F800000, 0x3F800000),
         (0x7F800000, 0x3F800000, 0xFF800000),
         (0x3F800000, 0x3F800000, 0xBF800000),
@@ -180,8 +177,67 @@ def zero_and_special_cases(source):
     return cases
 
 
+def divisors(number):
+    found = [1]
+    rest = number
+    factor = 2
+    while rest > 1:
+        if factor * factor > rest:
+            factor = rest
+        power = 0
+        while rest % factor == 0:
+            rest //= factor
+            power += 1
+        found = [divisor * factor**index for divisor in found for index in range(power + 1)]
+        factor += 1
+    return found
+
+
+def significand_pairs(product):
+    # every pair of 24-bit significands whose product is exactly this
+    return [(first, product // first) for first in divisors(product)
+            if 2**23 <= first < 2**24 and 2**23 <= product // first < 2**24]
+
+
 def flush_boundary_cases(source):
     cases = []
+
+    # exactly 2^-126 - 2^-150 and exactly the tie at 2^-126 - 2^-151, with a zero addend
+    for product in ((2**24 - 1) * 2**23, (2**25 - 1) * 2**22):
+        for first, second in significand_pairs(product):
+            for sign in (0, 1):
+                exponent_x = source.random.randint(1, 126)
+                x = make(sign, exponent_x, first - 2**23)
+                h = make(source.bits(1), 127 - exponent_x, second - 2**23)
+                cases.append((x, h, make(sign ^ (h >> 31), 0, 0)))
+                cases.append((x, h, make(source.bits(1), 0, source.random.randint(0, 2**23 - 1))))
+
+    # products next to the tie on both sides, down to the last sticky bit
+    for _ in range(20000):
+        exponent_x = source.random.randint(1, 126)
+        first = source.random.randint(2**23, 2**24 - 1)
+        second = ((2**25 - 1) * 2**22 + first // 2) // first + source.random.randint(-1, 1)
+        if not 2**23 <= second < 2**24:
+            continue
+        x = make(source.bits(1), exponent_x, first - 2**23)
+        h = make(source.bits(1), 127 - exponent_x, second - 2**23)
+        a = make(source.bits(1), 0, 0) if source.bits(1) else make(source.bits(1), 0, source.bits(23))
+        cases.append((x, h, a))
+
+    # 2^-126 less a product just above, at or just below 2^-151
+    tiny_values = [Fraction(1, 2**151)]
+    for distance in range(152, 175):
+        tiny_values += [Fraction(1, 2**151) - Fraction(1, 2**distance), Fraction(1, 2**151) + Fraction(1, 2**distance)]
+    for tiny in tiny_values:
+        for sign in (0, 1):
+            x = from_value(-tiny * 2**100)
+            h = from_value(Fraction(1, 2**100))
+            a = from_value(SMALLEST_NORMAL)
+            if sign:
+                x ^= 1 << 31
+                a ^= 1 << 31
+            cases.append((x, h, a))
+
     smallest = 0x00800000
     for offset in range(0, 64):
         for sign in (0, 1):
@@ -335,8 +391,13 @@ def random_cases(source, count):
 
 
 def self_check():
-    assert fma(0x3F7FFFFF, 0x00800000, 0) == 0x00800000
-    assert fma(0x3F7FFFFE, 0x00800000, 0) == 0x00000000
+    assert fma(0x3F7FFFFF, 0x00800000, 0) == 0x00000000
+    assert fma(0xBF7FFFFF, 0x00800000, 0) == 0x80000000
+    assert fma(0x3F118E00, 0x00E12000, 0) == 0x00800000
+    scale = from_value(Fraction(1, 2**100))
+    assert fma(from_value(-(Fraction(1, 2**151) - Fraction(1, 2**160)) * 2**100), scale, 0x00800000) == 0x00800000
+    assert fma(from_value(-Fraction(1, 2**151) * 2**100), scale, 0x00800000) == 0x00800000
+    assert fma(from_value(-(Fraction(1, 2**151) + Fraction(1, 2**160)) * 2**100), scale, 0x00800000) == 0x00000000
     assert fma(0, 0x7F800000, 0) == QUIET_NAN
     assert fma(0x7F800000, 0x3F800000, 0xFF800000) == QUIET_NAN
     assert fma(0x3F800000, 0x3F800000, 0xBF800000) == 0x00000000

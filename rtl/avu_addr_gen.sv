@@ -1,0 +1,46 @@
+module avu_addr_gen (
+  input  logic             clk_core,
+  input  logic [3:0][11:0] pair_base,
+  input  logic [3:0][7:0]  pair_length_code,
+  input  logic [3:0][7:0]  pair_pointer,
+  input  logic             frame_start,
+  input  logic             issue_valid,
+  input  logic [2:0]       issue_slot,
+  input  logic             issue_round_end,
+  input  logic             gather_stall,
+  output logic [11:0]      lane_address,
+  output logic [7:0]       lane_bank
+);
+
+  logic [3:0][7:0] tap_offset;
+  logic            issue_load;
+  logic [11:0]     selected_base;
+  logic [7:0]      selected_offset;
+  logic [11:0]     address_next;
+
+  assign issue_load = issue_valid & ~gather_stall;
+
+  // offsets count in word pairs
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    always_ff @(posedge clk_core) begin
+      if (frame_start) begin
+        tap_offset[pair] <= (pair_pointer[pair] == 8'd0) ? pair_length_code[pair] : pair_pointer[pair] - 8'd1;
+      end else if (issue_load & issue_round_end) begin
+        tap_offset[pair] <= (tap_offset[pair] == 8'd0) ? pair_length_code[pair] : tap_offset[pair] - 8'd1;
+      end
+    end
+  end
+
+  assign selected_base = pair_base[issue_slot[2:1]];
+  assign selected_offset = tap_offset[issue_slot[2:1]];
+  assign address_next = selected_base + {3'd0, selected_offset, issue_slot[0]};
+
+  // issue register
+  always_ff @(posedge clk_core) begin
+    if (issue_load) begin
+      lane_address <= address_next;
+      lane_bank <= 8'd1 << address_next[11:9];
+    end
+  end
+
+endmodule
