@@ -1,0 +1,104 @@
+module avu_sample_out (
+  input  logic         clk_core,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  input  logic         result_reserve,
+  input  logic         result_write,
+  input  logic [2:0]   result_lane,
+  input  logic [5:0]   result_channel,
+  input  logic [255:0] strip_result,
+  output logic         result_space,
+  output logic         result_empty,
+
+  output logic         sample_out_valid,
+  input  logic         sample_out_ready,
+  output logic [31:0]  sample_out_data,
+  output logic [5:0]   sample_out_channel
+);
+
+  localparam int DEPTH = 8;
+
+  logic [7:0][31:0]       lane_value;
+  logic [DEPTH-1:0][37:0] entry;
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [3:0]             level;
+  logic [3:0]             claimed;
+  logic                   port_valid;
+  logic                   pop;
+
+  assign lane_value = strip_result;
+
+  // fifo entries
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic [37:0] value;
+
+    avu_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (result_write & (write_pointer == 3'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {result_channel, lane_value[result_lane]};
+    end
+
+    assign entry[index] = value;
+  end
+
+  // pointers and space
+  // claimed counts the entries plus the reads still on their way, so an EMIT
+  // read is issued only when its result has a place.
+  assign pop = (level != 4'd0) & (~port_valid | sample_out_ready);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      level <= '0;
+      claimed <= '0;
+    end else begin
+      write_pointer <= write_pointer + 3'(result_write);
+      read_pointer <= read_pointer + 3'(pop);
+      level <= level + 4'(result_write) - 4'(pop);
+      claimed <= claimed + 4'(result_reserve) - 4'(pop);
+    end
+  end
+
+  assign result_space = claimed < 4'(DEPTH);
+  assign result_empty = (claimed == 4'd0) & ~port_valid;
+
+  // port register
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      port_valid <= 1'b0;
+    end else if (pop) begin
+      port_valid <= 1'b1;
+    end else if (sample_out_ready) begin
+      port_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (pop) begin
+      {sample_out_channel, sample_out_data} <= entry[read_pointer];
+    end
+  end
+
+  assign sample_out_valid = port_valid & ~core_reset;
+
+  // checks
+  no_overflow: assert property (
+    @(posedge clk_core) disable iff (core_reset)
+    result_reserve |-> claimed < 4'(DEPTH)
+  );
+
+  write_was_claimed: assert property (
+    @(posedge clk_core) disable iff (core_reset)
+    result_write |-> level < claimed
+  );
+
+endmodule
