@@ -9,3 +9,19 @@ gds = "build/avu_cluster/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/avu_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/avu_cluster_shift.sdc"]
+
+# the cluster's own budgets: its pins face registers in the top's strip
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+THREADS ?= 4
+PLACE_DENSITY ?= 0.60
+CLOCK_PERIOD ?= 8.68
+BUILD ?= build
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+APPROVED := $(BUILD)/approved/approved_cells.txt
+DONT_USE := $(BUILD)/approved/dont_use.txt
+
+# levels
+LEVELS := avu_cluster avu
+RTL_avu_cluster ?= rtl/avu_cluster.sv rtl/avu_cluster_control.sv rtl/avu_lane.sv rtl/avu_accumulator_file.sv \
+	$(wildcard rtl/avu_fma*.sv) rtl/avu_sram_512x32.sv rtl/avu_clock_gate.sv
+SDC_avu_cluster ?= constraints/avu_cluster_func.sdc
+BLACKBOXES_avu_cluster :=
+MACRO_LEFS_avu_cluster := $(SRAM_DIR)/lef/$(SRAM).lef
+MACRO_LIBS_SLOW_avu_cluster := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+MACRO_LIBS_TYP_avu_cluster := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+MACRO_LIBS_FAST_avu_cluster := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+CLUSTER_VIEWS := $(BUILD)/avu_cluster/views
+RTL_avu ?= $(wildcard rtl/*.sv)
+SDC_avu ?= constraints/avu_func.sdc
+BLACKBOXES_avu := avu_cluster
+MACRO_LEFS_avu := $(SRAM_DIR)/lef/$(SRAM).lef $(CLUSTER_VIEWS)/avu_cluster.lef
+MACRO_LIBS_SLOW_avu := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CLUSTER_VIEWS)/avu_cluster_slow_1p08V_125C.lib
+MACRO_LIBS_TYP_avu := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CLUSTER_VIEWS)/avu_cluster_typ_1p20V_25C.lib
+MACRO_LIBS_FAST_avu := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CLUSTER_VIEWS)/avu_cluster_fast_1p32V_m40C.lib
+LEVEL_INPUTS_avu := $(CLUSTER_VIEWS)/avu_cluster.lef
+
+level_env = LEVEL=$1 LEVEL_DIR=$(BUILD)/$1 THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_SLOW=$(LIB_SLOW) DONT_USE=$(DONT_USE) APPROVED=$(APPROVED) SDC=$(SDC_$1) \
+	MACRO_LEFS="$(MACRO_LEFS_$1)" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$1)" \
+	MACRO_LIBS_TYP="$(MACRO_LIBS_TYP_$1)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$1)"
+openroad = openroad -exit -no_init -no_splash -threads $(THREADS)
+level_scripts = $(wildcard flow/$1/*.tcl)
+common_scripts := flow/load.tcl flow/checks.tcl
+
+.PHONY: approved
+approved: $(APPROVED)
+
+$(APPROVED) $(DONT_USE) &: flow/approved_cells.tcl $(LIB_SLOW)
+	mkdir -p $(BUILD)/approved
+	tclsh flow/approved_cells.tcl $(LIB_SLOW) $(BUILD)/approved
+
+# stages
+.PHONY: synth-% floorplan-% gpl-% place-% views-% check-cells-% check-floorplan-%
+synth-%: $(BUILD)/%/1_synth.v $(BUILD)/%/cells_synth.rpt ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+gpl-%: $(BUILD)/%/3_gpl.odb ;
+place-%: $(BUILD)/%/4_place.odb $(BUILD)/%/cells_place.rpt ;
+views-%: $(BUILD)/%/views/$$*.lef ;
+check-cells-%: $(BUILD)/%/cells_synth.rpt $(BUILD)/%/cells_place.rpt ;
+
+
+$(BUILD)/%/1_synth.v: flow/synth.tcl $(DONT_USE) $$(RTL_$$*)
+	mkdir -p $(BUILD)/$*
+	$(call level_env,$*) RTL="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+		MACRO_LIBS_SLOW="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_SLOW_$*))" yosys -c flow/synth.tcl -l $(BUILD)/$*/1_synth.log > /dev/null
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl $(common_scripts) \
+		$$(call level_scripts,$$*) $$(SDC_$$*) $$(LEVEL_INPUTS_$$*)
+	$(call level_env,$*) $(openroad) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$*/2_floorplan.log
+
+$(BUILD)/%/3_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(common_scripts) $$(SDC_$$*)
+	$(call level_env,$*) STOP_AFTER=gpl PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/3_gpl.log
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(common_scripts) $$(SDC_$$*)
+	$(call level_env,$*) STOP_AFTER=none PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/4_place.log
+
+$(BUILD)/%/cells_synth.rpt: $(BUILD)/%/1_synth.v flow/check_cells.tcl $(APPROVED)
+	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=synth $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_synth.log
+
+$(BUILD)/%/cells_place.rpt: $(BUILD)/%/4_place.odb flow/check_cells.tcl $(APPROVED)
+	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=place $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_place.log
+
+# timing models are written one corner to a session, because a session with several gives every view the slow clock-to-output
+VIEW_STAGE ?= 4_place
+define view_rule
+$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) $(SDC_$1)
+	for corner in slow typ fast; do \
+		$(call level_env,$1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(openroad) flow/views.tcl 2>&1 | tee $(BUILD)/$1/views_$$$$corner.log; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
+
+# a level may hold its own check in flow/LEVEL/check_floorplan.tcl
+check_floorplan_script = $(firstword $(wildcard flow/$1/check_floorplan.tcl) flow/check_floorplan.tcl)
+check-floorplan-%: $(BUILD)/%/4_place.odb $$(call check_floorplan_script,$$*) $(common_scripts)
+	$(call level_env,$*) CHECK_INPUT=$< CHECK_START=$(BUILD)/$*/2_floorplan.odb $(openroad) $(call check_floorplan_script,$*) 2>&1 | tee $(BUILD)/$*/check_floorplan.log
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*

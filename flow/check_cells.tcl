@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set input $::env(CHECK_INPUT)
+set stage $::env(CHECK_STAGE)
+if {[file extension $input] eq ".odb"} {
+    read_db $input
+} else {
+    read_verilog $input
+    link_design $level
+}
+
+set channel [open $::env(APPROVED) r]
+set approved [split [string trim [read $channel]] \n]
+close $channel
+if {[llength $approved] == 0} {
+    flow_fail "approved list $::env(APPROVED) is empty"
+}
+
+# usage by master
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set usage {}
+foreach inst [$block getInsts] {
+    dict incr usage [[$inst getMaster] getName]
+}
+
+set report [file join $level_dir cells_$stage.rpt]
+set channel [open $report w]
+puts $channel [format "%-34s %8s %12s %s" cell count area_um2 status]
+set total_count 0
+set total_area 0.0
+set rejected {}
+foreach name [lsort [dict keys $usage]] {
+    set master [[ord::get_db] findMaster $name]
+    set count [dict get $usage $name]
+    set area [expr {$count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set status macro
+    } elseif {$name in $approved} {
+        set status approved
+    } else {
+        set status REJECTED
+        lappend rejected "$name ($count)"
+    }
+    puts $channel [format "%-34s %8d %12.1f %s" $name $count $area $status]
+    incr total_count $count
+    set total_area [expr {$total_area + $area}]
+}
+puts $channel [format "%-34s %8d %12.1f" total $total_count $total_area]
+puts $channel "non-approved: [expr {[llength $rejected] ? [join $rejected {, }] : "none"}]"
+close $channel
+utl::report "cell usage of $level at $stage: $total_count instances, [format %.1f $total_area] um2, written to $report"
+
+if {[llength $rejected]} {
+    flow_fail "non-approved cells in $input: [join $rejected {, }]"
+}

@@ -1,0 +1,61 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# corners, or the one named by CORNER
+set corner_libs {
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib MACRO_LIBS_SLOW}
+    typ {sg13g2_stdcell_typ_1p20V_25C.lib MACRO_LIBS_TYP}
+    fast {sg13g2_stdcell_fast_1p32V_m40C.lib MACRO_LIBS_FAST}
+}
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_libs $corner] cell_lib macro_variable
+    read_liberty -corner $corner $platform_dir/lib/$cell_lib
+    foreach lib $::env($macro_variable) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+source $flow_dir/checks.tcl
+
+set channel [open $::env(DONT_USE) r]
+set dont_use_cells [split [string trim [read $channel]] \n]
+close $channel
+
+proc flow_dont_use {} {
+    set_dont_use $::dont_use_cells
+}
+
+# rc from the platform's correlation
+proc flow_rc {} {
+    source $::platform_dir/setRC.tcl
+}
+
+# the platform's tracks miss the cell grid on the lower layers, so these follow the site pitch and row height
+proc flow_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc flow_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
