@@ -62,10 +62,24 @@
       "tb/avu_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mix",
+      "+test=table",
+      "+test=backpressure",
+      "+test=conflict",
+      "+test=registers",
+      "+test=fma",
+      "+test=samples",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both +seed=1",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

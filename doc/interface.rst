@@ -195,7 +195,7 @@ Operations are accepted into a queue of eight entries and executed in order. The
      - ``shared``
      - All slots use the same coefficients
 
-For every active slot ``s`` of every lane, tap ``k`` (0 to taps - 1) computes ``acc = fma(x, h, acc)``, where ``acc`` is the accumulator of slot ``s``, ``h`` is the coefficient word at address ``(coef_base + k) mod 512`` when ``shared`` is set and ``(coef_base + 64 s + k) mod 512`` otherwise, and ``x`` is tap ``k`` of the channel ``c = 8 L + s``. With ``clear`` set, tap 0 computes ``acc = fma(x, h, +0)``. Tap ``k`` of channel ``c`` in pair ``p`` reads the delay-line word at address ``(base + ((P - 2 - 2 k + (c & 1)) mod length)) mod 4096``, where ``P`` is the pair's pointer after the advance of this FRAME, if any. Taps are applied in order of ``k``. A FRAME with no active slot performs only its ``advance`` and ``last`` effects.
+For every active slot ``s`` of every lane, tap ``k`` (0 to taps - 1) computes ``acc = fma(x, h, acc)``, where ``acc`` is the accumulator of slot ``s``, ``h`` is the coefficient word at address ``(coef_base + k) mod 512`` when ``shared`` is set and ``(coef_base + 64 s + k) mod 512`` otherwise, and ``x`` is tap ``k`` of the channel ``c = 8 L + s``. With ``clear`` set, tap 0 computes ``acc = fma(x, h, +0)``. Tap ``k`` of channel ``c`` in pair ``p`` reads the delay-line word at address ``(base + ((P - 2 - 2 k + (c & 1)) mod length)) mod 4096``, where ``P`` is the pair's pointer after the advance of this FRAME, if any. Taps are applied in order of ``k``. A FRAME with no active slot performs only its ``advance`` and ``last`` effects, and its sample input window ends in the cycle after its advance is done.
 
 .. list-table:: MIX fields
    :header-rows: 1
@@ -317,7 +317,7 @@ Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-o
      - ``STATUS``
      - RO
      - 0x00000001
-     - Bit 0 ``idle`` (queue empty, no operation executing, no result waiting), bits 4:1 ``queue_level`` (0 to 8), bit 5 ``frame_active``, bit 6 ``history_locked``
+     - Bit 0 ``idle`` (queue empty, no operation executing, no result waiting), bits 4:1 ``queue_level`` (0 to 8), bit 5 ``frame_active`` (a FRAME executes, from its start to its last accumulator write), bit 6 ``history_locked`` (sample input is closed between an advancing FRAME and the last gather grant of the FRAME with ``last``)
    * - 0x02
      - ``ERROR``
      - RW1C
@@ -377,6 +377,6 @@ Each reset pin is asserted asynchronously and is synchronized by two flops in it
 Frame timing
 ------------
 
-Each cycle the AVU issues one gather group, which is one tap of one slot in all eight lanes, so it performs eight multiply-adds per cycle. The slots of a FRAME are issued in round-robin order, taps outer. A slot is issued at most once every six cycles, so a FRAME with fewer than six active slots has idle cycles. A bank conflict between gathers of one group delays the group by one cycle for each extra gather on a bank.
+Each cycle the AVU issues one gather group, which is one tap of one slot in all eight lanes, so it performs eight multiply-adds per cycle. The slots of a FRAME are issued in round-robin order, taps outer. A slot is issued at most once every six cycles, so a FRAME with fewer than six active slots has idle cycles. A bank conflict delays a group by one cycle for each extra gather on the bank that the group uses most, because each bank grants one gather a cycle and the banks work in parallel.
 
 The figure ``frame_cycles`` is counted from the edge at which a FRAME with all eight slots and 64 taps is accepted on ``op_`` (queue empty, an EMIT of all eight slots queued behind it) to the edge at which its 64th result is transferred on ``sample_out`` with ``sample_out_ready`` held high. The specification's limit is 600 cycles.

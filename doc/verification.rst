@@ -1,0 +1,169 @@
+Verification
+============
+
+The AVU is verified at its ports by one self-checking testbench, ``avu_tb`` in ``tb/avu_tb.sv``, against a reference model in ``model/avu_model.py``. Both are written from the interface chapter alone and use no signal inside ``avu``. The model computes every run's expected results ahead of time, and ``model/gen_cases.py`` writes them together with the stimulus into ``tests/cases/``. The testbench reads these files with ``$readmemh``, drives the ports and compares what comes back.
+
+Testbench
+---------
+
+The testbench generates ``clk_core`` with the period given by ``+period_ns`` (8.68 ns unless given) and ``clk_reg`` at 20 ns, with different start phases so that the two clocks drift against each other. Inputs are driven 1 ns after a rising edge. Outputs are sampled at the falling edge and judged at the next rising edge, so a transfer is counted at the edge at which valid and ready were both high, whatever the delays of the netlist under test. Each port has its own driver with a queue, which lets operations, samples, table beats, results and register accesses overlap as they do in use.
+
+The following is checked in every run:
+
+- every transfer on ``sample_out`` against the next expected result, channel and data bit-exact, and that no result arrives beyond the last one expected;
+- that ``sample_out_valid`` stays high with stable data until its transfer;
+- register reads against their expected value, and that ``reg_rdata`` stays stable while ``reg_ack`` and ``reg_req`` are high;
+- that ``reg_ack`` rises only for an access in progress and stays high until ``reg_req`` falls;
+- that ``op_ready``, ``sample_in_ready``, ``table_ready`` and ``sample_out_valid`` are low from the second ``clk_core`` edge after ``rst_core_n`` falls until the second edge after it rises, and ``reg_ack`` likewise for ``rst_reg_n`` and ``clk_reg``;
+- that every run ends with all its stimulus taken and all its results received.
+
+No output is judged before the first reset has reached the logic, because a gate-level run starts from random flop and memory contents. For the same reason every run clears the delay lines with CLEAR ``history`` and loads every coefficient it uses with TABLE, and no result depends on an accumulator before a CLEAR or a FRAME with ``clear``. The model holds every memory word as undefined until it is written and stops with an error when one is used, so a case that breaks this rule cannot be generated.
+
+A watchdog fails the run when no port makes progress for 40,000 ``clk_core`` cycles, when a register poll has not matched after 2,000 reads, and at 2 ms of simulated time. A run passes when its last line is ``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the time, the ``clk_core`` cycle, the port, the expected and the seen value, and the rule of the interface chapter that was broken. A run stops after eight failures.
+
+Ordering between ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model executes operations one after another, so the stimulus must make the hardware see samples, beats and register accesses in the same order relative to the operations. The generator inserts a wait for this in every case:
+
+- samples of a period are all accepted before the FRAME that must see them is offered;
+- samples of the next period are offered only after sample input has been seen closed for at least 16 cycles with no sample pending, which happens only once the advancing FRAME has started, or after the results of the period have arrived;
+- a register access that depends on an operation waits for that operation's results, or polls ``FENCE_COUNT`` or ``STATUS``.
+
+Reference model
+---------------
+
+The model holds the delay-line memory, the descriptors with their pointers and written marks, the accumulators, the eight coefficient memories, the registers and the list of results in EMIT order. The multiply-add is computed exactly with rational arithmetic and rounded once. Subnormal inputs are read as zeros of their sign, and a nonzero result is flushed to a zero of its sign when its value rounded to 24 significant bits with an unbounded exponent is below 2^-126. NaN results are 0x7FC00000, and zero signs follow the interface chapter.
+
+``STALL_CYCLES`` is modelled as one cycle for every extra gather on a bank in every gather group. ``STATUS`` and ``FRAME_CYCLES`` depend on timing and are checked against bounds. For ``frame_cycles`` the model gives a lower bound from the issue rate, one gather group a cycle with a slot issued at most once every six cycles, and one result a cycle on ``sample_out`` (568 cycles for 64 taps and eight slots). The upper bound is the specification's limit of 600 cycles.
+
+``python3 model/avu_model.py`` runs the model's self-test. It checks the multiply-add against 39 hand-worked cases (the flush boundary, zeros and their signs, infinities, NaNs, overflow, ties and the single rounding) and against about 5,600 random cases where binary64 holds the exact sum. It also checks the missing-sample copy and the frame-cycle bound.
+
+Cases
+-----
+
+``python3 model/gen_cases.py`` writes ``NAME_stim.hex`` and ``NAME_results.hex`` for every run. The generator uses fixed seeds and rounds every value that comes from a library function (sine, cosine, Gaussian noise) to a coarse grid, so its output is the same on every machine. ``python3 model/gen_cases.py --check`` writes nothing and exits with status 1 when a committed file differs from what it would write, or is missing.
+
+A stimulus word has 128 bits: the command in bits 127:120, flags in 119:112, a 16-bit argument in 111:96, a 32-bit value in 95:64 and 64 bits of data. A result word holds a valid bit, the channel and the data in bits 40, 37:32 and 31:0.
+
+.. list-table:: Stimulus commands
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Meaning
+   * - 0x01, 0x02, 0x03
+     - OP, SAMPLE, BEAT
+     - Queue an operation, a sample or a table beat. Flag 0x80 keeps it for the discard window of the next core reset. Flag 0x01 on OP requires the operation to be accepted exactly one edge after the last sample.
+   * - 0x04
+     - REG
+     - Queue a register access. Flag 0x01 is a write. Flags 3:1 select an equality check under a mask, a range, a poll until equal, or a range up to the last figure. Flag 0x10 requires the acknowledge to come after sample input reopens (a held write), and flag 0x20 before (a read during a FRAME). With flag 0x40 the request is held high through the next register reset, and no acknowledge may follow. Flag 0x80 keeps the access for the next core reset.
+   * - 0x11, 0x13 to 0x16
+     - WAIT
+     - Wait until the samples or the register accesses are taken, until a number of results has arrived, for a number of cycles, or until sample input has closed.
+   * - 0x20
+     - OUT_READY
+     - ``sample_out_ready`` high, random with a given percentage, or low.
+   * - 0x21 to 0x23
+     - MARK, FIGURE
+     - Record the accept edge of the next operation and the transfer edge of a result, and print their difference as a figure.
+   * - 0x30, 0x31, 0x32
+     - RESET
+     - Reset the core domain, the register domain, or both.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices of the testbench (``sample_out_ready`` patterns, reset timing, and ``reg_wdata`` during reads). The rows in the table below give the finding of the design review that each run answers.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 50 10 28
+
+   * - Run
+     - Contents
+     - Finding
+     - Passes when
+   * - ``workload``
+     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then six sample periods of 64 samples in random order, a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. One period is measured with an empty queue and the EMIT right behind the FRAME.
+     - R3, R11
+     - Results match, ``frame_cycles`` lies in 568 to 600, ``FRAME_CYCLES`` is at least 511 and at most ``frame_cycles``, ``STALL_CYCLES`` is 0
+   * - ``mix``
+     - FRAME, then a MIX that reads slot 7 of lane 7, then EMIT. A sum tree of dependent cross-lane MIXes over the eight lanes of slot 7 issued right after a FRAME, a replacing self-MIX, 72 random dependent MIXes with and without ``replace``, and a second sum tree after a FRAME without ``clear``.
+     - R2, S1
+     - Results match
+   * - ``table``
+     - Four queued TABLEs, one per cluster, then a FRAME. Beats offered before a FRAME that is followed directly by a TABLE, then a FRAME with the new coefficients. A 512-beat TABLE that wraps at address 511, FRAMEs with separate slot coefficients that wrap, and one-beat TABLEs between FRAMEs.
+     - R1, S4
+     - Results match
+   * - ``backpressure``
+     - EMITs of all slots and of single slots with ``sample_out_ready`` high 30%, 70% and 10% of the time, CLEAR and MIX right after an EMIT, and ``sample_out_ready`` held low for 400 cycles with results queued.
+     - R3
+     - Results match
+   * - ``conflict``
+     - Pairs of lanes 0 and 1 placed four to a bank in banks 0 and 1, so that every gather group meets one conflict. Then lanes 2 and 3 also share banks 2 and 3, then the natural placement again.
+     - R3
+     - Results match, ``STALL_CYCLES`` is 512, then between 512 and 1,024, then 0. ``conflict_frame_cycles`` is printed
+   * - ``registers``
+     - Reads of all 256 addresses after reset, writes and reads of every descriptor including pointer bit 0, writes to read-only and unmapped addresses, ERROR set by classes 0, 7, 8 and 15 and cleared only by writing 1, FENCE_COUNT. Reads during a FRAME, and descriptor writes during a FRAME that the next period must use.
+     - R5
+     - Values match, the descriptor write is acknowledged only after sample input reopens, reads during the FRAME are acknowledged before
+   * - ``fma``
+     - 384 multiply-adds through one-tap FRAMEs: the flush boundary cases of the interface chapter, 86 cases near 2^-126, zeros of both signs, infinities, NaNs with payloads, subnormal inputs, overflow, cancellation, single rounding and ties, and random operands. The addend is loaded by a first FRAME with coefficient 1.0 (or -2^-126 times 0.5 for -0).
+     - R9
+     - Results match
+   * - ``samples``
+     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME.
+     - R4, R5, S2, S3
+     - Results match, the FRAME follows its last sample by exactly one edge
+   * - ``reset_core``
+     - ``rst_core_n`` for 4 cycles while results stream and operations wait, with a FENCE, an EMIT and two samples offered at the two edges after the pin falls. ``rst_core_n`` for 30 cycles while a TABLE waits for beats, with two beats, a sample and register reads offered. ``rst_core_n`` for 4 cycles in the middle of a FRAME. An access on the operation and sample ports in the first cycle after each reset.
+     - R8
+     - Results match with the transfers of the discard window without effect, ``FENCE_COUNT``, ``ERROR`` and ``DESC_PTR`` read their reset values, register reads started during the reset are acknowledged after it, the first operation and sample are accepted at the third edge
+   * - ``reset_reg``
+     - ``rst_reg_n`` for 4 cycles while a descriptor write is held by a FRAME, then a read of that descriptor in the first cycle after the reset. A read request held high through a register reset. Eight more register resets at different points of a read, with results streaming.
+     - R8, S5
+     - The held write has no effect and the read returns the old value, the request held through the reset gets no acknowledge, results match
+   * - ``reset_both``
+     - Both resets at their minimum lengths, with the pins falling within 30 ns of each other in an order drawn from the seed, 0 to 17 half ``clk_reg`` cycles after a register access starts, so that every phase of the access is met. Samples, a FRAME and a TABLE are in flight. Every reset is followed by reads of the reset values and a full check of one period.
+     - R8, S5
+     - Values and results match
+   * - ``corners``
+     - Ignored operation bits set, a buffer that wraps at word 4095, buffers of 64, 32 and 2 words, a pointer written odd, pointers written two steps before they wrap, a FRAME with no slot (every sample of the period missing), FRAMEs with one and two active slots and 1 to 64 taps, a replacing self-MIX, FENCE with ``STATUS.idle``, a FENCE that waits for results held by ``sample_out_ready``, and 32 EMITs behind held results that fill the queue.
+     - S3
+     - Results and values match, ``FENCE_COUNT`` stays at 3 while results are held, ``STATUS`` shows a full queue (``queue_level`` 8)
+
+Figures
+-------
+
+``workload`` prints ``FIGURE frame_cycles N``, which becomes ``bench_frame_cycles``. It counts from the edge at which the measured FRAME is accepted on ``op_`` into an empty queue, with the EMIT of all eight slots offered in the next cycle, to the edge at which the 64th result is transferred with ``sample_out_ready`` held high. ``conflict`` prints ``FIGURE conflict_frame_cycles N`` for the same measurement with every gather group in conflict, and has no bound.
+
+Running
+-------
+
+The cases are regenerated and checked with:
+
+.. code-block:: sh
+
+   python3 model/avu_model.py
+   python3 model/gen_cases.py
+   python3 model/gen_cases.py --check
+
+The testbench is built with Verilator (``--binary --timing -DFUNCTIONAL``) from ``tb/avu_tb.sv``, the RTL and the PDK's SRAM models (``RM_IHPSG13_1P_512x32_c2_bm_bist.v`` and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``), and run from the repository's root, for example ``obj/avu_tb +test=reset_both +seed=1 +period_ns=8.68``. The twelve runs take about 3 s of simulation together on the RTL.
+
+Reading of the interface chapter
+--------------------------------
+
+The testbench and the model read the following points of the interface chapter as stated here.
+
+- "One cycle for each extra gather on a bank" can be read as a sum over the banks of a group or as the largest number on any one bank. The model counts the sum, and where two banks each receive two gathers, ``STALL_CYCLES`` is accepted anywhere from one to two cycles per group.
+- ``STATUS.history_locked`` has no definition beyond its name, so it is checked only where it must be 0 (after reset and when the unit is idle after a FRAME with ``last``).
+- A host that meets a register reset during an access keeps ``reg_req`` high until the register domain is in reset and then lowers it, so it never sees the acknowledge of that access. In one case of ``reset_reg`` it keeps ``reg_req`` high for 30 ``clk_reg`` cycles after the reset instead, and no acknowledge may come.
+- Descriptor bits that the register map does not name are written as 0 and expected to read 0.
+- The unit is assumed to buffer fewer than 24 EMITs (192 results) beyond its queue while ``sample_out_ready`` is low, so that 32 EMITs fill the queue.
+- A FRAME with no active slot has no gather grant, so the end of the sample-input window that it opens is not defined. The next samples are offered only after a FENCE behind it has finished.
+
+Not covered
+-----------
+
+The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here. Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.
