@@ -118,7 +118,9 @@ module avu_cluster_if (
     logic [31:0] operand;
     logic [31:0] result;
 
-    assign lane_command[16*lane+15:16*lane] = {strip_valid[lane], strip_kind, strip_slot, strip_address, strip_zero};
+    // the cluster decodes the command unregistered and sees its own reset two edges
+    // late, so a command loaded just before core_reset is masked here
+    assign lane_command[16*lane+15:16*lane] = {strip_valid[lane] & ~core_reset, strip_kind, strip_slot, strip_address, strip_zero};
 
     // lane register
     avu_clock_gate u_operand_gate (

@@ -299,6 +299,12 @@ module avu_sample_in (
       default: begin
       end
     endcase
+
+    // the buffer count and engine state clear only at the edge after core_reset
+    // rises, so a request left from before the reset is blocked here
+    if (core_reset) begin
+      side_valid = 1'b0;
+    end
   end
 
 endmodule
