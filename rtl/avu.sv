@@ -166,6 +166,7 @@ module avu (
   avu_reg_file u_reg_file (
     .clk_core          (clk_core),
     .core_reset        (core_reset),
+    .rst_reg_n         (rst_reg_n),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -1,6 +1,7 @@
 module avu_reg_file (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        rst_reg_n,
   input  logic        access_request,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -32,6 +33,8 @@ module avu_reg_file (
   localparam logic [31:0] ID_VALUE = 32'h4156_5531;
 
   logic        request_synced;
+  logic        port_pin_synced;
+  logic        request_valid;
   logic        pending;
   logic        performed;
   logic        command_write;
@@ -52,11 +55,21 @@ module avu_reg_file (
     .q   (request_synced)
   );
 
+  // the request is ignored while the register pin is low, because the
+  // register side only clears it once its own reset has taken effect
+  avu_sync #(.WIDTH(1)) u_port_reset_sync (
+    .clk (clk_core),
+    .d   (rst_reg_n),
+    .q   (port_pin_synced)
+  );
+
+  assign request_valid = request_synced & port_pin_synced;
+
   // access control
   assign descriptor_access = command_address[7:6] == 2'b01;
-  assign capture = request_synced & ~pending & ~performed & ~core_reset;
-  assign desc_write_valid = pending & request_synced & command_write & descriptor_access & ~core_reset;
-  assign perform = pending & request_synced & ~core_reset & ~(desc_write_valid & desc_write_hold);
+  assign capture = request_valid & ~pending & ~performed & ~core_reset;
+  assign desc_write_valid = pending & request_valid & command_write & descriptor_access & ~core_reset;
+  assign perform = pending & request_valid & ~core_reset & ~(desc_write_valid & desc_write_hold);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -65,11 +78,11 @@ module avu_reg_file (
     end else begin
       if (capture) begin
         pending <= 1'b1;
-      end else if (perform || !request_synced) begin
+      end else if (perform || !request_valid) begin
         pending <= 1'b0;
       end
 
-      access_ack <= request_synced & (performed | perform);
+      access_ack <= request_valid & (performed | perform);
     end
   end
 
@@ -77,7 +90,7 @@ module avu_reg_file (
   // just before the reset is acknowledged again afterwards and not repeated,
   // because the register port may have missed the short acknowledge.
   always_ff @(posedge clk_core) begin
-    if (!request_synced) begin
+    if (!request_valid) begin
       performed <= 1'b0;
     end else if (perform) begin
       performed <= 1'b1;
