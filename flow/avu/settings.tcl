@@ -1,0 +1,59 @@
+# outline
+set core_utilization 0.54
+set utilization_tolerance 0.03
+set aspect_ratio 1.3
+set die_step 10.0
+set core_margin_x 15.36
+set core_margin_y 15.12
+
+# process monitor keep-out, north-east corner of the die
+set keepout_width_share 0.25
+set keepout_height_share [expr {1.0 / 3.0}]
+
+# clusters in one row along the south edge
+set cluster_master avu_cluster
+set cluster_count 4
+set cluster_halo 20.0
+set channel_width 40.0
+set corridor_minimum 60.0
+set channel_pocket_rows 8
+
+# delay-line banks in two rows of four, pin edges facing the bank channel
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set bank_halo 5.0
+set bank_gap 10.0
+set bank_orientations {north R0 south MX}
+set bank_channel_minimum 60.0
+set bank_channel_units {u_delay_memory.* u_bank_arbiter.* u_crossbar.* g_lane*.u_addr_gen.*}
+
+# pins
+set west_pin_layers {Metal3 Metal5}
+set south_pin_layers {Metal2 Metal4}
+set west_pin_groups {
+    op {op_valid op_ready op_data*}
+    control {clk_core clk_reg rst_core_n rst_reg_n test_mode scan_en scan_in* scan_out*}
+    reg {reg_*}
+}
+set south_pin_groups {
+    0 {sample_in_*}
+    1 {table_*}
+    2 {sample_out_*}
+}
+
+# scan chains by clock, named by their scan_in and scan_out bits
+# Bits 0 to 3 run through the four clusters in series in the rtl, so the top's own flops take bits 4 to 7.
+set scan_chains {clk_core {4 5 6} clk_reg {7}}
+set scan_no_chain_end {*_sync.stage1*}
+
+# grid
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set supply_pin_layer TopMetal2
+set wide_spacing_layer TopMetal2
+set wide_spacing_width 5.0
+set wide_spacing_run 50.0
+set wide_spacing 5.0
+
+# routing
+set signal_layers {Metal1 TopMetal1}
+set route_layers {Metal2 TopMetal1}
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
