@@ -109,7 +109,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R5
      - Values match, the descriptor write is acknowledged only after sample input reopens, reads during the FRAME are acknowledged before
    * - ``fma``
-     - 384 multiply-adds through one-tap FRAMEs: the flush boundary cases of the interface chapter, 86 cases near 2^-126, zeros of both signs, infinities, NaNs with payloads, subnormal inputs, overflow, cancellation, single rounding and ties, and random operands. The addend is loaded by a first FRAME with coefficient 1.0 (or -2^-126 times 0.5 for -0).
+     - 448 multiply-adds through one-tap FRAMEs: the flush boundary cases of the interface chapter, 86 cases near 2^-126, zeros of both signs, infinities, NaNs with payloads, subnormal inputs, overflow, cancellation, single rounding and ties, random operands, and 64 cancellations. In these the addend is the exact negated product of two 12-bit significands, which must give +0, or the rounded negated product of two full significands, as it is or one or two units away. The addend is loaded by a first FRAME with coefficient 1.0 (or -2^-126 times 0.5 for -0). Every lane has its own multiply-add, so the run is repeated eight times with the cases moved one lane further each time, and the coefficients are loaded again for each placement.
      - R9
      - Results match
    * - ``samples``
@@ -149,7 +149,7 @@ The cases are regenerated and checked with:
    python3 model/gen_cases.py
    python3 model/gen_cases.py --check
 
-The testbench is built with Verilator (``--binary --timing -DFUNCTIONAL``) from ``tb/avu_tb.sv``, the RTL and the PDK's SRAM models (``RM_IHPSG13_1P_512x32_c2_bm_bist.v`` and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``), and run from the repository's root, for example ``obj/avu_tb +test=reset_both +seed=1 +period_ns=8.68``. The twelve runs take about 3 s of simulation together on the RTL.
+The testbench is built with Verilator (``--binary --timing -DFUNCTIONAL``) from ``tb/avu_tb.sv``, the RTL and the PDK's SRAM models (``RM_IHPSG13_1P_512x32_c2_bm_bist.v`` and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``), and run from the repository's root, for example ``obj/avu_tb +test=reset_both +seed=1 +period_ns=8.68``. The twelve runs take about 4 s of simulation together on the RTL.
 
 Reading of the interface chapter
 --------------------------------
@@ -166,4 +166,4 @@ The testbench and the model read the following points of the interface chapter a
 Not covered
 -----------
 
-The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here. Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.
+The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here. Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. Sample input is never closed by a full sample write buffer. The unit writes a sample every cycle in which no FRAME or CLEAR uses the delay-line memory, and these close sample input themselves, so no sequence of legal inputs fills the buffer. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.
