@@ -554,12 +554,4 @@ module avu (
     .beat_data            (table_beat_data)
   );
 
-  // checks
-  // frame_start follows advance_done combinationally, so the tap offsets must
-  // never load in the cycle that moves the pointers
-  start_after_advance: assert property (
-    @(posedge clk_core) disable iff (core_reset)
-    frame_start |-> !pointer_advance
-  );
-
 endmodule

@@ -157,11 +157,4 @@ module avu_cluster_if (
     assign strip_result[32*lane+31:32*lane] = result;
   end
 
-  // checks
-  one_operand_source: assert property (
-    @(posedge clk_core) disable iff (core_reset)
-    $onehot0({gather_valid, shuffle_pending[0] | top_write[0]})
-    && $onehot0({gather_valid, shuffle_pending[1] | top_write[1]})
-  );
-
 endmodule

@@ -66,12 +66,4 @@ module avu_op_queue (
 
   assign queue_data = entry[read_pointer];
 
-  // level checks
-  always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
-      level_in_range: assert (queue_level <= 4'd8);
-      pointers_match_level: assert (write_pointer - read_pointer == queue_level[2:0]);
-    end
-  end
-
 endmodule

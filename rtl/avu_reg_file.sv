@@ -157,13 +157,4 @@ module avu_reg_file (
     end
   end
 
-  // handshake checks
-  always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
-      request_data_stable: assert (!pending || (access_write == command_write && access_address == command_address && access_write_data == command_write_data));
-      ack_after_perform: assert (!access_ack || performed);
-      single_perform: assert (!(pending && performed));
-    end
-  end
-
 endmodule

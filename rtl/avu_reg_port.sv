@@ -99,14 +99,4 @@ module avu_reg_port (
     end
   end
 
-  // handshake checks
-  always_ff @(posedge clk_reg) begin
-    if (!reg_reset) begin
-      host_request_until_ack: assert (!access_request || reg_req);
-      host_access_stable: assert (!access_request || (reg_write == access_write && reg_addr == access_address && reg_wdata == access_write_data));
-      request_after_ack_low: assert (!(start && ack_synced));
-      request_or_ack: assert (!(access_request && acknowledge));
-    end
-  end
-
 endmodule

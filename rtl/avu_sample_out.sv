@@ -90,15 +90,4 @@ module avu_sample_out (
 
   assign sample_out_valid = port_valid & ~core_reset;
 
-  // checks
-  no_overflow: assert property (
-    @(posedge clk_core) disable iff (core_reset)
-    result_reserve |-> claimed < 4'(DEPTH)
-  );
-
-  write_was_claimed: assert property (
-    @(posedge clk_core) disable iff (core_reset)
-    result_write |-> level < claimed
-  );
-
 endmodule

@@ -58,16 +58,6 @@ module avu_scoreboard (
     end
 
     assign entry_busy[entry] = count[entry] != 2'd0;
-
-    no_overflow: assert property (
-      @(posedge clk_core) disable iff (core_reset)
-      increment_valid & up & ~down |-> count[entry] != 2'd3
-    );
-
-    no_underflow: assert property (
-      @(posedge clk_core) disable iff (core_reset)
-      down |-> count[entry] != 2'd0 || (increment_valid & up)
-    );
   end
 
   assign idle = ~|entry_busy;

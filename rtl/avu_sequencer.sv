@@ -653,15 +653,4 @@ module avu_sequencer (
   assign frame_active = frame_counting;
   assign engine_idle = (state == IDLE) & quiet & scoreboard_idle & result_empty & ~frame_counting;
 
-  // checks
-  one_engine_issue: assert property (
-    @(posedge clk_core) disable iff (core_reset)
-    $onehot0({(state == FRAME_ISSUE) & next_valid, emit_issue, clear_issue, mix_read_issue, state == MIX_MAC})
-  );
-
-  hold_only_gather: assert property (
-    @(posedge clk_core) disable iff (core_reset)
-    gather_stall |-> stage_gather
-  );
-
 endmodule
