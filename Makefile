@@ -54,11 +54,17 @@ $(APPROVED) $(DONT_USE) &: flow/approved_cells.tcl $(LIB_SLOW)
 	tclsh flow/approved_cells.tcl $(LIB_SLOW) $(BUILD)/approved
 
 # stages
-.PHONY: synth-% floorplan-% gpl-% place-% views-% check-cells-% check-floorplan-%
+.PHONY: synth-% floorplan-% gpl-% place-% scan-% cts-% grt-% route-% final-% gds-% views-% check-cells-% check-floorplan-%
 synth-%: $(BUILD)/%/1_synth.v $(BUILD)/%/cells_synth.rpt ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 gpl-%: $(BUILD)/%/3_gpl.odb ;
 place-%: $(BUILD)/%/4_place.odb $(BUILD)/%/cells_place.rpt ;
+scan-%: $(BUILD)/%/4_scan.odb ;
+cts-%: $(BUILD)/%/5_cts.odb $(BUILD)/%/cells_cts.rpt ;
+grt-%: $(BUILD)/%/5_grt.odb $(BUILD)/%/cells_grt.rpt ;
+route-%: $(BUILD)/%/5_route.odb ;
+final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/cells_final.rpt ;
+gds-%: $(BUILD)/%/6_final.gds ;
 views-%: $(BUILD)/%/views/$$*.lef ;
 check-cells-%: $(BUILD)/%/cells_synth.rpt $(BUILD)/%/cells_place.rpt ;
 
@@ -78,6 +84,42 @@ $(BUILD)/%/3_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(common_scripts
 $(BUILD)/%/4_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(common_scripts) $$(SDC_$$*)
 	$(call level_env,$*) STOP_AFTER=none PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/4_place.log
 
+$(BUILD)/%/4_scan.odb $(BUILD)/%/scan_chains.txt &: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
+	$(call level_env,$*) $(openroad) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/$*/4_scan.log
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_scan.odb flow/cts.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*) \
+		$$(wildcard flow/$$*/post_cts.tcl)
+	$(call level_env,$*) $(openroad) flow/cts.tcl 2>&1 | tee $(BUILD)/$*/5_cts.log
+
+$(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*) \
+		$$(wildcard flow/$$*/pre_global_route.tcl)
+	$(call level_env,$*) $(openroad) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/5_grt.log
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scripts) flow/$$*/settings.tcl
+	$(call level_env,$*) $(openroad) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def &: $(BUILD)/%/5_route.odb flow/final.tcl $(common_scripts) \
+		flow/$$*/settings.tcl $$(SDC_$$*)
+	$(call level_env,$*) $(openroad) flow/final.tcl 2>&1 | tee $(BUILD)/$*/6_final.log
+
+# the stream reads the kit's own layer map and cell layouts
+GDS_LIBS_avu_cluster := $(SRAM_DIR)/gds/$(SRAM).gds
+GDS_LIBS_avu := $(SRAM_DIR)/gds/$(SRAM).gds $(BUILD)/avu_cluster/6_final.gds
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py
+	klayout -b -zz -r flow/gds.py -rd def_file=$< -rd output=$@ -rd tech_lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		-rd lefs="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS_$*)" \
+		-rd gds="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(GDS_LIBS_$*)" \
+		-rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map 2>&1 | tee $(BUILD)/$*/6_gds.log
+
+$(BUILD)/%/cells_cts.rpt: $(BUILD)/%/5_cts.odb flow/check_cells.tcl $(APPROVED)
+	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=cts $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_cts.log
+
+$(BUILD)/%/cells_grt.rpt: $(BUILD)/%/5_grt.odb flow/check_cells.tcl $(APPROVED)
+	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=grt $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_grt.log
+
+$(BUILD)/%/cells_final.rpt: $(BUILD)/%/6_final.odb flow/check_cells.tcl $(APPROVED)
+	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=final $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_final.log
+
 $(BUILD)/%/cells_synth.rpt: $(BUILD)/%/1_synth.v flow/check_cells.tcl $(APPROVED)
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=synth $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_synth.log
 
@@ -85,7 +127,7 @@ $(BUILD)/%/cells_place.rpt: $(BUILD)/%/4_place.odb flow/check_cells.tcl $(APPROV
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=place $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_place.log
 
 # timing models are written one corner to a session, because a session with several gives every view the slow clock-to-output
-VIEW_STAGE ?= 4_place
+VIEW_STAGE ?= 6_final
 define view_rule
 $(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) $(SDC_$1)
 	for corner in slow typ fast; do \
@@ -93,6 +135,23 @@ $(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
+
+# sign-off modes, each timed in a session of its own from the final database
+MODE_SDCS_avu_cluster := constraints/avu_cluster_func.sdc constraints/avu_cluster_shift.sdc
+MODE_SDCS_avu := constraints/avu_func.sdc constraints/avu_shift.sdc
+.PHONY: timing-%
+timing-%: $(BUILD)/%/6_final.odb flow/report_timing.tcl $(common_scripts) $$(MODE_SDCS_$$*)
+	for sdc in $(MODE_SDCS_$*); do \
+		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+		$(call level_env,$*) SDC=$$sdc TIMING_STAGE=6_final TIMING_MODE=$$mode $(openroad) flow/report_timing.tcl 2>&1 \
+			| tee $(BUILD)/$*/6_final_timing_$$mode.log; \
+	done
+
+# scan shift through every chain of the final netlist; SCAN_NETLIST names another netlist
+SCAN_NETLIST ?= $(BUILD)/avu_cluster/6_final.v
+.PHONY: scan-sim-avu_cluster
+scan-sim-avu_cluster: $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/avu_cluster_scan_tb.sv
+	tests/scan/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt $(BUILD)/avu_cluster/scan_sim
 
 # a level may hold its own check in flow/LEVEL/check_floorplan.tcl
 check_floorplan_script = $(firstword $(wildcard flow/$1/check_floorplan.tcl) flow/check_floorplan.tcl)
@@ -102,3 +161,8 @@ check-floorplan-%: $(BUILD)/%/4_place.odb $$(call check_floorplan_script,$$*) $(
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# the test command of the README, which CI runs
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) tests/ci.sh

@@ -126,3 +126,28 @@ proc check_supplies {} {
         }
     }
 }
+
+# worst and total slack of each corner, then the worst paths
+proc flow_timing_report {report} {
+    set channel [open $report w]
+    puts $channel [format "%-8s %-6s %10s %10s" corner check wns_ns tns_ns]
+    set summary {}
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            set check [dict get {max setup min hold} $side]
+            set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+            set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+            puts $channel [format "%-8s %-6s %10.3f %10.3f" $corner $check $worst $total]
+            lappend summary [format "%s %s %.3f/%.3f" $corner $check $worst $total]
+        }
+    }
+    close $channel
+    foreach corner $::corners {
+        report_checks -corner $corner -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+        report_checks -corner $corner -path_delay min -format full_clock_expanded -digits 3 >> $report
+    }
+    report_clock_skew -digits 3 >> $report
+    report_design_area >> $report
+    utl::report "slack (wns/tns ns): [join $summary {, }]"
+}

@@ -62,7 +62,6 @@ setundef -zero
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 opt_clean -purge
 insbuf -buf sg13g2_buf_2 A X
-splitnets -ports
 opt_clean -purge
 
 check -assert -noinit

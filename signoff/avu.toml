@@ -77,3 +77,9 @@ name = "avu_cluster"
 lef = "build/avu_cluster/views/avu_cluster.lef"
 gds = "build/avu_cluster/6_final.gds"
 lib = { slow = "build/avu_cluster/views/avu_cluster_slow_1p08V_125C.lib", typical = "build/avu_cluster/views/avu_cluster_typ_1p20V_25C.lib", fast = "build/avu_cluster/views/avu_cluster_fast_1p32V_m40C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"

@@ -25,3 +25,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"

@@ -209,6 +209,25 @@ for {set channel 0} {$channel < $cluster_count - 1} {incr channel} {
     }
 }
 
+# A column of rows up the middle of each channel, from the pocket to the strip, takes the clock and repeater buffers
+# of the nets that run the length of the channel. Without it they lie in the halos, out of the legalizer's reach.
+# The column is blocked until the clock tree, because global placement fills it with port registers that the
+# legalizer then cannot fit.
+set spine_top [expr {$cluster_top + $cluster_halo}]
+set spine_rows [expr {int(ceil(($spine_top - $core_y0) / $row_height - 1e-9))}]
+set spine_sites [expr {int(round($channel_spine_width / $site_width))}]
+for {set channel 0} {$channel < $cluster_count - 1} {incr channel} {
+    set middle [expr {([lindex $cluster_x $channel] + $cluster_width + [lindex $cluster_x [expr {$channel + 1}]]) / 2}]
+    set left [expr {round([snap_down [expr {$middle - $channel_spine_width / 2}] $site_width] * $dbu)}]
+    for {set row $channel_pocket_rows} {$row < $spine_rows} {incr row} {
+        set y [expr {round(($core_y0 + $row * $row_height) * $dbu)}]
+        set orient [expr {$row % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block SPINE_${channel}_$row $site $left $y $orient HORIZONTAL $spine_sites [$site getWidth]
+    }
+    odb::dbBlockage_create $block $left [expr {round(($core_y0 + $channel_pocket_rows * $row_height) * $dbu)}] \
+        [expr {$left + $spine_sites * round($site_width * $dbu)}] [expr {round(($core_y0 + $spine_rows * $row_height) * $dbu)}]
+}
+
 # pins spread evenly along an edge, alternating between two layers
 proc pin_line {names edge first last layers} {
     set count [llength $names]

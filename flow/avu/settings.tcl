@@ -17,6 +17,7 @@ set cluster_halo 20.0
 set channel_width 40.0
 set corridor_minimum 60.0
 set channel_pocket_rows 8
+set channel_spine_width 14.4
 
 # delay-line banks in two rows of four, pin edges facing the bank channel
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -57,3 +58,26 @@ set wide_spacing 5.0
 set signal_layers {Metal1 TopMetal1}
 set route_layers {Metal2 TopMetal1}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# clock tree
+# the liberty fanout limit of 8 holds on the tree too, and buffers every 300 um took 0.6 ns off the register tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 300
+
+# timing repair
+# The hold margin is below the cluster's, because 0.08 ran hold repair into its buffer limit (RSZ-0060).
+set setup_margin 0.05
+set hold_margin 0.05
+set slew_margin 20
+set cap_margin 20
+
+# global routing
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_iterations 5
+set antenna_margin 30
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -52,6 +52,12 @@ set core_height [expr {($free_area + $blocked_area) / $core_width}]
 set minimum_height [expr {2 * ($sram_height + 2 * $macro_halo) + 2 * $row_height}]
 set core_height [snap_up [expr {max($core_height, $minimum_height)}] $row_height]
 
+# a cluster taller than the top allows is widened at the same area
+if {$core_height > $maximum_core_height} {
+    set core_width [snap_up [expr {($free_area + $blocked_area) / $maximum_core_height}] $site_width]
+    set core_height [snap_up [expr {($free_area + $blocked_area) / $core_width}] $row_height]
+}
+
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 utl::report [format "outline: cells %.0f um2, srams and halos %.0f um2, corridor %.1f um, core %.2f x %.2f um, die %.2f x %.2f um" \

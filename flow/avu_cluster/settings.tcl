@@ -4,6 +4,10 @@ set utilization_tolerance 0.03
 set core_margin_x 11.52
 set core_margin_y 11.34
 set macro_halo 10.0
+
+# the cluster row, its halo and the 60 um corridor must stay below the top's
+# keep-out line, which leaves a cluster die of about 1,230 um in height
+set maximum_core_height 1207.08
 set macro_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_orientations {{*g_lane?0?.*} MX {*g_lane?1?.*} R0}
 
@@ -23,3 +27,31 @@ set supply_pin_layer TopMetal1
 # routing
 set signal_layers {Metal1 Metal5}
 set route_layers {Metal2 Metal5}
+
+# scan chains by clock, named by their scan_in and scan_out bits
+set scan_chains {clk_core {0 1 2 3}}
+set scan_no_chain_end {}
+
+# clock tree
+# the liberty fanout limit of 8 holds on the tree too, so leaf clusters stay at 8 sinks
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# timing repair
+# extraction at sign-off reads fast-corner hold up to 0.06 ns worse and slow-corner slew 2% worse than the flow's estimates
+set setup_margin 0.05
+set hold_margin 0.12
+set slew_margin 20
+set cap_margin 20
+
+# global routing
+# 0.65 on Metal2 overflowed in the corridor east of the srams, and 0.5 left none
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_iterations 5
+set antenna_margin 30
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

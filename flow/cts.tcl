@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/$level/settings.tcl
+
+read_db $level_dir/4_scan.odb
+read_constraints $::env(SDC)
+flow_dont_use
+flow_rc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+
+# port buffers, and a tie cell for every tied pin instead of one net across the block
+# the placement stage removed the netlist's output buffers along with the others, so they go back in here
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+# clock tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
+
+# a level may rework the tree and its floorplan before legalization
+if {[file exists $flow_dir/$level/post_cts.tcl]} {
+    source $flow_dir/$level/post_cts.tcl
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+
+# port budgets move to the registers' mean clock arrival once the tree exists
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# repair at both corners, electrical first, then setup and hold
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+flow_supplies
+check_supplies
+check_macros
+estimate_parasitics -placement
+write_db $level_dir/5_cts.odb
+
+flow_timing_report [file join $level_dir 5_cts_timing.rpt]

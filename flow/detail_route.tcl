@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/$level/settings.tcl
+
+read_db $level_dir/5_grt.odb
+if {![grt::have_routes]} {
+    flow_fail "5_grt.odb holds no global routes"
+}
+
+# detailed routing
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+detailed_route -output_drc $level_dir/5_route_drc.rpt -output_maze $level_dir/5_route_maze.log -drc_report_iter_step 5 -verbose 1
+
+# antennas left by the router
+set round 0
+while {[check_antennas] && $round < $antenna_iterations} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
+    detailed_route -output_drc $level_dir/5_route_drc.rpt -output_maze $level_dir/5_route_maze.log -verbose 1
+    incr round
+}
+check_antennas -report_file $level_dir/5_route_antennas.rpt
+
+flow_supplies
+write_db $level_dir/5_route.odb

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/$level/settings.tcl
+
+read_db $level_dir/5_route.odb
+
+# plain fill only, because the kit's decap cells break M1.b
+filler_placement $fill_cells
+check_placement -verbose
+flow_supplies
+check_supplies
+check_macros
+
+set block [ord::get_db_block]
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    flow_fail "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+}
+
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog $level_dir/6_final.v

@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set stage $::env(TIMING_STAGE)
+set mode $::env(TIMING_MODE)
+read_db $level_dir/$stage.odb
+flow_dont_use
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# parasitics extracted from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/${stage}.spef
+read_spef $level_dir/${stage}.spef
+
+set report [file join $level_dir ${stage}_timing_$mode.rpt]
+flow_timing_report $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3

@@ -1,0 +1,108 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) in mode ``func`` at 8.68 ns with 5% derates and 0.26 ns setup uncertainty, hold at the fast corner. Before clock tree synthesis clocks are ideal. Area is the standard-cell area without macros. The records below the table give cause and effect. Figures that rest on the SRAM's Liberty rest on the kit's views of that macro at all three corners, not on an abstract model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``avu_cluster-place-1``
+     - cluster
+     - placement
+     - +0.778
+     - 0
+     - -0.609 (ideal clocks)
+     - not routed
+     - not routed
+     - 272,800
+   * - ``avu-place-0``
+     - top
+     - placement
+     - -0.364
+     - -9.171
+     - -0.044 (ideal clocks)
+     - not routed
+     - not routed
+     - about 539,000
+   * - ``avu-place-1``
+     - top
+     - placement
+     - -0.004
+     - -0.004
+     - -0.039 (ideal clocks)
+     - not routed
+     - not routed
+     - about 539,000
+   * - ``avu_cluster-route-1``
+     - cluster
+     - routed, GDS, full sign-off
+     - +0.523
+     - 0
+     - -0.044
+     - 0
+     - 0 (router), 0 (KLayout deck)
+     - 323,654
+
+avu_cluster-place-1
+-------------------
+
+The first placement of the cluster at full size, on the real RTL. Synthesis gave 16,504 instances with 2,011 flops and 32 clock gates and no non-approved cell. Scan replacement took the standard-cell area from 230,485 to 259,675 um2. The outline was derived at 52% of the area that the two SRAMs and their 10 um halos leave free, with the narrowest width that the SRAMs and a 76.8 um corridor for lane 1's signals allow: a die of 536.64 x 1,357.02 um. Utilization of the free area was 0.523 at the start and 0.549 after placement.
+
+The worst path is the FMA's stage-5 rounding increment, a ripple chain of about 31 cells::
+
+    g_lane[0].u_lane.u_fma.stage4_normalized[52] -> g_lane[0].u_lane.fma_result[9]
+    arrival 7.285 ns, required 8.063 ns, slack +0.778 ns
+
+Hold with ideal clocks was -0.609 ns from ``lane_operand`` to the coefficient SRAM's ``A_DIN``, because the SRAM needs 0.687 ns of hold and the port's minimum delay is 0 ns. This was left to hold repair after the clock tree.
+
+avu-place-0 and avu-place-1
+---------------------------
+
+The top's die was derived from the measured areas: top cells after scan replacement 479,669 um2 at 54% (888,276 um2), the four clusters with 20 um halos and the eight banks with 5 um halos, over the 11/12 of the die that the keep-out leaves, at 1.3 to 1. That gives 2,620 x 2,010 um and a keep-out of 655.36 x 671.88 um from x 1,964.64 and y 1,338.12.
+
+With the cluster's outline of ``avu_cluster-place-1`` the cluster row ends at y 1,372.14, so the row and the 60 um corridor miss the keep-out line by 94.0 um. The row does fit in width (313 um spare). The top was therefore placed with a stand-in cluster of the same area, 592.32 x 1,229.76 um, which leaves 33 um of height and a 93 um corridor, together with the real cluster's timing views.
+
+In ``avu-place-0`` the worst path ran from ``sample_out_ready`` to ``u_sample_out.port_valid`` through a chain of 17 ``rebuffer`` buffers (2.1 ns) that repair had left behind, because the placer legalized channel logic up to 1.25 mm away from the channels. ``avu-place-1`` added eight rows at the bottom of each channel, under the cluster halos' line, for the port logic. The longest legalization move fell to 557 um and WNS to -0.004 ns::
+
+    sample_out_ready -> sample_out_data[22]
+    4.8 ns input budget, 0.73 ns of wire from the pin, 2.1 ns of logic in 9 cells
+
+``sample_out_ready`` drives the load enable of the 38 output registers directly, so most of that logic is enable buffering.
+
+avu_cluster-route-1
+-------------------
+
+The cluster of ``avu_cluster-place-1`` was taken through scan stitching (four chains), clock tree, global and detailed routing, fill and GDS, and the whole ``signoff`` run. Routing ended with no router violation, and the kit's KLayout DRC and the LVS check passed. The run gave SIGNOFF FAIL on these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - gatesim, power, ir
+     - could not run
+     - the netlists had their bus ports split into single bits by synthesis
+   * - equiv, rtl
+     - 2,002 registers differ
+     - scan replacement was not declared to the check as an inserted change
+   * - slack
+     - hold -0.044 ns at the fast corner
+     - hold margin of the repair too small
+   * - electrical
+     - one pin, 0.607 ns slew against 0.595 ns
+     - an SRAM data pin at the slow corner
+   * - record
+     - could not run
+     - no recorded figures yet
+
+This outline is replaced in the next cluster run by a wider one of the same area, so that the row fits below the top's keep-out.

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [ $# -ne 3 ]; then
+    echo "usage: scan_shift.sh NETLIST CHAIN_LIST WORK_DIR" >&2
+    exit 2
+fi
+netlist=$1
+chain_list=$2
+work=$3
+here=$(dirname "$0")
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$work"
+
+# the kit's flops switch in zero time, so a flop behind a deeper clock branch would take its neighbour's new
+# value; a copy of the models with 0.1 ns on every flop output avoids that race
+sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell.v"
+
+lengths=$(awk 'NR > 1 { count[$1]++ } END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' "$chain_list")
+if [ -z "$lengths" ]; then
+    echo "FAIL no chains in $chain_list" >&2
+    exit 1
+fi
+
+# iverilog warns on every ifnone path of the kit's models, so its messages go to a log
+if ! iverilog -g2012 -DFUNCTIONAL -o "$work/scan_shift.vvp" -s avu_cluster_scan_tb \
+    "$here/avu_cluster_scan_tb.sv" "$netlist" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    > "$work/iverilog.log" 2>&1; then
+    grep -v 'sorry: ifnone' "$work/iverilog.log" >&2
+    echo "FAIL iverilog could not compile $netlist" >&2
+    exit 1
+fi
+vvp -n "$work/scan_shift.vvp" $lengths | tee "$work/scan_shift.log"
+grep -q '^PASS' "$work/scan_shift.log"
