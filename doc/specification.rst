@@ -219,7 +219,49 @@ The top outline is landscape at 1.3 to 1. A process monitor takes a keep-out in 
 
 Every cluster signal pin is on the cluster's north edge. Inside a cluster lane 0 takes the north half and lane 1 the south half. The two coefficient SRAMs stand back to back across the middle, lane 0's mirrored (MX) so that its pins face north, with a corridor beside them for lane 1's signals.
 
-The outlines are derived from the synthesized cell area. A cluster's standard cells fill 52% of the area that its SRAMs and their halos leave free, and the top's fill 54% of the area that the clusters, banks, halos and the keep-out leave free. The derivation is repeated in the flow from the measured area of each synthesis, and the frozen outlines join the locked limits at RTL freeze. The measured figures of the current synthesis are in the README.
+The outlines are derived from the synthesized cell area after scan replacement. A cluster's standard cells fill 52% of the area that its SRAMs and their halos leave free, and the top's fill 54% of the area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``). The outlines join the locked limits when the RTL is frozen. The RTL is not frozen yet.
+
+.. list-table:: Cluster outline, from the current synthesis
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - Standard cells after scan replacement
+     - 259,675 um2
+   * - Free area at 52%
+     - 259,675 / 0.52 = 499,375 um2
+   * - Two SRAMs with 10 um halos
+     - 2 x 436.64 x 211.34 = 184,559 um2
+   * - Core area
+     - 683,934 um2
+   * - Narrowest core width (SRAM, two halos, 76.8 um corridor for lane 1's 80 signals at a quarter of the Metal2 and Metal4 tracks)
+     - 513.60 um, which gives a core 1,334 um tall
+   * - Height cap from the top (below)
+     - 1,207 um, so the core widens to 566.88 um and is 1,209.60 um tall (320 rows)
+   * - Die, with 11.52 um and 11.34 um margins
+     - 589.92 x 1,232.28 um
+
+The narrowest cluster is too tall for the top. Its row, with the 20 um halo and the 60 um corridor, would end 94 um above the keep-out line. The cluster is therefore widened at the same area until the row fits.
+
+.. list-table:: Top outline, from the current synthesis
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - Top cells after scan replacement, at 54%
+     - 479,847 / 0.54 = 888,606 um2
+   * - Four clusters with 20 um halos
+     - 4 x 629.92 x 1,272.28 = 3,205,738 um2
+   * - Eight banks with 5 um halos
+     - 8 x 426.64 x 201.34 = 687,198 um2
+   * - Die area, over the 11/12 that the keep-out leaves
+     - 5.22 mm2, 2,620 x 2,010 um at 1.3 to 1 (rounded up to 10 um)
+   * - Keep-out line
+     - y = 1,338.12 um
+   * - Cluster row in width
+     - 100.3 um to spare
+   * - Cluster row and corridor in height
+     - 30.7 um to spare, with a corridor of 90.7 um
 
 Clusters route signals on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1. The top may use Metal1 to TopMetal2.
 
