@@ -166,3 +166,12 @@ clean-%:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) tests/ci.sh
+
+# full rebuild of both levels and the sign-off of record, cluster first since the top reads its views
+.PHONY: signoff
+signoff:
+	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster scan-sim-avu_cluster
+	signoff run signoff/avu_cluster.toml -j $(THREADS)
+	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu
+	signoff run signoff/avu.toml -j $(THREADS)
+	tests/xcheck/run.sh

@@ -33,7 +33,7 @@ step avu_cluster_function signoff run signoff/avu_cluster.toml --only lock,desig
 step avu_cluster_gpl make gpl-avu_cluster THREADS=4
 step avu_cluster_place make place-avu_cluster check-cells-avu_cluster check-floorplan-avu_cluster THREADS=4
 step avu_cluster_early signoff run signoff/avu_cluster.toml --early build/avu_cluster/4_place.odb --out "$out/early_avu_cluster" -j "$threads"
-step avu_synth make synth-avu THREADS=4
+step avu_synth make views-avu_cluster synth-avu VIEW_STAGE=4_place THREADS=4
 step avu_early signoff run signoff/avu.toml --early build/avu/1_synth.v --out "$out/early_avu" -j "$threads"
 
 echo "$passed passed, $failed failed"
