@@ -51,6 +51,33 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 0 (router), 0 (KLayout deck)
      - 323,654
+   * - ``avu_cluster-route-2``
+     - cluster
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +0.629
+     - 0
+     - +0.060
+     - 0
+     - 0 (router), 0 (KLayout deck)
+     - 324,175
+   * - ``avu-cts-1``
+     - top
+     - clock tree
+     - -3.557
+     - -69.339
+     - -0.223
+     - not routed
+     - not routed
+     - 675,185
+   * - ``avu-grt-1``
+     - top
+     - global route, stopped
+     - -13.93 (one detoured net)
+     - not read
+     - -4.34
+     - 5,811
+     - not routed
+     - 43,108 cells
 
 avu_cluster-place-1
 -------------------
@@ -106,3 +133,32 @@ The cluster of ``avu_cluster-place-1`` was taken through scan stitching (four ch
      - no recorded figures yet
 
 This outline is replaced in the next cluster run by a wider one of the same area, so that the row fits below the top's keep-out.
+
+avu_cluster-route-2
+-------------------
+
+The cluster was rebuilt from synthesis with four changes, each from a failure of ``avu_cluster-route-1``. Synthesis no longer splits bus ports, so the gate-level, power and IR checks can read the netlists. Output port buffers are inserted after the clock tree, because placement had removed them. The hold margin of the repair went from 0.05 to 0.12 ns and the slew and capacitance margins from 10% to 20%. The outline is capped in height, so that the row and its corridor fit below the top's keep-out: 589.92 x 1,232.28 um at the same area. The scan flops are declared to the equivalence checks as inserted after synthesis.
+
+The clock tree added 857 hold buffers, mostly in front of the coefficient SRAMs' address and data pins, which need about 0.7 ns of hold and come from the cluster's input pins. Global route with layer adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 left 259 overflow in the corridor east of the SRAMs. With 0.5, 0.4, 0.15 and 0.15 it left none.
+
+The whole sign-off run then gave SIGNOFF PASS, with these figures (``runs/signoff.csv``)::
+
+    setup slack 0.629 ns, hold slack 0.060 ns (func, all corners; shift 41.95 and 0.095 ns)
+    power 17.0 mW, IR drop 0.09%, clock skew 0.293 ns, port skew 0.138 ns
+    coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20
+    die 726,947 um2, cell area 324,175 um2, 0 router and 0 DRC markers, LVS clean
+
+The stricter antenna deck of ``signoff help closing`` and the density rules were not run.
+
+avu-cts-1 and avu-grt-1
+-----------------------
+
+The top was placed again with the reshaped cluster's routed views, scan-stitched (chains 4 to 6 with 1,526 to 1,527 flops, chain 7 with 71) and given a clock tree. Placement met timing (WNS -0.042 ns). After the tree, setup missed by 3.557 ns at the slow corner::
+
+    clk_core skew 1.86 ns, latency 1.09 to 3.51 ns
+    latest sinks: port registers in the channel pockets at the south edge
+    worst path: the frame_cycles counter, with about 10 hold buffers in its carry chain
+
+The register tree is one balanced tree across the die, so every sink follows the slowest branch, the south-edge pocket registers. Hold repair at the fast corner then put 4,578 buffers in, 300 of them behind input ports (R10), mostly behind the south-edge sample ports, whose pocket registers are clocked about 0.5 ns after the mean arrival that the port budgets count from.
+
+Global route was stopped after 31 minutes without converging. It left 5,811 overflow, of which 62 gcells lie in the west end of the corridor to cluster 3 (Metal3 at 77% and Metal5 at 90% of their tracks) and 7 in channel 0, so R6 is not met. Detailed routing was not started. The next attempt must give the pocket and cluster clock pins their own early branch or move the port registers into the strip, and widen the corridor or move lane buses off Metal3.

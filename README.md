@@ -4,33 +4,40 @@ Fling-AVU is a four-cluster FP32 audio vector unit for an automotive zone-audio 
 
 ![Top-level placement](runs/avu_placed.png)
 
-The picture shows the top's placement (run `avu-place-1` in [runs/](runs/runs.rst)): bank block in the north-west, keep-out in the north-east, the four clusters along the south edge.
+The picture shows the top after clock tree synthesis in run `avu-cts-1` ([runs/runs.rst](runs/runs.rst)): bank block in the north-west, keep-out in the north-east, the four clusters along the south edge, standard cells coloured by unit.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size. The cluster is taken through clock tree and routing. Open items are listed in `signoff/pending` and below. Figures come from commit FIGURES_COMMIT unless a row says otherwise.
+The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-route-2`). The top `avu` is **not signed off**: it is placed and has a clock tree, but setup misses by 3.6 ns after the tree and global route overflows in the corridor to cluster 3, so it has no routed database or GDS yet. Every open item stands in `signoff/pending`. The figures below come from commit 0abb1b3 and the runs named in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | bench `workload` |
-| Non-approved cell instances | 0 at every level and stage | 0 (cluster synthesis to placement, top synthesis to placement) | `avu_cluster-place-1`, `avu-place-1` |
-| Cluster placed setup slack, slow corner, 8.68 ns | at least -0.43 ns at placement | +0.78 ns | `avu_cluster-place-1` |
-| Top placed setup slack, slow corner, 8.68 ns | at least -0.43 ns at placement | -0.004 ns (stand-in cluster outline) | `avu-place-1` |
-| Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,504 | `avu_cluster-place-1` |
-| Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,514 | `avu-place-1` |
-| Bench runs on RTL | 12 of 12 pass | 12 of 12 | `signoff --only design,bench` |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants` |
-| Static IR drop per level | at most 1.5% | not measured yet | |
-| Full sign-off | SIGNOFF PASS at both levels | not reached | |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff --only design,bench` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | `avu_cluster-route-2` |
+| Non-approved cell instances | 0 at every level and stage | 0 (cluster through the final database, top through clock tree) | `avu_cluster-route-2`, `avu-cts-1` |
+| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.629 ns, +0.060 ns | `avu_cluster-route-2` |
+| Cluster static IR drop | at most 1.5% | 0.09% | `avu_cluster-route-2` |
+| Cluster DRC and LVS | clean | clean | `avu_cluster-route-2` |
+| Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-2` |
+| Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,590 | `avu-cts-1` |
+| Top placed setup slack, slow corner | at least -0.43 ns at placement | -0.042 ns | `avu-cts-1` |
+| Top setup and hold after clock tree | no negative slack | -3.557 ns, -0.223 ns | `avu-cts-1` (open) |
+| Top global route | no overflow in corridor and channels | 62 and 7 gcells over | `avu-grt-1` (open) |
+| Top static IR drop, DRC, LVS | 1.5%, clean, clean | not reached | open |
+
+Power and IR figures rest on the kit's SRAM Liberty, and the power figure is taken at the typical corner on the bench's workload.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the RTL of both levels at full size, the reference model and the self-checking bench with its twelve runs, the approved cell list and the per-stage cell check, synthesis, floorplan, power grid and placement of both levels, and the four-state reset check.
+Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top.
 
 Open:
-- The cluster's outline (536.64 x 1,357.02 um, derived at 52% of the free area with the narrowest width that the SRAMs and corridor allow) is too tall for the top: the cluster row and the 60 um corridor miss the keep-out line by 94 um. The top was placed with a stand-in outline of the same area (592.32 x 1,229.76 um).
-- Clock tree, routing and GDS of the top, and the full `signoff` runs of both levels.
-- The project's own sign-off scripts for flat timing, strap currents, TopMetal2 spacing and clock slew.
+- The top's clock tree: one balanced tree across the die pulls every sink to the south-edge port registers (skew 1.86 ns). The port registers or the cluster clock pins need their own branch.
+- The top's corridor to cluster 3 is over capacity on Metal3 and Metal5 at global route (design review R6).
+- The top's detailed route, GDS and whole sign-off run, and the project's own scripts for flat timing across both levels, strap and via currents, and the TopMetal2 spacing rule on the routed top.
+- The RTL is not frozen, so the outlines are not yet in the locked limits.
+- One control mutant (the sample write buffer's full flag without reset) survives because that flag never rises with legal inputs. No test was added for it.
 
 ## Tools
 
