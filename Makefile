@@ -175,3 +175,14 @@ signoff:
 	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu
 	signoff run signoff/avu.toml -j $(THREADS)
 	tests/xcheck/run.sh
+
+# hand-off views of a level: GDS, abstract, timing models, netlist, parasitics per corner and constraints
+.PHONY: handoff-%
+handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views/$$*.lef
+	mkdir -p $(BUILD)/handoff/$*
+	cp $(BUILD)/$*/6_final.gds $(BUILD)/handoff/$*/$*.gds
+	cp $(BUILD)/$*/6_final.v $(BUILD)/handoff/$*/$*.v
+	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib $(BUILD)/handoff/$*/
+	for corner in slow typ fast; do cp $(BUILD)/$*/views_$$corner.spef $(BUILD)/handoff/$*/$*_$$corner.spef; done
+	cp $(MODE_SDCS_$*) $(BUILD)/handoff/$*/
+	cp $(BUILD)/$*/cells_*.rpt $(BUILD)/approved/approved_cells.txt $(BUILD)/approved/dont_use.txt $(BUILD)/handoff/$*/
