@@ -162,3 +162,48 @@ The top was placed again with the reshaped cluster's routed views, scan-stitched
 The register tree is one balanced tree across the die, so every sink follows the slowest branch, the south-edge pocket registers. Hold repair at the fast corner then put 4,578 buffers in, 300 of them behind input ports (R10), mostly behind the south-edge sample ports, whose pocket registers are clocked about 0.5 ns after the mean arrival that the port budgets count from.
 
 Global route was stopped after 31 minutes without converging. It left 5,811 overflow, of which 62 gcells lie in the west end of the corridor to cluster 3 (Metal3 at 77% and Metal5 at 90% of their tracks) and 7 in channel 0, so R6 is not met. Detailed routing was not started. The next attempt must give the pocket and cluster clock pins their own early branch or move the port registers into the strip, and widen the corridor or move lane buses off Metal3.
+
+Checks seen failing
+-------------------
+
+Every check that the project writes was run once on a bad input made for the purpose, in a build folder, and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/check_cells.tcl``
+     - an ``sg13g2_mux4_1`` inserted into the netlist
+     - exit 1, the cell named with its count
+   * - ``flow/approved_cells.tcl``
+     - a missing Liberty, and the SRAM's Liberty in place of the cells'
+     - exit 1, and exit 1 with "rules matched no cell"
+   * - global placement checks
+     - a port name that matches nothing, output delays removed, one SRAM moved onto the other, ``VDDARRAY!`` disconnected
+     - exit 1 in each case, naming the port, the 64 unconstrained endpoints, the overlap and the pin
+   * - ``flow/check_floorplan.tcl`` (cluster)
+     - ``lane_result[63]`` moved to the east edge
+     - exit 1, "not on the north edge"
+   * - ``flow/avu/check_floorplan.tcl``
+     - a cell in the keep-out, channels of 29.84 and 49.84 um, a bank turned to R0, south pins outside their channel, a TopMetal2 spacing violation
+     - exit 1, each named
+   * - ``flow/avu/check_congestion.tcl``
+     - the real overflow of ``avu-grt-1``
+     - exit 1
+   * - ``tests/fma/run.sh``
+     - FMA with ties rounded up, and with the old subnormal-grid flush
+     - 16,714 and 3,960 failures
+   * - ``tests/xcheck/run.sh``
+     - ``op_ready`` without its reset gating, and the queue level without reset
+     - 8 and 46,034 failures; the real RTL also failed it once (a register request taken before the register side's reset), which was fixed
+   * - ``tests/scan/scan_shift.sh``
+     - one scan connection cut in chain 2
+     - 244 mismatches, exit 1
+   * - ``model/gen_cases.py --check``
+     - an edited case file, and a missing one
+     - exit 1
+   * - ``tests/ci.sh``
+     - the top's synthesis step without the cluster's views
+     - "11 passed, 1 failed", exit 1
