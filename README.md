@@ -49,9 +49,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and mutants of both levels, the cluster flow through global placement with its checks, the early sign-off of both levels, the approved-list and floorplan checks, the FMA unit test, the case-file check and the four-state reset check.
+It runs `signoff` on the lock, design and bench of both levels and the mutants of the top's bench, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed` and took about 10 minutes on 15 cores.
 
-Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `views-LEVEL` and the later stages for `LEVEL` = `avu_cluster` or `avu`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off. `build/` is the work folder.
+Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL` and `handoff-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make scan-sim-avu_cluster`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks. `build/` is the work folder, and every stage saves its database there.
 
 ## Layout of the repository
 
