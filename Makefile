@@ -172,8 +172,10 @@ ci:
 signoff:
 	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster scan-sim-avu_cluster
 	signoff run signoff/avu_cluster.toml -j $(THREADS)
+	$(MAKE) em-avu_cluster
 	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu
 	signoff run signoff/avu.toml -j $(THREADS)
+	$(MAKE) em-avu
 	tests/xcheck/run.sh
 
 # hand-off views of a level: GDS, abstract, timing models, netlist, parasitics per corner and constraints
@@ -186,3 +188,9 @@ handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views/$$*.lef
 	for corner in slow typ fast; do cp $(BUILD)/$*/views_$$corner.spef $(BUILD)/handoff/$*/$*_$$corner.spef; done
 	cp $(MODE_SDCS_$*) $(BUILD)/handoff/$*/
 	cp $(BUILD)/$*/cells_*.rpt $(BUILD)/approved/approved_cells.txt $(BUILD)/approved/dont_use.txt $(BUILD)/handoff/$*/
+
+# strap and via currents of the sign-off run's IR analysis against the technology LEF's DC limits
+.PHONY: em-%
+em-%: $(BUILD)/%/6_final.def
+	python3 tests/em/strap_currents.py --tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--def $< --currents $(BUILD)/signoff/$*/ir

@@ -148,7 +148,7 @@ The whole sign-off run then gave SIGNOFF PASS, with these figures (``runs/signof
     coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20
     die 726,947 um2, cell area 324,175 um2, 0 router and 0 DRC markers, LVS clean
 
-The stricter antenna deck of ``signoff help closing`` and the density rules were not run.
+The stricter antenna deck of ``signoff help closing`` and the density rules were not run. ``tests/em/strap_currents.py`` held every supply strap and via of the run's IR analysis to the technology LEF's DC limits, taking the narrowest wire of each layer and one cut per via: the worst is 12.7% of its limit (VSS, Via1 to Via4). The 1,328 segments inside the SRAMs' own Metal4 pins are reported and not held to a limit.
 
 avu-cts-1 and avu-grt-1
 -----------------------
@@ -204,6 +204,9 @@ Every check that the project writes was run once on a bad input made for the pur
    * - ``model/gen_cases.py --check``
      - an edited case file, and a missing one
      - exit 1
+   * - ``tests/em/strap_currents.py``
+     - the cluster's supply currents scaled by 20
+     - "225252 passed, 505 failed", exit 1
    * - ``tests/ci.sh``
      - the top's synthesis step without the cluster's views
      - "11 passed, 1 failed", exit 1

@@ -18,6 +18,7 @@ The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-rout
 | Non-approved cell instances | 0 at every level and stage | 0 (cluster through the final database, top through clock tree) | `avu_cluster-route-2`, `avu-cts-1` |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.629 ns, +0.060 ns | `avu_cluster-route-2` |
 | Cluster static IR drop | at most 1.5% | 0.09% | `avu_cluster-route-2` |
+| Cluster strap and via currents | within the technology LEF's DC limits | 12.7% of the limit at most | `avu_cluster-route-2`, `make em-avu_cluster` |
 | Cluster DRC and LVS | clean | clean | `avu_cluster-route-2` |
 | Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-2` |
 | Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,590 | `avu-cts-1` |
@@ -35,7 +36,7 @@ Closed: the specification and interface (`doc/`), the review table, the RTL of b
 Open:
 - The top's clock tree: one balanced tree across the die pulls every sink to the south-edge port registers (skew 1.86 ns). The port registers or the cluster clock pins need their own branch.
 - The top's corridor to cluster 3 is over capacity on Metal3 and Metal5 at global route (design review R6).
-- The top's detailed route, GDS and whole sign-off run, and the project's own scripts for flat timing across both levels, strap and via currents, and the TopMetal2 spacing rule on the routed top.
+- The top's detailed route, GDS and whole sign-off run, and the project's own scripts for flat timing across both levels and the TopMetal2 spacing rule on the routed top. The strap-current check is written and passes on the cluster; it waits for the top's grid.
 - The RTL is not frozen, so the outlines are not yet in the locked limits.
 - One control mutant (the sample write buffer's full flag without reset) survives because that flag never rises with legal inputs. No test was added for it.
 
