@@ -157,11 +157,11 @@ Reading of the interface chapter
 The testbench and the model read the following points of the interface chapter as stated here.
 
 - "One cycle for each extra gather on a bank" can be read as a sum over the banks of a group or as the largest number on any one bank. The model counts the sum, and where two banks each receive two gathers, ``STALL_CYCLES`` is accepted anywhere from one to two cycles per group.
-- ``STATUS.history_locked`` has no definition beyond its name, so it is checked only where it must be 0 (after reset and when the unit is idle after a FRAME with ``last``).
+- ``STATUS.history_locked`` is checked only where it must be 0 (after reset and when the unit is idle after a FRAME with ``last``).
 - A host that meets a register reset during an access keeps ``reg_req`` high until the register domain is in reset and then lowers it, so it never sees the acknowledge of that access. In one case of ``reset_reg`` it keeps ``reg_req`` high for 30 ``clk_reg`` cycles after the reset instead, and no acknowledge may come.
 - Descriptor bits that the register map does not name are written as 0 and expected to read 0.
 - The unit is assumed to buffer fewer than 24 EMITs (192 results) beyond its queue while ``sample_out_ready`` is low, so that 32 EMITs fill the queue.
-- A FRAME with no active slot has no gather grant, so the end of the sample-input window that it opens is not defined. The next samples are offered only after a FENCE behind it has finished.
+- After a FRAME with no active slot, the next samples are offered only after a FENCE behind it has finished, so the end of its sample-input window is not checked to the cycle.
 
 Not covered
 -----------
