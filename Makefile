@@ -88,7 +88,7 @@ $(BUILD)/%/4_scan.odb $(BUILD)/%/scan_chains.txt &: $(BUILD)/%/4_place.odb flow/
 	$(call level_env,$*) $(openroad) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/$*/4_scan.log
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_scan.odb flow/cts.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*) \
-		$$(wildcard flow/$$*/post_cts.tcl)
+		$$(wildcard flow/$$*/pre_cts.tcl) $$(wildcard flow/$$*/post_cts.tcl)
 	$(call level_env,$*) $(openroad) flow/cts.tcl 2>&1 | tee $(BUILD)/$*/5_cts.log
 
 $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*) \

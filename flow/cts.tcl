@@ -14,6 +14,11 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
+# level's own branches, built ahead of the tree
+if {[file exists $flow_dir/$level/pre_cts.tcl]} {
+    source $flow_dir/$level/pre_cts.tcl
+}
+
 # clock tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -69,6 +69,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - not routed
      - not routed
      - 675,185
+   * - ``avu-cts-2``
+     - top
+     - clock tree (west column on its own branch)
+     - -1.441
+     - -18.827
+     - +0.032
+     - not routed
+     - not routed
+     - 40,723 cells
    * - ``avu-grt-1``
      - top
      - global route, stopped
@@ -210,3 +219,33 @@ Every check that the project writes was run once on a bad input made for the pur
    * - ``tests/ci.sh``
      - the top's synthesis step without the cluster's views
      - "11 passed, 1 failed", exit 1
+
+avu-cts-2
+---------
+
+The arrivals of ``avu-cts-1`` were read by region. The channel pockets hold one register only, so they were not the cause. About 580 registers of the queue, descriptors, sample input and address generators stand in the column west of cluster 0, from y 0 to 1,250 um. On the one register tree they stretched its box over the whole die, so the root and the upper branch points fell into the channel between clusters 1 and 2, and half of the tree ran down a channel and back up. Registers side by side at the west end of the strip hung on different halves: ``frame_cycles[15]`` arrived at 2.76 ns and ``frame_cycles[16]`` at 3.51 ns. Hold repair then put 10 to 15 buffers (about 1.8 ns) into the carry chains of the frame and stall counters, which set the setup miss::
+
+    frame_active -> frame_cycles[28], launch 3.21 ns, capture 2.47 ns, slack -3.557 ns
+
+``flow/avu/pre_cts.tcl`` now puts every clk_core load below the top of the cluster row (161 registers and 8 clock gates) on a driver of its own before the tree is built, halfway up the loads' span, so that the register tree covers only the strip and the bank block. Only the clock-tree stage was run, in a copy of the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-cts-1``
+     - ``avu-cts-2``
+   * - Slow setup WNS / TNS
+     - -3.557 / -69.339 ns
+     - -1.441 / -18.827 ns
+   * - Fast hold WNS
+     - -0.223 ns
+     - +0.032 ns
+   * - Hold buffers
+     - 4,584
+     - 3,007
+   * - Latency spread of the frame counter
+     - 2.74 to 3.51 ns
+     - 2.35 to 2.61 ns
+
+The remaining misses all start at ``sample_out_ready``, a south pin in channel 2, and end in the result registers in the strip, about 1,250 um further north, within the 4.8 ns input budget. The worst is -1.36 ns. The two first-level buffers of the west column's tree drive 16 loads each, over the fanout limit of 8. With the driver at the loads' centroid instead, the result was worse (-1.624 ns, 3,808 hold buffers). The next step is a port register for ``sample_out_ready`` near its pin, or the sample ports moved closer to the strip, and a tree for the west column that keeps to the fanout limit.

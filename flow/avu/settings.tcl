@@ -66,6 +66,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
+# The tree builder leaves a net alone once it holds one of its own buffer cells (CTS-0105), so the driver of the
+# cluster row branch is a cell outside its list.
+set cts_row_branch_cell sg13g2_buf_2
 
 # timing repair
 # The hold margin is below the cluster's, because 0.08 ran hold repair into its buffer limit (RSZ-0060).

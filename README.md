@@ -8,7 +8,7 @@ The picture shows the top after clock tree synthesis in run `avu-cts-1` ([runs/r
 
 ## Status
 
-The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-route-2`). The top `avu` is **not signed off**: it is placed and has a clock tree, but setup misses by 3.6 ns after the tree and global route overflows in the corridor to cluster 3, so it has no routed database or GDS yet. Every open item stands in `signoff/pending`. The figures below come from commit 0abb1b3 and the runs named in [runs/runs.rst](runs/runs.rst).
+The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-route-2`). The top `avu` is **not signed off**: it is placed and has a clock tree, but setup misses by 1.4 ns after the tree and global route overflows in the corridor to cluster 3, so it has no routed database or GDS yet. Every open item stands in `signoff/pending`. The figures below come from commit 0abb1b3 and the runs named in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-rout
 | Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-2` |
 | Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,590 | `avu-cts-1` |
 | Top placed setup slack, slow corner | at least -0.43 ns at placement | -0.042 ns | `avu-cts-1` |
-| Top setup and hold after clock tree | no negative slack | -3.557 ns, -0.223 ns | `avu-cts-1` (open) |
+| Top setup and hold after clock tree | no negative slack | -1.441 ns, +0.032 ns | `avu-cts-2` (open) |
 | Top global route | no overflow in corridor and channels | 62 and 7 gcells over | `avu-grt-1` (open) |
 | Top static IR drop, DRC, LVS | 1.5%, clean, clean | not reached | open |
 
@@ -34,7 +34,7 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top.
 
 Open:
-- The top's clock tree: one balanced tree across the die pulls every sink to the south-edge port registers (skew 1.86 ns). The port registers or the cluster clock pins need their own branch.
+- The top's timing after the clock tree: with the west column on its own branch (`avu-cts-2`) the remaining misses run from `sample_out_ready`, a south pin, to the result registers in the strip 1,250 um away, within the 4.8 ns budget (-1.36 ns).
 - The top's corridor to cluster 3 is over capacity on Metal3 and Metal5 at global route (design review R6).
 - The top's detailed route, GDS and whole sign-off run, and the project's own scripts for flat timing across both levels and the TopMetal2 spacing rule on the routed top. The strap-current check is written and passes on the cluster; it waits for the top's grid.
 - The RTL is not frozen, so the outlines are not yet in the locked limits.
