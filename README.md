@@ -8,7 +8,7 @@ The picture shows the top after clock tree synthesis in run `avu-cts-1` ([runs/r
 
 ## Status
 
-The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-route-2`). The top `avu` is **not signed off**: it is placed and has a clock tree, but setup misses by 1.4 ns after the tree and global route overflows in the corridor to cluster 3, so it has no routed database or GDS yet. Every open item stands in `signoff/pending`. The figures below come from commit 0abb1b3 and the runs named in [runs/runs.rst](runs/runs.rst).
+The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-route-2`). The top `avu` is **not signed off**: it is placed and has a clock tree, but setup misses by 1.4 ns after the tree and global route overflows in the corridor to cluster 3, so it has no routed database or GDS yet. Every open item stands in `signoff/pending`. The cluster's figures come from the flow and RTL of commit 0abb1b3, and the top's from the runs named in [runs/runs.rst](runs/runs.rst), the last of them (`avu-cts-2`) with the flow of commit 047e976.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
