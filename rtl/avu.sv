@@ -30,6 +30,7 @@ module avu (
 );
 
   logic core_reset;
+  logic core_port_reset;
   logic reg_reset;
 
   logic        access_request;
@@ -134,15 +135,17 @@ module avu (
   avu_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .test_mode    (test_mode),
+    .reset        (core_reset),
+    .reset_synced (core_port_reset)
   );
 
   avu_reset_sync u_reg_reset (
     .clk       (clk_reg),
     .rst_n     (rst_reg_n),
-    .test_mode (test_mode),
-    .reset     (reg_reset)
+    .test_mode    (test_mode),
+    .reset        (reg_reset),
+    .reset_synced ()
   );
 
   // register port and queue
@@ -192,6 +195,7 @@ module avu (
   avu_op_queue u_op_queue (
     .clk_core    (clk_core),
     .core_reset  (core_reset),
+    .port_reset  (core_port_reset),
     .scan_en     (scan_en),
     .op_valid    (op_valid),
     .op_ready    (op_ready),
@@ -332,6 +336,7 @@ module avu (
   avu_sample_in u_sample_in (
     .clk_core              (clk_core),
     .core_reset            (core_reset),
+    .port_reset            (core_port_reset),
     .scan_en               (scan_en),
     .sample_in_valid       (sample_in_valid),
     .sample_in_ready       (sample_in_ready),
@@ -522,6 +527,7 @@ module avu (
   avu_sample_out u_sample_out (
     .clk_core           (clk_core),
     .core_reset         (core_reset),
+    .port_reset         (core_port_reset),
     .scan_en            (scan_en),
     .result_reserve     (result_reserve),
     .result_write       (result_write),
@@ -539,6 +545,7 @@ module avu (
   avu_table_load u_table_load (
     .clk_core             (clk_core),
     .core_reset           (core_reset),
+    .port_reset           (core_port_reset),
     .scan_en              (scan_en),
     .load_start           (table_start),
     .load_cluster         (table_cluster),

@@ -1,6 +1,7 @@
 module avu_op_queue (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        port_reset,
   input  logic        scan_en,
   input  logic        op_valid,
   output logic        op_ready,
@@ -17,7 +18,7 @@ module avu_op_queue (
   logic        pop;
   logic [7:0][63:0] entry;
 
-  assign op_ready = ~queue_level[3] & ~core_reset;
+  assign op_ready = ~queue_level[3] & ~port_reset;
   assign queue_valid = queue_level != 4'd0;
   assign push = op_valid & op_ready;
   assign pop = queue_valid & queue_ready;

@@ -1,6 +1,7 @@
 module avu_sample_in (
   input  logic              clk_core,
   input  logic              core_reset,
+  input  logic              port_reset,
   input  logic              scan_en,
   input  logic              sample_in_valid,
   output logic              sample_in_ready,
@@ -83,7 +84,7 @@ module avu_sample_in (
 
   // port register
   assign history_busy = history_clear_request | clear_pending;
-  assign sample_in_ready = ~core_reset & ~frame_window & ~history_busy & ~buffer_full;
+  assign sample_in_ready = ~port_reset & ~frame_window & ~history_busy & ~buffer_full;
   assign accept = sample_in_valid & sample_in_ready;
 
   always_ff @(posedge clk_core) begin

@@ -1,6 +1,7 @@
 module avu_sample_out (
   input  logic         clk_core,
   input  logic         core_reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   input  logic         result_reserve,
@@ -26,6 +27,11 @@ module avu_sample_out (
   logic [3:0]             level;
   logic [3:0]             claimed;
   logic                   port_valid;
+  logic                   port_load;
+  logic                   port_clk;
+  logic                   skid_valid;
+  logic [37:0]            skid_value;
+  logic                   skid_clk;
   logic                   pop;
 
   assign lane_value = strip_result;
@@ -51,8 +57,10 @@ module avu_sample_out (
 
   // pointers and space
   // claimed counts the entries plus the reads still on their way, so an EMIT
-  // read is issued only when its result has a place.
-  assign pop = (level != 4'd0) & (~port_valid | sample_out_ready);
+  // read is issued only when its result has a place. The fifo pops into the
+  // port stage whenever the skid register is free, so sample_out_ready reaches
+  // only the port stage's three enables and not the pointers.
+  assign pop = (level != 4'd0) & ~skid_valid;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -69,25 +77,45 @@ module avu_sample_out (
   end
 
   assign result_space = claimed < 4'(DEPTH);
-  assign result_empty = (claimed == 4'd0) & ~port_valid;
+  assign result_empty = (claimed == 4'd0) & ~port_valid & ~skid_valid;
 
-  // port register
+  // port stage and skid register
+  assign port_load = sample_out_ready | ~port_valid;
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       port_valid <= 1'b0;
-    end else if (pop) begin
-      port_valid <= 1'b1;
-    end else if (sample_out_ready) begin
-      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      port_valid <= skid_valid | pop;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid | pop;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (pop) begin
-      {sample_out_channel, sample_out_data} <= entry[read_pointer];
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_value <= entry[read_pointer];
   end
 
-  assign sample_out_valid = port_valid & ~core_reset;
+  always_ff @(posedge port_clk) begin
+    {sample_out_channel, sample_out_data} <= skid_valid ? skid_value : entry[read_pointer];
+  end
+
+  avu_clock_gate u_skid_gate (
+    .clk         (clk_core),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  avu_clock_gate u_port_gate (
+    .clk         (clk_core),
+    .enable      (port_load & (skid_valid | pop)),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  assign sample_out_valid = port_valid & ~port_reset;
 
 endmodule

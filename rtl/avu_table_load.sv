@@ -1,6 +1,7 @@
 module avu_table_load (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        port_reset,
   input  logic        scan_en,
 
   input  logic        load_start,
@@ -25,7 +26,7 @@ module avu_table_load (
   logic       last_written;
   logic       beat_clk;
 
-  assign table_ready = ready & ~core_reset;
+  assign table_ready = ready & ~port_reset;
   assign write_valid = table_valid & table_ready;
 
   // beat counter
