@@ -56,10 +56,15 @@ set_output_delay {*}$reg_outside -max 9.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # scan and test ports
-set_input_delay {*}$core_outside -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+# chain 7 holds the clk_reg flops, every other chain clk_core flops
+set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$reg_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 # test_mode is static while the clocks run, so it has no budget of its own. It is taken against clk_reg
