@@ -25,3 +25,11 @@ if {[llength $unrouted]} {
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
 write_verilog $level_dir/6_final.v
+
+# parasitics for flat timing, one file a corner
+# The platform has one extraction model, so the three files hold the same nominal values.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow typ fast} {
+    write_spef $level_dir/6_final_$corner.spef
+}

@@ -1,0 +1,224 @@
+foreach name {TIMING_MODE CORNER FLAT_DIR PLATFORM_DIR SDC TOP_NETLIST CLUSTER_NETLIST TOP_SPEF CLUSTER_SPEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FLOW FAIL $name is not set"
+        exit 1
+    }
+}
+set mode $::env(TIMING_MODE)
+set corner $::env(CORNER)
+set flat_dir $::env(FLAT_DIR)
+file mkdir $flat_dir
+set report [file join $flat_dir flat_timing_${mode}_$corner.rpt]
+set summary [file join $flat_dir flat_timing_${mode}_$corner.summary]
+file delete -force $report $summary
+
+proc write_summary {line} {
+    set channel [open $::summary w]
+    puts $channel $line
+    close $channel
+    puts $line
+}
+
+proc flat_fail {message} {
+    write_summary "$::mode $::corner: FAIL ($message)"
+    exit 1
+}
+
+# inputs
+set corner_libs {
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib MACRO_LIBS_SLOW}
+    typ {sg13g2_stdcell_typ_1p20V_25C.lib MACRO_LIBS_TYP}
+    fast {sg13g2_stdcell_fast_1p32V_m40C.lib MACRO_LIBS_FAST}
+}
+if {![dict exists $corner_libs $corner]} {
+    flat_fail "unknown corner $corner"
+}
+lassign [dict get $corner_libs $corner] cell_lib macro_variable
+if {![info exists ::env($macro_variable)] || [string trim $::env($macro_variable)] eq ""} {
+    flat_fail "$macro_variable names no macro Liberty"
+}
+set libs [list $::env(PLATFORM_DIR)/lib/$cell_lib {*}$::env($macro_variable)]
+set missing {}
+foreach file [list {*}$libs $::env(TOP_NETLIST) $::env(CLUSTER_NETLIST) $::env(TOP_SPEF) $::env(CLUSTER_SPEF) $::env(SDC)] {
+    if {![file isfile $file]} {
+        lappend missing $file
+    }
+}
+if {[llength $missing]} {
+    flat_fail "missing [join $missing {, }]"
+}
+
+# libraries and netlists
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $::env(CLUSTER_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -no_black_boxes avu
+if {![sta::network_is_linked]} {
+    flat_fail "avu does not link"
+}
+set clusters [get_cells -quiet -filter "ref_name == avu_cluster" *]
+if {![llength $clusters]} {
+    flat_fail "$::env(TOP_NETLIST) has no avu_cluster instance"
+}
+
+# parasitics, the cluster once for each instance
+# A SPEF of another design loads without error and only warns for each name, so its header and the warnings are
+# checked as well as its age.
+proc load_spef {file design netlist args} {
+    if {[file mtime $file] < [file mtime $netlist]} {
+        flat_fail "$file is older than $netlist"
+    }
+    set channel [open $file r]
+    set header [read $channel 4096]
+    close $channel
+    if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> found]} {
+        flat_fail "$file has no SPEF header"
+    }
+    if {$found ne $design} {
+        flat_fail "$file is a SPEF of $found, not $design"
+    }
+    sta::redirect_string_begin
+    set code [catch {read_spef {*}$args $file} result]
+    set log [sta::redirect_string_end]
+    if {$code} {
+        flat_fail "$file: $result"
+    }
+    set misses [regexp -all -inline -line {^Warning.* not found\.$} $log]
+    if {!$result || [llength $misses]} {
+        flat_fail "$file did not load, [llength $misses] names not found, first [lindex $misses 0]"
+    }
+}
+load_spef $::env(TOP_SPEF) avu $::env(TOP_NETLIST)
+foreach cluster $clusters {
+    load_spef $::env(CLUSTER_SPEF) avu_cluster $::env(CLUSTER_NETLIST) -path [get_full_name $cluster]
+}
+
+# constraints with the built tree
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set code [catch {read_sdc $::env(SDC)} result]
+set log [sta::redirect_string_end]
+puts -nonewline $log
+if {$code} {
+    flat_fail "$::env(SDC): $result"
+}
+set misses [regexp -all -inline -line {^Warning.* not found.*$} $log]
+if {[llength $misses]} {
+    flat_fail "[llength $misses] names in $::env(SDC) match nothing: [lindex $misses 0]"
+}
+foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+        flat_fail "clock [get_name $clock] is ideal"
+    }
+}
+
+# report sections
+set problems {}
+set channel [open $report w]
+puts $channel "flat timing of avu with [llength $clusters] avu_cluster instances, mode $mode, corner $corner"
+puts $channel "top netlist $::env(TOP_NETLIST), parasitics $::env(TOP_SPEF)"
+puts $channel "cluster netlist $::env(CLUSTER_NETLIST), parasitics $::env(CLUSTER_SPEF)"
+puts $channel "constraints $::env(SDC)\n"
+close $channel
+
+proc section {title marker command} {
+    sta::redirect_string_begin
+    uplevel #0 $command
+    set text [sta::redirect_string_end]
+    set channel [open $::report a]
+    puts $channel "$title\n\n$text\n"
+    close $channel
+    if {$marker ne "" && ![regexp -line $marker $text]} {
+        lappend ::problems "section $title missing"
+    }
+    return $text
+}
+
+# slack
+set slack {}
+foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set worst [sta::worst_slack -$side]
+    set total [sta::total_negative_slack -$side]
+    dict set slack $check [format %.3f/%.3f $worst $total]
+    if {$worst < 0} {
+        lappend problems "$check slack negative"
+    }
+}
+section "slack (wns/tns ns)" {^setup } {
+    dict for {check figures} $::slack {
+        puts [format "%-6s %s" $check $figures]
+    }
+}
+
+# annotation
+# Clock-tree dummy loads and unused input ports drive no pin, so they have no parasitics and are left out.
+set annotation [section "parasitic annotation" {^Found \d+ partially unannotated} {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $annotation -> \
+        unannotated_text partial_count]} {
+    flat_fail "parasitic annotation report unreadable"
+}
+set unloaded 0
+set unannotated {}
+foreach name [split [string trim $unannotated_text] \n] {
+    set name [string trim $name]
+    set pin [sta::find_pin $name]
+    set loads 0
+    if {$pin ne "NULL"} {
+        set iterator [$pin connected_pin_iterator]
+        while {[$iterator has_next]} {
+            if {[[$iterator next] is_load]} {
+                incr loads
+            }
+        }
+        $iterator finish
+    }
+    if {$pin ne "NULL" && !$loads} {
+        incr unloaded
+    } else {
+        lappend unannotated $name
+    }
+}
+section "unannotated drivers with loads" {} {
+    puts "[llength $::unannotated] with loads, $::unloaded without"
+    foreach name $::unannotated {
+        puts $name
+    }
+}
+if {[llength $unannotated]} {
+    lappend problems "[llength $unannotated] unannotated drivers"
+}
+if {$partial_count} {
+    lappend problems "$partial_count partially annotated drivers"
+}
+
+# clocks and endpoints
+set setup_log [section "unclocked or unconstrained" {} {check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks}]
+if {[string trim $setup_log] ne ""} {
+    lappend problems "check_setup not clean"
+}
+
+# worst paths
+section "setup endpoints" {^max_delay/setup group clk_core} {
+    report_checks -path_delay max -group_path_count 20 -format end -digits 3
+}
+section "hold endpoints" {^min_delay/hold group clk_core} {
+    report_checks -path_delay min -group_path_count 20 -format end -digits 3
+}
+section "worst setup paths" {^Path Type: max} {
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+}
+section "worst hold paths" {^Path Type: min} {
+    report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+}
+section "electrical violators" {} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+
+set figures "setup [dict get $slack setup] hold [dict get $slack hold] ns"
+if {[llength $problems]} {
+    flat_fail "$figures, [join $problems {, }]"
+}
+write_summary "$mode $corner: PASS ($figures, every loaded net annotated)"
