@@ -109,7 +109,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R5
      - Values match, the descriptor write is acknowledged only after sample input reopens, reads during the FRAME are acknowledged before
    * - ``fma``
-     - 448 multiply-adds through one-tap FRAMEs: the flush boundary cases of the interface chapter, 86 cases near 2^-126, zeros of both signs, infinities, NaNs with payloads, subnormal inputs, overflow, cancellation, single rounding and ties, random operands, and 64 cancellations. In these the addend is the exact negated product of two 12-bit significands, which must give +0, or the rounded negated product of two full significands, as it is or one or two units away. The addend is loaded by a first FRAME with coefficient 1.0 (or -2^-126 times 0.5 for -0). Every lane has its own multiply-add, so the run is repeated eight times with the cases moved one lane further each time, and the coefficients are loaded again for each placement.
+     - 576 multiply-adds through one-tap FRAMEs: the flush boundary cases of the interface chapter, 86 cases near 2^-126, zeros of both signs, infinities, NaNs with payloads, subnormal inputs, overflow, cancellation, single rounding and ties, random operands, and 64 cancellations. In these the addend is the exact negated product of two 12-bit significands, which must give +0, or the rounded negated product of two full significands, as it is or one or two units away. The last 128 cases place the leading bit of the exact sum at every position from the last bit of the product to 73 places above it, and then at random positions, so that normalization is exercised at every shift. Below 23 places the sum is the exact remainder of a cancellation, built from significands of 1 + u and 1 + v (or 2 - v) units, whose product has u v as its low bits. The addend is loaded by a first FRAME with coefficient 1.0 (or -2^-126 times 0.5 for -0). Every lane has its own multiply-add, so the run is repeated eight times with the cases moved one lane further each time, and the coefficients are loaded again for each placement.
      - R9
      - Results match
    * - ``samples``
@@ -117,7 +117,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R4, R5, S2, S3
      - Results match, the FRAME follows its last sample by exactly one edge
    * - ``reset_core``
-     - ``rst_core_n`` for 4 cycles while results stream and operations wait, with a FENCE, an EMIT and two samples offered at the two edges after the pin falls. ``rst_core_n`` for 30 cycles while a TABLE waits for beats, with two beats, a sample and register reads offered. ``rst_core_n`` for 4 cycles in the middle of a FRAME. An access on the operation and sample ports in the first cycle after each reset.
+     - ``rst_core_n`` for 4 cycles while results stream and operations wait, with a FENCE, an EMIT and two samples offered at the two edges after the pin falls. ``rst_core_n`` for 30 cycles while a TABLE waits for beats, with two beats, a sample and register reads offered. ``rst_core_n`` for 4 cycles in the middle of a FRAME. ``rst_core_n`` for 4 cycles while MIXes run in every lane, with a CLEAR and an EMIT of all slots offered in the first cycle after it, so that a lost operation that still wrote an accumulator would show. An access on the operation and sample ports in the first cycle after each reset.
      - R8
      - Results match with the transfers of the discard window without effect, ``FENCE_COUNT``, ``ERROR`` and ``DESC_PTR`` read their reset values, register reads started during the reset are acknowledged after it, the first operation and sample are accepted at the third edge
    * - ``reset_reg``
@@ -129,7 +129,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R8, S5
      - Values and results match
    * - ``corners``
-     - Ignored operation bits set, a buffer that wraps at word 4095, buffers of 64, 32 and 2 words, a pointer written odd, pointers written two steps before they wrap, a FRAME with no slot (every sample of the period missing), FRAMEs with one and two active slots and 1 to 64 taps, a replacing self-MIX, FENCE with ``STATUS.idle``, a FENCE that waits for results held by ``sample_out_ready``, and 32 EMITs behind held results that fill the queue.
+     - Ignored operation bits set, a buffer that wraps at word 4095, buffers of 64, 32 and 2 words, a pointer written odd, pointers written two steps before they wrap, a FRAME with no slot (every sample of the period missing), FRAMEs with one and two active slots and 1 to 64 taps, a replacing self-MIX, a CLEAR of each single slot after a FRAME that fills all eight, each followed by an EMIT of all slots, FENCE with ``STATUS.idle``, a FENCE that waits for results held by ``sample_out_ready``, and 32 EMITs behind held results that fill the queue.
      - S3
      - Results and values match, ``FENCE_COUNT`` stays at 3 while results are held, ``STATUS`` shows a full queue (``queue_level`` 8)
 
@@ -166,4 +166,4 @@ The testbench and the model read the following points of the interface chapter a
 Not covered
 -----------
 
-The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here. Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. Sample input is never closed by a full sample write buffer. The unit writes a sample every cycle in which no FRAME or CLEAR uses the delay-line memory, and these close sample input themselves, so no sequence of legal inputs fills the buffer. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.
+The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here. Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. Sample input is never closed by a full sample write buffer. The unit writes a sample every cycle in which no FRAME or CLEAR uses the delay-line memory, and these close sample input themselves, so no sequence of legal inputs fills the buffer. The reset of the valid bits in a lane's coefficient and operand stages cannot be observed at the ports either. The top drops lane commands from the first cycle of the core reset and the cluster sees the reset two cycles later, so these stages are already empty when it arrives. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.

@@ -630,7 +630,66 @@ def fma_cases(generator):
         if choice >= 0.75:
             a += generator.choice((-2, -1, 1, 2))
         cases.append((x, h, a))
+
+    # the leading bit of the sum at every place from the product's last bit up to
+    # 73 places above it, then at random places, so that normalization meets every shift
+    for position in range(74):
+        cases.append(normalization_case(generator, position, position % 2 == 1))
+    while len(cases) < 9 * 64:
+        cases.append(normalization_case(generator, generator.randrange(74), generator.random() < 0.5))
     return cases
+
+
+def sum_position(x, h, a):
+    last_bit = Fraction(2) ** (((x >> 23) & 0xFF) + ((h >> 23) & 0xFF) - 300)
+    total = abs(bits_value(x) * bits_value(h) + bits_value(a)) / last_bit
+    position = total.numerator.bit_length() - total.denominator.bit_length()
+    return position if Fraction(2) ** position <= total else position - 1
+
+
+def normalization_case(generator, position, addend_larger):
+    """Operands whose exact sum has its leading bit `position` places above the product's last bit.
+
+    Below 23 places the sum is what is left of a cancellation, and it is exact only
+    when the product's low bits are the whole remainder. Significands 1 + u and
+    1 + v (or 2 - v) ulps give a product whose bits above 23 places form an exact
+    addend and whose low bits are u v.
+    """
+    while True:
+        x_exponent = generator.randint(112, 142)
+        h_exponent = generator.randint(112, 142)
+        scale = Fraction(2) ** (x_exponent + h_exponent - 300)
+        if position < 23:
+            u = generator.randint(1, 2 ** (position // 2))
+            v = generator.randint(-(-(2 ** position) // u), (2 ** (position + 1) - 1) // u)
+            larger = addend_larger and position > 0
+            if larger and v % 2:
+                continue
+            x_significand = (1 << 23) + u
+            h_significand = (1 << 24) - v if larger else (1 << 23) + v
+            remainder = -u * v if larger else u * v
+            addend = -(x_significand * h_significand - remainder) * scale
+        elif position < 47:
+            x_significand = generator.randrange(1 << 23, 1 << 24)
+            h_significand = generator.randrange(1 << 23, 1 << 24)
+            remainder = generator.randrange(2 ** position, 2 ** (position + 1))
+            if addend_larger:
+                remainder = -remainder
+            addend = -(x_significand * h_significand - remainder) * scale
+        else:
+            x_significand = generator.randrange(1 << 23, 1 << 24)
+            h_significand = generator.randrange(1 << 23, 1 << 24)
+            addend = generator.choice((-1, 1)) * generator.randrange(2 ** position, 2 ** (position + 1)) * scale
+
+        x_sign = generator.getrandbits(1)
+        h_sign = generator.getrandbits(1)
+        x = (x_sign << 31) | (x_exponent << 23) | (x_significand & 0x7FFFFF)
+        h = (h_sign << 31) | (h_exponent << 23) | (h_significand & 0x7FFFFF)
+        a = float_bits(-addend if x_sign ^ h_sign else addend)
+        if position < 23:
+            assert abs(bits_value(a)) == abs(addend)
+        if sum_position(x, h, a) == position:
+            return x, h, a
 
 
 def random_operand(generator, bits):
@@ -829,6 +888,21 @@ def case_reset_core():
     # coefficient 64 of cluster 1 was the target of the second discarded beat
     case.op(full_frame(advance=False, last=False, base=1))
     case.emit(0xFF)
+
+    # reset while MIXes run in every lane, then CLEAR and EMIT in the first cycle
+    # after it, so that a lost operation writing late would show
+    case.wait_results()
+    case.op(full_frame(advance=False, last=False, taps=4), model=False)
+    for step in range(24):
+        case.op(mix_word(destination=8 * (step % LANES) + step % SLOTS, source=8 * ((step + 3) % LANES) + 2,
+                         gain_address=step % 4), model=False)
+    case.wait_cycles(70)
+    case.put(CMD_RESET_CORE, flags=0x01, argument=4, value=len(case.model.results))
+    case.model.reset_core()
+    case.op(clear_word(0xFF))
+    case.emit(0xFF)
+    case.op(full_frame(advance=False, last=False, taps=4))
+    case.emit(0xFF)
     return case
 
 
@@ -974,6 +1048,14 @@ def case_corners():
     case.emit(0xAB)
     case.op(mix_word(9, 9, 3, replace=True) | 0x0FFF_FFFE_FE00_C0C0)
     case.emit(0x02)
+
+    # a CLEAR of one slot leaves the other seven
+    for slot in range(SLOTS):
+        case.op(full_frame(advance=False, last=False, taps=3, shared=False, base=40 + slot))
+        case.op(clear_word(1 << slot))
+        case.emit(0xFF)
+        for channel, data in case.model.results[-CHANNELS:]:
+            assert (data & 0x7FFFFFFF == 0) == (channel % SLOTS == slot), (slot, channel)
 
     # fence, STATUS and the fence count
     case.op(fence_word() | 0x0FFF_FFFF_FFFF_FFFF)
