@@ -7,6 +7,9 @@ SHELL := /bin/bash
 THREADS ?= 4
 PLACE_DENSITY ?= 0.60
 CLOCK_PERIOD ?= 8.68
+# Synthesis of the top skips the generic ABC pass ahead of cell mapping. That pass turned the counters and pointer
+# sums into ripple chains (frame_cycles: 9.5 ns once placed), and the cell mapping keeps whatever structure it gets.
+SYNTH_OPTIONS_avu := -noabc
 BUILD ?= build
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -71,7 +74,7 @@ check-cells-%: $(BUILD)/%/cells_synth.rpt $(BUILD)/%/cells_place.rpt ;
 
 $(BUILD)/%/1_synth.v: flow/synth.tcl $(DONT_USE) $$(RTL_$$*)
 	mkdir -p $(BUILD)/$*
-	$(call level_env,$*) RTL="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	$(call level_env,$*) RTL="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD=$(CLOCK_PERIOD) SYNTH_OPTIONS="$(SYNTH_OPTIONS_$*)" \
 		MACRO_LIBS_SLOW="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_SLOW_$*))" yosys -c flow/synth.tcl -l $(BUILD)/$*/1_synth.log > /dev/null
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl $(common_scripts) \
@@ -98,7 +101,8 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl $(common_script
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scripts) flow/$$*/settings.tcl
 	$(call level_env,$*) $(openroad) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def &: $(BUILD)/%/5_route.odb flow/final.tcl $(common_scripts) \
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final_slow.spef \
+		$(BUILD)/%/6_final_typ.spef $(BUILD)/%/6_final_fast.spef &: $(BUILD)/%/5_route.odb flow/final.tcl $(common_scripts) \
 		flow/$$*/settings.tcl $$(SDC_$$*)
 	$(call level_env,$*) $(openroad) flow/final.tcl 2>&1 | tee $(BUILD)/$*/6_final.log
 
@@ -175,7 +179,7 @@ signoff:
 	$(MAKE) em-avu_cluster
 	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu
 	signoff run signoff/avu.toml -j $(THREADS)
-	$(MAKE) em-avu
+	$(MAKE) em-avu tm2-avu flat-timing
 	tests/xcheck/run.sh
 
 # hand-off views of a level: GDS, abstract, timing models, netlist, parasitics per corner and constraints
@@ -194,3 +198,44 @@ handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views/$$*.lef
 em-%: $(BUILD)/%/6_final.def
 	python3 tests/em/strap_currents.py --tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
 		--def $< --currents $(BUILD)/signoff/$*/ir
+
+# TopMetal2 wide-metal spacing (TM2.bR) of the top's final layout, which the sign-off run does not measure
+PYTHON_EXE ?= python3
+.PHONY: tm2-avu
+tm2-avu: $(BUILD)/avu/6_final.gds
+	$(PYTHON_EXE) tests/tm2/tm2_spacing.py --gds $< --top avu 2>&1 | tee $(BUILD)/avu/tm2_spacing.log
+
+# flat timing in sta, one session for each mode and corner, because a session with several corners mixes their latencies
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_CORNERS ?= slow typ fast
+FLAT_TOP_NETLIST ?= $(BUILD)/avu/6_final.v
+FLAT_CLUSTER_NETLIST ?= $(BUILD)/avu_cluster/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD)/avu/6_final_%.spef
+FLAT_CLUSTER_SPEF ?= $(BUILD)/avu_cluster/views_%.spef
+flat_macro_libs = $(sort $(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_$1_avu) $(MACRO_LIBS_$1_avu_cluster)))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_CLUSTER_NETLIST) flow/flat_timing.tcl $(MODE_SDCS_avu) \
+		$(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_TOP_SPEF) $(FLAT_CLUSTER_SPEF)))
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/flat_timing_*.summary
+	status=0; \
+	for sdc in $(MODE_SDCS_avu); do \
+		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+		for corner in $(FLAT_CORNERS); do \
+			TIMING_MODE=$$mode CORNER=$$corner SDC=$$sdc FLAT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+			TOP_NETLIST=$(FLAT_TOP_NETLIST) CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+			TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) CLUSTER_SPEF=$(subst %,$$corner,$(FLAT_CLUSTER_SPEF)) \
+			MACRO_LIBS_SLOW="$(call flat_macro_libs,SLOW)" MACRO_LIBS_TYP="$(call flat_macro_libs,TYP)" \
+			MACRO_LIBS_FAST="$(call flat_macro_libs,FAST)" \
+			sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl 2>&1 \
+				| tee $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log || status=1; \
+		done; \
+	done; \
+	for sdc in $(MODE_SDCS_avu); do \
+		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+		for corner in $(FLAT_CORNERS); do \
+			cat $(FLAT_DIR)/flat_timing_$${mode}_$$corner.summary 2>/dev/null || echo "$$mode $$corner: FAIL (no result)"; \
+		done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; exit 1; fi

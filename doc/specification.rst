@@ -103,7 +103,7 @@ Units
    * - Sample output, table load
      - ``avu_sample_out``, ``avu_table_load``
      - top
-     - Result FIFO and port register, table port register
+     - Result FIFO, skid register and port register, table port register
    * - Lane
      - ``avu_lane``, ``avu_fma``, ``avu_accumulator_file``
      - cluster
@@ -203,7 +203,7 @@ Clocks and resets
 
 ``clk_core`` comes from the audio PLL (2,400 times 48 kHz) and ``clk_reg`` is asynchronous to it. ``clk_core`` is built as a top-level tree that drives the four cluster clock pins, the eight banks and the top's registers. Each cluster builds its own tree, and the top balances against the latency in the cluster's timing models. The bank clocks arrive early relative to their read registers, because the 6.4 ns read leaves about 1.5 ns for the path to the read register once derates and uncertainty are taken. ``clk_reg`` has its own small tree at the west edge. The fanout limit of 8 of the cell library binds the trees.
 
-Each reset pin is synchronized by two plain flops in its own domain. Every flop's reset pin is tied inactive, so reset inside the design is synchronous. In test mode the pin drives the reset directly, so that scan controls it.
+Each reset pin is synchronized by two plain flops in its own domain. Every flop's reset pin is tied inactive, so reset inside the design is synchronous. In test mode the pin drives the reset directly, so that scan controls it. The masks that hold the ready and valid outputs low during reset always take the synchronized reset, so that no output port has a combinational path from a reset pin in test mode.
 
 Only the register port crosses between the domains. Its request and acknowledge levels pass through ``avu_sync``. Address, direction, write data and read data are held stable while the level that qualifies them is high, so they cross without synchronizers and are bounded by a maximum delay of one ``clk_core`` period.
 
@@ -249,7 +249,7 @@ The narrowest cluster is too tall for the top. Its row, with the 20 um halo and 
    * - Term
      - Value
    * - Top cells after scan replacement, at 54%
-     - 479,847 / 0.54 = 888,606 um2
+     - 481,168 / 0.54 = 891,052 um2 (synthesis of commit 5b416be)
    * - Four clusters with 20 um halos
      - 4 x 629.92 x 1,272.28 = 3,205,738 um2
    * - Eight banks with 5 um halos
@@ -262,6 +262,16 @@ The narrowest cluster is too tall for the top. Its row, with the 20 um halo and 
      - 100.3 um to spare
    * - Cluster row and corridor in height
      - 30.7 um to spare, with a corridor of 90.7 um
+   * - Bank block, four columns with 30 um gaps, 40 um clear of the keep-out
+     - 4 x 416.64 + 3 x 30 = 1,756.56 um wide, from x = 168.00 um
+   * - Bank channel, for the channel units' share of the cells at 54%
+     - 103,771 / (0.54 x 1,756.56) = 109.4 um, 111.06 um on the row grid
+   * - Strip between bank block and cluster row
+     - 224.48 um
+
+The 30 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out.
+
+The corridor is blocked through global placement and opened afterwards for repair and clock buffers. Cluster 3's interface registers and the sample output buffer then sit west of the keep-out line, and 170 nets cross into the corridor at cluster 3's west halo (run ``avu-cts-7``), for about 370 horizontal tracks on Metal3 and Metal5 at the global router's derating. Placed in the corridor, their inputs crossed it instead of their outputs (373 nets), and global route overflowed there and through the keep-out.
 
 Clusters route signals on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1. The top may use Metal1 to TopMetal2.
 

@@ -46,6 +46,14 @@ repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 
+# Legalizing the hold buffers moves their neighbours too, so a level with many can repair setup once more on
+# legal positions.
+if {[info exists setup_repair_after_legalization] && $setup_repair_after_legalization} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

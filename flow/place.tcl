@@ -17,7 +17,18 @@ set_global_routing_layer_adjustment [join $route_layers -] 0.3
 
 # global placement
 remove_buffers
+
+# A level whose flops mostly lack a reset gets its tie cells here, one for each tied pin, so that global placement
+# makes room for them. Added after placement, the top's 4,954 tie cells (36,000 um2) moved their neighbours by
+# 12 um on average and set the worst path 1.5 ns back.
+if {[info exists tie_cells_before_placement] && $tie_cells_before_placement} {
+    repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+    repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+}
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+if {[file exists $flow_dir/$level/post_global_place.tcl]} {
+    source $flow_dir/$level/post_global_place.tcl
+}
 estimate_parasitics -placement
 check_macros
 write_db $level_dir/3_gpl.odb

@@ -34,7 +34,7 @@ hierarchy -check -top $level
 synth -top $level -flatten -run begin:fine
 opt -purge
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$sr t:\$adff t:\$adffe t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre
-synth -top $level -run fine:abc
+synth -top $level {*}$::env(SYNTH_OPTIONS) -run fine:abc
 opt -fast
 
 # registers keep their rtl names

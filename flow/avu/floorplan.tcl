@@ -111,8 +111,8 @@ dict for {index inst} $clusters {
 # bank block against the keep-out, two rows with their pin edges facing the channel
 set bank_pitch [expr {$bank_width + $bank_gap}]
 set block_width [expr {4 * $bank_width + 3 * $bank_gap}]
-set block_x [snap_down [expr {$keepout_x - $bank_halo - $block_width}] $site_width]
-set bank_channel [expr {max($bank_channel_minimum, $channel_area / ($core_utilization * $block_width))}]
+set block_x [snap_down [expr {$keepout_x - $bank_east_gap - $block_width}] $site_width]
+set bank_channel [expr {max($bank_channel_minimum, $channel_area / ($bank_channel_utilization * $block_width))}]
 set north_y [expr {$core_y0 + [snap_down [expr {$core_y1 - $bank_height - $core_y0}] $row_height]}]
 set south_y [expr {$core_y0 + [snap_down [expr {$north_y - $bank_channel - $bank_height - $core_y0}] $row_height]}]
 set bank_channel [expr {$north_y - $south_y - $bank_height}]
@@ -227,6 +227,13 @@ for {set channel 0} {$channel < $cluster_count - 1} {incr channel} {
     odb::dbBlockage_create $block $left [expr {round(($core_y0 + $channel_pocket_rows * $row_height) * $dbu)}] \
         [expr {$left + $spine_sites * round($site_width * $dbu)}] [expr {round(($core_y0 + $spine_rows * $row_height) * $dbu)}]
 }
+
+# The corridor is blocked through global placement, so that cluster 3's interface registers and the sample output
+# buffer are placed west of the keep-out line. Placed in the corridor, their inputs crossed it instead of their
+# outputs, and global route overflowed there and through the keep-out.
+odb::dbBlockage_create $block [expr {round($keepout_x * $dbu)}] [expr {round($cluster_top * $dbu)}] \
+    [[$block getDieArea] xMax] [expr {round($keepout_y * $dbu)}]
+
 
 # pins spread evenly along an edge, alternating between two layers
 proc pin_line {names edge first last layers} {

@@ -22,10 +22,19 @@ set channel_spine_width 14.4
 # delay-line banks in two rows of four, pin edges facing the bank channel
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set bank_halo 5.0
-set bank_gap 10.0
+# Gaps of 30 um carry the crossbar's lane buses down through the south row on Metal2 and Metal4. With 10 um
+# gaps the block's middle overflowed at global route.
+set bank_gap 30.0
+# A gap between the east column and the keep-out joins the east end of the bank channel to the strip. Without it
+# the channel ended at the keep-out, and nets from there to cluster 3 were routed through the keep-out.
+set bank_east_gap 40.0
 set bank_orientations {north R0 south MX}
 set bank_channel_minimum 60.0
+set bank_channel_utilization 0.54
 set bank_channel_units {u_delay_memory.* u_bank_arbiter.* u_crossbar.* g_lane*.u_addr_gen.*}
+
+# placement
+set tie_cells_before_placement 1
 
 # pins
 set west_pin_layers {Metal3 Metal5}
@@ -69,16 +78,21 @@ set cts_buffer_distance 300
 # The tree builder leaves a net alone once it holds one of its own buffer cells (CTS-0105), so the driver of the
 # cluster row branch is a cell outside its list.
 set cts_row_branch_cell sg13g2_buf_2
+set cluster_clock_levels_up 3
+set cluster_clock_buffer sg13g2_buf_8
 
 # timing repair
 # The hold margin is below the cluster's, because 0.08 ran hold repair into its buffer limit (RSZ-0060).
 set setup_margin 0.05
 set hold_margin 0.05
+set setup_repair_after_legalization 1
 set slew_margin 20
 set cap_margin 20
 
 # global routing
-set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Overall demand is near half of the tracks but crowds the strip, the bank channel and the corridor, so the
+# derating stays light. With 0.5 and 0.4 on Metal2 and Metal3 the diagnostic route overflowed twice as much.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set antenna_iterations 5
 set antenna_margin 30
 
