@@ -8,13 +8,19 @@ if {![grt::have_routes]} {
 
 # detailed routing
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-detailed_route -output_drc $level_dir/5_route_drc.rpt -output_maze $level_dir/5_route_maze.log -drc_report_iter_step 5 -verbose 1
+set route_options {}
+if {[info exists detail_route_iterations]} {
+    lappend route_options -droute_end_iter $detail_route_iterations
+}
+detailed_route -output_drc $level_dir/5_route_drc.rpt -output_maze $level_dir/5_route_maze.log -drc_report_iter_step 5 -verbose 1 \
+    {*}$route_options
 
 # antennas left by the router
+set antenna_rounds [expr {[info exists detail_route_antenna_rounds] ? $detail_route_antenna_rounds : $antenna_iterations}]
 set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
+while {[check_antennas] && $round < $antenna_rounds} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $level_dir/5_route_drc.rpt -output_maze $level_dir/5_route_maze.log -verbose 1
+    detailed_route -output_drc $level_dir/5_route_drc.rpt -output_maze $level_dir/5_route_maze.log -verbose 1 {*}$route_options
     incr round
 }
 check_antennas -report_file $level_dir/5_route_antennas.rpt

@@ -18,7 +18,9 @@ set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $level_dir/5_grt_congestion.rpt
+# overflow that remains is reported and checked by the level's own congestion check, not fatal here
+set congestion_iterations [expr {[info exists global_route_iterations] ? $global_route_iterations : 100}]
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $level_dir/5_grt_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 flow_timing_report [file join $level_dir 5_grt_before_repair.rpt]
 

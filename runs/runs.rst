@@ -87,6 +87,42 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 5,811
      - not routed
      - 43,108 cells
+   * - ``avu_cluster-route-3``
+     - cluster
+     - rebuilt from the clock tree on the current flow, GDS, full sign-off: SIGNOFF PASS
+     - +0.664
+     - 0
+     - +0.061
+     - 0
+     - 0 (router), 0 (KLayout deck)
+     - 324,190
+   * - ``avu-cts-6``
+     - top
+     - clock tree (tie cells before placement)
+     - -0.183
+     - -0.531
+     - -0.012
+     - 253,145 (diagnostic)
+     - not routed
+     - 3,325 hold buffers
+   * - ``avu-cts-7``
+     - top
+     - clock tree (bank channel at 54%, west column open)
+     - -0.561
+     - -7.444
+     - -0.085
+     - 37,477 (diagnostic)
+     - not routed
+     - 4,800 hold buffers
+   * - ``avu-cts-9``
+     - top
+     - clock tree (west column below 700 um blocked through placement)
+     - -0.093
+     - -0.229
+     - +0.036
+     - 39,185 (diagnostic)
+     - not routed
+     - 3,589 hold buffers
 
 avu_cluster-place-1
 -------------------
@@ -213,6 +249,15 @@ Every check that the project writes was run once on a bad input made for the pur
    * - ``model/gen_cases.py --check``
      - an edited case file, and a missing one
      - exit 1
+   * - ``flow/flat_timing.tcl``
+     - a missing top SPEF, the cluster's SPEF as the top's, a top SPEF with 200 nets removed, the SRAM Liberty missing, hold checks removed from the SDC
+     - exit 1 in each case, naming the SPEF, the 199 unannotated drivers, the unlinked design and the missing report section
+   * - ``tests/tm2/tm2_spacing.py``
+     - a strap moved to 4 um from its neighbour over 60 um, a 10 um line at 4.9 um, a 4 um line at 4 um from a strap, a GDS without TopMetal2, a truncated GDS
+     - exit 1 with the three violations (and none for lines at exactly 5.0 um, a run of exactly 50 um, or two 4 um lines at 3 um), exit 2 for the bad files
+   * - ``model/gen_cases.py`` (new corner and fma cases)
+     - a CLEAR case where a second slot reads zero, an fma addend that is not exact
+     - exit 1 in each case
    * - ``tests/em/strap_currents.py``
      - the cluster's supply currents scaled by 20
      - "225252 passed, 505 failed", exit 1
@@ -249,3 +294,40 @@ The arrivals of ``avu-cts-1`` were read by region. The channel pockets hold one 
      - 2.35 to 2.61 ns
 
 The remaining misses all start at ``sample_out_ready``, a south pin in channel 2, and end in the result registers in the strip, about 1,250 um further north, within the 4.8 ns input budget. The worst is -1.36 ns. The two first-level buffers of the west column's tree drive 16 loads each, over the fanout limit of 8. With the driver at the loads' centroid instead, the result was worse (-1.624 ns, 3,808 hold buffers). The next step is a port register for ``sample_out_ready`` near its pin, or the sample ports moved closer to the strip, and a tree for the west column that keeps to the fanout limit.
+
+avu-grt-d1 to avu-cts-8: congestion and the placement of the port logic
+------------------------------------------------------------------------
+
+A diagnostic global route of ``avu-cts-2`` (20 congestion iterations, congestion allowed, the flow's derating) was mapped in 100 um bins. Of 18,421 overflow, 11,000 lay in gcells of zero capacity, in the keep-out and over cluster 3, and 8,600 in the middle of the bank block. 373 nets crossed the keep-out line below it, for about 310 horizontal tracks, because the sample output FIFO (304 flops) and cluster 3's interface registers had been placed in the corridor, where their inputs and not their outputs crossed into it. The middle of the bank block had only 10 um gaps through the south row for the crossbar's lane buses.
+
+The fixes came in steps, each judged after the clock tree or at a diagnostic global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``avu-place-2``
+     - corridor blocked through placement, sample output skid register (RTL), 30 um bank gaps
+     - port-stage registers legalized up to 1.2 mm away, placement WNS -0.531 ns
+   * - ``avu-cts-3``
+     - corridor opened after global placement, west column blocked below 700 um
+     - placement +0.050 ns; after the tree -3.634 ns, because legalizing 3,117 hold buffers and 4,954 tie cells raised wirelength by 37%
+   * - ``avu-cts-4``
+     - cluster clock pins three levels up the macro tree
+     - 2,599 hold buffers, almost none at cluster inputs; -1.535 ns on ``frame_cycles``, a 32-bit ripple chain
+   * - ``avu-cts-5``
+     - synthesis without the generic ABC pass
+     - the counter is 4.5 ns unplaced instead of 23.6 ns; setup repair after legalization started from -4.857 ns
+   * - ``avu-cts-6``
+     - tie cells before global placement
+     - -0.183 ns, fast hold -0.012 ns, 3,325 hold buffers; diagnostic route 253,145 overflow, because the strip had lost 19 um to the bank channel and the west logic was packed into it
+   * - ``avu-cts-7``
+     - bank channel back at 54%, west column open
+     - -0.561 ns, fast hold -0.085 ns; diagnostic route 37,477, and 16,769 with lighter derating (Metal2 0.3, Metal3 0.2, above 0.1); 170 nets into the corridor
+   * - ``avu-cts-8``
+     - bank block 40 um clear of the keep-out, cells out of the keep-out before legalization, lighter derating in the flow
+     - placement +0.002 ns; after the tree -2.007 ns (address generator), fast hold -0.301 ns, 6,032 hold buffers
+
+The remaining overflow of ``avu-cts-7`` lay in the middle of the bank channel (the crossbar) and in the keep-out, where nets from cluster 3 ran north to result registers that global placement had put at the channel's east end, which then ended against the keep-out. The number of hold buffers moves between 2,600 and 6,000 from run to run with the clock tree, mostly on scan paths and behind ``scan_en``. Global route of ``avu-cts-8`` is recorded below.

@@ -234,6 +234,8 @@ for {set channel 0} {$channel < $cluster_count - 1} {incr channel} {
 odb::dbBlockage_create $block [expr {round($keepout_x * $dbu)}] [expr {round($cluster_top * $dbu)}] \
     [[$block getDieArea] xMax] [expr {round($keepout_y * $dbu)}]
 
+odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round(([lindex $cluster_x 0] - $cluster_halo) * $dbu)}] [expr {round($west_column_open_height * $dbu)}]
 
 # pins spread evenly along an edge, alternating between two layers
 proc pin_line {names edge first last layers} {

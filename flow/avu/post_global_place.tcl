@@ -1,16 +1,19 @@
-# corridor open to repair buffers, spines stay blocked until the clock tree
+# corridor and west column open to repair buffers, spines stay blocked until the clock tree
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set opened 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] < [$die yMax]} {
+    set corridor [expr {[$box xMax] == [$die xMax] && [$box yMax] < [$die yMax]}]
+    set west_column [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}]
+    if {$corridor || $west_column} {
         odb::dbBlockage_destroy $blockage
         incr opened
     }
 }
-if {$opened != 1} {
-    flow_fail "expected one corridor blockage, found $opened"
+if {$opened != 2} {
+    flow_fail "expected the corridor and west column blockages, found $opened"
 }
 
 # Global placement can leave a cell pulled toward cluster 3 inside the keep-out, out of the legalizer's reach.

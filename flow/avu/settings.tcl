@@ -18,6 +18,9 @@ set channel_width 40.0
 set corridor_minimum 60.0
 set channel_pocket_rows 8
 set channel_spine_width 14.4
+# The west column below this height is blocked through global placement. Cells placed there lay 600 um and more
+# from any of their pins, and their nets crossed the cluster row where it has no tracks.
+set west_column_open_height 700.0
 
 # delay-line banks in two rows of four, pin edges facing the bank channel
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -93,8 +96,17 @@ set cap_margin 20
 # Overall demand is near half of the tracks but crowds the strip, the bank channel and the corridor, so the
 # derating stays light. With 0.5 and 0.4 on Metal2 and Metal3 the diagnostic route overflowed twice as much.
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# After 30 rounds the top's remaining overflow is left to detailed routing, to bound the run time. A round took
+# about 15 s in the diagnostic routes, and the stock 100 rounds had not ended after 30 minutes in avu-grt-1.
+set global_route_iterations 30
 set antenna_iterations 5
 set antenna_margin 30
+
+# detailed routing
+# Both are bounded so that the top reaches a routed database and a GDS with whatever violations remain, which the
+# router's report then lists.
+set detail_route_iterations 10
+set detail_route_antenna_rounds 1
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
