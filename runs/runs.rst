@@ -331,3 +331,9 @@ The fixes came in steps, each judged after the clock tree or at a diagnostic glo
      - placement +0.002 ns; after the tree -2.007 ns (address generator), fast hold -0.301 ns, 6,032 hold buffers
 
 The remaining overflow of ``avu-cts-7`` lay in the middle of the bank channel (the crossbar) and in the keep-out, where nets from cluster 3 ran north to result registers that global placement had put at the channel's east end, which then ended against the keep-out. The number of hold buffers moves between 2,600 and 6,000 from run to run with the clock tree, mostly on scan paths and behind ``scan_en``. Global route of ``avu-cts-8`` is recorded below.
+
+avu-grt-2
+---------
+
+Global route of ``avu-cts-9`` in the flow, with the lighter derating and 30 congestion rounds, left 9,070 overflow: 6,219 over the south bank row and the bank channel, where the crossbar's lane buses come down to the strip between and over the banks, and 2,851 in gcells of zero capacity in the keep-out, on nets from cluster 3 and the corridor to registers at the channel's east end. The corridor itself stayed within its tracks, and nothing was routed over the cluster row. Estimated on these routes, the worst setup path before repair was -32 ns, on a few nets of 0.7 to 0.9 pF that the router had detoured around the keep-out (sample output FIFO entries to their read multiplexer). Repair with global-route parasitics inserted 514 buffers for slew and capacitance and left setup at -2.132 ns before hold repair. The congestion check of the flow was not run on this route.
+

@@ -4,41 +4,41 @@ Fling-AVU is a four-cluster FP32 audio vector unit for an automotive zone-audio 
 
 ![Top-level placement](runs/avu_placed.png)
 
-The picture shows the top after clock tree synthesis in run `avu-cts-1` ([runs/runs.rst](runs/runs.rst)): bank block in the north-west, keep-out in the north-east, the four clusters along the south edge, standard cells coloured by unit.
+The picture shows the top after clock tree synthesis in run `avu-cts-9` ([runs/runs.rst](runs/runs.rst)): bank block in the north-west, keep-out in the north-east, the four clusters along the south edge, standard cells coloured by unit.
 
 ## Status
 
-The cluster `avu_cluster` is **signed off** (SIGNOFF PASS, run `avu_cluster-route-2`). The top `avu` is **not signed off**: it is placed and has a clock tree, but setup misses by 1.4 ns after the tree and global route overflows in the corridor to cluster 3, so it has no routed database or GDS yet. Every open item stands in `signoff/pending`. The cluster's figures come from the flow and RTL of commit 0abb1b3, and the top's from the runs named in [runs/runs.rst](runs/runs.rst), the last of them (`avu-cts-2`) with the flow of commit 047e976.
+The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run on the cluster rebuilt with the current flow (run `avu_cluster-route-3`, flow of commit ea9c41f, which is unchanged for the cluster since). The top `avu` is **not signed off**. Its placement and clock tree now meet their targets within 0.1 ns (run `avu-cts-9`), but global route still leaves overflow in the south bank row and in the keep-out, and the top has no clean detailed route. Every open item stands in `signoff/pending`. The top's figures come from the runs named in [runs/runs.rst](runs/runs.rst), the last of them with the flow of commit 3d447cb.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | bench `workload` |
 | Bench runs on RTL | all pass | 12 of 12 | `signoff --only design,bench` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 19 of 20 | `avu_cluster-route-2` |
-| Non-approved cell instances | 0 at every level and stage | 0 (cluster through the final database, top through clock tree) | `avu_cluster-route-2`, `avu-cts-1` |
-| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.629 ns, +0.060 ns | `avu_cluster-route-2` |
-| Cluster static IR drop | at most 1.5% | 0.09% | `avu_cluster-route-2` |
-| Cluster strap and via currents | within the technology LEF's DC limits | 12.7% of the limit at most | `avu_cluster-route-2`, `make em-avu_cluster` |
-| Cluster DRC and LVS | clean | clean | `avu_cluster-route-2` |
-| Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-2` |
-| Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,590 | `avu-cts-1` |
-| Top placed setup slack, slow corner | at least -0.43 ns at placement | -0.042 ns | `avu-cts-1` |
-| Top setup and hold after clock tree | no negative slack | -1.441 ns, +0.032 ns | `avu-cts-2` (open) |
-| Top global route | no overflow in corridor and channels | 62 and 7 gcells over | `avu-grt-1` (open) |
+| Coverage | 90% lines and branches | 100% and 100% | `avu_cluster-route-3` |
+| Mutants (all, control) | 26 of 30 and 14 of 20 | cluster 30 of 30 and 18 of 20, top 30 of 30 and 19 of 20 | `signoff --only mutants` after the bench's new cases |
+| Non-approved cell instances | 0 at every level and stage | 0 (cluster through the final database, top through clock tree) | `avu_cluster-route-3`, `avu-cts-9` |
+| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.664 ns, +0.061 ns | `avu_cluster-route-3` |
+| Cluster static IR drop | at most 1.5% | 0.09% | `avu_cluster-route-3` |
+| Cluster strap and via currents | within the technology LEF's DC limits | 12.7% of the limit at most | `avu_cluster-route-3`, `make em-avu_cluster` |
+| Cluster DRC and LVS | clean | clean | `avu_cluster-route-3` |
+| Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-3` |
+| Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,115 | `avu-cts-9` |
+| Top placed setup slack, slow corner | at least -0.43 ns at placement | +0.205 ns | `avu-cts-9` |
+| Top setup and hold after clock tree | no negative slack | -0.093 ns, +0.036 ns | `avu-cts-9` (open) |
+| Top global route | no overflow in corridor and channels | none over the corridor's tracks; about 9,000 overflow left after 30 rounds, 2,851 of it through the keep-out | `avu-grt-2` (open) |
 | Top static IR drop, DRC, LVS | 1.5%, clean, clean | not reached | open |
 
 Power and IR figures rest on the kit's SRAM Liberty, and the power figure is taken at the typical corner on the bench's workload.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top.
+Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top. The project's own checks for flat timing across both levels (`make flat-timing`) and the TopMetal2 wide-spacing rule (`make tm2-avu`) are written and were seen failing on bad inputs.
 
 Open:
-- The top's timing after the clock tree: with the west column on its own branch (`avu-cts-2`) the remaining misses run from `sample_out_ready`, a south pin, to the result registers in the strip 1,250 um away, within the 4.8 ns budget (-1.36 ns).
-- The top's corridor to cluster 3 is over capacity on Metal3 and Metal5 at global route (design review R6).
-- The top's detailed route, GDS and whole sign-off run, and the project's own scripts for flat timing across both levels and the TopMetal2 spacing rule on the routed top. The strap-current check is written and passes on the cluster; it waits for the top's grid.
-- The RTL is not frozen, so the outlines are not yet in the locked limits.
-- One control mutant (the sample write buffer's full flag without reset) survives because that flag never rises with legal inputs. No test was added for it.
+- The top's routing. Global route leaves overflow over the south bank row, where the crossbar's lane buses come down to the strip, and through the keep-out, where nets from cluster 3 run north to registers that placement put at the bank channel's east end (design review R6). The corridor itself is within its tracks.
+- The top's detailed route, GDS and whole sign-off run, and with them the flat timing, TopMetal2 spacing and strap-current checks on the top.
+- Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
+- The RTL is not frozen, so the outlines are not yet in the locked limits, and coverage is not yet part of CI.
 
 ## Tools
 
