@@ -337,3 +337,45 @@ avu-grt-2
 
 Global route of ``avu-cts-9`` in the flow, with the lighter derating and 30 congestion rounds, left 9,070 overflow: 6,219 over the south bank row and the bank channel, where the crossbar's lane buses come down to the strip between and over the banks, and 2,851 in gcells of zero capacity in the keep-out, on nets from cluster 3 and the corridor to registers at the channel's east end. The corridor itself stayed within its tracks, and nothing was routed over the cluster row. Estimated on these routes, the worst setup path before repair was -32 ns, on a few nets of 0.7 to 0.9 pF that the router had detoured around the keep-out (sample output FIFO entries to their read multiplexer). Repair with global-route parasitics inserted 514 buffers for slew and capacitance and left setup at -2.132 ns before hold repair. The congestion check of the flow was not run on this route.
 
+A probe of detailed routing was started from the 20-round diagnostic route of ``avu-cts-9`` (39,185 overflow, no repair, no diodes at the cluster pins), with 6 threads and the flow's ``flow/detail_route.tcl``. Its first round ended with 223,637 violations after 22 minutes, and it was stopped there. Detailed routing of the top therefore waits for a global route with almost no overflow. 624 nets cross the south bank row between the bank channel and the strip, against roughly 1,500 vertical tracks in the gaps, west of the block and on TopMetal1 over the banks. The overflow there comes from how these nets reach the gaps and the TopMetal1 tracks through a crowded channel and strip, not from the count alone. The next attempt must keep the sample output FIFO and cluster 3's result registers out of the bank channel's east end, and give the crossbar's lane buses more vertical room through the south row.
+
+One more placement was tried (``avu-cts-10``, 6 threads): the channel spines opened right after global placement instead of after the tree, and the gap east of the bank block kept free of cells until the tree, because in ``avu-cts-9`` the buffers on the sample output nets had been legalized into that gap, 400 um north of their flops, and their nets crossed the keep-out. Timing after the tree was about the same (-0.189 ns, fast hold +0.034 ns, 3,110 hold buffers), but the 20-round diagnostic route overflowed 127,431 against 39,185, with 40,000 in the keep-out and over cluster 2. The change was taken back, and the flow stays as in ``avu-cts-9``.
+
+.. list-table:: Diagnostic global routes, 20 rounds, congestion allowed
+   :header-rows: 1
+
+   * - Placement
+     - Derating (Metal2, Metal3, above)
+     - Overflow
+     - Of it in gcells of zero capacity
+   * - ``avu-cts-2``
+     - 0.5, 0.4, 0.15
+     - 18,421
+     - 11,000
+   * - ``avu-cts-6``
+     - 0.5, 0.4, 0.15
+     - 253,145
+     - 53,864
+   * - ``avu-cts-7``
+     - 0.5, 0.4, 0.15
+     - 37,477
+     - 18,767
+   * - ``avu-cts-7``
+     - 0.3, 0.2, 0.1
+     - 16,769
+     - 7,207
+   * - ``avu-cts-8``
+     - 0.3, 0.2, 0.1
+     - 84,012
+     - 32,934
+   * - ``avu-cts-9``
+     - 0.3, 0.2, 0.1
+     - 39,185
+     - 16,580
+   * - ``avu-cts-10``
+     - 0.3, 0.2, 0.1
+     - 127,431
+     - 39,984
+
+The spread between placements that differ in one well-founded change is larger than the changes' own effect, so the next session must first make global placement repeat (the same thread count for every run of the top, which these runs did not all keep) and judge each change on more than one seed or on the same placement where the change allows it.
+
