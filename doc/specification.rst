@@ -271,7 +271,7 @@ The narrowest cluster is too tall for the top. Its row, with the 20 um halo and 
 
 The 30 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out.
 
-The corridor is blocked through global placement and opened afterwards for repair and clock buffers. Cluster 3's interface registers and the sample output buffer then sit west of the keep-out line, and 170 nets cross into the corridor at cluster 3's west halo (run ``avu-cts-7``), for about 370 horizontal tracks on Metal3 and Metal5 at the global router's derating. Placed in the corridor, their inputs crossed it instead of their outputs (373 nets), and global route overflowed there and through the keep-out.
+The corridor, and the west column below 700 um, are blocked through global placement and opened afterwards for repair and clock buffers. Cells placed low in the west column lay 600 um and more from their pins, and their nets crossed the cluster row, which has no tracks for them. Cluster 3's interface registers and the sample output buffer then sit west of the keep-out line, and 170 nets cross into the corridor at cluster 3's west halo (run ``avu-cts-7``), for about 370 horizontal tracks on Metal3 and Metal5 at the global router's derating. Placed in the corridor, their inputs crossed it instead of their outputs (373 nets), and global route overflowed there and through the keep-out.
 
 Clusters route signals on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1. The top may use Metal1 to TopMetal2.
 
