@@ -335,7 +335,7 @@ The remaining overflow of ``avu-cts-7`` lay in the middle of the bank channel (t
 avu-grt-2
 ---------
 
-Global route of ``avu-cts-9`` in the flow, with the lighter derating and 30 congestion rounds, left 9,070 overflow: 6,219 over the south bank row and the bank channel, where the crossbar's lane buses come down to the strip between and over the banks, and 2,851 in gcells of zero capacity in the keep-out, on nets from cluster 3 and the corridor to registers at the channel's east end. The corridor itself stayed within its tracks, and nothing was routed over the cluster row. Estimated on these routes, the worst setup path before repair was -32 ns, on a few nets of 0.7 to 0.9 pF that the router had detoured around the keep-out (sample output FIFO entries to their read multiplexer). Repair with global-route parasitics inserted 514 buffers for slew and capacitance and left setup at -2.132 ns before hold repair. The congestion check of the flow was not run on this route.
+Global route of ``avu-cts-9`` in the flow, with the lighter derating and 30 congestion rounds, left 9,070 overflow: 6,219 over the south bank row and the bank channel, where the crossbar's lane buses come down to the strip between and over the banks, and 2,851 in gcells of zero capacity in the keep-out, on nets from cluster 3 and the corridor to registers at the channel's east end. The corridor itself stayed within its tracks, and nothing was routed over the cluster row. Estimated on these routes, the worst setup path before repair was -32 ns, on a few nets of 0.7 to 0.9 pF that the router had detoured around the keep-out (sample output FIFO entries to their read multiplexer). Repair with global-route parasitics inserted 514 buffers for slew and capacitance and left setup at -2.132 ns before hold repair, which took 50 minutes and ended with a few hold misses left (RSZ-0064). The legalization that follows the repair then failed on 687 cells (DPL-0036), among them hold buffers from the tree and the bank read registers, so the stage wrote no database. The repair had added 581 buffers (3 of them for hold) and upsized 209 cells, more than the crowded regions could take. The congestion check of the flow was not run on this route.
 
 A probe of detailed routing was started from the 20-round diagnostic route of ``avu-cts-9`` (39,185 overflow, no repair, no diodes at the cluster pins), with 6 threads and the flow's ``flow/detail_route.tcl``. Its first round ended with 223,637 violations after 22 minutes, and it was stopped there. Detailed routing of the top therefore waits for a global route with almost no overflow. 624 nets cross the south bank row between the bank channel and the strip, against roughly 1,500 vertical tracks in the gaps, west of the block and on TopMetal1 over the banks. The overflow there comes from how these nets reach the gaps and the TopMetal1 tracks through a crowded channel and strip, not from the count alone. The next attempt must keep the sample output FIFO and cluster 3's result registers out of the bank channel's east end, and give the crossbar's lane buses more vertical room through the south row.
 

@@ -25,7 +25,7 @@ The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run on the 
 | Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,115 | `avu-cts-9` |
 | Top placed setup slack, slow corner | at least -0.43 ns at placement | +0.205 ns | `avu-cts-9` |
 | Top setup and hold after clock tree | no negative slack | -0.093 ns, +0.036 ns | `avu-cts-9` (open) |
-| Top global route | no overflow in corridor and channels | none over the corridor's tracks; about 9,000 overflow left after 30 rounds, 2,851 of it through the keep-out | `avu-grt-2` (open) |
+| Top global route | no overflow in corridor and channels | none over the corridor's tracks; 9,070 overflow left after 30 rounds, 2,851 of it through the keep-out; legalization after repair fails on 687 cells | `avu-grt-2` (open) |
 | Top static IR drop, DRC, LVS | 1.5%, clean, clean | not reached | open |
 
 Power and IR figures rest on the kit's SRAM Liberty, and the power figure is taken at the typical corner on the bench's workload.
@@ -35,7 +35,7 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top. The project's own checks for flat timing across both levels (`make flat-timing`) and the TopMetal2 wide-spacing rule (`make tm2-avu`) are written and were seen failing on bad inputs.
 
 Open:
-- The top's routing. Global route leaves overflow over the south bank row, where the crossbar's lane buses come down to the strip, and through the keep-out, where nets from cluster 3 run north to registers that placement put at the bank channel's east end (design review R6). The corridor itself is within its tracks.
+- The top's routing. Global route leaves overflow over the south bank row, where the crossbar's lane buses come down to the strip, and through the keep-out, where nets from cluster 3 run north to registers that placement put at the bank channel's east end (design review R6). The corridor itself is within its tracks. The repair at global route adds more buffers and upsized cells than the crowded regions can take (687 cells could not be legalized), and diagnostic routes of placements that differ in one change spread from 17,000 to 127,000 overflow, so the next step is a repeatable placement with more room in those two regions.
 - The top's detailed route, GDS and whole sign-off run, and with them the flat timing, TopMetal2 spacing and strap-current checks on the top.
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 - The RTL is not frozen, so the outlines are not yet in the locked limits, and coverage is not yet part of CI.
