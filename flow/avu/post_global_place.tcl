@@ -3,8 +3,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set opened 0
+set keepout NULL
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set keepout $box
+    }
     set corridor [expr {[$box xMax] == [$die xMax] && [$box yMax] < [$die yMax]}]
     set west_column [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}]
     if {$corridor || $west_column} {
@@ -18,13 +22,6 @@ if {$opened != 2} {
 
 # Global placement can leave a cell pulled toward cluster 3 inside the keep-out, out of the legalizer's reach.
 # Such cells move to the keep-out's west edge at the same height.
-set keepout NULL
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set keepout $box
-    }
-}
 if {$keepout eq "NULL"} {
     flow_fail "no keep-out blockage in the north-east corner"
 }
