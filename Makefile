@@ -41,7 +41,10 @@ MACRO_LIBS_TYP_avu := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CLUSTER_VIEWS)
 MACRO_LIBS_FAST_avu := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CLUSTER_VIEWS)/avu_cluster_fast_1p32V_m40C.lib
 LEVEL_INPUTS_avu := $(CLUSTER_VIEWS)/avu_cluster.lef
 
-level_env = LEVEL=$1 LEVEL_DIR=$(BUILD)/$1 THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Each level's flow runs at a fixed thread count, because placement and routing repeat exactly only at one count.
+FLOW_THREADS_avu_cluster := 4
+FLOW_THREADS_avu := 8
+level_env = LEVEL=$1 LEVEL_DIR=$(BUILD)/$1 THREADS=$(FLOW_THREADS_$1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIB_SLOW=$(LIB_SLOW) DONT_USE=$(DONT_USE) APPROVED=$(APPROVED) SDC=$(SDC_$1) \
 	MACRO_LEFS="$(MACRO_LEFS_$1)" MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW_$1)" \
 	MACRO_LIBS_TYP="$(MACRO_LIBS_TYP_$1)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$1)"

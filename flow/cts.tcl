@@ -11,8 +11,10 @@ set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 # port buffers, and a tie cell for every tied pin instead of one net across the block
 # the placement stage removed the netlist's output buffers along with the others, so they go back in here
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+if {![info exists tie_cells_before_placement] || !$tie_cells_before_placement} {
+    repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+    repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+}
 
 # level's own branches, built ahead of the tree
 if {[file exists $flow_dir/$level/pre_cts.tcl]} {

@@ -18,11 +18,53 @@ set_global_routing_layer_adjustment [join $route_layers -] 0.3
 # global placement
 remove_buffers
 
-# A level whose flops mostly lack a reset gets its tie cells here, one for each tied pin, so that global placement
-# makes room for them. Added after placement, the top's 4,954 tie cells (36,000 um2) moved their neighbours by
-# 12 um on average and set the worst path 1.5 ns back.
+# tie-high cells shared by groups of tied pins, in name order so that a group stays within one register
+proc share_tie_high {fanout} {
+    set block [ord::get_db_block]
+    set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+    set tied_pins {}
+    set old_ties {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $tie_master} continue
+        set net [[$inst findITerm L_HI] getNet]
+        if {[llength [$net getBTerms]]} continue
+        lappend old_ties $inst
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend tied_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+            }
+        }
+    }
+    foreach pin $tied_pins {
+        [lindex $pin 1] disconnect
+    }
+    foreach inst $old_ties {
+        set net [[$inst findITerm L_HI] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set tie_count 0
+    set pins [lmap pin [lsort -dictionary -index 0 $tied_pins] { lindex $pin 1 }]
+    for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+        set tie [odb::dbInst_create $block $tie_master tie_high_$tie_count]
+        set net [odb::dbNet_create $block tie_high_${tie_count}_net]
+        [$tie findITerm L_HI] connect $net
+        foreach iterm [lrange $pins $first [expr {$first + $fanout - 1}]] {
+            $iterm connect $net
+        }
+        incr tie_count
+    }
+    utl::report "[llength $pins] tied-high pins share $tie_count tie cells"
+}
+# A level whose flops mostly lack a reset gets its tie cells here, so that global placement makes room for them.
+# Added after placement, the top's 4,954 tie cells (36,000 um2) moved their neighbours by 12 um on average and set
+# the worst path 1.5 ns back.
 if {[info exists tie_cells_before_placement] && $tie_cells_before_placement} {
-    repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+    if {[info exists tie_high_fanout]} {
+        share_tie_high $tie_high_fanout
+    } else {
+        repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+    }
     repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 }
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven

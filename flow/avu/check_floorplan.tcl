@@ -247,8 +247,11 @@ foreach net_name {VDD VSS} {
 }
 record "supply pins off the die edge or $supply_pin_layer" [expr {[llength $wrong] ? [join [lsort -unique $wrong] ", "] : "none"}] "none" [expr {[llength $wrong] == 0}]
 
-# utilization at the start, over the area that clusters, banks, halos and the keep-out leave free
-set free_area [expr {[area $die] - [area $keepout]}]
+# utilization at the start, over the core area that clusters, banks, halos and the keep-out leave free
+set core [$block getCoreArea]
+set keepout_core [expr {([$keepout xMax] > [$core xMax] ? [um [$core xMax]] : [um [$keepout xMax]]) - [um [$keepout xMin]]}]
+set keepout_core [expr {$keepout_core * (([$keepout yMax] > [$core yMax] ? [um [$core yMax]] : [um [$keepout yMax]]) - [um [$keepout yMin]])}]
+set free_area [expr {[area $core] - $keepout_core}]
 foreach inst [concat $clusters $banks] {
     set halo [expr {$inst in $clusters ? $cluster_halo : $bank_halo}]
     set box [$inst getBBox]

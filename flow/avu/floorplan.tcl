@@ -63,19 +63,26 @@ foreach inst [$block getInsts] {
 }
 set channel_area [expr {$named_area > 0 ? $cell_area * $channel_named_area / $named_area : 0.0}]
 
-# die: cells at the target utilization of what clusters, banks, halos and the keep-out leave free
+# die: the smallest on the step whose core leaves the cells' area at the target utilization, once clusters, banks,
+# their halos and the keep-out are taken out of it
 set cluster_blocked [expr {$cluster_count * ($cluster_width + 2 * $cluster_halo) * ($cluster_height + 2 * $cluster_halo)}]
 set bank_blocked [expr {8 * ($bank_width + 2 * $bank_halo) * ($bank_height + 2 * $bank_halo)}]
-set free_share [expr {1.0 - $keepout_width_share * $keepout_height_share}]
-set die_area [expr {($cell_area / $core_utilization + $cluster_blocked + $bank_blocked) / $free_share}]
-set die_height [snap_up [expr {sqrt($die_area / $aspect_ratio)}] $die_step]
-set die_width [snap_up [expr {$die_height * $aspect_ratio}] $die_step]
+set needed_area [expr {$cell_area / $core_utilization + $cluster_blocked + $bank_blocked}]
+set die_height [snap_up [expr {sqrt($needed_area / $aspect_ratio)}] $die_step]
+while 1 {
+    set die_width [snap_up [expr {$die_height * $aspect_ratio}] $die_step]
+    set core_width [expr {$die_width - 2 * $core_margin_x}]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+    set keepout_core [expr {($die_width * $keepout_width_share - $core_margin_x) * ($die_height * $keepout_height_share - $core_margin_y)}]
+    if {$core_width * $core_height - $keepout_core >= $needed_area} break
+    set die_height [expr {$die_height + $die_step}]
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [snap_down [expr {$die_width - $core_margin_x}] $site_width]
 set core_y1 [expr {$core_y0 + [snap_down [expr {$die_height - 2 * $core_margin_y}] $row_height]}]
-utl::report [format "outline: cells %.0f um2, clusters and halos %.0f um2, banks and halos %.0f um2, die %.0f x %.0f um" \
-    $cell_area $cluster_blocked $bank_blocked $die_width $die_height]
+utl::report [format "outline: cells %.0f um2, clusters and halos %.0f um2, banks and halos %.0f um2, die %.0f x %.0f um, free %.0f um2" \
+    $cell_area $cluster_blocked $bank_blocked $die_width $die_height [expr {$core_width * $core_height - $keepout_core - $cluster_blocked - $bank_blocked}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

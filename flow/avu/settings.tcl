@@ -38,6 +38,9 @@ set bank_channel_units {u_delay_memory.* u_bank_arbiter.* u_crossbar.* g_lane*.u
 
 # placement
 set tie_cells_before_placement 1
+# One tie cell for each of the 4,954 tied reset pins took 36,000 um2, and placement packed the region above the
+# cluster row to a target density of 0.94. The liberty fanout limit of 8 bounds the sharing.
+set tie_high_fanout 8
 
 # pins
 set west_pin_layers {Metal3 Metal5}
@@ -74,7 +77,9 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 # clock tree
 # the liberty fanout limit of 8 holds on the tree too, and buffers every 300 um took 0.6 ns off the register tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_16
+# Every gated clock gets a tree of its own with root buffers at its upper levels, so with sg13g2_buf_16 there the
+# 127 gated trees took 850 of them (38,000 um2) for at most 40 flops each.
+set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
