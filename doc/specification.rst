@@ -219,9 +219,9 @@ The top outline is landscape at 1.3 to 1. A process monitor takes a keep-out in 
 
 Every cluster signal pin is on the cluster's north edge. Inside a cluster lane 0 takes the north half and lane 1 the south half. The two coefficient SRAMs stand back to back across the middle, lane 0's mirrored (MX) so that its pins face north, with a corridor beside them for lane 1's signals.
 
-The outlines are derived from the synthesized cell area after scan replacement. A cluster's standard cells fill 52% of the area that its SRAMs and their halos leave free, and the top's fill 54% of the area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``). The outlines join the locked limits when the RTL is frozen. The RTL is not frozen yet.
+The RTL of both levels is frozen as of commit 5b416be, the last commit that changed ``rtl/``. An RTL change after the freeze needs a reason from a report, a review finding or a failing test, named in its commit. Both outlines are derived from the frozen RTL's synthesis, with the cell area after scan replacement. A cluster's standard cells fill 52% of the core area that its SRAMs and their halos leave free, and the top's fill 54% of the core area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``), so the outlines below stand as long as the synthesis does. The locked limits have no key for an outline, so the outlines are stated here, and the floorplan check holds the starting utilization to 54% +- 3% of that free area.
 
-.. list-table:: Cluster outline, from the current synthesis
+.. list-table:: Cluster outline, from the frozen synthesis
    :header-rows: 1
 
    * - Term
@@ -241,33 +241,37 @@ The outlines are derived from the synthesized cell area after scan replacement. 
    * - Die, with 11.52 um and 11.34 um margins
      - 589.92 x 1,232.28 um
 
-The narrowest cluster is too tall for the top. Its row, with the 20 um halo and the 60 um corridor, would end 94 um above the keep-out line. The cluster is therefore widened at the same area until the row fits.
+The narrowest cluster is too tall for the top. Its row, with the 20 um halo and the 60 um corridor, would end about 100 um above the keep-out line of the top outline below. The cluster is therefore widened at the same area until the row fits.
 
-.. list-table:: Top outline, from the current synthesis
+.. list-table:: Top outline, from the frozen synthesis
    :header-rows: 1
 
    * - Term
      - Value
    * - Top cells after scan replacement, at 54%
-     - 481,168 / 0.54 = 891,052 um2 (synthesis of commit 5b416be)
+     - 481,168 / 0.54 = 891,052 um2
    * - Four clusters with 20 um halos
      - 4 x 629.92 x 1,272.28 = 3,205,738 um2
    * - Eight banks with 5 um halos
      - 8 x 426.64 x 201.34 = 687,198 um2
-   * - Die area, over the 11/12 that the keep-out leaves
-     - 5.22 mm2, 2,620 x 2,010 um at 1.3 to 1 (rounded up to 10 um)
-   * - Keep-out line
-     - y = 1,338.12 um
+   * - Die, the smallest at 1.3 to 1 on a 10 um step whose core (15.36 um and 15.12 um margins) holds the three terms above and the keep-out
+     - 2,640 x 2,030 um
+   * - Core, and the keep-out's part of it
+     - 2,609.28 x 1,999.76 = 5,217,934 um2, of which 644.64 x 661.55 = 426,458 um2
+   * - Free core area
+     - 5,217,934 - 426,458 - 3,205,738 - 687,198 = 898,540 um2, so the cells start at 53.6%
+   * - Keep-out
+     - 660.00 x 676.76 um from x = 1,980.00 um, keep-out line at y = 1,353.24 um
    * - Cluster row in width
-     - 100.3 um to spare
+     - 120.3 um to spare
    * - Cluster row and corridor in height
-     - 30.7 um to spare, with a corridor of 90.7 um
+     - 45.8 um to spare, with a corridor of 105.8 um
    * - Bank block, four columns with 30 um gaps, 40 um clear of the keep-out
-     - 4 x 416.64 + 3 x 30 = 1,756.56 um wide, from x = 168.00 um
+     - 4 x 416.64 + 3 x 30 = 1,756.56 um wide, from x = 183.36 um
    * - Bank channel, for the channel units' share of the cells at 54%
      - 103,771 / (0.54 x 1,756.56) = 109.4 um, 111.06 um on the row grid
    * - Strip between bank block and cluster row
-     - 224.48 um
+     - 247.16 um
 
 The 30 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out.
 

@@ -151,6 +151,11 @@ The cases are regenerated and checked with:
 
 The testbench is built with Verilator (``--binary --timing -DFUNCTIONAL``) from ``tb/avu_tb.sv``, the RTL and the PDK's SRAM models (``RM_IHPSG13_1P_512x32_c2_bm_bist.v`` and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``), and run from the repository's root, for example ``obj/avu_tb +test=reset_both +seed=1 +period_ns=8.68``. The twelve runs take about 4 s of simulation together on the RTL.
 
+Coverage
+--------
+
+Line and branch coverage over all runs together is measured by the coverage check of ``signoff``, which CI runs on both levels. On the frozen RTL it reads 99.2% of lines and 97.6% of branches of the top and 100% of both in the cluster, against a bar of 90% of each (``signoff run signoff/avu.toml --only coverage``, and likewise for ``avu_cluster``).
+
 Reading of the interface chapter
 --------------------------------
 

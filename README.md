@@ -14,7 +14,7 @@ The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run on the 
 |---|---|---|---|
 | Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | bench `workload` |
 | Bench runs on RTL | all pass | 12 of 12 | `signoff --only design,bench` |
-| Coverage | 90% lines and branches | 100% and 100% | `avu_cluster-route-3` |
+| Coverage, in CI | 90% lines and branches | top 99.2% and 97.6%, cluster 100% and 100% | `signoff --only coverage` on the frozen RTL |
 | Mutants (all, control) | 26 of 30 and 14 of 20 | cluster 30 of 30 and 18 of 20, top 30 of 30 and 19 of 20 | `signoff --only mutants` after the bench's new cases |
 | Non-approved cell instances | 0 at every level and stage | 0 (cluster through the final database, top through clock tree) | `avu_cluster-route-3`, `avu-cts-9` |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.664 ns, +0.061 ns | `avu_cluster-route-3` |
@@ -32,13 +32,12 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top. The project's own checks for flat timing across both levels (`make flat-timing`) and the TopMetal2 wide-spacing rule (`make tm2-avu`) are written and were seen failing on bad inputs.
+Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, and the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation through all four chains, and the four-state reset check of the top. The project's own checks for flat timing across both levels (`make flat-timing`) and the TopMetal2 wide-spacing rule (`make tm2-avu`) are written and were seen failing on bad inputs.
 
 Open:
 - The top's routing. Global route leaves overflow over the south bank row, where the crossbar's lane buses come down to the strip, and through the keep-out, where nets from cluster 3 run north to registers that placement put at the bank channel's east end (design review R6). The corridor itself is within its tracks. The repair at global route adds more buffers and upsized cells than the crowded regions can take (687 cells could not be legalized), and diagnostic routes of placements that differ in one change spread from 17,000 to 127,000 overflow, so the next step is a repeatable placement with more room in those two regions.
 - The top's detailed route, GDS and whole sign-off run, and with them the flat timing, TopMetal2 spacing and strap-current checks on the top.
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
-- The RTL is not frozen, so the outlines are not yet in the locked limits, and coverage is not yet part of CI.
 
 ## Tools
 
@@ -50,7 +49,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design and bench of both levels and the mutants of the top's bench, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed` and took about 10 minutes on 15 cores.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed` and took about 10 minutes on 15 cores.
 
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL` and `handoff-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make scan-sim-avu_cluster`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks. `build/` is the work folder, and every stage saves its database there.
 
