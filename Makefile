@@ -160,6 +160,13 @@ SCAN_NETLIST ?= $(BUILD)/avu_cluster/6_final.v
 scan-sim-avu_cluster: $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/avu_cluster_scan_tb.sv
 	tests/scan/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt $(BUILD)/avu_cluster/scan_sim
 
+SCAN_NETLIST_avu ?= $(BUILD)/avu/6_final.v
+.PHONY: scan-sim-avu
+scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_cluster/6_final.v \
+		$(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/avu_scan_tb.sv
+	tests/scan/scan_shift.sh $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu/scan_sim \
+		$(BUILD)/avu_cluster/6_final.v $(BUILD)/avu_cluster/scan_chains.txt
+
 # a level may hold its own check in flow/LEVEL/check_floorplan.tcl
 check_floorplan_script = $(firstword $(wildcard flow/$1/check_floorplan.tcl) flow/check_floorplan.tcl)
 check-floorplan-%: $(BUILD)/%/4_place.odb $$(call check_floorplan_script,$$*) $(common_scripts)
@@ -180,7 +187,7 @@ signoff:
 	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster scan-sim-avu_cluster
 	signoff run signoff/avu_cluster.toml -j $(THREADS)
 	$(MAKE) em-avu_cluster
-	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu
+	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu scan-sim-avu
 	signoff run signoff/avu.toml -j $(THREADS)
 	$(MAKE) em-avu tm2-avu flat-timing
 	tests/xcheck/run.sh
