@@ -27,10 +27,13 @@ flow_timing_report [file join $level_dir 5_grt_before_repair.rpt]
 # repair with global-route parasitics
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/5_grt_congestion_repair.rpt
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $level_dir/5_grt_congestion_repair.rpt
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -104,6 +104,9 @@ set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 # After 30 rounds the top's remaining overflow is left to detailed routing, to bound the run time. A round took
 # about 15 s in the diagnostic routes, and the stock 100 rounds had not ended after 30 minutes in avu-grt-1.
 set global_route_iterations 30
+# Hold is repaired at the tree and again on the routed database. Global routes through the bank gaps detour a few
+# clock branches by up to 2 ns, and hold repair at this stage answered 2,208 such endpoints with buffers.
+set global_route_hold_repair 0
 set antenna_iterations 5
 set antenna_margin 30
 
