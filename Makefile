@@ -60,7 +60,7 @@ $(APPROVED) $(DONT_USE) &: flow/approved_cells.tcl $(LIB_SLOW)
 	tclsh flow/approved_cells.tcl $(LIB_SLOW) $(BUILD)/approved
 
 # stages
-.PHONY: synth-% floorplan-% gpl-% place-% scan-% cts-% grt-% route-% final-% gds-% views-% check-cells-% check-floorplan-%
+.PHONY: synth-% floorplan-% gpl-% place-% scan-% cts-% grt-% route-% eco-% final-% gds-% views-% check-cells-% check-floorplan-%
 synth-%: $(BUILD)/%/1_synth.v $(BUILD)/%/cells_synth.rpt ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 gpl-%: $(BUILD)/%/3_gpl.odb ;
@@ -104,10 +104,18 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl $(common_script
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scripts) flow/$$*/settings.tcl
 	$(call level_env,$*) $(openroad) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
+# A level's final stage reads its routed database, or the repair on that database with extracted parasitics
+# (make eco-LEVEL) once the level names it here.
+ROUTED_STAGE_avu_cluster := 5_route
+ROUTED_STAGE_avu := 5_route
+eco-%: $(BUILD)/%/5_eco.odb ;
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
+	$(call level_env,$*) $(openroad) flow/eco.tcl 2>&1 | tee $(BUILD)/$*/5_eco.log
+
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final_slow.spef \
-		$(BUILD)/%/6_final_typ.spef $(BUILD)/%/6_final_fast.spef &: $(BUILD)/%/5_route.odb flow/final.tcl $(common_scripts) \
-		flow/$$*/settings.tcl $$(SDC_$$*)
-	$(call level_env,$*) $(openroad) flow/final.tcl 2>&1 | tee $(BUILD)/$*/6_final.log
+		$(BUILD)/%/6_final_typ.spef $(BUILD)/%/6_final_fast.spef &: $(BUILD)/%/$$(ROUTED_STAGE_$$*).odb flow/final.tcl \
+		$(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
+	$(call level_env,$*) ROUTED_STAGE=$(ROUTED_STAGE_$*) $(openroad) flow/final.tcl 2>&1 | tee $(BUILD)/$*/6_final.log
 
 # the stream reads the kit's own layer map and cell layouts
 GDS_LIBS_avu_cluster := $(SRAM_DIR)/gds/$(SRAM).gds

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/$level/settings.tcl
 
-read_db $level_dir/5_route.odb
+# a level with a repair after routing reads that stage's database
+read_db $level_dir/[expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}].odb
 
 # plain fill only, because the kit's decap cells break M1.b
 filler_placement $fill_cells

@@ -36,7 +36,9 @@ global_route -end_incremental -congestion_iterations $congestion_iterations -all
     -congestion_report_file $level_dir/5_grt_congestion_repair.rpt
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin
+if {$antenna_iterations > 0} {
+    repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin
+}
 check_placement -verbose
 check_antennas -report_file $level_dir/5_grt_antennas.rpt
 

@@ -104,17 +104,20 @@ set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 # After 30 rounds the top's remaining overflow is left to detailed routing, to bound the run time. A round took
 # about 15 s in the diagnostic routes, and the stock 100 rounds had not ended after 30 minutes in avu-grt-1.
 set global_route_iterations 30
-# Hold is repaired at the tree and again on the routed database. Global routes through the bank gaps detour a few
-# clock branches by up to 2 ns, and hold repair at this stage answered 2,208 such endpoints with buffers.
+# Hold is repaired at the tree, and the routed database can be repaired again on extracted parasitics (make
+# eco-avu). Global routes through the bank gaps detour a few clock branches by up to 2 ns, and hold repair at this
+# stage answered 2,208 such endpoints with buffers.
 set global_route_hold_repair 0
-set antenna_iterations 5
+# Under the remaining overflow every antenna round reroutes its nets in the maze router, and on the top the
+# rounds at global route had not ended after 40 minutes. The top leaves its antennas to the sign-off check.
+set antenna_iterations 0
 set antenna_margin 30
 
 # detailed routing
 # Both are bounded so that the top reaches a routed database and a GDS with whatever violations remain, which the
 # router's report then lists.
 set detail_route_iterations 10
-set detail_route_antenna_rounds 1
+set detail_route_antenna_rounds 0
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
