@@ -123,6 +123,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 39,185 (diagnostic)
      - not routed
      - 3,589 hold buffers
+   * - ``avu-cts-11``
+     - top
+     - clock tree (tie cells shared, sg13g2_buf_8 roots on gated trees, die from the core area)
+     - -0.059
+     - -0.116
+     - +0.040
+     - 1,674 (diagnostic), 326 (flow, 30 rounds)
+     - not routed
+     - 601,958 (3,314 hold buffers)
 
 avu_cluster-place-1
 -------------------
@@ -376,6 +385,62 @@ One more placement was tried (``avu-cts-10``, 6 threads): the channel spines ope
      - 0.3, 0.2, 0.1
      - 127,431
      - 39,984
+   * - ``avu-cts-11``
+     - 0.3, 0.2, 0.1
+     - 1,674
+     - 67
 
-The spread between placements that differ in one well-founded change is larger than the changes' own effect, so the next session must first make global placement repeat (the same thread count for every run of the top, which these runs did not all keep) and judge each change on more than one seed or on the same placement where the change allows it.
+The spread between placements that differ in one well-founded change was larger than the changes' own effect up to ``avu-cts-10``, whose runs did not all keep one thread count. From ``avu-cts-11`` on, the top's flow runs at 8 threads, and a second run of ``avu-cts-11`` repeated its placement, tree and slack exactly.
 
+avu-cts-11
+----------
+
+After the tree of ``avu-cts-9``, standard cells took 653,378 um2, and above the cluster row they filled 82.6% of the rows. Global placement had raised its target density to 0.94 to fit them, so routability-driven spreading had no room left, and the diagnostic route overflowed in the bank channel, the south bank row and the keep-out. Three items made up most of the growth from synthesis:
+
+- one sg13g2_tiehi for each of 4,954 tied reset pins (36,000 um2), because every flop of the kit has a reset pin;
+- 937 sg13g2_buf_16, nearly all of them root buffers of the 127 gated clock trees, which the tree builder gives the root buffer at every upper level (42,500 um2 for at most 40 flops a tree);
+- a die derived over the whole die area, so the 15 um core margins (139,000 um2) counted as free area.
+
+Tie-high cells now serve up to eight pins each, grouped in name order so that a group stays within one register (620 cells), gated trees take sg13g2_buf_8 roots, and the die is the smallest whose core leaves the cells at 54% of the free core area (2,640 x 2,030 um, 53.6% at the start). The top's flow runs at a fixed 8 threads, and a second run of the same flow repeated the placement and the tree to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-cts-9``
+     - ``avu-cts-11``
+   * - Instances after the tree
+     - 40,296
+     - 35,780
+   * - Standard-cell area after the tree
+     - 653,378 um2
+     - 601,958 um2
+   * - Setup, slow corner
+     - -0.093 ns
+     - -0.059 ns
+   * - Hold, fast corner
+     - +0.036 ns
+     - +0.040 ns
+   * - Hold buffers
+     - 3,589
+     - 3,314
+   * - Diagnostic route, 20 rounds
+     - 39,185 overflow
+     - 1,674 overflow, 67 of it in the keep-out
+
+A variant that also cut the rows in the gaps beside the banks, so that the lane buses and the clock branches there would have the gaps to themselves, was tried on the same flow (``avu-cts-12``). Its legalization after placement failed (DPL-0036) on five long-wire buffers that repair had put into the full pocket at the bottom of channel 0, and the variant was dropped without a route.
+
+avu-grt-3
+---------
+
+The first global route of ``avu-cts-11`` in the flow (30 rounds) left 326 overflow, in the bank channel and over the bank rows, and 2 in the keep-out. Estimated on these routes, setup was -7.227 ns and hold -2.271 ns before repair. The worst hold path ran into ``u_delay_memory.read_pending[7]``, a flop that placement had put with its clock leaf at the north end of the gap between bank columns 2 and 3. Its clock branch came 2.1 ns late on the estimate, because the router had taken the net that feeds the leaf buffer from the strip through the south row, the channel and the north row, at 0.61 pF::
+
+    clkbuf_5_31__f_clk_core_regs/X (sg13g2_buf_8)   0.614 pF   0.205 ns
+    clkbuf_leaf_78_clk_core_regs/X (sg13g2_buf_8)    0.023 pF   1.419 ns
+
+Setup repair took the worst slack to -1.926 ns with 86 buffers and 342 upsized cells. Hold repair then met 2,208 endpoints, most of them behind such branches, and was stopped: hold is repaired at the tree and again on the routed database, and the flow no longer repairs hold at global route for the top. The incremental route after repair was stopped as well, after 30 minutes of maze routing, because it ran without the first route's round limit and without ``-allow_congestion``.
+
+avu_cluster-route-4
+-------------------
+
+The cluster's half of ``make signoff`` was run from a clean clone of commit 9945f22 with an empty build folder: ``make final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster scan-sim-avu_cluster`` and ``signoff run signoff/avu_cluster.toml``, at the cluster's fixed 4 threads. It took 23 minutes and ended in SIGNOFF PASS with the figures of ``avu_cluster-route-3`` (setup +0.664 ns, hold +0.061 ns, 16.998 mW). The final netlist and the abstract are byte for byte those of ``avu_cluster-route-3``; the GDS differs only in its header dates. The scan shift simulation passed through all four chains. The top's half was not run from a clean checkout in this session.
