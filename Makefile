@@ -165,13 +165,13 @@ timing-%: $(BUILD)/%/6_final.odb flow/report_timing.tcl $(common_scripts) $$(MOD
 # scan shift through every chain of the final netlist; SCAN_NETLIST names another netlist
 SCAN_NETLIST ?= $(BUILD)/avu_cluster/6_final.v
 .PHONY: scan-sim-avu_cluster
-scan-sim-avu_cluster: $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/avu_cluster_scan_tb.sv
+scan-sim-avu_cluster: $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/scan_shifter.sv tests/scan/avu_cluster_scan_tb.sv
 	tests/scan/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/avu_cluster/scan_chains.txt $(BUILD)/avu_cluster/scan_sim
 
 SCAN_NETLIST_avu ?= $(BUILD)/avu/6_final.v
 .PHONY: scan-sim-avu
 scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_cluster/6_final.v \
-		$(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/avu_scan_tb.sv
+		$(BUILD)/avu_cluster/scan_chains.txt tests/scan/scan_shift.sh tests/scan/scan_shifter.sv tests/scan/avu_scan_tb.sv
 	tests/scan/scan_shift.sh $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu/scan_sim \
 		$(BUILD)/avu_cluster/6_final.v $(BUILD)/avu_cluster/scan_chains.txt
 

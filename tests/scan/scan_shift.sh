@@ -51,7 +51,7 @@ fi
 
 # iverilog warns on every ifnone path of the kit's models, so its messages go to a log
 if ! iverilog -g2012 -DFUNCTIONAL -o "$work/scan_shift.vvp" -s "${top}_scan_tb" \
-    "$bench" "$netlist" "${blocks[@]}" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    "$bench" "$here/scan_shifter.sv" "$netlist" "${blocks[@]}" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$work/iverilog.log" 2>&1; then
     grep -v 'sorry: ifnone' "$work/iverilog.log" >&2
