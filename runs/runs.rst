@@ -132,6 +132,24 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 1,674 (diagnostic), 326 (flow, 30 rounds)
      - not routed
      - 601,958 (3,314 hold buffers)
+   * - ``avu-grt-4``
+     - top
+     - global route with setup repair, no hold or antenna repair
+     - -5.001 (estimated)
+     - not read
+     - -2.849 (estimated)
+     - 326 before repair
+     - not routed
+     - 618,868 (with 672 diodes)
+   * - ``avu-route-1``
+     - top
+     - routed, GDS, full sign-off
+     - -7.548
+     - -878.3
+     - -1.560
+     - 326 before repair
+     - 4,559 (router)
+     - 618,868
 
 avu_cluster-place-1
 -------------------
@@ -444,3 +462,50 @@ avu_cluster-route-4
 -------------------
 
 The cluster's half of ``make signoff`` was run from a clean clone of commit 9945f22 with an empty build folder: ``make final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster scan-sim-avu_cluster`` and ``signoff run signoff/avu_cluster.toml``, at the cluster's fixed 4 threads. It took 23 minutes and ended in SIGNOFF PASS with the figures of ``avu_cluster-route-3`` (setup +0.664 ns, hold +0.061 ns, 16.998 mW). The final netlist and the abstract are byte for byte those of ``avu_cluster-route-3``; the GDS differs only in its header dates. The scan shift simulation passed through all four chains. The top's half was not run from a clean checkout in this session.
+
+avu-grt-4
+---------
+
+The flow as of commit 64ee7e2 on the placement and tree of ``avu-cts-11``: global route in 30 rounds, repair of electrical rules and setup on the global routes, an incremental route with the same round limit and congestion allowed, and no antenna repair. The stage took 23 minutes at 8 threads. Repair inserted 272 buffers for slew and capacitance and 86 for setup and upsized 342 cells, and legalization placed every cell. After repair, estimated on the global routes, setup was -5.001 ns and fast hold -2.849 ns, both on the detoured nets and clock branches of ``avu-grt-3``. check_antennas reported 217 pin violations, with no diode at a cluster pin's net beyond those that the flow places before global route.
+
+Two runs of the stage with antenna repair were stopped: one with five rounds (the flow of commit 9295ab8), whose rounds had not ended after 60 minutes, and one with a single round in a scratch copy of the flow, once this run had routed.
+
+avu-route-1
+-----------
+
+Detailed routing of ``avu-grt-4`` with the flow's bound of 10 optimization rounds (11 passes) at 8 threads.
+The first pass left 38,202 violations, and the rounds brought them to 19,145, 7,920, 6,339 and, after the eleventh pass, 4,559. The run took 84 minutes. No antenna repair ran, and 206 nets with 220 pins break the antenna rule in the router's check. The final stage added fill, wrote the netlist, DEF and the three SPEFs, and the GDS was streamed. The cell check of the final database found 36,795 standard cells (618,868 um2, among them 672 diodes) and no cell off the approved list.
+
+Of the 4,559 violations, 4,513 lie over the banks, in the south row and in the two eastern columns of the north row::
+
+    Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5 To..l1
+    Cut Spacing          0      0      0    282      0      0
+    Metal Spacing        6      0    476      0    533    234
+    Short                0     10   1736      0   1118    164
+
+Over a bank the SRAM obstructs Metal4 in stripes 2.3 um wide every 5.6 um, and the top's macro grid crosses it with Metal5 straps every 20 um, with vias down to the SRAM's Metal4 supply pins and up to TopMetal1. The global router counted the tracks between these as capacity, so the crossbar's lane buses crossed the south row over the banks on Metal4, where the detailed router then shorted them to the SRAM's obstructions (400 of the shorts name the macro itself) and to each other. Outside the banks the route is nearly clean (46 violations). The fix is to take Metal4 over the banks out of the global router's capacity and derate Metal5 and TopMetal1 there, so that the crossings go through the gaps or on TopMetal1.
+
+A global route of the same placement with that change (``avu-grt-5``: Metal4 over every bank taken out of the global router's capacity, Metal5 derated by 0.6 and TopMetal1 by 0.3 there) overflowed 3,895, over both bank rows and the bank channel, and 1,367 more through the keep-out. The gaps and TopMetal1 alone do not carry the crossings of the south row, so the change was not taken into the flow, and the run was stopped before repair. The gaps must first be wider.
+
+A placement with 60 um gaps between the bank columns (``avu-cts-13``), which would give the crossings twice the Metal2 and Metal4 tracks, failed its legalization after placement (DPL-0036) on four long-wire buffers of the south-edge port nets, as ``avu-cts-12`` had. The pocket at the bottom of channel 0 is too small for the buffers that repair puts on those nets, and only the placement of ``avu-cts-11`` happened to fit them. Neither variant reached global route.
+
+Checks on avu-route-1
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of the top was made on this layout (``signoff run signoff/avu.toml``, 8 jobs), and the project's own checks were run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim-avu``
+     - pass, all eight chains (2,008 to 2,012 flops through the clusters, 1,539, 1,540, 1,540 and 71 in the top) with no mismatch
+   * - ``make tm2-avu``
+     - pass, no TopMetal2 pair wider than 5 um closer than 5 um
+   * - strap and via currents (``tests/em/strap_currents.py`` on the run's IR currents)
+     - pass, 18.7% of the DC limit at most (VDD Metal1 rails)
+   * - ``make flat-timing`` (both netlists, each level's SPEF, two modes, three corners)
+     - fail: setup -6.078 ns and hold -1.676 ns at the slow corner in ``func``, hold -1.766 ns at the fast corner
+   * - cell check of the global-route and final databases
+     - pass, no cell off the approved list
