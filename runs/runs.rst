@@ -129,7 +129,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -0.059
      - -0.116
      - +0.040
-     - 1,674 (diagnostic), 326 (flow, 30 rounds)
+     - 1,674 (diagnostic), 457 (flow, 30 rounds)
      - not routed
      - 601,958 (3,314 hold buffers)
    * - ``avu-grt-4``
@@ -138,7 +138,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -5.001 (estimated)
      - not read
      - -2.849 (estimated)
-     - 326 before repair
+     - 457 before repair
      - not routed
      - 618,868 (with 672 diodes)
    * - ``avu-route-1``
@@ -147,7 +147,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -7.548
      - -878.3
      - -1.560
-     - 326 before repair
+     - 457 before repair
      - 4,559 (router)
      - 618,868
 
@@ -451,7 +451,7 @@ A variant that also cut the rows in the gaps beside the banks, so that the lane 
 avu-grt-3
 ---------
 
-The first global route of ``avu-cts-11`` in the flow (30 rounds) left 326 overflow, in the bank channel and over the bank rows, and 2 in the keep-out. Estimated on these routes, setup was -7.227 ns and hold -2.271 ns before repair. The worst hold path ran into ``u_delay_memory.read_pending[7]``, a flop that placement had put with its clock leaf at the north end of the gap between bank columns 2 and 3. Its clock branch came 2.1 ns late on the estimate, because the router had taken the net that feeds the leaf buffer from the strip through the south row, the channel and the north row, at 0.61 pF::
+The first global route of ``avu-cts-11`` in the flow (30 rounds) left 457 overflow, 450 of it in the bank channel and over the bank rows and 7 at the keep-out's west edge. Estimated on these routes, setup was -7.227 ns and hold -2.271 ns before repair. The worst hold path ran into ``u_delay_memory.read_pending[7]``, a flop that placement had put with its clock leaf at the north end of the gap between bank columns 2 and 3. Its clock branch came 2.1 ns late on the estimate, because the router had taken the net that feeds the leaf buffer from the strip through the south row, the channel and the north row, at 0.61 pF::
 
     clkbuf_5_31__f_clk_core_regs/X (sg13g2_buf_8)   0.614 pF   0.205 ns
     clkbuf_leaf_78_clk_core_regs/X (sg13g2_buf_8)    0.023 pF   1.419 ns
@@ -509,3 +509,12 @@ The whole sign-off run of the top was made on this layout (``signoff run signoff
      - fail: setup -6.078 ns and hold -1.676 ns at the slow corner in ``func``, hold -1.766 ns at the fast corner
    * - cell check of the global-route and final databases
      - pass, no cell off the approved list
+
+The first whole run took 22.5 minutes and ended in SIGNOFF FAIL, because 14 rows of the pending list still named checks that now passed on the top: gatesim, equiv, rtl, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions and levels. Open were structure (38 unread inputs, the ignored operation bits and unmapped write-data bits), crossings (66 register-port crossings without an entry), routing, antenna, drc, lvs, slack, clocks, electrical and record. Its figures::
+
+    synth_cells=25103 die_area_um2=5.3592e+06 cell_area_um2=6.1887e+05 wire_length_um=3.8005e+06
+    power_mw=106.85 setup_slack_ns=-7.5476 hold_slack_ns=-1.9141 timed_endpoints=20358
+
+The KLayout decks found 833 rule hits (M5.b 280, M4.b 191, V4.b 153, TM1.b 139, M4.e 65, M2.b 3, TM1.a 2), and LVS 7 shorts, one of them between VDD and VSS through a cell at the keep-out line. The unread inputs were then listed under [[allow]] and the crossings under [[crossing]] with their reasons, and a run of those two checks alone passed both. The pending list was cut to the checks that fail, and the whole run was made again with ``--record``.
+
+The second whole run (24 minutes) ended in SIGNOFF OPEN: 23 checks passed, among them structure and crossings, gatesim, equiv, rtl, placement, macros, grid, power, ir (0.17% on each rail) and levels, and routing, antenna, drc, lvs, slack, clocks and electrical stay open with the rows of ``signoff/pending``. It wrote the top's 15 figures into ``runs/signoff.csv``.

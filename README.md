@@ -8,7 +8,7 @@ The picture shows the top's cells in its first routed database, run `avu-route-1
 
 ## Status
 
-The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), repeated from a clean checkout of commit 9945f22 with a byte-identical netlist and abstract (run `avu_cluster-route-4`). The top `avu` is **not signed off**. It now runs from synthesis to GDS (run `avu-route-1`, flow of commit af75cd3), but its detailed route leaves 4,559 violations, nearly all over the banks, and its timing on the extracted route misses by several nanoseconds on nets that the router detoured around them. Every open item stands in `signoff/pending`. The top's figures come from the runs named in [runs/runs.rst](runs/runs.rst).
+The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), repeated from a clean checkout of commit 9945f22 with a byte-identical netlist and abstract (run `avu_cluster-route-4`). The top `avu` is **not signed off**. It now runs from synthesis to GDS (run `avu-route-1`, flow of commit af75cd3), and its whole sign-off run ends in SIGNOFF OPEN with 23 checks passed. Routing, antennas, DRC, LVS, slack, clocks and electrical rules stay open: the detailed route leaves 4,559 violations, nearly all over the banks, and timing on the extracted route misses by several nanoseconds on nets that the router detoured around them. Every open item stands in `signoff/pending`. The top's figures come from the runs named in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,9 +25,12 @@ The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `a
 | Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,115 | `avu-cts-11` |
 | Top placed setup slack, slow corner | at least -0.43 ns at placement | -0.065 ns | `avu-cts-11` |
 | Top setup and hold after clock tree | no negative slack | -0.059 ns, +0.040 ns | `avu-cts-11` (open) |
-| Top global route | no overflow in corridor and channels | none in the corridor and channels; 326 overflow in the bank channel and over the bank rows after 30 rounds | `avu-grt-4` |
+| Top global route | no overflow in corridor and channels | none in the corridor and channels; 457 overflow after 30 rounds, over the bank rows and channel and 7 at the keep-out's west edge | `avu-grt-4` |
 | Top detailed route | no violation | 4,559 violations after 11 passes, 4,513 of them over the banks; 206 antenna nets | `avu-route-1` (open) |
-| Top static IR drop, DRC, LVS | 1.5%, clean, clean | TOP_SIGNOFF | `avu-route-1` (open) |
+| Top static IR drop | at most 1.5% | 0.17% on each rail | `avu-route-1` |
+| Top DRC and LVS | clean, clean | 833 rule hits and 7 shorts, at the route's violations | `avu-route-1` (open) |
+| Top strap and via currents | within the technology LEF's DC limits | 18.7% of the limit at most | `avu-route-1`, `tests/em/strap_currents.py` |
+| Top power, typical corner, workload | reported | 106.85 mW | `avu-route-1` |
 
 Power and IR figures rest on the kit's SRAM Liberty, and the power figure is taken at the typical corner on the bench's workload.
 
@@ -38,7 +41,7 @@ Closed: the specification and interface (`doc/`), the review table, the RTL of b
 Open:
 - The top's detailed route. 4,513 of its 4,559 violations lie over the banks, where the global router counted Metal4 tracks between the SRAM's obstruction stripes and Metal5 tracks between the macro grid's straps that the detailed router cannot use. Taking that capacity out of the global route alone overflowed 3,895 (run `avu-grt-5`), because the 30 um gaps between the bank columns are too narrow for the crossbar's lane buses. Wider gaps (run `avu-cts-13`) and gaps without rows (run `avu-cts-12`) each failed legalization on long-wire buffers in the full pocket at the bottom of channel 0, so the next attempt must give that pocket room as well.
 - The top's timing. On the extracted route setup misses by 7.5 ns and hold by 1.9 ns (sign-off) on nets and clock branches that were detoured over and around the banks, and flat timing across both levels fails likewise. The repair stage on the routed database (`make eco-avu`) is written but not yet run.
-- The top's antennas (206 nets), left to sign-off because repair rounds under the remaining overflow did not end; the clock fanout of two tree roots; the register port's crossing entries and the unread operation bits, both written into the configuration after the run.
+- The top's antennas (206 nets), left to sign-off because repair rounds under the remaining overflow did not end, and the clock fanout of two tree roots (16 against 8).
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 - `make signoff` was run from a clean checkout for the cluster's half only.
 
