@@ -150,6 +150,24 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 457 before repair
      - 4,559 (router)
      - 618,868
+   * - ``avu-cts-14``
+     - top
+     - clock tree (60 um bank gaps, 16 pocket rows)
+     - -0.074
+     - -0.330
+     - +0.038
+     - not routed
+     - not routed
+     - 3,251 hold buffers
+   * - ``avu-grt-6``
+     - top
+     - global route with setup repair (Metal4 over the banks taken out)
+     - -2.109 (estimated)
+     - -9.012 (estimated)
+     - -0.329 (estimated)
+     - 59 before repair
+     - not routed
+     - not read
 
 avu_cluster-place-1
 -------------------
@@ -518,3 +536,10 @@ The first whole run took 22.5 minutes and ended in SIGNOFF FAIL, because 14 rows
 The KLayout decks found 833 rule hits (M5.b 280, M4.b 191, V4.b 153, TM1.b 139, M4.e 65, M2.b 3, TM1.a 2), and LVS 7 shorts, one of them between VDD and VSS through a cell at the keep-out line. The unread inputs were then listed under [[allow]] and the crossings under [[crossing]] with their reasons, and a run of those two checks alone passed both. The pending list was cut to the checks that fail, and the whole run was made again with ``--record``.
 
 The second whole run (24 minutes) ended in SIGNOFF OPEN: 23 checks passed, among them structure and crossings, gatesim, equiv, rtl, placement, macros, grid, power, ir (0.17% on each rail) and levels, and routing, antenna, drc, lvs, slack, clocks and electrical stay open with the rows of ``signoff/pending``. It wrote the top's 15 figures into ``runs/signoff.csv``.
+
+avu-cts-14 and avu-grt-6
+------------------------
+
+The flow with three changes drawn from ``avu-route-1``: gaps of 60 um between the bank columns (the block now starts at x = 93.12 um), Metal4 over every bank taken out of the global router's capacity, and 16 rows instead of 8 in the pocket at the bottom of each channel, which holds the long-wire buffers of the south-edge port nets. Placement legalized every cell and met timing (+0.047 ns). After the tree setup was -0.074 ns and fast hold +0.038 ns with 3,251 hold buffers.
+
+The flow's global route left 59 overflow, none in the keep-out, against 457 in ``avu-grt-4``, and the whole stage took 9 minutes against 23. Estimated on these routes before repair, setup was -4.148 ns (total -253 ns against -2,066 ns) and fast hold -0.329 ns against -2.271 ns, because the crossings no longer detour. After repair the estimate was -2.109 ns setup (total -9.0 ns) and -0.329 ns fast hold. 186 nets break the antenna rule before detailed routing. Detailed routing was started from this database.

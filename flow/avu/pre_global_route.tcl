@@ -35,3 +35,12 @@ foreach cluster [$block getInsts] {
 utl::report "placed $diodes diodes at cluster pins and the gates they drive"
 flow_supplies
 detailed_placement
+
+# Over a bank the SRAM obstructs Metal4 in stripes 2.3 um wide every 5.6 um. The global router counted the
+# tracks between them, and the detailed router then shorted the crossings to the stripes (avu-route-1).
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $bank_master} continue
+    set box [$bank getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+    set_global_routing_region_adjustment $area -layer Metal4 -adjustment 1.0
+}

@@ -16,7 +16,9 @@ set cluster_count 4
 set cluster_halo 20.0
 set channel_width 40.0
 set corridor_minimum 60.0
-set channel_pocket_rows 8
+# Sixteen rows at the bottom of each channel hold the long-wire buffers of the south-edge port nets. With eight,
+# legalization after placement failed on four or five of them in channel 0 (avu-cts-12, avu-cts-13).
+set channel_pocket_rows 16
 set channel_spine_width 14.4
 # The west column below this height is blocked through global placement. Cells placed there lay 600 um and more
 # from any of their pins, and their nets crossed the cluster row where it has no tracks.
@@ -25,9 +27,10 @@ set west_column_open_height 700.0
 # delay-line banks in two rows of four, pin edges facing the bank channel
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set bank_halo 5.0
-# Gaps of 30 um carry the crossbar's lane buses down through the south row on Metal2 and Metal4. With 10 um
-# gaps the block's middle overflowed at global route.
-set bank_gap 30.0
+# Gaps of 60 um carry the crossbar's lane buses down through the south row on Metal2 and Metal4. Over the banks
+# the SRAMs leave no Metal4 to cross on, and with 30 um gaps 4,513 router violations lay over the banks
+# (avu-route-1).
+set bank_gap 60.0
 # A gap between the east column and the keep-out joins the east end of the bank channel to the strip. Without it
 # the channel ended at the keep-out, and nets from there to cluster 3 were routed through the keep-out.
 set bank_east_gap 40.0
