@@ -39,7 +39,7 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and its scan shift simulation through all eight chains, the TopMetal2 wide-spacing check and the strap and via currents pass on that layout (run `avu-route-1`).
 
 Open:
-- The top's detailed route. 4,513 of its 4,559 violations lie over the banks, where the global router counted Metal4 tracks between the SRAM's obstruction stripes and Metal5 tracks between the macro grid's straps that the detailed router cannot use. Taking that capacity out of the global route alone overflowed 3,895 (run `avu-grt-5`), because the 30 um gaps between the bank columns are too narrow for the crossbar's lane buses. Wider gaps (run `avu-cts-13`) and gaps without rows (run `avu-cts-12`) each failed legalization on long-wire buffers in the full pocket at the bottom of channel 0, so the next attempt must give that pocket room as well.
+- The top's detailed route. 4,513 of the 4,559 violations of `avu-route-1` lie over the banks, where the global router counted Metal4 tracks between the SRAM's obstruction stripes that the detailed router cannot use. The flow of commit a9e5106 takes that Metal4 out of the global route, widens the gaps between the bank columns from 30 to 60 um and gives the channel pockets room for the long-wire buffers that had stopped two earlier variants in legalization. Its global route (run `avu-grt-6`) overflows 59 against 457, with an estimated total setup miss of 9 ns against 2,066 ns, and its detailed route, GDS and sign-off are the next runs.
 - The top's timing. On the extracted route setup misses by 7.5 ns and hold by 1.9 ns (sign-off) on nets and clock branches that were detoured over and around the banks, and flat timing across both levels fails likewise. The repair stage on the routed database (`make eco-avu`) is written but not yet run.
 - The top's antennas (206 nets), left to sign-off because repair rounds under the remaining overflow did not end, and the clock fanout of two tree roots (16 against 8).
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
