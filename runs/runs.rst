@@ -168,6 +168,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 59 before repair
      - not routed
      - not read
+   * - ``avu-route-2``
+     - top
+     - routed, GDS, full sign-off
+     - -4.256
+     - -240.2
+     - -0.254
+     - 59 before repair
+     - 143 (router)
+     - 613,692
 
 avu_cluster-place-1
 -------------------
@@ -543,3 +552,53 @@ avu-cts-14 and avu-grt-6
 The flow with three changes drawn from ``avu-route-1``: gaps of 60 um between the bank columns (the block now starts at x = 93.12 um), Metal4 over every bank taken out of the global router's capacity, and 16 rows instead of 8 in the pocket at the bottom of each channel, which holds the long-wire buffers of the south-edge port nets. Placement legalized every cell and met timing (+0.047 ns). After the tree setup was -0.074 ns and fast hold +0.038 ns with 3,251 hold buffers.
 
 The flow's global route left 59 overflow, none in the keep-out, against 457 in ``avu-grt-4``, and the whole stage took 9 minutes against 23. Estimated on these routes before repair, setup was -4.148 ns (total -253 ns against -2,066 ns) and fast hold -0.329 ns against -2.271 ns, because the crossings no longer detour. After repair the estimate was -2.109 ns setup (total -9.0 ns) and -0.329 ns fast hold. 186 nets break the antenna rule before detailed routing. Detailed routing was started from this database.
+
+avu-route-2
+-----------
+
+Detailed routing of ``avu-grt-6`` with the flow of commit a9e5106, at 8 threads. The first pass left 28,262 violations, and the rounds brought them to 12,798, 622, 490, 412, 348, 310, 222 and, after the eleventh pass, 143, in 40 minutes against 84 for ``avu-route-1``. All 143 lie over the eastern banks of the south row (x 1,100 to 1,900 um), between signal nets and the supply straps of the macro grid (Metal4 shorts 66, Metal5 spacing 24 and shorts 27, Via4 cut spacing 18), the largest count on one net 12::
+
+    Viol/Layer      Metal4   Via4 Metal5 To..l1
+    Cut Spacing          0     18      0      0
+    Metal Spacing        3      0     24      5
+    Short               66      0     27      0
+
+No antenna repair ran, and 161 nets break the rule in the router's check. The final database holds 36,690 standard cells (613,692 um2, among them 672 diodes) and no cell off the approved list.
+
+.. list-table:: The top's layout before and after the bank fixes
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-route-1``
+     - ``avu-route-2``
+   * - Global-route overflow before repair
+     - 457
+     - 59
+   * - Router violations after 11 passes
+     - 4,559
+     - 143
+   * - Antenna nets
+     - 206
+     - 161
+   * - Setup, slow corner, func (sign-off)
+     - -7.548 ns, 847 endpoints
+     - -4.256 ns, 474 endpoints
+   * - Hold, fast corner, func (sign-off)
+     - -1.560 ns, 896 endpoints
+     - -0.254 ns, 121 endpoints
+   * - Flat timing, func slow setup and fast hold
+     - -6.078 ns, -1.766 ns
+     - -3.309 ns, -0.296 ns
+   * - Port skew, slow corner
+     - 2.35 ns
+     - 0.89 ns
+   * - LVS shorts
+     - 7
+     - 1
+   * - Static IR drop
+     - 0.17%
+     - 0.19%
+
+The worst setup path now runs from ``u_bank_arbiter.group_valid`` to the address generators, a net that the stall fans out over the bank channel, and three outputs (``sample_out_data``) miss their budget by up to 2.07 ns behind 757 fF of wire to the pins at the bottom of channel 2. The scan shift simulation passed through all eight chains, and the TopMetal2 spacing check passed.
+
+The whole sign-off run of this layout (23 minutes) passed 23 checks. Routing, antenna, drc (29 rule hits: M5.b 12, V4.b 9, TM1.b 4, M4.b 3, M4.e 1), lvs (one short), slack, clocks and electrical stayed open, and record failed, because ``runs/signoff.csv`` still held the figures of ``avu-route-1`` (setup -7.548 against -4.256 ns, hold -1.914 against -0.254 ns, wire length 3.80 against 3.59 m). The static IR drop was 0.19% on each rail, power 106.2 mW at the typical corner, and the strap and via currents reached 18.4% of their limit at most. The pending list was brought to this layout, and the run was made again with ``--record``.
