@@ -601,4 +601,4 @@ No antenna repair ran, and 161 nets break the rule in the router's check. The fi
 
 The worst setup path now runs from ``u_bank_arbiter.group_valid`` to the address generators, a net that the stall fans out over the bank channel, and three outputs (``sample_out_data``) miss their budget by up to 2.07 ns behind 757 fF of wire to the pins at the bottom of channel 2. The scan shift simulation passed through all eight chains, and the TopMetal2 spacing check passed.
 
-The whole sign-off run of this layout (23 minutes) passed 23 checks. Routing, antenna, drc (29 rule hits: M5.b 12, V4.b 9, TM1.b 4, M4.b 3, M4.e 1), lvs (one short), slack, clocks and electrical stayed open, and record failed, because ``runs/signoff.csv`` still held the figures of ``avu-route-1`` (setup -7.548 against -4.256 ns, hold -1.914 against -0.254 ns, wire length 3.80 against 3.59 m). The static IR drop was 0.19% on each rail, power 106.2 mW at the typical corner, and the strap and via currents reached 18.4% of their limit at most. The pending list was brought to this layout, and the run was made again with ``--record``.
+The whole sign-off run of this layout (23 minutes) passed 23 checks. Routing, antenna, drc (29 rule hits: M5.b 12, V4.b 9, TM1.b 4, M4.b 3, M4.e 1), lvs (one short), slack, clocks and electrical stayed open, and record failed, because ``runs/signoff.csv`` still held the figures of ``avu-route-1`` (setup -7.548 against -4.256 ns, hold -1.914 against -0.254 ns, wire length 3.80 against 3.59 m). The static IR drop was 0.19% on each rail, power 106.2 mW at the typical corner, and the strap and via currents reached 18.4% of their limit at most. The pending list was brought to this layout, and the run was made again with ``--record``. That run ended in SIGNOFF OPEN, with the same 23 checks passed and the seven open ones on the pending list, and wrote the top's figures into ``runs/signoff.csv``.

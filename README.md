@@ -8,7 +8,7 @@ The picture shows the top's cells in its routed database of run `avu-route-2` ([
 
 ## Status
 
-The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), repeated from a clean checkout of commit 9945f22 with a byte-identical netlist and abstract (run `avu_cluster-route-4`). The top `avu` is **not signed off**. It runs from synthesis to GDS with the flow of commit a9e5106 (run `avu-route-2`): its detailed route leaves 143 violations, all between signal nets and supply straps over the eastern banks of the south row, and timing on the extracted route misses setup by 4.3 ns and hold by 0.25 ns. The whole sign-off run of that layout is recorded in [runs/runs.rst](runs/runs.rst), and every open item stands in `signoff/pending`. The first routed layout (run `avu-route-1`, flow of commit af75cd3) ended in SIGNOFF OPEN with 23 checks passed.
+The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), repeated from a clean checkout of commit 9945f22 with a byte-identical netlist and abstract (run `avu_cluster-route-4`). The top `avu` is **not signed off**. It runs from synthesis to GDS with the flow of commit a9e5106 (run `avu-route-2`): its detailed route leaves 143 violations, all between signal nets and supply straps over the eastern banks of the south row, and timing on the extracted route misses setup by 4.3 ns and hold by 0.25 ns. Its whole sign-off run ends in SIGNOFF OPEN with 23 checks passed, and the open routing, antenna, DRC, LVS, slack, clocks and electrical checks stand in `signoff/pending`. The first routed layout (run `avu-route-1`, flow of commit af75cd3) ended in SIGNOFF OPEN with 23 checks passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
