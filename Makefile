@@ -191,14 +191,19 @@ ci:
 
 # full rebuild of both levels and the sign-off of record, cluster first since the top reads its views
 .PHONY: signoff
+# Once both levels are built, every check runs even after an earlier one has failed, and the target fails at the end.
 signoff:
-	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster scan-sim-avu_cluster
-	signoff run signoff/avu_cluster.toml -j $(THREADS)
-	$(MAKE) em-avu_cluster
-	$(MAKE) final-avu gds-avu check-floorplan-avu timing-avu scan-sim-avu
-	signoff run signoff/avu.toml -j $(THREADS)
-	$(MAKE) em-avu tm2-avu flat-timing
-	tests/xcheck/run.sh
+	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster
+	$(MAKE) final-avu gds-avu timing-avu
+	status=0; \
+	$(MAKE) scan-sim-avu_cluster || status=1; \
+	signoff run signoff/avu_cluster.toml -j $(THREADS) || status=1; \
+	$(MAKE) em-avu_cluster || status=1; \
+	$(MAKE) -k check-floorplan-avu scan-sim-avu || status=1; \
+	signoff run signoff/avu.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k em-avu tm2-avu flat-timing || status=1; \
+	tests/xcheck/run.sh || status=1; \
+	exit $$status
 
 # hand-off views of a level: GDS, abstract, timing models, netlist, parasitics per corner and constraints
 .PHONY: handoff-%
