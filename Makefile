@@ -201,7 +201,7 @@ signoff:
 	$(MAKE) em-avu_cluster || status=1; \
 	$(MAKE) -k check-floorplan-avu scan-sim-avu || status=1; \
 	signoff run signoff/avu.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k em-avu tm2-avu flat-timing || status=1; \
+	$(MAKE) -k em-avu tm2-avu antenna-strict-avu flat-timing || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	exit $$status
 
@@ -227,6 +227,12 @@ PYTHON_EXE ?= python3
 .PHONY: tm2-avu
 tm2-avu: $(BUILD)/avu/6_final.gds
 	$(PYTHON_EXE) tests/tm2/tm2_spacing.py --gds $< --top avu 2>&1 | tee $(BUILD)/avu/tm2_spacing.log
+
+# antenna ratios of the top's layout, each layer judged on its own connectivity, which neither the sign-off run nor
+# the kit's deck does for nets that a diode joins only from a higher metal
+.PHONY: antenna-strict-avu
+antenna-strict-avu: $(BUILD)/avu/6_final.gds tests/antenna/strict_antenna.py
+	$(PYTHON_EXE) tests/antenna/strict_antenna.py --gds $< --top avu --work $(BUILD)/avu/antenna 2>&1 | tee $(BUILD)/avu/antenna_strict.log
 
 # flat timing in sta, one session for each mode and corner, because a session with several corners mixes their latencies
 FLAT_DIR ?= $(BUILD)/flat

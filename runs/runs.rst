@@ -318,6 +318,9 @@ Every check that the project writes was run once on a bad input made for the pur
    * - ``tests/ci.sh``
      - the top's synthesis step without the cluster's views
      - "11 passed, 1 failed", exit 1
+   * - ``tests/antenna/strict_antenna.py``
+     - the report of the strict deck on the GDS of ``avu-route-2``, a report with an unknown category, a missing GDS, a one-second time limit
+     - "378 gates at a cumulative ratio of 200 or more, worst 2385.8", exit 1, and exit 2 for the others
 
 avu-cts-2
 ---------
