@@ -46,6 +46,26 @@ foreach inst [$block getInsts] {
     incr moved_pins
 }
 
+# The row branch's driver is a leaf of the register tree, and its registers, two levels further down and behind
+# the operation queue's clock gates, were clocked 0.8 ns after the mean of the top's registers, against a port skew
+# limit of 0.5 ns (avu-route-2). Its input moves up the tree, about 0.2 ns a level.
+foreach inst [$block getInsts] {
+    if {![string match clk_core_row_driver* [$inst getName]]} continue
+    set pin [$inst findITerm A]
+    set upper_net [$pin getNet]
+    for {set level 0} {$level < $row_branch_levels_up} {incr level} {
+        set driver [$upper_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        set upper_net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$level < $row_branch_levels_up} {
+        flow_fail "[$inst getName] is only $level tree buffers below the root"
+    }
+    $pin disconnect
+    $pin connect $upper_net
+    utl::report "moved [$inst getName] $level levels up the tree, onto [$upper_net getName]"
+}
+
 # tree buffers left without a load
 set removed 1
 set idle_buffers 0

@@ -36,11 +36,20 @@ utl::report "placed $diodes diodes at cluster pins and the gates they drive"
 flow_supplies
 detailed_placement
 
-# Over a bank the SRAM obstructs Metal4 in stripes 2.3 um wide every 5.6 um. The global router counted the
-# tracks between them, and the detailed router then shorted the crossings to the stripes (avu-route-1).
+# Over a bank the SRAM leaves only 0.26 um between its Metal4 stripes and supply pins, so no Metal4 track is free
+# there. The global router counted the tracks between them, and the detailed router then shorted the crossings to
+# the stripes (avu-route-1). With the global router's tracks taken away alone, the detailed router still ran 66
+# Metal4 shorts and 18 Via4 spacing misses over the banks (avu-route-2), so Metal4 is blocked over every bank.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
 foreach bank [$block getInsts] {
     if {[[$bank getMaster] getName] ne $bank_master} continue
     set box [$bank getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double([$block getDbUnitsPerMicron])} }]
-    set_global_routing_region_adjustment $area -layer Metal4 -adjustment 1.0
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# TopMetal1 wires are 1.64 um wide at 1.64 um spacing, and the platform's 2.28 um pitch puts neighbouring tracks
+# too close for both to be used. The detailed router left 35 TopMetal1 spacing violations over the banks on those
+# tracks (avu-route-4), so the layer gets tracks at its legal pitch.
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $topmetal1]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28

@@ -89,6 +89,7 @@ set cts_buffer_distance 300
 # The tree builder leaves a net alone once it holds one of its own buffer cells (CTS-0105), so the driver of the
 # cluster row branch is a cell outside its list.
 set cts_row_branch_cell sg13g2_buf_2
+set row_branch_levels_up 4
 set cluster_clock_levels_up 3
 set cluster_clock_buffer sg13g2_buf_8
 
@@ -112,15 +113,16 @@ set global_route_iterations 30
 # stage answered 2,208 such endpoints with buffers.
 set global_route_hold_repair 0
 # Under the remaining overflow every antenna round reroutes its nets in the maze router, and on the top the
-# rounds at global route had not ended after 40 minutes. The top leaves its antennas to the sign-off check.
+# rounds at global route had not ended after 40 minutes, so the top repairs its antennas after detailed routing.
 set antenna_iterations 0
 set antenna_margin 30
 
 # detailed routing
-# Both are bounded so that the top reaches a routed database and a GDS with whatever violations remain, which the
-# router's report then lists.
+# The passes are bounded so that the top reaches a routed database and a GDS with whatever violations remain,
+# which the router's report then lists. One antenna round follows, because each round starts the router's
+# convergence again (9,793 violations after the first pass of the round in avu-route-4).
 set detail_route_iterations 10
-set detail_route_antenna_rounds 0
+set detail_route_antenna_rounds 1
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
