@@ -26,9 +26,46 @@ foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# clock drivers over the fanout limit
+# The tree builder leaves some roots driving 16 branch buffers. Each gets a twin of the same cell on the same input,
+# which takes the loads east of their median, so that both halves keep the root's delay.
+set fanout_limit 8
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1 || [llength $loads] <= $fanout_limit} continue
+    set driver [[lindex $drivers 0] getInst]
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+            set input_pin [[$iterm getMTerm] getName]
+        }
+    }
+    set output_pin [[[lindex $drivers 0] getMTerm] getName]
+    set ordered [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] 1] }]]
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_east]
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block [$net getName]_east]
+    $twin_net setSigType CLOCK
+    [$twin findITerm $input_pin] connect $input_net
+    [$twin findITerm $output_pin] connect $twin_net
+    foreach entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    utl::report "split [$net getName]: [llength $loads] loads, half to [$twin getName]"
+}
+flow_supplies
+
 # repair on extracted parasitics
 # Cells that the repair leaves alone are locked, so that legalization moves only new and resized cells.
-global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set locked {}
@@ -44,29 +81,20 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
+# wires
+# Rerouting only the nets whose pins changed left the router working against the old wires in every region
+# (634,000 violations in its first pass on avu-route-2), so every signal wire is routed again from the guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, [dict size $touched] nets rerouted"
+utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added"
 set congestion_iterations [expr {[info exists global_route_iterations] ? $global_route_iterations : 100}]
 global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $level_dir/5_eco_congestion.rpt
 
-# detailed routing of the changed nets, then antennas as after the first route
+# detailed routing, then antennas as after the first route
 set route_options {}
 if {[info exists detail_route_iterations]} {
     lappend route_options -droute_end_iter $detail_route_iterations
