@@ -273,7 +273,7 @@ The narrowest cluster is too tall for the top. Its row, with the 20 um halo and 
    * - Strip between bank block and cluster row
      - 250.94 um
 
-The 60 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. Over a bank the SRAM obstructs Metal4 in stripes, so no crossing can run there, and the global router is told so. With 30 um gaps and that Metal4 counted as free, the detailed route left 4,513 violations over the banks. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out.
+The 60 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. Over a bank the SRAM obstructs Metal4 in stripes 0.26 um apart, so no crossing can run there, and the flow obstructs Metal4 over every bank for both routers. TopMetal1 is routed on tracks 3.28 um apart, its wire width plus spacing. With 30 um gaps and that Metal4 counted as free, the detailed route left 4,513 violations over the banks. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out.
 
 The corridor, and the west column below 700 um, are blocked through global placement and opened afterwards for repair and clock buffers. Cells placed low in the west column lay 600 um and more from their pins, and their nets crossed the cluster row, which has no tracks for them. Cluster 3's interface registers and the sample output buffer then sit west of the keep-out line, and 170 nets cross into the corridor at cluster 3's west halo (run ``avu-cts-7``), for about 370 horizontal tracks on Metal3 and Metal5 at the global router's derating. Placed in the corridor, their inputs crossed it instead of their outputs (373 nets), and global route overflowed there and through the keep-out.
 

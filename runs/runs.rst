@@ -177,6 +177,33 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 59 before repair
      - 143 (router)
      - 613,692
+   * - ``avu-eco-1``
+     - top
+     - repair stage on ``avu-route-2``, rerouted
+     - -2.958 (flow's report)
+     - -34.7
+     - -0.026
+     - not read
+     - 171 (router)
+     - not read
+   * - ``avu-route-3``
+     - top
+     - ``make signoff`` from a clean checkout, full sign-off
+     - -3.103
+     - -310.8
+     - -0.629
+     - 60 gcells before repair
+     - 106 (router)
+     - 613,540
+   * - ``avu-route-5``
+     - top
+     - routed, GDS, full sign-off
+     - -2.234
+     - -246.5
+     - -0.583
+     - 753 before repair, none in corridor and channels
+     - 3 (router), 0 (KLayout deck)
+     - 622,664
 
 avu_cluster-place-1
 -------------------
@@ -605,3 +632,143 @@ No antenna repair ran, and 161 nets break the rule in the router's check. The fi
 The worst setup path now runs from ``u_bank_arbiter.group_valid`` to the address generators, a net that the stall fans out over the bank channel, and three outputs (``sample_out_data``) miss their budget by up to 2.07 ns behind 757 fF of wire to the pins at the bottom of channel 2. The scan shift simulation passed through all eight chains, and the TopMetal2 spacing check passed.
 
 The whole sign-off run of this layout (23 minutes) passed 23 checks. Routing, antenna, drc (29 rule hits: M5.b 12, V4.b 9, TM1.b 4, M4.b 3, M4.e 1), lvs (one short), slack, clocks and electrical stayed open, and record failed, because ``runs/signoff.csv`` still held the figures of ``avu-route-1`` (setup -7.548 against -4.256 ns, hold -1.914 against -0.254 ns, wire length 3.80 against 3.59 m). The static IR drop was 0.19% on each rail, power 106.2 mW at the typical corner, and the strap and via currents reached 18.4% of their limit at most. The pending list was brought to this layout, and the run was made again with ``--record``. That run ended in SIGNOFF OPEN, with the same 23 checks passed and the seven open ones on the pending list, and wrote the top's figures into ``runs/signoff.csv``.
+Bank-row crossings
+------------------
+
+The setup misses, the slew and capacitance misses and most antenna nets of ``avu-route-2`` sit on nets that the global router sent far around the bank block. The worst path loses 4.2 ns on one ``sg13g2_nand3b_1`` that drives 0.419 pF: its only load stands 215 um away across the south bank row, and the net was routed 2,525 um long. In the routed database 332 nets run 300 um or more beyond their pins' bounding box, and in a diagnostic global route 150 of the 159 such nets cross the south row.
+
+Over a bank the SRAM leaves no Metal4 track (its Metal4 stripes and supply pins stand 0.26 um apart), and Metal2 and Metal3 are obstructed, so a net crosses a row only through the three 60 um gaps, past the block's west and east ends, or on TopMetal1. The placement has 593 nets with pins on both sides of the south row. The global routes of ``avu-grt-6`` put 30 to 35 of them on every gcell column of the gaps and the ends, which is their whole Metal2 and Metal4 capacity, and 1.3 on each column over the banks, where TopMetal1 has about 2.7. The bank channel is as full across its length (23 to 30 routes a gcell row against about 29 tracks on Metal3 and Metal5), so nets that leave it through a gap come back through another, which fills the gaps further.
+
+Four diagnostic global routes of ``avu-cts-14`` were read against this (``avu-grt-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Nets routed 300 um or more beyond their pins
+     - TopMetal1 columns used over the south row
+   * - none
+     - 159
+     - 109, 1.3 routes each
+   * - TopMetal1 adjustment 0 in place of 0.1
+     - 162
+     - 142
+   * - resistance-aware layer assignment
+     - 159 (the same two-dimensional routes)
+     - 109, with 53% more TopMetal1 in all
+   * - the CUGR router
+     - 181, and 10,749 overflow
+     - 154
+   * - 10% of the nets routed first as critical
+     - 159 (no change, since no timing was read before routing)
+     - 109
+
+A bank channel of 133.74 um in place of 107.28 um, taken from the strip (224.48 um), was run from the floorplan to global routing. Global routing then ended without overflow, but placement filled the wider channel as densely, 180 nets ran 300 um or more beyond their pins, and setup at global routing fell from -2.109 to -4.352 ns. The channel height was kept.
+
+No change to the global router's settings moves the crossings onto TopMetal1. The crossing count follows from the floorplan of the specification, with the bank channel's units on one side of the south row and the strip's on the other, and it stays the limit of the top's routing.
+
+avu-eco-1
+---------
+
+The repair stage on the routed database (``make eco-avu``) was run on ``avu-route-2`` at 6 threads. It reads the routed database, extracts it, repairs on the extracted parasitics, legalizes with the unchanged cells locked and routes again.
+
+Rerouting only the nets whose pins had changed failed twice. First the router stopped on 49 nets whose wires it read back as diagonal segments (DRT-1010), all of them drawn with extended ends to off-grid SRAM, cluster or port pins. Once those nets were routed again as well, its first pass reached 634,000 violations against the old wires and was stopped. The stage now destroys every signal wire and routes the whole block again from the guides, which took as long as the first detailed route.
+
+The stage also gives each clock tree driver over the fanout limit a twin on the same input, which takes the loads east of their median. The three roots of ``avu-route-2`` (``clk_core_row``, ``clk_reg`` and the table-load beat clock) were split 8 and 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-route-2``
+     - ``avu-eco-1``
+   * - Setup, slow corner, flow's report on extracted parasitics
+     - -3.309 ns
+     - -2.958 ns, 34.7 ns in all
+   * - Hold, fast corner
+     - -0.296 ns
+     - -0.026 ns (1,011 hold buffers)
+   * - Router violations after 11 passes
+     - 143
+     - 171
+   * - Antenna nets
+     - 161
+     - 153
+
+The worst path after the repair is again a net across the south row (0.579 pF, 2.5 ns on one ``sg13g2_nor2b_2``): the repair buffers the straight line between the pins, and the new route detours as far as the old one. The sign-off run was not made on this database.
+
+avu_cluster-route-5 and avu-route-3
+-----------------------------------
+
+``make signoff THREADS=8`` was run in a fresh clone of commit e6e8030, the flow of ``avu-route-2`` with ``make signoff`` changed to run every check before failing. It rebuilt both levels from the RTL and ran both sign-offs and the project's checks in 133 minutes, during which the run was held for ten minutes and shared the cores with other runs.
+
+The cluster signed off again (SIGNOFF PASS, 28 checks), and its scan shift simulation and strap currents passed. It did not repeat ``avu_cluster-route-3`` exactly. After the clock tree three delay buffers of the clock tree stood in other orientations (R180 against MX), the routed netlist then differs in its antenna diodes, and the timing views differ in the last digits. The abstract is byte-identical. The clock-tree stage alone, run again twice on the same input (with ``-threads`` 4 and 8), repeated ``avu_cluster-route-3`` exactly, so the difference is not in the thread count, and its cause was not found. Runs of this flow should therefore be taken to repeat closely rather than exactly.
+
+On the changed cluster views the top placed and routed differently, and its sign-off ended in SIGNOFF FAIL: record failed, because setup (-3.103 ns) and hold (-0.832 ns) differ from the figures of ``avu-route-2`` in ``runs/signoff.csv``. Routing, antenna, drc, lvs, slack, clocks and electrical were open as before, with 106 router violations, 184 antenna nets, 8 LVS shorts and a port skew of 1.04 ns. The scan shift simulation through eight chains, the strap currents (20.9% of the limit at most), the TopMetal2 spacing check and the four-state reset check passed, and flat timing failed (setup -2.309 ns, hold -0.706 ns).
+
+avu-route-4
+-----------
+
+Global and detailed routing of ``avu-cts-14`` with Metal4 obstructed over every bank, in place of the global router's region adjustment, and one antenna round after the route. The SRAM's Metal4 stripes and supply pins stand 0.26 um apart, so no Metal4 track is free over a bank. Global routing was the same as ``avu-grt-6``. The router ended its ten passes at 79 violations against 143, with the Metal4 shorts and Via4 spacing gone and TopMetal1 spacing in their place::
+
+    Viol/Layer      Metal4 Metal5 To..l1
+    Metal Spacing        0      5     35
+    Short                4     28      7
+
+The platform's TopMetal1 tracks stand 2.28 um apart, but the layer's wires are 1.64 um wide at 1.64 um spacing, so two neighbouring tracks can never both be used. The antenna round placed 272 diodes at 166 nets, and the router's next pass started again at 9,793 violations. The run was stopped there to free the cores.
+
+avu-cts-15
+----------
+
+The row branch's driver (``clk_core_row_driver``) hung on a leaf of the register tree, five buffers below the root, so the operation queue's port registers behind it and their clock gates were clocked 0.8 ns after the mean of the top's registers (``avu-route-2``). ``flow/avu/post_cts.tcl`` now moves its input up the tree by ``row_branch_levels_up`` buffers. Three levels took 0.31 ns off the queue's arrival in the tree stage's report, and five made the branch's registers without a clock gate 1.4 ns earlier than those with one, so four was kept. After the tree, setup was -0.111 ns and hold +0.103 ns (slow) and +0.040 ns (fast), with 3,945 hold buffers against 3,251.
+
+avu-route-5
+-----------
+
+Global and detailed routing of ``avu-cts-15`` with Metal4 obstructed over the banks and TopMetal1 tracks at 3.28 um, with one antenna round. Global routing ended with 753 overflow, all over the south bank row where TopMetal1 lost a third of its tracks, and none in the corridor or the channels between clusters (R6, ``flow/avu/check_congestion.tcl``). The router's passes went::
+
+    31,069  14,144  12,764  854  105  33  26  20  20  4  2
+
+The antenna round put 309 diodes at 185 nets, and ten more passes went from 13,317 to 3 violations (Metal5 shorts), with 9 antenna nets left. Global and detailed routing took 61 minutes beside other runs. A final database without the repair stage was run through part of the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``avu-route-2``
+     - ``avu-route-5``
+   * - Router violations
+     - 143
+     - 3
+   * - Antenna nets (sign-off)
+     - 161
+     - 9
+   * - Shorts (sign-off)
+     - 33
+     - 1
+   * - Setup, slow corner, func
+     - -4.256 ns
+     - -2.234 ns
+   * - Hold, fast corner, func
+     - -0.254 ns
+     - -0.583 ns
+   * - Port skew, slow corner
+     - 0.89 ns, 304 registers
+     - 0.82 ns, 20 registers
+   * - Slew and capacitance misses, slow corner
+     - 81 and 15
+     - 101 and 18
+
+The top's flow repairs no hold at global routing, so the hold misses of this database are left to the repair stage. The port registers that now miss the skew limit are 20 on the row branch without a clock gate (``queue_level``), clocked 0.82 ns before the mean.
+
+The final stage was run on this routed database at 6 threads, and the whole sign-off run ended in SIGNOFF FAIL with 23 checks passed, because the row ``avu:drc`` of ``signoff/pending`` no longer had a failure under it: the kit's decks found no rule hit in this GDS. The row was removed and the run was made again with ``--record``. That run ended in SIGNOFF OPEN with 24 checks passed (drc now among them) and routing, antenna, lvs, slack, clocks and electrical open, and it wrote the top's figures into ``runs/signoff.csv``::
+
+    setup/func/slow   -2.234 ns, 467 of 10,265 endpoints
+    setup/shift/slow  -3.202 ns, rst_core_n to u_descriptors.g_pair[22].u_pointer_gate (clock gate enable)
+    hold/func/fast    -0.583 ns, 530 endpoints; hold/func/slow -0.691 ns
+    lvs               1 short: net11992 with _17310_ (the router's Metal5 short)
+    ir                0.21% (VDD), 0.23% (VSS); power 106.6 mW at the typical corner
+
+The project's checks on the same layout: the scan shift simulation passed through all eight chains, the TopMetal2 spacing check passed, the strap and via currents reached 18.6% of their limit at most (468,686 segments and vias), the strict antenna check found 28 gates at a cumulative ratio of 200 or more (worst 1,209.5) against 378 on ``avu-route-2``, and flat timing failed with setup -1.468 ns (func) and -2.718 ns (shift) at the slow corner and hold -0.687 ns at the fast corner. The pending rows of the other open checks were brought to this layout after the first of the two runs.
+
+The repair stage was started on ``avu-route-5`` as well. It repaired hold with 3,528 buffers and setup to -0.701 ns on the extracted parasitics, but its full reroute started at 61,648 violations and stood at 13,626 after four passes, 80 minutes in, when this layout was recorded. It was not carried further.
