@@ -702,7 +702,7 @@ avu_cluster-route-5 and avu-route-3
 
 ``make signoff THREADS=8`` was run in a fresh clone of commit e6e8030, the flow of ``avu-route-2`` with ``make signoff`` changed to run every check before failing. It rebuilt both levels from the RTL and ran both sign-offs and the project's checks in 133 minutes, during which the run was held for ten minutes and shared the cores with other runs.
 
-The cluster signed off again (SIGNOFF PASS, 28 checks), and its scan shift simulation and strap currents passed. It did not repeat ``avu_cluster-route-3`` exactly. After the clock tree three delay buffers of the clock tree stood in other orientations (R180 against MX), the routed netlist then differs in its antenna diodes, and the timing views differ in the last digits. The abstract is byte-identical. The clock-tree stage alone, run again twice on the same input (with ``-threads`` 4 and 8), repeated ``avu_cluster-route-3`` exactly, so the difference is not in the thread count, and its cause was not found. Runs of this flow should therefore be taken to repeat closely rather than exactly.
+The cluster signed off again (SIGNOFF PASS, 28 checks), and its scan shift simulation and strap currents passed. It did not repeat ``avu_cluster-route-3`` exactly. After the clock tree three delay buffers of the clock tree stood in other orientations (R180 against MX), the routed netlist then differs in its antenna diodes, and the timing views differ in the last digits. The abstract is byte-identical. The clock-tree stage alone, run again three times on the same input (with ``-threads`` 4 and 8, and from the clean clone's folder), repeated ``avu_cluster-route-3`` exactly each time, so the difference lies neither in the thread count nor in the paths. The clean run's tree was built while other runs loaded the machine, and the cause was not found further. Runs of this flow should therefore be taken to repeat closely rather than exactly.
 
 On the changed cluster views the top placed and routed differently, and its sign-off ended in SIGNOFF FAIL: record failed, because setup (-3.103 ns) and hold (-0.832 ns) differ from the figures of ``avu-route-2`` in ``runs/signoff.csv``. Routing, antenna, drc, lvs, slack, clocks and electrical were open as before, with 106 router violations, 184 antenna nets, 8 LVS shorts and a port skew of 1.04 ns. The scan shift simulation through eight chains, the strap currents (20.9% of the limit at most), the TopMetal2 spacing check and the four-state reset check passed, and flat timing failed (setup -2.309 ns, hold -0.706 ns).
 
