@@ -771,4 +771,4 @@ The final stage was run on this routed database at 6 threads, and the whole sign
 
 The project's checks on the same layout: the scan shift simulation passed through all eight chains, the TopMetal2 spacing check passed, the strap and via currents reached 18.6% of their limit at most (468,686 segments and vias), the strict antenna check found 28 gates at a cumulative ratio of 200 or more (worst 1,209.5) against 378 on ``avu-route-2``, and flat timing failed with setup -1.468 ns (func) and -2.718 ns (shift) at the slow corner and hold -0.687 ns at the fast corner. The pending rows of the other open checks were brought to this layout after the first of the two runs.
 
-The repair stage was started on ``avu-route-5`` as well. It repaired hold with 3,528 buffers and setup to -0.701 ns on the extracted parasitics, but its full reroute converged slowly (61,648, 29,563, 27,477, 13,626, 11,662 and 10,829 violations after six passes, against 854 after the fourth pass of the first route) and was stopped 100 minutes in. The many hold buffers crowd the rows that the first route had left, and a repair stage with fewer of them, or hold repair at global routing, is the next step.
+The repair stage was started on ``avu-route-5`` as well. It repaired hold with 3,528 buffers and setup to -0.701 ns on the extracted parasitics, but its full reroute converged slowly (61,648, 29,563, 27,477, 13,626, 11,662 and 10,829 violations after six passes, against 854 after the fourth pass of the first route) and was stopped 100 minutes in. The 3,528 hold buffers are the likely cause, since the first route of the same placement converged, but this was not tested. A repair stage with fewer of them, or hold repair at global routing, is the next step.

@@ -43,7 +43,7 @@ Closed: the specification and interface (`doc/`), the review table, the RTL of b
 Open:
 - The top's routing: one Metal5 short between two signal nets over the south bank row (also the one LVS short) and 9 antenna nets after one repair round, with 28 gates over the antenna rule when each layer is judged on its own connectivity (`make antenna-strict-avu`).
 - The top's timing on the extracted route: setup -2.234 ns (func) and -3.202 ns (shift) at the slow corner, with 101 slew and 18 capacitance misses, all on nets that the global router sends around the bank block. The placement has 593 nets with pins on both sides of the south bank row, and the router finds no track for them over the banks but on TopMetal1, which it hardly uses, so it fills the gaps between the banks and detours the rest by up to 2 mm. No router setting tried moved them, and a taller bank channel filled up as before (see `runs/runs.rst`, bank-row crossings). This limit comes from the floorplan of the specification.
-- Hold -0.691 ns, since the top's flow repairs hold only at the clock tree. The repair stage on the routed database (`make eco-avu`) repaired hold and part of setup on `avu-route-2` (run `avu-eco-1`), but it routes the whole block again and its route of `avu-route-5` had not converged when this layout was signed off, so the top's final stage still reads the routed database.
+- Hold -0.691 ns, since the top's flow repairs hold only at the clock tree. The repair stage on the routed database (`make eco-avu`) repaired hold and part of setup on `avu-route-2` (run `avu-eco-1`), but it routes the whole block again, and on `avu-route-5` that route stood at 10,829 violations after six passes and was stopped, so the top's final stage still reads the routed database.
 - Clocks: port skew 0.82 ns on 20 port registers of the row branch that have no clock gate, clock slew 167 ps at the typical corner on two clock pins, and three clock tree roots at a fanout of 16 against 8 (split only by the repair stage).
 - Flat timing across both levels fails (setup -2.718 ns, hold -0.687 ns).
 - `make signoff` from a clean checkout does not repeat a recorded layout exactly: the clean run's cluster clock tree differed in three buffer orientations from `avu_cluster-route-3`, and its top then ended with different figures (`avu-route-3`, record check failed). The stage repeated exactly when run again alone, and the cause was not found.
