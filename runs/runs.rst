@@ -637,7 +637,7 @@ Bank-row crossings
 
 The setup misses, the slew and capacitance misses and most antenna nets of ``avu-route-2`` sit on nets that the global router sent far around the bank block. The worst path loses 4.2 ns on one ``sg13g2_nand3b_1`` that drives 0.419 pF: its only load stands 215 um away across the south bank row, and the net was routed 2,525 um long. In the routed database 332 nets run 300 um or more beyond their pins' bounding box, and in a diagnostic global route 150 of the 159 such nets cross the south row.
 
-Over a bank the SRAM leaves no Metal4 track (its Metal4 stripes and supply pins stand 0.26 um apart), and Metal2 and Metal3 are obstructed, so a net crosses a row only through the three 60 um gaps, past the block's west and east ends, or on TopMetal1. The placement has 593 nets with pins on both sides of the south row. The global routes of ``avu-grt-6`` put 30 to 35 of them on every gcell column of the gaps and the ends, which is their whole Metal2 and Metal4 capacity, and 1.3 on each column over the banks, where TopMetal1 has about 2.7. The bank channel is as full across its length (23 to 30 routes a gcell row against about 29 tracks on Metal3 and Metal5), so nets that leave it through a gap come back through another, which fills the gaps further.
+Over a bank the SRAM leaves no Metal4 track (its Metal4 stripes and supply pins stand 0.26 um apart), and Metal2 and Metal3 are obstructed, so a net crosses a row only through the three 60 um gaps, past the block's west and east ends, or on TopMetal1. The placement has 593 nets with pins on both sides of the south row. The global routes of ``avu-grt-6`` put 30 to 35 of them on every gcell column of the gaps and the ends, which is their whole Metal2 and Metal4 capacity, and 1.3 on each column over the banks, where TopMetal1 has about 2.7 tracks by the global router's count. The bank channel is as full across its length (23 to 30 routes a gcell row against about 29 tracks on Metal3 and Metal5), so nets that leave it through a gap come back through another, which fills the gaps further.
 
 Four diagnostic global routes of ``avu-cts-14`` were read against this (``avu-grt-7``):
 
@@ -660,12 +660,12 @@ Four diagnostic global routes of ``avu-cts-14`` were read against this (``avu-gr
      - 181, and 10,749 overflow
      - 154
    * - 10% of the nets routed first as critical
-     - 159 (no change, since no timing was read before routing)
+     - 159 (no change)
      - 109
 
 A bank channel of 133.74 um in place of 107.28 um, taken from the strip (224.48 um), was run from the floorplan to global routing. Global routing then ended without overflow, but placement filled the wider channel as densely, 180 nets ran 300 um or more beyond their pins, and setup at global routing fell from -2.109 to -4.352 ns. The channel height was kept.
 
-No change to the global router's settings moves the crossings onto TopMetal1. The crossing count follows from the floorplan of the specification, with the bank channel's units on one side of the south row and the strip's on the other, and it stays the limit of the top's routing.
+None of the settings tried moved the crossings onto TopMetal1. The crossing count follows from the floorplan of the specification, with the bank channel's units on one side of the south row and the strip's on the other, and it stays the limit of the top's routing.
 
 avu-eco-1
 ---------
@@ -720,12 +720,12 @@ The platform's TopMetal1 tracks stand 2.28 um apart, but the layer's wires are 1
 avu-cts-15
 ----------
 
-The row branch's driver (``clk_core_row_driver``) hung on a leaf of the register tree, five buffers below the root, so the operation queue's port registers behind it and their clock gates were clocked 0.8 ns after the mean of the top's registers (``avu-route-2``). ``flow/avu/post_cts.tcl`` now moves its input up the tree by ``row_branch_levels_up`` buffers. Three levels took 0.31 ns off the queue's arrival in the tree stage's report, and five made the branch's registers without a clock gate 1.4 ns earlier than those with one, so four was kept. After the tree, setup was -0.111 ns and hold +0.103 ns (slow) and +0.040 ns (fast), with 3,945 hold buffers against 3,251.
+The row branch's driver (``clk_core_row_driver``) hung on a leaf of the register tree, five buffers below the root, so the operation queue's port registers behind it and their clock gates were clocked 0.8 ns after the mean of the top's registers (``avu-route-2``). ``flow/avu/post_cts.tcl`` now moves its input up the tree by ``row_branch_levels_up`` buffers. Three levels took 0.31 ns off the queue's arrival in the tree stage's report, and five left registers of the sample input 1.4 ns apart there (``u_sample_in.written`` at 1.38 ns, its entries at 2.76 ns), so four was kept. After the tree, setup was -0.111 ns and hold +0.103 ns (slow) and +0.040 ns (fast), with 3,945 hold buffers against 3,251.
 
 avu-route-5
 -----------
 
-Global and detailed routing of ``avu-cts-15`` with Metal4 obstructed over the banks and TopMetal1 tracks at 3.28 um, with one antenna round. Global routing ended with 753 overflow, all over the south bank row where TopMetal1 lost a third of its tracks, and none in the corridor or the channels between clusters (R6, ``flow/avu/check_congestion.tcl``). The router's passes went::
+Global and detailed routing of ``avu-cts-15`` with Metal4 obstructed over the banks and TopMetal1 tracks at 3.28 um, with one antenna round. Global routing ended with 753 overflow, nearly all over the south bank row and the strip beside it, where TopMetal1 lost 30% of its tracks, and none in the corridor or the channels between clusters (R6, ``flow/avu/check_congestion.tcl``). The router's passes went::
 
     31,069  14,144  12,764  854  105  33  26  20  20  4  2
 
