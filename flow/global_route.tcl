@@ -20,20 +20,84 @@ foreach {layer adjustment} $route_adjustments {
 }
 # overflow that remains is reported and checked by the level's own congestion check, not fatal here
 set congestion_iterations [expr {[info exists global_route_iterations] ? $global_route_iterations : 100}]
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $level_dir/5_grt_congestion.rpt -allow_congestion
+if {[info exists route_clock_nets_first] && $route_clock_nets_first} {
+    # Signal nets lose their pins while the clock nets, and those that the level names, are routed alone, and get
+    # them back inside an incremental route, which leaves the first routes in place.
+    set block [ord::get_db_block]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[info exists route_first_nets] && [dict exists $route_first_nets [$net getName]]} continue
+        set pins [$net getITerms]
+        if {[llength $pins] == 0} continue
+        lappend held [list $net $pins]
+        foreach pin $pins {
+            $pin disconnect
+        }
+    }
+    global_route -congestion_iterations $congestion_iterations -allow_congestion
+    global_route -start_incremental
+    foreach entry $held {
+        lassign $entry net pins
+        foreach pin $pins {
+            $pin connect $net
+        }
+    }
+    global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+        -congestion_report_file $level_dir/5_grt_congestion.rpt
+    utl::report "routed the clock nets and [expr {[info exists route_first_nets] ? [dict size $route_first_nets] : 0}] signal nets ahead of [llength $held] others"
+} else {
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $level_dir/5_grt_congestion.rpt -allow_congestion
+}
 estimate_parasitics -global_routing
 flow_timing_report [file join $level_dir 5_grt_before_repair.rpt]
 
 # repair with global-route parasitics
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Nets that the repair changes are routed again among all the others, and a few came back around the bank block,
+# so a level can repeat the repair on the new routes. Cells that a round leaves alone are locked while it
+# legalizes, so that no clock net is routed again behind a moved buffer or register.
+set block [ord::get_db_block]
+set repair_rounds [expr {[info exists global_route_repair_rounds] ? $global_route_repair_rounds : 1}]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+    if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    }
+    global_route -start_incremental
+    set locked {}
+    if {$repair_rounds > 1} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+            if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+        -congestion_report_file $level_dir/5_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set met 1
+    foreach corner $corners {
+        foreach side {max min} {
+            set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
+            utl::report [format "repair round %d: %s %s slack %.3f ns" $round $corner $side [expr {$slack * 1e9}]]
+            if {$slack < 0} {
+                set met 0
+            }
+        }
+    }
+    if {$met} break
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $level_dir/5_grt_congestion_repair.rpt
 
 # antennas
 if {$antenna_iterations > 0} {

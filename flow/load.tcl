@@ -59,3 +59,38 @@ proc flow_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS!$}
     global_connect
 }
+
+# The tree builder leaves some roots driving 16 branch buffers. Each gets a twin of the same cell on the same input,
+# which takes the loads east of their median, so that both halves keep the root's delay.
+proc flow_split_clock_drivers {fanout_limit} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1 || [llength $loads] <= $fanout_limit} continue
+        set driver [[lindex $drivers 0] getInst]
+        set input_net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input_net [$iterm getNet]
+                set input_pin [[$iterm getMTerm] getName]
+            }
+        }
+        set output_pin [[[lindex $drivers 0] getMTerm] getName]
+        set ordered [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] 1] }]]
+        set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_east]
+        $twin setLocation {*}[$driver getLocation]
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block [$net getName]_east]
+        $twin_net setSigType CLOCK
+        [$twin findITerm $input_pin] connect $input_net
+        [$twin findITerm $output_pin] connect $twin_net
+        foreach entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        utl::report "split [$net getName]: [llength $loads] loads, half to [$twin getName]"
+    }
+}

@@ -40,8 +40,10 @@ set overflow {}
 foreach {name box} $regions {
     dict set overflow $name 0
 }
+set fresh_reports 0
 foreach report_file [glob -nocomplain [file join $level_dir 5_grt_congestion*.rpt]] {
     if {[file mtime $report_file] < [file mtime [file join $level_dir 5_cts.odb]]} continue
+    incr fresh_reports
     set channel [open $report_file r]
     set text [read $channel]
     close $channel
@@ -52,6 +54,21 @@ foreach report_file [glob -nocomplain [file join $level_dir 5_grt_congestion*.rp
                 dict incr overflow $name
             }
         }
+    }
+}
+
+# An incremental route writes no report, so overflow that the stage's log counts and no report places is a failure.
+if {$fresh_reports == 0} {
+    set log_file [file join $level_dir 5_grt.log]
+    if {![file exists $log_file]} {
+        flow_fail "no congestion report and no $log_file to tell whether global routing overflowed"
+    }
+    set channel [open $log_file r]
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $channel]]
+    close $channel
+    set overflowed [expr {[llength $totals] ? [lindex $totals end] : 0}]
+    if {$overflowed > 0} {
+        flow_fail "global routing left an overflow of $overflowed and wrote no congestion report to place it"
     }
 }
 

@@ -66,6 +66,81 @@ foreach inst [$block getInsts] {
     utl::report "moved [$inst getName] $level levels up the tree, onto [$upper_net getName]"
 }
 
+# Registers of the row branch without a clock gate were clocked about 0.6 ns before the mean of the top's port
+# registers, and those behind the operation queue's gates about 0.2 ns after it (avu-grt-8), against a port skew
+# limit of 0.5 ns. The ungated ones hang on a chain of buffers of their own on each leaf.
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clk_core_row_driver* [$inst getName]]} {
+        lappend tree_nets [[$inst findITerm X] getNet]
+    }
+}
+if {[llength $tree_nets] != 1} {
+    flow_fail "found [llength $tree_nets] row branch drivers, expected one"
+}
+set chained 0
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    set net [lindex $tree_nets $index]
+    set ungated {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend tree_nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] ne $clock_gate_cell} {
+            dict set ungated [$inst getName] 1
+        }
+    }
+    if {[dict size $ungated] == 0} continue
+    set load_pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[dict exists $ungated [[sta::sta_to_db_inst [$pin instance]] getName]] && [get_property $pin direction] eq "input"} {
+            lappend load_pins $pin
+        }
+    }
+    if {[llength $load_pins] != [dict size $ungated]} {
+        flow_fail "[$net getName]: found [llength $load_pins] of [dict size $ungated] ungated clock pins"
+    }
+    set load_net [$net getName]
+    for {set stage 0} {$stage < $row_ungated_delay_buffers} {incr stage} {
+        set name row_delay_${chained}_$stage
+        insert_buffer -buffer_cell $cts_row_branch_cell -net $load_net -load_pins $load_pins -buffer_name $name -net_name $name
+        set load_net [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]
+    }
+    incr chained
+}
+utl::report "delayed the ungated registers of $chained row branch leaves by $row_ungated_delay_buffers buffers"
+
+# The tree builder hangs a few registers straight on upper nets of the tree, which run up to 900 um, and the clock
+# slew at such a register was 166 ps at the typical corner against a limit of 150 ps (avu-route-6). Each gets a
+# buffer of its own beside it.
+set tapped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            incr branches
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {$branches == 0} continue
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set load [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $load \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_tap_$tapped -net_name clock_tap_$tapped
+        incr tapped
+    }
+}
+utl::report "gave $tapped registers on upper tree nets a buffer of their own"
+
 # tree buffers left without a load
 set removed 1
 set idle_buffers 0

@@ -33,6 +33,9 @@ foreach cluster [$block getInsts] {
     }
 }
 utl::report "placed $diodes diodes at cluster pins and the gates they drive"
+
+# clock drivers over the fanout limit
+flow_split_clock_drivers 8
 flow_supplies
 detailed_placement
 
@@ -53,3 +56,40 @@ foreach bank [$block getInsts] {
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
 odb::dbTrackGrid_destroy [$block findTrackGrid $topmetal1]
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# Nets with pins on both sides of the south bank row are routed first, after the clock nets, so that they cross it
+# on the shortest way, on TopMetal1 over the banks or through the nearest gap.
+set south_bottom ""
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $bank_master} continue
+    set box [$bank getBBox]
+    if {$south_bottom eq "" || [$box yMin] < $south_bottom} {
+        set south_bottom [$box yMin]
+        set south_top [$box yMax]
+    }
+}
+set route_first_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set below 0
+    set above 0
+    set heights {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend heights [[$bterm getBBox] yMin]
+    }
+    foreach y $heights {
+        if {$y < $south_bottom} {
+            set below 1
+        } elseif {$y > $south_top} {
+            set above 1
+        }
+    }
+    if {$below && $above} {
+        dict set route_first_nets [$net getName] 1
+    }
+}
+utl::report "[dict size $route_first_nets] nets cross the south bank row"

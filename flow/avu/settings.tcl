@@ -90,6 +90,8 @@ set cts_buffer_distance 300
 # cluster row branch is a cell outside its list.
 set cts_row_branch_cell sg13g2_buf_2
 set row_branch_levels_up 4
+set row_ungated_delay_buffers 3
+set clock_gate_cell sg13g2_slgcp_1
 set cluster_clock_levels_up 3
 set cluster_clock_buffer sg13g2_buf_8
 
@@ -108,10 +110,14 @@ set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 # After 30 rounds the top's remaining overflow is left to detailed routing, to bound the run time. A round took
 # about 15 s in the diagnostic routes, and the stock 100 rounds had not ended after 30 minutes in avu-grt-1.
 set global_route_iterations 30
-# Hold is repaired at the tree, and the routed database can be repaired again on extracted parasitics (make
-# eco-avu). Global routes through the bank gaps detour a few clock branches by up to 2 ns, and hold repair at this
-# stage answered 2,208 such endpoints with buffers.
-set global_route_hold_repair 0
+# Routed among the signal nets, clock nets that cross the south bank row ran up to 2.8 mm beyond their pins' box
+# through the bank gaps, and fast-corner hold fell from +0.040 ns after the tree to -0.912 ns. Routed first, none
+# ran more than 335 um beyond it, and hold stood at -0.161 ns (avu-grt-8).
+set route_clock_nets_first 1
+# After one repair round a net that the repair had changed was routed again around the bank block (up to 0.6 pF).
+# With the nets across the south bank row routed first as well, the third round met setup and hold on global
+# routes, and without them five rounds stayed near -1 ns (avu-grt-9).
+set global_route_repair_rounds 5
 # Under the remaining overflow every antenna round reroutes its nets in the maze router, and on the top the
 # rounds at global route had not ended after 40 minutes, so the top repairs its antennas after detailed routing.
 set antenna_iterations 0
