@@ -68,13 +68,15 @@ def run_deck():
         fail("--gds needs --top")
     if not Path(arguments.gds).is_file():
         fail("no such file: " + arguments.gds)
-    work = Path(arguments.work)
+    # KLayout reads a relative report path from the layout's own folder, so both paths go in absolute.
+    work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     deck = strict_deck(work)
     report = work / "antenna_strict.lyrdb"
     if report.exists():
         report.unlink()
-    command = ["klayout", "-b", "-r", str(deck), "-rd", "input=" + arguments.gds, "-rd", "topcell=" + arguments.top,
+    layout = Path(arguments.gds).resolve()
+    command = ["klayout", "-b", "-r", str(deck), "-rd", "input=" + str(layout), "-rd", "topcell=" + arguments.top,
                "-rd", "report=" + str(report)]
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
