@@ -8,7 +8,7 @@ The picture shows the top's cells in its routed database of run `avu-route-8` ([
 
 ## Status
 
-The figures below come from the runs that each row names, and every run is recorded in `runs/runs.rst` with the commit of its flow. The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), and again in `make signoff` from a clean checkout of commit e6e8030 (run `avu_cluster-route-5`), whose clock tree differed from `avu_cluster-route-3` in the orientation of three delay buffers, so that its netlist differs in antenna diodes. The top `avu` is **not signed off**. Its layout of record is run `avu-route-8` (flow of commit 2cd9b39): 28 router violations, among them one Via4 short of a signal net to VSS (the one LVS short) and wires of three nets inside the keep-out, two rule hits of the kit's DRC decks, 9 antenna nets, and timing on the extracted route that misses setup by 1.55 ns and hold by 0.09 ns. Its whole sign-off run ends in SIGNOFF OPEN with 24 checks passed, and the open routing, drc, antenna, LVS, slack and electrical checks stand in `signoff/pending`. Its clock checks pass.
+The figures below come from the runs that each row names, and every run is recorded in `runs/runs.rst` with the commit of its flow. The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), and again in `make signoff` from a clean checkout of commit e6e8030 (run `avu_cluster-route-5`), whose clock tree differed from `avu_cluster-route-3` in the orientation of three delay buffers, so that its netlist differs in antenna diodes. The top `avu` is **not signed off**. Its layout of record is run `avu-route-8` (flow of commit 2cd9b39 from the clock tree on, on the placement of `avu-cts-14`): 28 router violations, among them one Via4 short of a signal net to VSS (the one LVS short) and wires of three nets inside the keep-out, two rule hits of the kit's DRC decks, 9 antenna nets, and timing on the extracted route that misses setup by 1.55 ns and hold by 0.09 ns. Its whole sign-off run ends in SIGNOFF OPEN with 24 checks passed, and the open routing, drc, antenna, LVS, slack and electrical checks stand in `signoff/pending`. Its clock checks pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,14 +40,14 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and on its layout of record (run `avu-route-8`) the scan shift simulation through all eight chains, the TopMetal2 wide-spacing check, the strap and via currents and the sign-off's clock checks pass. `make signoff` ran whole from a clean checkout of commit e6e8030 (runs `avu_cluster-route-5` and `avu-route-3`, 133 minutes), before the flow of the layout of record.
+Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and on its layout of record (run `avu-route-8`) the scan shift simulation through all eight chains, the TopMetal2 wide-spacing check, the strap and via currents and the sign-off's clock checks pass. `make signoff` ran whole from a clean checkout of commit f493a0a, the flow of the layout of record (runs `avu_cluster-route-6` and `avu-route-10`, 109 minutes): the cluster signed off again, and the top ended in SIGNOFF FAIL with figures other than those of record.
 
 Open:
 - The top's routing: 28 router violations after one antenna round. A signal net is shorted to VSS on Via4 and Metal4 over the south bank row (the one LVS short), two spacing misses to the supply straps on Metal5 and TopMetal1 are the two hits of the kit's DRC decks, and three nets enter the keep-out by up to 40 um from the gap between the bank block and the keep-out, where the requirements allow no signal wiring. 9 nets break the antenna rule, and 38 gates are over it when each layer is judged on its own connectivity (`make antenna-strict-avu`, worst cumulative ratio 1,583.0).
-- The top's timing on the extracted route: setup -1.551 ns (func) and -1.489 ns (shift) at the slow corner at 263 endpoints, output setup -0.884 ns on `scan_out[3]`, hold -0.091 ns at the slow corner on scan data inputs, and 40 slew and 20 capacitance misses. Global routing met setup and hold after three repair rounds, but the detailed router sends some nets far from their global routes, such as a bank write strobe of 302 fF that stays inside the bank channel. The placement has 592 nets with pins on both sides of the south bank row, and the flow now routes them first, after the clock nets, so that they cross the row on TopMetal1 over the banks, where the detailed router then leaves spacing misses and shorts. The repair stage on the routed database (`make eco-avu`) routes the whole block again and made setup worse on `avu-route-7` (-1.230 to -3.059 ns in the flow's report), so the top's final stage reads the routed database.
+- The top's timing on the extracted route: setup -1.551 ns (func) and -1.489 ns (shift) at the slow corner at 263 endpoints, output setup -0.884 ns on `scan_out[3]`, hold -0.091 ns at the slow corner on scan data inputs, and 40 slew and 20 capacitance misses. Global routing met setup and hold after three repair rounds, but nets of 50 fF and more were extracted about 1.35 times their global-route estimate, and a global route with the layer capacitances raised by that factor did not converge (`avu-grt-10`). The placement has 592 nets with pins on both sides of the south bank row, and the flow now routes them first, after the clock nets, so that they cross the row on TopMetal1 over the banks, where the detailed router then leaves spacing misses and shorts. The repair stage on the routed database (`make eco-avu`) routes the whole block again and made setup worse on `avu-route-7` (-1.230 to -3.059 ns in the flow's report), so the top's final stage reads the routed database.
 - The review's check of the corridor and channels (R6): with the clock nets and crossing nets routed first, the global router's incremental route writes no congestion report, so the 1,230 overflow before repair is not placed and `flow/avu/check_congestion.tcl` fails. The nets that cross the corridor and the channels use at most 63% of their tracks.
 - Flat timing across both levels fails: setup -0.716 ns (func) and -1.170 ns (shift) at the slow corner, hold -0.102 ns at the fast corner.
-- `make signoff` from a clean checkout does not repeat a recorded layout exactly: the clean run's cluster clock tree differed in three buffer orientations from `avu_cluster-route-3`, and its top then ended with different figures (`avu-route-3`, record check failed). The stage repeated exactly when run again alone, and the cause was not found. The flow of the layout of record has not been run from a clean checkout.
+- `make signoff` from a clean checkout does not repeat a recorded layout exactly: the clean run's cluster clock tree differed in three buffer orientations from `avu_cluster-route-3`, and its top then ended with different figures (`avu-route-3`, record check failed). The stage repeated exactly when run again alone, and the cause was not found. From a clean checkout of the flow of record (`avu-route-10`) the top placed differently from the placement that `avu-route-8` was routed from (the one of `avu-cts-14`, same placement scripts), and ended with setup -2.601 ns, hold +0.008 ns, 55 router violations, 2 LVS shorts and a clock slew of 234 ps at the typical corner on 5 pins, so its sign-off failed on clocks and record.
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 
 ## Tools
