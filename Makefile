@@ -175,6 +175,11 @@ scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_clus
 	tests/scan/scan_shift.sh $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu/scan_sim \
 		$(BUILD)/avu_cluster/6_final.v $(BUILD)/avu_cluster/scan_chains.txt
 
+# overflow and track use of the top's corridor and channels on its last global route (review finding R6)
+.PHONY: check-congestion-avu
+check-congestion-avu: $(BUILD)/avu/5_grt.odb flow/avu/check_congestion.tcl $(common_scripts)
+	$(call level_env,avu) CHECK_INPUT=$< $(openroad) flow/avu/check_congestion.tcl 2>&1 | tee $(BUILD)/avu/check_congestion.log
+
 # a level may hold its own check in flow/LEVEL/check_floorplan.tcl
 check_floorplan_script = $(firstword $(wildcard flow/$1/check_floorplan.tcl) flow/check_floorplan.tcl)
 check-floorplan-%: $(BUILD)/%/4_place.odb $$(call check_floorplan_script,$$*) $(common_scripts)
@@ -199,7 +204,7 @@ signoff:
 	$(MAKE) scan-sim-avu_cluster || status=1; \
 	signoff run signoff/avu_cluster.toml -j $(THREADS) || status=1; \
 	$(MAKE) em-avu_cluster || status=1; \
-	$(MAKE) -k check-floorplan-avu scan-sim-avu || status=1; \
+	$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu || status=1; \
 	signoff run signoff/avu.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k em-avu tm2-avu antenna-strict-avu flat-timing || status=1; \
 	tests/xcheck/run.sh || status=1; \

@@ -43,6 +43,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 
 # repair at both corners, electrical first, then setup and hold
+if {[info exists repair_max_transition]} {
+    set_max_transition $repair_max_transition [current_design]
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

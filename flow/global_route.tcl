@@ -70,6 +70,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     }
     global_route -start_incremental
     set locked {}
+    set legalize_options {}
     if {$repair_rounds > 1} {
         foreach inst [$block getInsts] {
             set name [$inst getName]
@@ -78,8 +79,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+        # With its neighbours locked, a long-wire buffer that the repair put over a macro found no free site within
+        # the legalizer's default reach of 240 um (avu-grt-11).
+        set legalize_options {-max_displacement 1000}
     }
-    detailed_placement
+    detailed_placement {*}$legalize_options
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -40,6 +40,16 @@ proc flow_dont_use {} {
 # rc from the platform's correlation
 proc flow_rc {} {
     source $::platform_dir/setRC.tcl
+    if {![info exists ::layer_rc]} return
+
+    # a level's own layer values, with the capacitance scaled for each corner as the sign-off extraction scales it
+    foreach corner $::corners {
+        set scale [expr {[dict exists $::corner_capacitance_scale $corner] ? [dict get $::corner_capacitance_scale $corner] : 1.0}]
+        dict for {layer values} $::layer_rc {
+            lassign $values resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
 }
 
 # the platform's tracks miss the cell grid on the lower layers, so these follow the site pitch and row height

@@ -34,42 +34,37 @@ for {set index 0} {$index < [llength $clusters] - 1} {incr index} {
         [[lindex $clusters [expr {$index + 1}]] xMin] $cluster_top]
 }
 
-# overflowed gcells from the router's congestion reports
-# The router writes a report only when it meets congestion, so a report older than the clock tree is stale.
+# overflowed gcells from the last global route, whose usage and capacity the database keeps for every layer
+# The incremental routes of the repair rounds write no congestion report, so the grid is read instead.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+    flow_fail "the database holds no global-route grid"
+}
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
 set overflow {}
+set checked_gcells 0
 foreach {name box} $regions {
     dict set overflow $name 0
-}
-set fresh_reports 0
-foreach report_file [glob -nocomplain [file join $level_dir 5_grt_congestion*.rpt]] {
-    if {[file mtime $report_file] < [file mtime [file join $level_dir 5_cts.odb]]} continue
-    incr fresh_reports
-    set channel [open $report_file r]
-    set text [read $channel]
-    close $channel
-    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        foreach {name box} $regions {
-            lassign [lmap value $box { expr {$value / double($dbu)} }] rx0 ry0 rx1 ry1
-            if {$x0 < $rx1 && $rx0 < $x1 && $y0 < $ry1 && $ry0 < $y1} {
-                dict incr overflow $name
+    lassign $box x0 y0 x1 y1
+    for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+        if {[lindex $grid_x [expr {$i + 1}]] <= $x0 || [lindex $grid_x $i] >= $x1} continue
+        for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+            if {[lindex $grid_y [expr {$j + 1}]] <= $y0 || [lindex $grid_y $j] >= $y1} continue
+            incr checked_gcells
+            foreach layer [$tech getLayers] {
+                if {[$layer getType] ne "ROUTING"} continue
+                if {[$grid getUsage $layer $i $j] > [$grid getCapacity $layer $i $j]} {
+                    dict incr overflow $name
+                }
             }
         }
     }
 }
-
-# An incremental route writes no report, so overflow that the stage's log counts and no report places is a failure.
-if {$fresh_reports == 0} {
-    set log_file [file join $level_dir 5_grt.log]
-    if {![file exists $log_file]} {
-        flow_fail "no congestion report and no $log_file to tell whether global routing overflowed"
-    }
-    set channel [open $log_file r]
-    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $channel]]
-    close $channel
-    set overflowed [expr {[llength $totals] ? [lindex $totals end] : 0}]
-    if {$overflowed > 0} {
-        flow_fail "global routing left an overflow of $overflowed and wrote no congestion report to place it"
-    }
+if {$checked_gcells == 0} {
+    flow_fail "no gcell of the global-route grid lies in the corridor or the channels"
 }
 
 # nets across a cut through each region, against the tracks of each layer that crosses it
@@ -135,6 +130,6 @@ puts [read $channel]
 close $channel
 set total [tcl::mathop::+ {*}[dict values $overflow]]
 if {$total} {
-    flow_fail "$total overflowed gcells in the corridor and channels"
+    flow_fail "$total gcells overflow on a layer in the corridor and channels"
 }
 utl::report "no overflow in the corridor and channels, written to $report"

@@ -148,6 +148,24 @@ foreach layer_name $keepout_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_dbu
 }
 
+# east gap of the south row
+if {$bank_east_gap_blocked} {
+    set east_bank {}
+    foreach inst [dict values $banks] {
+        set box [$inst getBBox]
+        if {[$box yMin] == round($south_y * $dbu) && ($east_bank eq "" || [$box xMax] > [$east_bank xMax])} {
+            set east_bank $box
+        }
+    }
+    if {$east_bank eq ""} {
+        flow_fail "no bank found in the south row"
+    }
+    set halo_dbu [expr {round($bank_halo * $dbu)}]
+    set gap_blockage [odb::dbBlockage_create $block [expr {[$east_bank xMax] + $halo_dbu}] [expr {[$east_bank yMin] - $halo_dbu}] \
+        [lindex $keepout_dbu 0] [expr {[$east_bank yMax] + $halo_dbu}]]
+    $gap_blockage setSoft
+}
+
 # rows cut around the keep-out, each macro and its halo
 proc cut_rows_around {boxes} {
     set dbu $::dbu
@@ -218,7 +236,7 @@ for {set channel 0} {$channel < $cluster_count - 1} {incr channel} {
 
 # A column of rows up the middle of each channel, from the pocket to the strip, takes the clock and repeater buffers
 # of the nets that run the length of the channel. Without it they lie in the halos, out of the legalizer's reach.
-# The column is blocked until the clock tree, because global placement fills it with port registers that the
+# The column is blocked through global placement, which otherwise fills it with port registers that the
 # legalizer then cannot fit.
 set spine_top [expr {$cluster_top + $cluster_halo}]
 set spine_rows [expr {int(ceil(($spine_top - $core_y0) / $row_height - 1e-9))}]

@@ -141,6 +141,53 @@ foreach net [$block getNets] {
 }
 utl::report "gave $tapped registers on upper tree nets a buffer of their own"
 
+# registers far from their leaf buffer
+detailed_placement
+set reach [expr {round($clock_leaf_reach * $dbu)}]
+set group_span [expr {round($clock_leaf_group_span * $dbu)}]
+set reach_groups 0
+set reach_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set loads {}
+        set rest {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
+                lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                incr sum_x $x
+                incr sum_y $y
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        set count [llength $loads]
+        set location [list [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]]
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $loads -location $location \
+            -buffer_name clock_reach_$reach_groups -net_name clock_reach_$reach_groups
+        incr reach_groups
+        incr reach_registers $count
+    }
+}
+utl::report "gave $reach_registers registers beyond $clock_leaf_reach um of their driver $reach_groups buffers"
+
 # tree buffers left without a load
 set removed 1
 set idle_buffers 0
@@ -161,10 +208,18 @@ while {$removed} {
 }
 utl::report "moved $moved_pins cluster clock pins $cluster_clock_levels_up levels up the tree, removed $idle_buffers idle tree buffers"
 
-# spines open to clock and repair buffers, keep-out stays
+# blockages other than the keep-out and the east bank gap open
 set die [$block getDieArea]
+set keepout_x [$die xMax]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set keepout_x [$box xMin]
+    }
+}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} continue
+    if {[$box xMax] == $keepout_x} continue
     odb::dbBlockage_destroy $blockage
 }

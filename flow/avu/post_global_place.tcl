@@ -1,4 +1,6 @@
-# corridor and west column open to repair buffers, spines stay blocked until the clock tree
+# corridor, west column and channel spines open to repair buffers
+# The spines were blocked until the clock tree, and a long-wire buffer of the placement stage's repair, placed at
+# the foot of a cluster, then found no legal site within reach once the channel's pocket was full (avu-place-3).
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -11,13 +13,14 @@ foreach blockage [$block getBlockages] {
     }
     set corridor [expr {[$box xMax] == [$die xMax] && [$box yMax] < [$die yMax]}]
     set west_column [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}]
-    if {$corridor || $west_column} {
+    set spine [expr {[$box getDX] <= round($channel_spine_width * [$block getDbUnitsPerMicron])}]
+    if {$corridor || $west_column || $spine} {
         odb::dbBlockage_destroy $blockage
         incr opened
     }
 }
-if {$opened != 2} {
-    flow_fail "expected the corridor and west column blockages, found $opened"
+if {$opened != $cluster_count + 1} {
+    flow_fail "expected the corridor, west column and [expr {$cluster_count - 1}] spine blockages, found $opened"
 }
 
 # Global placement can leave a cell pulled toward cluster 3 inside the keep-out, out of the legalizer's reach.

@@ -34,6 +34,11 @@ set bank_gap 60.0
 # A gap between the east column and the keep-out joins the east end of the bank channel to the strip. Without it
 # the channel ended at the keep-out, and nets from there to cluster 3 were routed through the keep-out.
 set bank_east_gap 40.0
+# Global placement puts no cells in the same gap beside the south row, and only buffers are legalized there.
+# Filled to 75% of its area with the strip's registers and logic, it left too few tracks, and the router ran nets
+# up to 40 um into the keep-out there (avu-route-8, avu-route-10). Blocked outright, it left three long-wire
+# buffers of the placement stage with no legal site within reach.
+set bank_east_gap_blocked 1
 set bank_orientations {north R0 south MX}
 set bank_channel_minimum 60.0
 set bank_channel_utilization 0.54
@@ -94,6 +99,26 @@ set row_ungated_delay_buffers 3
 set clock_gate_cell sg13g2_slgcp_1
 set cluster_clock_levels_up 3
 set cluster_clock_buffer sg13g2_buf_8
+# The tree builder clusters a gated tree's registers across the south bank row, and legalization then moves the
+# leaf buffer out of the bank to one side of it. Four registers 310 um from their leaf buffer were reached over
+# 1,066 um of wire through a bank gap, with a clock slew of 234 ps at the typical corner (avu-route-10). Registers
+# farther than the reach from their driver get a buffer of their own group.
+set clock_leaf_reach 200.0
+set clock_leaf_group_span 80.0
+
+# wire parasitics
+# The platform's values put Metal5 at 0.086 fF/um, and the extraction of the routed top at 0.198 fF/um, so the
+# global-route estimate read a long net on Metal5 at half its extracted capacitance and setup 2.4 ns better than
+# sign-off (avu-route-10). The capacitances are fitted to that extraction at the typical corner over the 10,126
+# nets of 50 um and more, resistances stay the platform's, and TopMetal1's follows from the technology LEF.
+set layer_rc {
+    Metal2 {2.53519E-03 1.703E-04}
+    Metal3 {1.54329E-03 2.179E-04}
+    Metal4 {6.31424E-04 1.573E-04}
+    Metal5 {6.84051E-04 1.975E-04}
+    TopMetal1 {1.28E-05 1.523E-04}
+}
+set corner_capacitance_scale {slow 1.12 fast 0.88}
 
 # timing repair
 # The hold margin is below the cluster's, because 0.08 ran hold repair into its buffer limit (RSZ-0060).
@@ -102,6 +127,11 @@ set hold_margin 0.05
 set setup_repair_after_legalization 1
 set slew_margin 20
 set cap_margin 20
+# Repair after the clock tree works to faster edges than the library's limit of 2.5 ns at the slow corner. Within
+# that limit long nets stayed on weak drivers (a nor3_2 on 249 fF at 2.4 ns), and five repair rounds at global
+# route stayed between -1.1 and -2.3 ns (avu-grt-12). At global route the electrical repair to this limit had not
+# finished its first pass after 35 minutes (avu-grt-13), so it is applied on placement parasitics only.
+set repair_max_transition 0.75
 
 # global routing
 # Overall demand is near half of the tracks but crowds the strip, the bank channel and the corridor, so the
