@@ -105,9 +105,9 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scri
 	$(call level_env,$*) $(openroad) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
 # A level's final stage reads its routed database, or the repair on that database with extracted parasitics
-# (make eco-LEVEL) once the level names it here.
+# (make eco-LEVEL) where the level names it here.
 ROUTED_STAGE_avu_cluster := 5_route
-ROUTED_STAGE_avu := 5_route
+ROUTED_STAGE_avu := 5_eco
 eco-%: $(BUILD)/%/5_eco.odb ;
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
 	$(call level_env,$*) $(openroad) flow/eco.tcl 2>&1 | tee $(BUILD)/$*/5_eco.log

@@ -10,67 +10,103 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-# The platform has one extraction model, so every corner reads the same file.
+# parasitics of the routed wires, with each corner's capacitance scaled as the sign-off extraction scales it
+proc read_extraction {spef_file} {
+    set channel [open $spef_file r]
+    set extracted [read $channel]
+    close $channel
+    foreach corner $::corners {
+        set scale 1.0
+        if {[info exists ::corner_capacitance_scale] && [dict exists $::corner_capacitance_scale $corner]} {
+            set scale [dict get $::corner_capacitance_scale $corner]
+        }
+        if {[regsub {\*C_UNIT 1 PF} $extracted "*C_UNIT $scale PF" scaled] != 1} {
+            flow_fail "no capacitance unit of 1 PF in $spef_file"
+        }
+        set corner_file [file rootname $spef_file]_$corner.spef
+        set channel [open $corner_file w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $corner_file
+    }
+}
+
+# Nets that the repair changes fall back to placement estimates. Estimates on the stored global routes stopped
+# the repair on a net whose guides no longer reached all its pins (RSZ-0074).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_eco_input.spef
-foreach corner $corners {
-    read_spef -corner $corner $level_dir/5_eco_input.spef
-}
+estimate_parasitics -placement
+read_extraction $level_dir/5_eco_input.spef
 flow_timing_report [file join $level_dir 5_eco_before.rpt]
 
-# placement before the repair
-set placed_before {}
+# every net's pins, with their cells' masters and places
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set members {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend members [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $members]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+set masters_before {}
 foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# hold with buffers, then setup by sizing and pin swaps only
+# Rebuffering builds its trees from the stored global routes, which stopped it as above.
 global_route -start_incremental
-
-# clock drivers over the fanout limit
-flow_split_clock_drivers 8
-flow_supplies
-
-# repair on extracted parasitics
-# Cells that the repair leaves alone are locked, so that legalization moves only new and resized cells.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering
+
+# only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
-    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement 1000
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# wires
-# Rerouting only the nets whose pins changed left the router working against the old wires in every region
-# (634,000 violations in its first pass on avu-route-2), so every signal wire is routed again from the guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# The router works from the wires of every other net, so only nets whose pins changed or moved lose theirs.
+# Rerouting the whole block from its guides made setup 1.8 ns worse on avu-route-7.
+set pins_after [net_pins $block]
+set rerouted 0
+dict for {name members} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
 }
-utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added"
-set congestion_iterations [expr {[info exists global_route_iterations] ? $global_route_iterations : 100}]
-global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $level_dir/5_eco_congestion.rpt
+utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets routed again"
+global_route -end_incremental -allow_congestion
 
-# detailed routing, then antennas as after the first route
 set route_options {}
 if {[info exists detail_route_iterations]} {
     lappend route_options -droute_end_iter $detail_route_iterations
 }
 detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
+
+# antennas, as after the first route
+set antenna_rounds [expr {[info exists detail_route_antenna_rounds] ? $detail_route_antenna_rounds : $antenna_iterations}]
 set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
+while {[check_antennas] && $round < $antenna_rounds} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
     detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
     incr round
@@ -84,7 +120,5 @@ write_db $level_dir/5_eco.odb
 # timing on the new wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_eco_output.spef
-foreach corner $corners {
-    read_spef -corner $corner $level_dir/5_eco_output.spef
-}
+read_extraction $level_dir/5_eco_output.spef
 flow_timing_report [file join $level_dir 5_eco_timing.rpt]
