@@ -109,7 +109,10 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scri
 ROUTED_STAGE_avu_cluster := 5_route
 ROUTED_STAGE_avu := 5_eco
 eco-%: $(BUILD)/%/5_eco.odb ;
-$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
+$(BUILD)/%/5_route.spef: $(BUILD)/%/5_route.odb flow/extract.tcl $(common_scripts)
+	$(call level_env,$*) EXTRACT_STAGE=5_route $(openroad) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/5_route_extract.log
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef flow/eco.tcl $(common_scripts) \
+		flow/$$*/settings.tcl $$(SDC_$$*)
 	$(call level_env,$*) $(openroad) flow/eco.tcl 2>&1 | tee $(BUILD)/$*/5_eco.log
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final_slow.spef \

@@ -31,13 +31,12 @@ proc read_extraction {spef_file} {
     }
 }
 
-# Nets that the repair changes fall back to placement estimates. Estimates on the stored global routes stopped
-# the repair on a net whose guides no longer reached all its pins (RSZ-0074).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/5_eco_input.spef
+# The routed database is extracted in a session of its own (make), because the router stopped on non-orthogonal
+# wires (DRT-1010) after an extraction in this session. Nets that the repair changes fall back to placement
+# estimates. Estimates on the stored global routes stopped the repair on a net whose guides no longer reached all
+# its pins (RSZ-0074).
 estimate_parasitics -placement
-read_extraction $level_dir/5_eco_input.spef
+read_extraction $level_dir/5_route.spef
 flow_timing_report [file join $level_dir 5_eco_before.rpt]
 
 # every net's pins, with their cells' masters and places
@@ -117,7 +116,8 @@ flow_supplies
 check_placement -verbose
 write_db $level_dir/5_eco.odb
 
-# timing on the new wires
+# timing on the new wires, once the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_eco_output.spef
 read_extraction $level_dir/5_eco_output.spef
