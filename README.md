@@ -25,7 +25,7 @@ The figures below come from the runs that each row names, and every run is recor
 | Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,115 | `avu-cts-14` |
 | Top placed setup slack, slow corner | at least -0.43 ns at placement | +0.047 ns | `avu-cts-14` |
 | Top setup and hold after clock tree | no negative slack | -0.111 ns, +0.040 ns | `avu-cts-17` (open) |
-| Top global route | no overflow in corridor and channels | 1,230 before repair, not placed by the router (see the open list); nets across the corridor and channels at most 63% of their tracks | `avu-route-8` (open) |
+| Top global route | no overflow in corridor and channels | none in the corridor and the channels (1,183 elsewhere after repair), nets across them at most 63% of their tracks | `avu-route-8`, `make check-congestion-avu` |
 | Top setup and hold on global routes | no negative slack | +0.028 ns, +0.050 ns after three repair rounds | `avu-route-8` |
 | Top detailed route | no violation | 28 after one antenna round; 9 antenna nets | `avu-route-8` (open) |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | -1.551 ns (func), -1.489 ns (shift), -0.091 ns (flat across both levels: -1.170 ns, -0.102 ns) | `avu-route-8` (open) |
@@ -40,14 +40,15 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and on its layout of record (run `avu-route-8`) the scan shift simulation through all eight chains, the TopMetal2 wide-spacing check, the strap and via currents and the sign-off's clock checks pass. `make signoff` ran whole from a clean checkout of commit f493a0a, the flow of the layout of record (runs `avu_cluster-route-6` and `avu-route-10`, 109 minutes): the cluster signed off again, and the top ended in SIGNOFF FAIL with figures other than those of record.
+The flow has changed since the layout of record (commits dcf679c to 2435509, records from "Wire capacitance of the routed top" on in `runs/runs.rst`): the top's global-route estimates use layer capacitances fitted to its extraction, far registers of a clock leaf get a buffer of their own, the gap between the south bank row and the keep-out holds no logic, and the final stage reads a repair stage that works on the extracted routes and reroutes only the nets it changed. On a layout of that flow with the repair stage as committed (run `avu-eco-3`, from `avu-route-12`), the sign-off's routing check found no violation, and setup was -0.751 ns (func) and -0.435 ns (shift), hold -0.009 ns at the fast corner, port skew 0.509 ns, with one antenna net and six slew misses, in a run of those checks alone. `make signoff` from a clean checkout of that flow was still running when these figures were written, so they are not the record.
+
+Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and on its layout of record (run `avu-route-8`) the scan shift simulation through all eight chains, the TopMetal2 wide-spacing check, the strap and via currents and the sign-off's clock checks pass. The review's check of the corridor and channels (R6, `make check-congestion-avu`), which now reads the global router's grid from the database, passes on `avu-route-8` and `avu-route-10`. `make signoff` ran whole from a clean checkout of commit f493a0a, the flow of the layout of record (runs `avu_cluster-route-6` and `avu-route-10`, 109 minutes): the cluster signed off again, and the top ended in SIGNOFF FAIL with figures other than those of record.
 
 Open:
 - The top's routing: 28 router violations after one antenna round. A signal net is shorted to VSS on Via4 and Metal4 over the south bank row (the one LVS short), two spacing misses to the supply straps on Metal5 and TopMetal1 are the two hits of the kit's DRC decks, and three nets enter the keep-out by up to 40 um from the gap between the bank block and the keep-out, where the requirements allow no signal wiring. 9 nets break the antenna rule, and 38 gates are over it when each layer is judged on its own connectivity (`make antenna-strict-avu`, worst cumulative ratio 1,583.0).
-- The top's timing on the extracted route: setup -1.551 ns (func) and -1.489 ns (shift) at the slow corner at 263 endpoints, output setup -0.884 ns on `scan_out[3]`, hold -0.091 ns at the slow corner on scan data inputs, and 40 slew and 20 capacitance misses. Global routing met setup and hold after three repair rounds, but nets of 50 fF and more were extracted about 1.35 times their global-route estimate, and a global route with the layer capacitances raised by that factor did not converge (`avu-grt-10`). The placement has 592 nets with pins on both sides of the south bank row, and the flow now routes them first, after the clock nets, so that they cross the row on TopMetal1 over the banks, where the detailed router then leaves spacing misses and shorts. The repair stage on the routed database (`make eco-avu`) routes the whole block again and made setup worse on `avu-route-7` (-1.230 to -3.059 ns in the flow's report), so the top's final stage reads the routed database.
-- The review's check of the corridor and channels (R6): with the clock nets and crossing nets routed first, the global router's incremental route writes no congestion report, so the 1,230 overflow before repair is not placed and `flow/avu/check_congestion.tcl` fails. The nets that cross the corridor and the channels use at most 63% of their tracks.
+- The top's timing on the extracted route: setup -1.551 ns (func) and -1.489 ns (shift) at the slow corner at 263 endpoints, output setup -0.884 ns on `scan_out[3]`, hold -0.091 ns at the slow corner on scan data inputs, and 40 slew and 20 capacitance misses. Global routing met setup and hold after three repair rounds, but nets of 50 fF and more were extracted about 1.35 times their global-route estimate, and a global route with the layer capacitances raised by that factor did not converge (`avu-grt-10`). The placement has 592 nets with pins on both sides of the south bank row, and the flow now routes them first, after the clock nets, so that they cross the row on TopMetal1 over the banks, where the detailed router then leaves spacing misses and shorts. The repair stage on the routed database (`make eco-avu`) then routed the whole block again and made setup worse on `avu-route-7` (-1.230 to -3.059 ns in the flow's report), so the final stage of `avu-route-8` read the routed database. The stage now reroutes only the nets whose pins it changed, and the top's final stage reads it (`avu-eco-2`, `avu-eco-3`).
 - Flat timing across both levels fails: setup -0.716 ns (func) and -1.170 ns (shift) at the slow corner, hold -0.102 ns at the fast corner.
-- `make signoff` from a clean checkout does not repeat a recorded layout exactly: the clean run's cluster clock tree differed in three buffer orientations from `avu_cluster-route-3`, and its top then ended with different figures (`avu-route-3`, record check failed). The stage repeated exactly when run again alone, and the cause was not found. From a clean checkout of the flow of record (`avu-route-10`) the top placed differently from the placement that `avu-route-8` was routed from (the one of `avu-cts-14`, same placement scripts), and ended with setup -2.601 ns, hold +0.008 ns, 55 router violations, 2 LVS shorts and a clock slew of 234 ps at the typical corner on 5 pins, so its sign-off failed on clocks and record.
+- The layout of record does not come from a clean checkout. `avu-route-8` was routed from the placement of `avu-cts-14`, made on the cluster views of `avu_cluster-route-3`, and a clean checkout builds the cluster of `avu_cluster-route-5` and `avu_cluster-route-6` instead, whose clock tree differs in three buffer orientations. The two clean runs of `make signoff` (commits e6e8030 and f493a0a) built byte-identical cluster views and the same top placement, and a third (commit dcf679c) repeated the global route of `avu-grt-14` exactly, so clean runs repeat each other. From a clean checkout of the flow of record (`avu-route-10`) the top ended with setup -2.601 ns, hold +0.008 ns, 55 router violations, 2 LVS shorts and a clock slew of 234 ps at the typical corner on 5 pins, so its sign-off failed on clocks and record.
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 
 ## Tools
@@ -62,7 +63,7 @@ The test command, which CI runs, is:
 
 It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed` and took about 10 minutes on 15 cores.
 
-Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make flat-timing`, `make tm2-avu`, `make antenna-strict-avu`, `make em-LEVEL`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks, running every check once both levels are built and failing at the end if any failed. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8), because placement and routing can repeat exactly only at one count (they did not always, see the open list). The top's SDC sets no slew limit on clock paths, so no clock-slew script of the project's own applies, and the sign-off run's clock slew check stands alone.
+Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-strict-avu`, `make em-LEVEL`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks, running every check once both levels are built and failing at the end if any failed. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8), because placement and routing can repeat exactly only at one count (they did not always, see the open list). The top's SDC sets no slew limit on clock paths, so no clock-slew script of the project's own applies, and the sign-off run's clock slew check stands alone.
 
 ## Layout of the repository
 
