@@ -6,8 +6,21 @@ if {![grt::have_routes]} {
     flow_fail "5_grt.odb holds no global routes"
 }
 
-# detailed routing
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+
+# antennas on the stored global routes
+# In the global-route session, under its remaining overflow, the reroute behind the top's new diodes had not ended
+# after 40 minutes (avu-grt-15). From the stored routes the same round took 15 s.
+if {[info exists stored_route_antenna_iterations] && $stored_route_antenna_iterations > 0} {
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    repair_antennas sg13g2_antennanp -iterations $stored_route_antenna_iterations -ratio_margin $antenna_margin
+    flow_supplies
+    check_placement -verbose
+}
+
+# detailed routing
 set route_options {}
 if {[info exists detail_route_iterations]} {
     lappend route_options -droute_end_iter $detail_route_iterations

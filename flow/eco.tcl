@@ -102,8 +102,8 @@ if {[info exists detail_route_iterations]} {
 }
 detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
 
-# antennas, as after the first route
-set antenna_rounds [expr {[info exists detail_route_antenna_rounds] ? $detail_route_antenna_rounds : $antenna_iterations}]
+# antennas
+set antenna_rounds [expr {[info exists eco_antenna_rounds] ? $eco_antenna_rounds : $antenna_iterations}]
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin

@@ -95,7 +95,9 @@ set cts_buffer_distance 300
 # cluster row branch is a cell outside its list.
 set cts_row_branch_cell sg13g2_buf_2
 set row_branch_levels_up 4
-set row_ungated_delay_buffers 3
+# With three buffers the ungated row registers were still clocked 0.51 ns before the mean of the port registers
+# (avu-eco-3), against a port skew limit of 0.5 ns. A fourth adds about 0.1 ns.
+set row_ungated_delay_buffers 4
 set clock_gate_cell sg13g2_slgcp_1
 set cluster_clock_levels_up 3
 set cluster_clock_buffer sg13g2_buf_8
@@ -148,17 +150,20 @@ set route_clock_nets_first 1
 # With the nets across the south bank row routed first as well, the third round met setup and hold on global
 # routes, and without them five rounds stayed near -1 ns (avu-grt-9).
 set global_route_repair_rounds 5
-# Under the remaining overflow every antenna round reroutes its nets in the maze router, and on the top the
-# rounds at global route had not ended after 40 minutes, so the top repairs its antennas after detailed routing.
+# The top's antennas are repaired on the stored global routes ahead of detailed routing, where one round placed
+# 191 jumpers and 67 diodes in 15 s (avu-grt-14). After detailed routing a round of some 300 diodes took the router
+# from 90 violations back to over 2,000 (avu-route-13).
 set antenna_iterations 0
+set stored_route_antenna_iterations 1
 set antenna_margin 30
 
 # detailed routing
 # The passes are bounded so that the top reaches a routed database and a GDS with whatever violations remain,
-# which the router's report then lists. One antenna round follows, because each round starts the router's
-# convergence again (9,793 violations after the first pass of the round in avu-route-4).
+# which the router's report then lists. Antennas that the router leaves wait for the repair stage, which runs one
+# round after its own routing, because each round starts the router's convergence again.
 set detail_route_iterations 10
-set detail_route_antenna_rounds 1
+set detail_route_antenna_rounds 0
+set eco_antenna_rounds 1
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
