@@ -60,12 +60,13 @@ foreach inst [$block getInsts] {
 }
 
 # hold with buffers, then setup by sizing and pin swaps only
-# Rebuffering builds its trees from the stored global routes, which stopped it as above.
+# Rebuffering and buffer removal build their trees from the stored global routes, which stopped the repair as
+# above (avu-eco-2, and avu-eco-4 on a buffer removal).
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
 # only new and resized cells move
 set locked {}
