@@ -53,11 +53,90 @@ proc net_pins {block} {
     }
     return $pins
 }
-set pins_before [net_pins $block]
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+
+proc instance_masters {block} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+
+# A diode goes beside each gate that check_antennas flags. repair_antennas legalizes every cell after placing its
+# diodes, and on the routed top the router then started again from over 6,000 violations (avu-eco-4), so these
+# diodes are legalized with the other cells locked and routed with the repair's own nets.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set eco_diodes 0
+proc antenna_gates {report_file} {
+    check_antennas -report_file $report_file
+    set channel [open $report_file r]
+    set gates {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s+Pin:\s+(\S+)\s} $line -> pin_name]} {
+            dict set gates $pin_name 1
+        }
+    }
+    close $channel
+    return [dict keys $gates]
+}
+
+proc place_antenna_diodes {block gates} {
+    foreach pin_name $gates {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            flow_fail "antenna report names $pin_name, which is not in the block"
+        }
+        set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        lassign [$gate getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        set diode [odb::dbInst_create $block $::diode_master eco_antenna_$::eco_diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$gate getNet]
+        incr ::eco_diodes
+    }
+}
+
+# only new and resized cells move
+proc legalize_new_cells {block masters_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement -max_displacement 1000
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The router works from the wires of every other net, so only nets whose pins changed or moved lose theirs.
+# Rerouting the whole block from its guides made setup 1.8 ns worse on avu-route-7.
+proc destroy_changed_wires {block pins_before} {
+    set rerouted 0
+    dict for {name members} [net_pins $block] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    return $rerouted
+}
+
+set pins_before [net_pins $block]
+set masters_before [instance_masters $block]
+
+# antennas left by the first route, mended once the timing repair is done
+set gates [antenna_gates $level_dir/5_eco_antennas_before.rpt]
 
 # hold with buffers, then setup by sizing and pin swaps only
 # Rebuffering and buffer removal build their trees from the stored global routes, which stopped the repair as
@@ -68,32 +147,11 @@ global_route -end_incremental -allow_congestion
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement -max_displacement 1000
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The router works from the wires of every other net, so only nets whose pins changed or moved lose theirs.
-# Rerouting the whole block from its guides made setup 1.8 ns worse on avu-route-7.
-set pins_after [net_pins $block]
-set rerouted 0
-dict for {name members} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
+# The diodes come after the repair, which stopped on the parasitics of their new pins (EST-0104).
+place_antenna_diodes $block $gates
+utl::report "eco: placed diodes at [llength $gates] gates on nets that break the antenna rule"
+legalize_new_cells $block $masters_before
+set rerouted [destroy_changed_wires $block $pins_before]
 utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets routed again"
 global_route -end_incremental -allow_congestion
 
@@ -103,13 +161,20 @@ if {[info exists detail_route_iterations]} {
 }
 detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
 
-# antennas
+# antennas left by the repair's own route
 set antenna_rounds [expr {[info exists eco_antenna_rounds] ? $eco_antenna_rounds : $antenna_iterations}]
-set round 0
-while {[check_antennas] && $round < $antenna_rounds} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set pins_before [net_pins $block]
+    set masters_before [instance_masters $block]
+    set gates [antenna_gates $level_dir/5_eco_antennas_round$round.rpt]
+    if {[llength $gates] == 0} break
+    global_route -start_incremental
+    place_antenna_diodes $block $gates
+    legalize_new_cells $block $masters_before
+    set rerouted [destroy_changed_wires $block $pins_before]
+    utl::report "eco: antenna round $round placed diodes at [llength $gates] gates, $rerouted nets routed again"
+    global_route -end_incremental -allow_congestion
     detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
-    incr round
 }
 check_antennas -report_file $level_dir/5_eco_antennas.rpt
 
