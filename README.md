@@ -40,7 +40,7 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 
 ## What is closed and what is open
 
-The flow has changed since the layout of record (commits dcf679c to 2435509, records from "Wire capacitance of the routed top" on in `runs/runs.rst`): the top's global-route estimates use layer capacitances fitted to its extraction, far registers of a clock leaf get a buffer of their own, the gap between the south bank row and the keep-out holds no logic, and the final stage reads a repair stage that works on the extracted routes and reroutes only the nets it changed. On a layout of that flow with the repair stage as committed (run `avu-eco-3`, from `avu-route-12`), the sign-off's routing check found no violation, and setup was -0.751 ns (func) and -0.435 ns (shift), hold -0.009 ns at the fast corner, port skew 0.509 ns, with one antenna net and six slew misses, in a run of those checks alone. `make signoff` from a clean checkout of that flow was still running when these figures were written, so they are not the record.
+The flow has changed since the layout of record (commits dcf679c to 76453f7, records from "Wire capacitance of the routed top" on in `runs/runs.rst`): the top's global-route estimates use layer capacitances fitted to its extraction, far registers of a clock leaf get a buffer of their own, the gap between the south bank row and the keep-out holds no logic, the top's antennas are repaired on the stored global routes ahead of detailed routing, and the final stage reads a repair stage that works on the extracted routes, places its own antenna diodes and reroutes only the nets it changed. On a layout of that flow with the repair stage as committed (run `avu-eco-3`, from `avu-route-12`, before the antenna changes), the sign-off's routing check found no violation, and setup was -0.751 ns (func) and -0.435 ns (shift), hold -0.009 ns at the fast corner, port skew 0.509 ns, with one antenna net and six slew misses, in a run of those checks alone. On the newest layout of the flow as committed (run `avu-eco-5`, from `avu-route-14`), the sign-off's routing check found 2 violations and its antenna check none, but setup was -2.112 ns (func) and -0.400 ns (shift), hold -0.073 ns at the fast corner, port skew 0.568 ns, with 23 slew and 3 capacitance misses, in a run of those checks alone. Its worst path runs through a net that the repair stage rerouted 991 um long after sizing one of its cells. `make signoff` from a clean checkout of commit bc238a1 built a cluster that differs from the one of record in the mirroring of one cell, and was stopped in the top's detailed routing (`avu-route-16`), so these figures are not the record.
 
 Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and on its layout of record (run `avu-route-8`) the scan shift simulation through all eight chains, the TopMetal2 wide-spacing check, the strap and via currents and the sign-off's clock checks pass. The review's check of the corridor and channels (R6, `make check-congestion-avu`), which now reads the global router's grid from the database, passes on `avu-route-8` and `avu-route-10`. `make signoff` ran whole from a clean checkout of commit f493a0a, the flow of the layout of record (runs `avu_cluster-route-6` and `avu-route-10`, 109 minutes): the cluster signed off again, and the top ended in SIGNOFF FAIL with figures other than those of record.
 
@@ -48,7 +48,7 @@ Open:
 - The top's routing: 28 router violations after one antenna round. A signal net is shorted to VSS on Via4 and Metal4 over the south bank row (the one LVS short), two spacing misses to the supply straps on Metal5 and TopMetal1 are the two hits of the kit's DRC decks, and three nets enter the keep-out by up to 40 um from the gap between the bank block and the keep-out, where the requirements allow no signal wiring. 9 nets break the antenna rule, and 38 gates are over it when each layer is judged on its own connectivity (`make antenna-strict-avu`, worst cumulative ratio 1,583.0).
 - The top's timing on the extracted route: setup -1.551 ns (func) and -1.489 ns (shift) at the slow corner at 263 endpoints, output setup -0.884 ns on `scan_out[3]`, hold -0.091 ns at the slow corner on scan data inputs, and 40 slew and 20 capacitance misses. Global routing met setup and hold after three repair rounds, but nets of 50 fF and more were extracted about 1.35 times their global-route estimate, and a global route with the layer capacitances raised by that factor did not converge (`avu-grt-10`). The placement has 592 nets with pins on both sides of the south bank row, and the flow now routes them first, after the clock nets, so that they cross the row on TopMetal1 over the banks, where the detailed router then leaves spacing misses and shorts. The repair stage on the routed database (`make eco-avu`) then routed the whole block again and made setup worse on `avu-route-7` (-1.230 to -3.059 ns in the flow's report), so the final stage of `avu-route-8` read the routed database. The stage now reroutes only the nets whose pins it changed, and the top's final stage reads it (`avu-eco-2`, `avu-eco-3`).
 - Flat timing across both levels fails: setup -0.716 ns (func) and -1.170 ns (shift) at the slow corner, hold -0.102 ns at the fast corner.
-- The layout of record does not come from a clean checkout. `avu-route-8` was routed from the placement of `avu-cts-14`, made on the cluster views of `avu_cluster-route-3`, and a clean checkout builds the cluster of `avu_cluster-route-5` and `avu_cluster-route-6` instead, whose clock tree differs in three buffer orientations. The two clean runs of `make signoff` (commits e6e8030 and f493a0a) built byte-identical cluster views and the same top placement, and a third (commit dcf679c) repeated the global route of `avu-grt-14` exactly, so clean runs repeat each other. From a clean checkout of the flow of record (`avu-route-10`) the top ended with setup -2.601 ns, hold +0.008 ns, 55 router violations, 2 LVS shorts and a clock slew of 234 ps at the typical corner on 5 pins, so its sign-off failed on clocks and record.
+- The layout of record does not come from a clean checkout. `avu-route-8` was routed from the placement of `avu-cts-14`, made on the cluster views of `avu_cluster-route-3`, and a clean checkout builds the cluster of `avu_cluster-route-5` and `avu_cluster-route-6` instead, whose clock tree differs in three buffer orientations. The two clean runs of `make signoff` (commits e6e8030 and f493a0a) built byte-identical cluster views and the same top placement, and a third (commit dcf679c) repeated the global route of `avu-grt-14` exactly, but a fourth (commit bc238a1) mirrored one cell more in the cluster's legalization after its clock tree, and its cluster views and the top's global route differ from there (`avu_cluster-route-8`). Clean runs therefore do not always repeat each other. From a clean checkout of the flow of record (`avu-route-10`) the top ended with setup -2.601 ns, hold +0.008 ns, 55 router violations, 2 LVS shorts and a clock slew of 234 ps at the typical corner on 5 pins, so its sign-off failed on clocks and record.
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 
 ## Tools
