@@ -80,7 +80,10 @@ proc antenna_gates {report_file} {
     return [dict keys $gates]
 }
 
+# Clock nets are left out: a diode on a lane's gated clock net had it rerouted, and a register behind it was
+# clocked 1.8 ns late, which broke hold by 1.39 ns (avu-eco-6).
 proc place_antenna_diodes {block gates} {
+    set placed 0
     foreach pin_name $gates {
         set split [string last / $pin_name]
         set inst_name [string range $pin_name 0 [expr {$split - 1}]]
@@ -89,6 +92,7 @@ proc place_antenna_diodes {block gates} {
             flow_fail "antenna report names $pin_name, which is not in the block"
         }
         set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {[[$gate getNet] getSigType] eq "CLOCK"} continue
         lassign [$gate getAvgXY] found x y
         if {!$found} {
             lassign [$inst getLocation] x y
@@ -98,7 +102,9 @@ proc place_antenna_diodes {block gates} {
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect [$gate getNet]
         incr ::eco_diodes
+        incr placed
     }
+    return $placed
 }
 
 # only new and resized cells move
@@ -148,8 +154,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
 # The diodes come after the repair, which stopped on the parasitics of their new pins (EST-0104).
-place_antenna_diodes $block $gates
-utl::report "eco: placed diodes at [llength $gates] gates on nets that break the antenna rule"
+set placed [place_antenna_diodes $block $gates]
+utl::report "eco: placed diodes at $placed of [llength $gates] gates on nets that break the antenna rule, none on clock nets"
 legalize_new_cells $block $masters_before
 set rerouted [destroy_changed_wires $block $pins_before]
 utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets routed again"
@@ -169,10 +175,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set gates [antenna_gates $level_dir/5_eco_antennas_round$round.rpt]
     if {[llength $gates] == 0} break
     global_route -start_incremental
-    place_antenna_diodes $block $gates
+    set placed [place_antenna_diodes $block $gates]
+    if {$placed == 0} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
     legalize_new_cells $block $masters_before
     set rerouted [destroy_changed_wires $block $pins_before]
-    utl::report "eco: antenna round $round placed diodes at [llength $gates] gates, $rerouted nets routed again"
+    utl::report "eco: antenna round $round placed diodes at $placed of [llength $gates] gates, $rerouted nets routed again"
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
 }
