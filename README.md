@@ -40,7 +40,7 @@ Power and IR figures rest on the kit's SRAM Liberty, and the power figure is tak
 
 ## What is closed and what is open
 
-The flow has changed since the layout of record (commits dcf679c to 19df39e, records from "Wire capacitance of the routed top" on in `runs/runs.rst`): the top's global-route estimates use layer capacitances fitted to its extraction, far registers of a clock leaf get a buffer of their own, the gap between the south bank row and the keep-out holds no logic, the top's antennas are repaired on the stored global routes ahead of detailed routing, and the final stage reads a repair stage that works on the extracted routes, places its own antenna diodes and reroutes only the nets it changed. On a layout of that flow with the repair stage as committed (run `avu-eco-3`, from `avu-route-12`, before the antenna changes), the sign-off's routing check found no violation, and setup was -0.751 ns (func) and -0.435 ns (shift), hold -0.009 ns at the fast corner, port skew 0.509 ns, with one antenna net and six slew misses, in a run of those checks alone. On the newest layout of the flow as committed (run `avu-eco-5`, from `avu-route-14`), the sign-off's routing check found 2 violations and its antenna check none, but setup was -2.112 ns (func) and -0.400 ns (shift), hold -0.073 ns at the fast corner, port skew 0.568 ns, with 23 slew and 3 capacitance misses, in a run of those checks alone. Its worst path runs through a net that the repair stage rerouted 991 um long after sizing one of its cells. On a route without any antenna repair ahead of the stage (`avu-eco-6`), a diode that the stage put on a gated clock leaf broke hold by 1.39 ns, and the stage now leaves clock nets out (commit 19df39e, not yet run whole). `make signoff` from a clean checkout of commit bc238a1 built a cluster that differs from the one of record in the mirroring of one cell, and was stopped in the top's detailed routing (`avu-route-16`), so these figures are not the record.
+The flow has changed since the layout of record (commits dcf679c to 19df39e, records from "Wire capacitance of the routed top" on in `runs/runs.rst`): the top's global-route estimates use layer capacitances fitted to its extraction, far registers of a clock leaf get a buffer of their own, the gap between the south bank row and the keep-out holds no logic, the top's antennas are repaired on the stored global routes ahead of detailed routing, and the final stage reads a repair stage that works on the extracted routes, places its own antenna diodes and reroutes only the nets it changed. On a layout of that flow with the repair stage as committed (run `avu-eco-3`, from `avu-route-12`, before the antenna changes), the sign-off's routing check found no violation, and setup was -0.751 ns (func) and -0.435 ns (shift), hold -0.009 ns at the fast corner, port skew 0.509 ns, with one antenna net and six slew misses, in a run of those checks alone. On the newest layout of the flow as committed (run `avu-eco-5`, from `avu-route-14`), the sign-off's routing check found 2 violations and its antenna check none, but setup was -2.112 ns (func) and -0.400 ns (shift), hold -0.073 ns at the fast corner, port skew 0.568 ns, with 23 slew and 3 capacitance misses, in a run of those checks alone. Its worst path runs through a net that the repair stage rerouted 991 um long after sizing one of its cells. On a route without any antenna repair ahead of the stage (`avu-eco-6`), a diode that the stage put on a gated clock leaf broke hold by 1.39 ns, and the stage now leaves clock nets out (commit 19df39e, not yet run whole). A trial of the stage without its setup repair (`avu-eco-7`) met hold but read -4.045 ns setup, because a net that lost its wire for a new diode came back 4,884 um long instead of 607 um, so the stage's diodes must still learn to join the existing wires. `make signoff` from a clean checkout of commit bc238a1 built a cluster that differs from the one of record in the mirroring of one cell, and was stopped in the top's detailed routing (`avu-route-16`), so these figures are not the record.
 
 Closed: the specification and interface (`doc/`), the review table, the RTL of both levels at full size, frozen as of commit 5b416be with both outlines derived from its synthesis in the specification's floorplan chapter (the locked limits have no key for an outline), the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off and its scan shift simulation, and the four-state reset check of the top. The top runs from synthesis to GDS, and on its layout of record (run `avu-route-8`) the scan shift simulation through all eight chains, the TopMetal2 wide-spacing check, the strap and via currents and the sign-off's clock checks pass. The review's check of the corridor and channels (R6, `make check-congestion-avu`), which now reads the global router's grid from the database, passes on `avu-route-8` and `avu-route-10`. `make signoff` ran whole from a clean checkout of commit f493a0a, the flow of the layout of record (runs `avu_cluster-route-6` and `avu-route-10`, 109 minutes): the cluster signed off again, and the top ended in SIGNOFF FAIL with figures other than those of record.
 
