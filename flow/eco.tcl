@@ -124,11 +124,21 @@ proc legalize_new_cells {block masters_before} {
 }
 
 # The router works from the wires of every other net, so only nets whose pins changed or moved lose theirs.
-# Rerouting the whole block from its guides made setup 1.8 ns worse on avu-route-7.
+# Rerouting the whole block from its guides made setup 1.8 ns worse on avu-route-7. A net that only gained diodes
+# keeps its wire and the router adds the stubs, because rerouted from its guides one such net ran 4.9 mm instead
+# of 0.6 mm (avu-eco-7).
 proc destroy_changed_wires {block pins_before} {
     set rerouted 0
     dict for {name members} [net_pins $block] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
+        if {[dict exists $pins_before $name]} {
+            set others {}
+            foreach member $members {
+                if {![string match eco_antenna_* $member]} {
+                    lappend others $member
+                }
+            }
+            if {$others eq [dict get $pins_before $name]} continue
+        }
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -144,14 +154,13 @@ set masters_before [instance_masters $block]
 # antennas left by the first route, mended once the timing repair is done
 set gates [antenna_gates $level_dir/5_eco_antennas_before.rpt]
 
-# hold with buffers, then setup by sizing and pin swaps only
-# Rebuffering and buffer removal build their trees from the stored global routes, which stopped the repair as
-# above (avu-eco-2, and avu-eco-4 on a buffer removal).
+# hold with buffers
+# Setup is left to the earlier stages. A resized cell's nets lose their wires, and the reroute of one such net
+# through the crowded strip ran 991 um instead of 168 um and made setup 1.5 ns worse (avu-eco-5).
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
 # The diodes come after the repair, which stopped on the parasitics of their new pins (EST-0104).
 set placed [place_antenna_diodes $block $gates]
