@@ -1,6 +1,18 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the net a number of buffers further up the tree, or NULL
+proc tree_net_above {net levels driver_pattern} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match $driver_pattern [[$driver getInst] getName]]} {
+            return NULL
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 # The tree builder delays the whole register tree by the clusters' internal latency from their views, but it
 # underestimates the depth of the register tree itself, which spans the die. With its delay chains the top's
 # registers were clocked about 3 ns after the clusters' own, and without them the register tree is about as deep
@@ -23,14 +35,9 @@ set moved_pins 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $cluster_master} continue
     set pin [$inst findITerm clk_core]
-    set upper_net [$pin getNet]
-    for {set level 0} {$level < $cluster_clock_levels_up} {incr level} {
-        set driver [$upper_net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set upper_net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$level < $cluster_clock_levels_up} {
-        flow_fail "[$inst getName] clock pin is only $level buffers below the tree's root"
+    set upper_net [tree_net_above [$pin getNet] $cluster_clock_levels_up *]
+    if {$upper_net eq "NULL"} {
+        flow_fail "[$inst getName] clock pin is fewer than $cluster_clock_levels_up buffers below the tree's root"
     }
     lassign [$pin getAvgXY] found x y
     set box [$inst getBBox]
@@ -52,18 +59,31 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {![string match clk_core_row_driver* [$inst getName]]} continue
     set pin [$inst findITerm A]
-    set upper_net [$pin getNet]
-    for {set level 0} {$level < $row_branch_levels_up} {incr level} {
-        set driver [$upper_net getFirstOutput]
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
-        set upper_net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$level < $row_branch_levels_up} {
-        flow_fail "[$inst getName] is only $level tree buffers below the root"
+    set upper_net [tree_net_above [$pin getNet] $row_branch_levels_up clkbuf_*]
+    if {$upper_net eq "NULL"} {
+        flow_fail "[$inst getName] is fewer than $row_branch_levels_up tree buffers below the root"
     }
     $pin disconnect
     $pin connect $upper_net
-    utl::report "moved [$inst getName] $level levels up the tree, onto [$upper_net getName]"
+    utl::report "moved [$inst getName] $row_branch_levels_up levels up the tree, onto [$upper_net getName]"
+}
+
+# The table port's registers sit behind the table loader's beat gate on a leaf of the tree, and were clocked
+# 0.57 ns after the mean of the top's port registers (avu-eco-8), against a port skew limit of 0.5 ns. The gate's
+# clock input moves up the tree, about 0.25 ns a level.
+dict for {gate_name levels} $clock_gate_levels_up {
+    set inst [$block findInst $gate_name]
+    if {$inst eq "NULL"} {
+        flow_fail "no clock gate $gate_name in the block"
+    }
+    set pin [$inst findITerm CLK]
+    set upper_net [tree_net_above [$pin getNet] $levels clkbuf_*]
+    if {$upper_net eq "NULL"} {
+        flow_fail "$gate_name is fewer than $levels tree buffers below the root"
+    }
+    $pin disconnect
+    $pin connect $upper_net
+    utl::report "moved the clock input of $gate_name $levels levels up the tree, onto [$upper_net getName]"
 }
 
 # Registers of the row branch without a clock gate were clocked about 0.6 ns before the mean of the top's port

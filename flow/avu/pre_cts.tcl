@@ -36,3 +36,50 @@ set location [list [expr {$sum_x / $count}] [expr {($low_y + $high_y) / 2}]]
 insert_buffer -buffer_cell $cts_row_branch_cell -net clk_core -load_pins $row_loads -location $location \
     -buffer_name clk_core_row_driver -net_name clk_core_row
 utl::report [format "clk_core branch for %d loads below %.2f um, driver at %.1f %.1f um" $count $row_top {*}$location]
+
+# Global placement left long-wire buffers of the sample output nets in the keep-out, and the placement stage moved
+# them to its west edge at the same height, 450 to 590 um outside the box of their pins. The outputs then ran
+# through the north of the die and down the channel between clusters 0 and 1, about 9 mm for sample_out_data[30]
+# (avu-eco-8). A buffer that far from its pins moves to the centre of their box, and the legalizer takes it from
+# there.
+proc pins_box {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set stray_limit [expr {round($stray_buffer_distance * $dbu)}]
+set moved_buffers 0
+foreach pass {1 2} {
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [pins_box $inst]
+        if {$box eq ""} continue
+        lassign $box x_low y_low x_high y_high
+        lassign [$inst getLocation] x y
+        set outside [expr {max(0, $x_low - $x, $x - $x_high) + max(0, $y_low - $y, $y - $y_high)}]
+        if {$outside <= $stray_limit} continue
+        $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+        incr moved_buffers
+    }
+}
+utl::report "moved $moved_buffers buffers that lay over $stray_buffer_distance um outside their pins' box"

@@ -46,6 +46,7 @@ set bank_channel_units {u_delay_memory.* u_bank_arbiter.* u_crossbar.* g_lane*.u
 
 # placement
 set tie_cells_before_placement 1
+set stray_buffer_distance 100.0
 # One tie cell for each of the 4,954 tied reset pins took 36,000 um2, and placement packed the region above the
 # cluster row to a target density of 0.94. The liberty fanout limit of 8 bounds the sharing.
 set tie_high_fanout 8
@@ -98,6 +99,7 @@ set row_branch_levels_up 4
 # With three buffers the ungated row registers were still clocked 0.51 ns before the mean of the port registers
 # (avu-eco-3), against a port skew limit of 0.5 ns. A fourth adds about 0.1 ns.
 set row_ungated_delay_buffers 4
+set clock_gate_levels_up {u_table_load.u_beat_gate.u_cell 1}
 set clock_gate_cell sg13g2_slgcp_1
 set cluster_clock_levels_up 3
 set cluster_clock_buffer sg13g2_buf_8
