@@ -37,9 +37,9 @@ insert_buffer -buffer_cell $cts_row_branch_cell -net clk_core -load_pins $row_lo
     -buffer_name clk_core_row_driver -net_name clk_core_row
 utl::report [format "clk_core branch for %d loads below %.2f um, driver at %.1f %.1f um" $count $row_top {*}$location]
 
-# Global placement left long-wire buffers of the sample output nets in the keep-out, and the placement stage moved
-# them to its west edge at the same height, 450 to 590 um outside the box of their pins. The outputs then ran
-# through the north of the die and down the channel between clusters 0 and 1, about 9 mm for sample_out_data[30]
+# The repair inside global placement inserted long-wire buffers of the sample output nets, which it then left in the
+# gap between the north bank row and the keep-out, 450 to 590 um outside the box of their pins. The outputs then ran
+# through the north of the die and down the channel between clusters 0 and 1, about 9.5 mm for sample_out_data[30]
 # (avu-eco-8). A buffer that far from its pins moves to the centre of their box, and the legalizer takes it from
 # there.
 proc pins_box {inst} {
