@@ -80,8 +80,6 @@ proc antenna_gates {report_file} {
     return [dict keys $gates]
 }
 
-# Clock nets are left out: a diode on a lane's gated clock net had it rerouted, and a register behind it was
-# clocked 1.8 ns late, which broke hold by 1.39 ns (avu-eco-6).
 proc place_antenna_diodes {block gates} {
     set placed 0
     foreach pin_name $gates {
@@ -92,7 +90,6 @@ proc place_antenna_diodes {block gates} {
             flow_fail "antenna report names $pin_name, which is not in the block"
         }
         set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-        if {[[$gate getNet] getSigType] eq "CLOCK"} continue
         lassign [$gate getAvgXY] found x y
         if {!$found} {
             lassign [$inst getLocation] x y
@@ -126,7 +123,8 @@ proc legalize_new_cells {block masters_before} {
 # The router works from the wires of every other net, so only nets whose pins changed or moved lose theirs.
 # Rerouting the whole block from its guides made setup 1.8 ns worse on avu-route-7. A net that only gained diodes
 # keeps its wire and the router adds the stubs, because rerouted from its guides one such net ran 4.9 mm instead
-# of 0.6 mm (avu-eco-7).
+# of 0.6 mm (avu-eco-7), and a lane's gated clock leaf 3.7 mm instead of 0.6 mm, which clocked a register 1.8 ns
+# late (avu-eco-6).
 proc destroy_changed_wires {block pins_before} {
     set rerouted 0
     dict for {name members} [net_pins $block] {
@@ -164,16 +162,13 @@ global_route -start_incremental
 
 # The diodes come after the repair, which stopped on the parasitics of their new pins (EST-0104).
 set placed [place_antenna_diodes $block $gates]
-utl::report "eco: placed diodes at $placed of [llength $gates] gates on nets that break the antenna rule, none on clock nets"
+utl::report "eco: placed diodes at $placed of [llength $gates] gates on nets that break the antenna rule"
 legalize_new_cells $block $masters_before
 set rerouted [destroy_changed_wires $block $pins_before]
 utl::report "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets routed again"
 global_route -end_incremental -allow_congestion
 
-set route_options {}
-if {[info exists detail_route_iterations]} {
-    lappend route_options -droute_end_iter $detail_route_iterations
-}
+set route_options [list -droute_end_iter $eco_detail_route_iterations]
 detailed_route -output_drc $level_dir/5_eco_drc.rpt -output_maze $level_dir/5_eco_maze.log -verbose 1 {*}$route_options
 
 # antennas left by the repair's own route

@@ -166,6 +166,9 @@ set antenna_margin 30
 set detail_route_iterations 10
 set detail_route_antenna_rounds 0
 set eco_antenna_rounds 1
+# The repair stage's passes take seconds to two minutes, because only its changed nets and the violations left over
+# are routed again, and its passes 11 to 21 took the router from 162 to 16 violations (avu-eco-10).
+set eco_detail_route_iterations 30
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
