@@ -13,6 +13,18 @@ proc tree_net_above {net levels driver_pattern} {
     return $net
 }
 
+# an input pin moves onto the tree net a number of buffers further up
+proc move_up_tree {inst pin_name levels} {
+    set pin [$inst findITerm $pin_name]
+    set upper_net [tree_net_above [$pin getNet] $levels clkbuf_*]
+    if {$upper_net eq "NULL"} {
+        flow_fail "[$inst getName] is fewer than $levels tree buffers below the root"
+    }
+    $pin disconnect
+    $pin connect $upper_net
+    utl::report "moved [$inst getName]/$pin_name $levels levels up the tree, onto [$upper_net getName]"
+}
+
 # The tree builder delays the whole register tree by the clusters' internal latency from their views, but it
 # underestimates the depth of the register tree itself, which spans the die. With its delay chains the top's
 # registers were clocked about 3 ns after the clusters' own, and without them the register tree is about as deep
@@ -57,15 +69,9 @@ foreach inst [$block getInsts] {
 # the operation queue's clock gates, were clocked 0.8 ns after the mean of the top's registers, against a port skew
 # limit of 0.5 ns (avu-route-2). Its input moves up the tree, about 0.2 ns a level.
 foreach inst [$block getInsts] {
-    if {![string match clk_core_row_driver* [$inst getName]]} continue
-    set pin [$inst findITerm A]
-    set upper_net [tree_net_above [$pin getNet] $row_branch_levels_up clkbuf_*]
-    if {$upper_net eq "NULL"} {
-        flow_fail "[$inst getName] is fewer than $row_branch_levels_up tree buffers below the root"
+    if {[string match clk_core_row_driver* [$inst getName]]} {
+        move_up_tree $inst A $row_branch_levels_up
     }
-    $pin disconnect
-    $pin connect $upper_net
-    utl::report "moved [$inst getName] $row_branch_levels_up levels up the tree, onto [$upper_net getName]"
 }
 
 # The table port's registers sit behind the table loader's beat gate on a leaf of the tree, and were clocked
@@ -76,14 +82,7 @@ dict for {gate_name levels} $clock_gate_levels_up {
     if {$inst eq "NULL"} {
         flow_fail "no clock gate $gate_name in the block"
     }
-    set pin [$inst findITerm CLK]
-    set upper_net [tree_net_above [$pin getNet] $levels clkbuf_*]
-    if {$upper_net eq "NULL"} {
-        flow_fail "$gate_name is fewer than $levels tree buffers below the root"
-    }
-    $pin disconnect
-    $pin connect $upper_net
-    utl::report "moved the clock input of $gate_name $levels levels up the tree, onto [$upper_net getName]"
+    move_up_tree $inst CLK $levels
 }
 
 # Registers of the row branch without a clock gate were clocked about 0.6 ns before the mean of the top's port
