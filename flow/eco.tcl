@@ -94,6 +94,9 @@ proc place_antenna_diodes {block gates} {
         if {!$found} {
             lassign [$inst getLocation] x y
         }
+        while {[$block findInst eco_antenna_$::eco_diodes] ne "NULL"} {
+            incr ::eco_diodes
+        }
         set diode [odb::dbInst_create $block $::diode_master eco_antenna_$::eco_diodes]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
