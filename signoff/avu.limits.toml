@@ -67,3 +67,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 600
+
+[[goal]]
+figure = "die_area_um2"
+max = 5360000

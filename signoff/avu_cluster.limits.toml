@@ -20,3 +20,7 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+max = 727000
