@@ -42,7 +42,7 @@ module avu_sample_in (
   logic [31:0] port_data;
   logic [5:0]  port_channel;
   logic [11:0] port_address;
-  logic [4:0]  select_pair;
+  logic [31:0] select_onehot;
   logic [11:0] select_base;
   logic [7:0]  select_length_code;
   logic [7:0]  select_pointer;
@@ -81,6 +81,7 @@ module avu_sample_in (
   logic [11:0] copy_write_address;
   logic [2:0]  copy_bank;
   logic [8:0]  clear_address;
+  logic        clear_last;
 
   // port register
   assign history_busy = history_clear_request | clear_pending;
@@ -102,11 +103,31 @@ module avu_sample_in (
     end
   end
 
-  // the copy engine runs only with the buffer empty, so it borrows the sample's descriptor select
-  assign select_pair = (engine_state == COPY_SELECT) ? copy_channel[5:1] : port_channel[5:1];
-  assign select_base = pair_base[select_pair];
-  assign select_length_code = pair_length_code[select_pair];
-  assign select_pointer = pair_pointer[select_pair];
+  // The descriptor select is decoded one edge early into a one-hot register: from the sample's channel when it is
+  // accepted, and from the first missing channel when a copy starts, so the port register's cycle holds only the
+  // AND-OR select and the address adder. The select is read in two cycles only: the one after accept (port_valid,
+  // the entry write) and COPY_SELECT, the one after copy_start, and copy_start wins where both fall in one cycle,
+  // as the engine state did before. The copy engine runs only with the buffer empty, so it borrows the sample's
+  // select.
+  always_ff @(posedge clk_core) begin
+    if (copy_start) begin
+      select_onehot <= 32'(1) << first_missing[5:1];
+    end else if (accept) begin
+      select_onehot <= 32'(1) << sample_in_channel[5:1];
+    end
+  end
+
+  always_comb begin
+    select_base = '0;
+    select_length_code = '0;
+    select_pointer = '0;
+    for (int pair = 0; pair < 32; pair++) begin
+      select_base |= pair_base[pair] & {12{select_onehot[pair]}};
+      select_length_code |= pair_length_code[pair] & {8{select_onehot[pair]}};
+      select_pointer |= pair_pointer[pair] & {8{select_onehot[pair]}};
+    end
+  end
+
   assign port_address = select_base + {3'd0, select_pointer, port_channel[0]};
 
   // write buffer
@@ -188,7 +209,7 @@ module avu_sample_in (
   assign copy_start = advance_wanted & engine_free & ~all_written;
   assign clear_start = history_busy & engine_free & ~advance_wanted;
   assign copy_finish = (engine_state == COPY_WRITE) & side_grant;
-  assign clear_finish = (engine_state == CLEAR) & side_grant & (clear_address == 9'd511);
+  assign clear_finish = (engine_state == CLEAR) & side_grant & clear_last;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -265,10 +286,14 @@ module avu_sample_in (
       copy_bank <= copy_read_address[11:9];
     end
 
+    // clear_last marks the last address one edge ahead, so that the bank grant reaches the written flags through
+    // one gate rather than through the address compare
     if (clear_start) begin
       clear_address <= '0;
+      clear_last <= 1'b0;
     end else if ((engine_state == CLEAR) & side_grant) begin
       clear_address <= clear_address + 9'd1;
+      clear_last <= clear_address == 9'd510;
     end
   end
 
