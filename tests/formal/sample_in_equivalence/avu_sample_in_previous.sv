@@ -1,0 +1,312 @@
+// rtl/avu_sample_in.sv as it was before the one-hot descriptor select and clear_last, with the module renamed
+module avu_sample_in_previous (
+  input  logic              clk_core,
+  input  logic              core_reset,
+  input  logic              port_reset,
+  input  logic              scan_en,
+  input  logic              sample_in_valid,
+  output logic              sample_in_ready,
+  input  logic [31:0]       sample_in_data,
+  input  logic [5:0]        sample_in_channel,
+  input  logic              frame_window,
+  output logic              sample_buffer_empty,
+  input  logic              advance_request,
+  output logic              advance_done,
+  input  logic              history_clear_request,
+  output logic              history_clear_done,
+  input  logic [31:0][11:0] pair_base,
+  input  logic [31:0][7:0]  pair_length_code,
+  input  logic [31:0][7:0]  pair_pointer,
+  output logic              pointer_advance,
+  output logic              side_valid,
+  output logic              side_write,
+  output logic              side_broadcast,
+  output logic [11:0]       side_address,
+  output logic [31:0]       side_write_data,
+  input  logic              side_grant,
+  input  logic [7:0][31:0]  bank_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    COPY_SELECT,
+    COPY_ADDRESS,
+    COPY_READ,
+    COPY_WAIT,
+    COPY_WRITE,
+    CLEAR
+  } engine_state_t;
+
+  engine_state_t engine_state;
+
+  logic        port_valid;
+  logic [31:0] port_data;
+  logic [5:0]  port_channel;
+  logic [11:0] port_address;
+  logic [4:0]  select_pair;
+  logic [11:0] select_base;
+  logic [7:0]  select_length_code;
+  logic [7:0]  select_pointer;
+  logic        accept;
+  logic        buffer_full;
+  logic        clear_pending;
+  logic        history_busy;
+
+  logic [3:0][11:0] entry_address;
+  logic [3:0][31:0] entry_data;
+  logic [3:0][5:0]  entry_channel;
+  logic [1:0]       write_slot;
+  logic [1:0]       read_slot;
+  logic [2:0]       buffer_count;
+  logic [3:0]       buffer_count_next;
+  logic             buffer_request;
+  logic             buffer_pop;
+
+  logic [63:0] written;
+  logic        all_written;
+  logic [5:0]  first_missing;
+
+  logic        advance_pending;
+  logic        advance_wanted;
+  logic        engine_free;
+  logic        copy_start;
+  logic        clear_start;
+  logic        clear_finish;
+  logic        copy_finish;
+  logic [5:0]  copy_channel;
+  logic [11:0] copy_base;
+  logic [7:0]  copy_length_code;
+  logic [7:0]  copy_pointer;
+  logic [7:0]  copy_previous;
+  logic [11:0] copy_read_address;
+  logic [11:0] copy_write_address;
+  logic [2:0]  copy_bank;
+  logic [8:0]  clear_address;
+
+  // port register
+  assign history_busy = history_clear_request | clear_pending;
+  assign sample_in_ready = ~port_reset & ~frame_window & ~history_busy & ~buffer_full;
+  assign accept = sample_in_valid & sample_in_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accept) begin
+      port_data <= sample_in_data;
+      port_channel <= sample_in_channel;
+    end
+  end
+
+  // the copy engine runs only with the buffer empty, so it borrows the sample's descriptor select
+  assign select_pair = (engine_state == COPY_SELECT) ? copy_channel[5:1] : port_channel[5:1];
+  assign select_base = pair_base[select_pair];
+  assign select_length_code = pair_length_code[select_pair];
+  assign select_pointer = pair_pointer[select_pair];
+  assign port_address = select_base + {3'd0, select_pointer, port_channel[0]};
+
+  // write buffer
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [5:0]  channel;
+
+    avu_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (port_valid & (write_slot == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address <= port_address;
+      data <= port_data;
+      channel <= port_channel;
+    end
+
+    assign entry_address[entry] = address;
+    assign entry_data[entry] = data;
+    assign entry_channel[entry] = channel;
+  end
+
+  assign buffer_request = (buffer_count != 3'd0) & (engine_state != COPY_READ) & (engine_state != COPY_WRITE) & (engine_state != CLEAR);
+  assign buffer_pop = buffer_request & side_grant;
+  assign buffer_count_next = 4'(buffer_count) + 4'(port_valid) - 4'(buffer_pop);
+  assign sample_buffer_empty = ~port_valid & (buffer_count == 3'd0);
+
+  // the port register counts against the four entries so that it never waits
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      write_slot <= '0;
+      read_slot <= '0;
+      buffer_count <= '0;
+      buffer_full <= 1'b0;
+    end else begin
+      write_slot <= write_slot + 2'(port_valid);
+      read_slot <= read_slot + 2'(buffer_pop);
+      buffer_count <= buffer_count_next[2:0];
+      buffer_full <= (buffer_count_next + 4'(accept)) >= 4'd4;
+    end
+  end
+
+  // written marks
+  assign all_written = &written;
+
+  always_comb begin
+    first_missing = '0;
+    for (int channel = 63; channel >= 0; channel--) begin
+      if (!written[channel]) begin
+        first_missing = 6'(channel);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset | clear_finish) begin
+      written <= '1;
+    end else if (pointer_advance) begin
+      written <= '0;
+    end else begin
+      if (buffer_pop) begin
+        written[entry_channel[read_slot]] <= 1'b1;
+      end
+      if (copy_finish) begin
+        written[copy_channel] <= 1'b1;
+      end
+    end
+  end
+
+  // copy, advance and clear engine
+  assign engine_free = (engine_state == IDLE) & sample_buffer_empty;
+  assign advance_wanted = advance_request | advance_pending;
+  assign pointer_advance = advance_wanted & engine_free & all_written;
+  assign copy_start = advance_wanted & engine_free & ~all_written;
+  assign clear_start = history_busy & engine_free & ~advance_wanted;
+  assign copy_finish = (engine_state == COPY_WRITE) & side_grant;
+  assign clear_finish = (engine_state == CLEAR) & side_grant & (clear_address == 9'd511);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      engine_state <= IDLE;
+      advance_pending <= 1'b0;
+      clear_pending <= 1'b0;
+      advance_done <= 1'b0;
+      history_clear_done <= 1'b0;
+    end else begin
+      advance_pending <= advance_wanted & ~pointer_advance;
+      clear_pending <= history_busy & ~clear_finish;
+      advance_done <= pointer_advance;
+      history_clear_done <= clear_finish;
+
+      case (engine_state)
+        IDLE: begin
+          if (copy_start) begin
+            engine_state <= COPY_SELECT;
+          end else if (clear_start) begin
+            engine_state <= CLEAR;
+          end
+        end
+        COPY_SELECT: begin
+          engine_state <= COPY_ADDRESS;
+        end
+        COPY_ADDRESS: begin
+          engine_state <= COPY_READ;
+        end
+        COPY_READ: begin
+          if (side_grant) begin
+            engine_state <= COPY_WAIT;
+          end
+        end
+        COPY_WAIT: begin
+          engine_state <= COPY_WRITE;
+        end
+        COPY_WRITE: begin
+          if (side_grant) begin
+            engine_state <= IDLE;
+          end
+        end
+        CLEAR: begin
+          if (clear_finish) begin
+            engine_state <= IDLE;
+          end
+        end
+        default: begin
+          engine_state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // source is one period back, target is the current pointer
+  assign copy_previous = (copy_pointer == 8'd0) ? copy_length_code : copy_pointer - 8'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (copy_start) begin
+      copy_channel <= first_missing;
+    end
+
+    if (engine_state == COPY_SELECT) begin
+      copy_base <= select_base;
+      copy_length_code <= select_length_code;
+      copy_pointer <= select_pointer;
+    end
+
+    if (engine_state == COPY_ADDRESS) begin
+      copy_read_address <= copy_base + {3'd0, copy_previous, copy_channel[0]};
+      copy_write_address <= copy_base + {3'd0, copy_pointer, copy_channel[0]};
+    end
+
+    if ((engine_state == COPY_READ) & side_grant) begin
+      copy_bank <= copy_read_address[11:9];
+    end
+
+    if (clear_start) begin
+      clear_address <= '0;
+    end else if ((engine_state == CLEAR) & side_grant) begin
+      clear_address <= clear_address + 9'd1;
+    end
+  end
+
+  // side port
+  always_comb begin
+    side_valid = buffer_request;
+    side_write = 1'b1;
+    side_broadcast = 1'b0;
+    side_address = entry_address[read_slot];
+    side_write_data = entry_data[read_slot];
+
+    case (engine_state)
+      COPY_READ: begin
+        side_valid = 1'b1;
+        side_write = 1'b0;
+        side_address = copy_read_address;
+      end
+      COPY_WRITE: begin
+        side_valid = 1'b1;
+        side_address = copy_write_address;
+        side_write_data = bank_read_data[copy_bank];
+      end
+      CLEAR: begin
+        side_valid = 1'b1;
+        side_broadcast = 1'b1;
+        side_address = {3'd0, clear_address};
+        side_write_data = '0;
+      end
+      default: begin
+      end
+    endcase
+
+    // the buffer count and engine state clear only at the edge after core_reset
+    // rises, so a request left from before the reset is blocked here
+    if (core_reset) begin
+      side_valid = 1'b0;
+    end
+  end
+
+endmodule
