@@ -117,14 +117,28 @@ module avu_sample_in (
     end
   end
 
+  // each bit is an OR over the 32 pairs, which synthesis builds as a balanced tree
   always_comb begin
-    select_base = '0;
-    select_length_code = '0;
-    select_pointer = '0;
+    logic [31:0] base_terms [12];
+    logic [31:0] length_terms [8];
+    logic [31:0] pointer_terms [8];
+
     for (int pair = 0; pair < 32; pair++) begin
-      select_base |= pair_base[pair] & {12{select_onehot[pair]}};
-      select_length_code |= pair_length_code[pair] & {8{select_onehot[pair]}};
-      select_pointer |= pair_pointer[pair] & {8{select_onehot[pair]}};
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        base_terms[bit_index][pair] = pair_base[pair][bit_index] & select_onehot[pair];
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        length_terms[bit_index][pair] = pair_length_code[pair][bit_index] & select_onehot[pair];
+        pointer_terms[bit_index][pair] = pair_pointer[pair][bit_index] & select_onehot[pair];
+      end
+    end
+
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      select_base[bit_index] = |base_terms[bit_index];
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      select_length_code[bit_index] = |length_terms[bit_index];
+      select_pointer[bit_index] = |pointer_terms[bit_index];
     end
   end
 
