@@ -80,6 +80,14 @@ $(BUILD)/%/1_synth.v: flow/synth.tcl $(DONT_USE) $$(RTL_$$*)
 	$(call level_env,$*) RTL="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD=$(CLOCK_PERIOD) SYNTH_OPTIONS="$(SYNTH_OPTIONS_$*)" \
 		MACRO_LIBS_SLOW="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_SLOW_$*))" yosys -c flow/synth.tcl -l $(BUILD)/$*/1_synth.log > /dev/null
 
+# cells by module, from the same synthesis with the hierarchy kept
+.PHONY: unit-cells-%
+unit-cells-%: $(BUILD)/%/unit_cells.rpt ;
+$(BUILD)/%/unit_cells.rpt: flow/unit_cells.tcl $(DONT_USE) $$(RTL_$$*)
+	mkdir -p $(BUILD)/$*
+	$(call level_env,$*) RTL="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD=$(CLOCK_PERIOD) SYNTH_OPTIONS="$(SYNTH_OPTIONS_$*)" \
+		MACRO_LIBS_SLOW="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_SLOW_$*))" yosys -c flow/unit_cells.tcl -l $(BUILD)/$*/unit_cells.log > /dev/null
+
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl $(common_scripts) \
 		$$(call level_scripts,$$*) $$(SDC_$$*) $$(LEVEL_INPUTS_$$*)
 	$(call level_env,$*) $(openroad) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$*/2_floorplan.log
@@ -137,6 +145,12 @@ $(BUILD)/%/cells_grt.rpt: $(BUILD)/%/5_grt.odb flow/check_cells.tcl $(APPROVED)
 
 $(BUILD)/%/cells_final.rpt: $(BUILD)/%/6_final.odb flow/check_cells.tcl $(APPROVED)
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=final $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_final.log
+
+# standard cells of the final database by class (logic, buffers, clock tree, ties, fill, taps, diodes)
+.PHONY: count-cells-%
+count-cells-%: $(BUILD)/%/cells_by_class.rpt ;
+$(BUILD)/%/cells_by_class.rpt: $(BUILD)/%/6_final.odb flow/count_cells.tcl $(common_scripts)
+	$(call level_env,$*) CHECK_INPUT=$< $(openroad) flow/count_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_by_class.log
 
 $(BUILD)/%/cells_synth.rpt: $(BUILD)/%/1_synth.v flow/check_cells.tcl $(APPROVED)
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=synth $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_synth.log
