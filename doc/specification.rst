@@ -1,7 +1,7 @@
 Fling-AVU specification
 =======================
 
-The AVU (audio vector unit) is a four-cluster FP32 vector unit for an automotive zone-audio DSP. It runs FIR filters, gains and cross-channel mixes over 64 audio channels for the host DSP, which issues decoded vector operations to it. It is built on IHP SG13G2 with the approved subset of the sg13g2 standard cells and closes at 115.2 MHz (8.68 ns) at the slow corner (1.08 V, 125 C). The design holds about 85,000 placed cells and 16 single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``).
+The AVU (audio vector unit) is a four-cluster FP32 vector unit for an automotive zone-audio DSP. It runs FIR filters, gains and cross-channel mixes over 64 audio channels for the host DSP, which issues decoded vector operations to it. It is built on IHP SG13G2 with the approved subset of the sg13g2 standard cells and closes at 115.2 MHz (8.68 ns) at the slow corner (1.08 V, 125 C). The design holds 16 single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and 126,752 placed standard cells, fill and antenna diodes aside.
 
 The behaviour at the ports, the operation encoding and the register map are given in the interface chapter. This chapter gives the structure, the pipeline, the floorplan, the clocks and the power plan, with the sizes and margins derived from them.
 
@@ -14,17 +14,68 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells after synthesis
+     - Placed cells
    * - Top
      - ``avu``
      - 1
-     - 13,000 of its own (locked limit 26,000)
+     - 25,103 of its own (locked size 26,000)
+     - 38,912 of its own (``avu-eco-11``)
    * - Lane cluster, hardened
      - ``avu_cluster``
      - ``u_cluster0`` to ``u_cluster3``
-     - 18,000 each (locked limit 36,000)
+     - 16,502 each (locked size 36,000)
+     - 21,960 each (``avu_cluster-route-6``)
 
 The clusters are hardened once and placed four times. The top sees a cluster through its abstract and its timing models. The parameter ``LANES`` of ``avu_cluster`` (1 or 2) sets the lanes per cluster. It is 2, which gives eight multiply-adds per cycle. With 1 the frame capacity halves to 32 channels.
+
+Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The top's figure is that of its layout of record, run ``avu-eco-11``, and the cluster's that of its sign-off of record, run ``avu_cluster-route-6``.
+
+.. list-table:: Placed standard cells by class
+   :header-rows: 1
+
+   * - Class
+     - Top
+     - One cluster
+     - Top and four clusters
+   * - Logic, flops and inverters
+     - 25,007
+     - 16,401
+     - 90,611
+   * - Buffers and delay cells outside the clock trees
+     - 11,213
+     - 2,637
+     - 21,761
+   * - Clock trees, with the clock gates
+     - 1,444
+     - 689
+     - 4,200
+   * - Tie cells
+     - 1,248
+     - 2,233
+     - 10,180
+   * - Placed cells
+     - 38,912
+     - 21,960
+     - 126,752
+   * - Antenna diodes
+     - 829
+     - 17
+     - 897
+   * - Tap cells
+     - 0
+     - 0
+     - 0
+   * - Fill
+     - 41,661
+     - 22,744
+     - 132,637
+   * - All standard cells
+     - 81,402
+     - 44,721
+     - 260,286
+
+The requirements estimate about 85,000 placed cells. The design holds 126,752, and 90,611 of them are logic. Buffers, clock trees and tie cells make up the other 36,141. The kit has no tap cell, and the sign-off's count of placed cells includes the diodes (39,741 for the top and 21,977 for a cluster).
 
 Function
 --------
@@ -52,66 +103,84 @@ Units
      - Module
      - Level
      - Contents
+     - Cells
    * - Register port
      - ``avu_reg_port``
      - top, ``clk_reg``
      - Request capture, four-phase handshake to ``clk_core`` through synchronizers, read data held for the return
+     - 328
    * - Register file
      - ``avu_reg_file``
      - top
      - Control, status, counters, descriptor window
+     - 609
    * - Operation queue
      - ``avu_op_queue``
      - top
      - Eight entries of 64 bits
+     - 876
    * - Sequencer
      - ``avu_sequencer``, ``avu_scoreboard``
      - top
      - Decode, FRAME loop (taps outer, slots inner), MIX, EMIT, CLEAR, TABLE, FENCE, 64 two-bit write counts
+     - 2,928
    * - Descriptors
      - ``avu_descriptors``
      - top
      - 32 pairs in flops, pointer advance
+     - 4,945
    * - Address generators
      - ``avu_addr_gen``
      - top
      - Eight, one per lane, one circular address per cycle
+     - 5,558 for eight
    * - Bank arbiter
      - ``avu_bank_arbiter``
      - top
      - Conflict check over eight gathers and one side request, grant, stall
+     - 1,252
    * - Delay-line banks
      - ``avu_delay_memory``
      - top
      - Eight ``avu_sram_512x32`` with a read register at each bank's output pins
+     - 306 and eight SRAMs
    * - Crossbar
      - ``avu_crossbar``
      - top
      - 8x8, 32 bits, bank to lane, select between the bank read registers and the crossbar registers
+     - 5,655
    * - Sample input
      - ``avu_sample_in``
      - top
      - Port register, sample write buffer, written marks, missing-sample copy, history clear
+     - 3,599
    * - Cluster interface
      - ``avu_cluster_if``
      - top (strip)
      - Command registers, lane registers (crossbar, shuffle or table data onto each lane's operand bus), result registers
+     - 2,488 for four
    * - Lane shuffle
      - ``avu_lane_shuffle``
      - top (strip)
      - 8x8, 32 bits, lane to lane, for MIX
+     - 940
    * - Sample output, table load
      - ``avu_sample_out``, ``avu_table_load``
      - top
      - Result FIFO, skid register and port register, table port register
+     - 1,456 and 204
    * - Lane
      - ``avu_lane``, ``avu_fma``, ``avu_accumulator_file``
      - cluster
      - Coefficient memory, operand registers, six-cycle FMA, eight accumulators
+     - 8,327 (lane 0) and 8,205 (lane 1), each with one SRAM besides
    * - Cluster control
      - ``avu_cluster_control``
      - cluster
      - Command decode, table writes into the coefficient memories
+     - 50
+
+The cell counts come from the flow's synthesis of the frozen RTL with the hierarchy kept at the units and ``LANES`` at 2 (``make unit-cells-LEVEL``, ``flow/unit_cells.tcl``). They are standard cells, macros aside. The two reset synchronizers take 19 cells more and each level's own module 4. Cell mapping does not reach across a unit boundary, so the top's units, which exchange wide buses, add up to 31,167 cells against 25,103 in the flat synthesis, and the cluster's to 16,586 against 16,502. The flat synthesis gives the size of each level, and the units give its shares. Commit 3a21b01 changed the sample input after the layout of record, and it then counts 3,327 cells and the flat top 25,012.
 
 The SRAMs, clock gates and synchronizers are used only through ``avu_sram_512x32``, ``avu_clock_gate`` and ``avu_sync``. The SRAM wrapper ties the BIST inputs inactive and ``A_DLY`` high, and disables the memory while ``test_mode`` is high.
 
@@ -219,7 +288,7 @@ The top outline is landscape at 1.3 to 1. A process monitor takes a keep-out in 
 
 Every cluster signal pin is on the cluster's north edge. Inside a cluster lane 0 takes the north half and lane 1 the south half. The two coefficient SRAMs stand back to back across the middle, lane 0's mirrored (MX) so that its pins face north, with a corridor beside them for lane 1's signals.
 
-The RTL of both levels is frozen as of commit 5b416be, the last commit that changed ``rtl/``. An RTL change after the freeze needs a reason from a report, a review finding or a failing test, named in its commit. Both outlines are derived from the frozen RTL's synthesis, with the cell area after scan replacement. A cluster's standard cells fill 52% of the core area that its SRAMs and their halos leave free, and the top's fill 54% of the core area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``), so the outlines below stand as long as the synthesis does. The locked limits have no key for an outline, so the outlines are stated here, and the floorplan check holds the starting utilization to 54% +- 3% of that free area.
+The RTL of both levels is frozen as of commit 5b416be. An RTL change after the freeze needs a reason from a report, a review finding or a failing test, named in its commit, and commit 3a21b01 made one such change to the sample input buffer, for the setup paths of run ``avu-eco-11``. Both outlines are derived from the frozen RTL's synthesis, with the cell area after scan replacement. A cluster's standard cells fill 52% of the core area that its SRAMs and their halos leave free, and the top's fill 54% of the core area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``), so the outlines below stand as long as the synthesis does. The locked limits hold each level's die area as a goal, at most 727,000 um2 for ``avu_cluster`` and 5,360,000 um2 for ``avu``, and the outlines below meet them at 726,947 um2 and 5,359,200 um2. The floorplan check holds the starting utilization to 54% +- 3% of that free area.
 
 .. list-table:: Cluster outline, from the frozen synthesis
    :header-rows: 1
@@ -283,3 +352,31 @@ Power
 -----
 
 The cluster's grid uses Metal1 rails, Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that are the cluster's supply pins. The top adds TopMetal1 and TopMetal2 straps and joins the clusters' TopMetal1 pins from TopMetal2. TopMetal2 straps are fed at their ends on the die edge, where the SoC grid meets them. Only TopMetal2 straps cross the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for over 50 um (TM2.bR). The static IR-drop limit of 3% is split into 1.5% at each level, because the drops of the two levels add. Strap and via currents are held to the DC current limits of the technology LEF.
+
+On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns, the AVU draws 106.8 mW. This is the figure of the top's sign-off on its layout of record (``avu-eco-11``), and it contains the clusters. The top's power check computes the top's own cells and banks from the extracted layout and counts each cluster instance at the 17.0 mW of the cluster's sign-off (``avu_cluster-route-6``), which is the power of ``u_cluster0`` on the same workload.
+
+.. list-table:: Power on the workload, typical corner (mW)
+   :header-rows: 1
+
+   * - Part
+     - Standard cells
+     - SRAMs
+     - Total
+   * - Top, own cells and eight banks
+     - 20.74
+     - 18.09
+     - 38.83
+   * - One cluster, two coefficient memories
+     - 12.51
+     - 4.49
+     - 17.00
+   * - Four clusters
+     - 50.04
+     - 17.96
+     - 68.01
+   * - AVU
+     - 70.79
+     - 36.05
+     - 106.84
+
+The SRAMs take 36.05 mW, 34% of the total, and their figures rest on the kit's SRAM Liberty at the typical corner. The top's own standard cells draw 8.97 mW in the clock trees, 9.54 mW in the flops and 2.23 mW in combinational logic. The activity comes from a simulation without cell delays, so glitch power is left out.
