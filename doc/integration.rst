@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The AVU is delivered as the top level ``avu`` with four placed copies of the hardened cluster ``avu_cluster``. This chapter gives what chip integration needs beyond the port behaviour of the interface chapter.
+The AVU is delivered as the top level ``avu`` with four placed copies of the hardened cluster ``avu_cluster``. This chapter gives what chip integration needs beyond the port behaviour of the interface chapter. Its figures come from the top's layout of record, run ``avu-eco-11``, and from the cluster's sign-off of record, run ``avu_cluster-route-6``, both described in the Runs document. The cluster is signed off. The top is routed and passes the sign-off's routing, antenna, DRC and LVS checks, but it is not signed off, and its open items are listed under Known limits.
 
 Hand-off views
 --------------
@@ -30,22 +30,332 @@ Hand-off views
 
 The approved cell list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time. Only the cluster's views exist at present. The top has no routed database yet (see the README).
 
-Clocks and resets
------------------
+Instance
+--------
 
-``clk_core`` and ``clk_reg`` are asynchronous and need no phase relation. The only crossing is the register port, whose levels pass two-flop synchronizers and whose data is held stable while qualified. Each reset pin may be asserted asynchronously and is synchronized inside. The minimum low times are 4 cycles of the pin's own clock. At power-up both pins should be low together for at least 4 cycles of each clock. The core ignores register requests while ``rst_reg_n`` is low, so the order of release is free.
+``avu`` is placed once, as a hard macro of 2,640 x 2,030 um. It has one supply (``VDD`` and ``VSS``) at 1.20 V, and it is timed at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners. It contains 16 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``), the eight delay-line banks of the top and two coefficient memories in each cluster. Their array supply is joined to ``VDD`` inside. Signals are routed on Metal1 to TopMetal1, and TopMetal2 carries only the supply straps.
+
+.. list-table:: Macros inside ``avu``
+   :header-rows: 1
+
+   * - Instances
+     - Master, size
+     - Placement
+   * - ``u_cluster0`` to ``u_cluster3``
+     - ``avu_cluster``, 589.92 x 1,232.28 um
+     - One row along the south edge at y = 15.12 um, from x = 145.44 um on a pitch of 629.76 um, R0
+   * - ``u_delay_memory.u_bank0.u_macro`` to ``u_bank7.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um
+     - Bank block in the north-west, even banks at y = 1,821.96 um (R0), odd banks at y = 1,523.34 um (MX), columns at x = 93.54, 570.18, 1,046.82 and 1,523.46 um
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer
+     - Straps
+     - Pin shapes
+   * - ``VDD``
+     - power
+     - TopMetal2
+     - 38, 10 um wide, centred at y = 51.12 + 52 k um (k = 0 to 37)
+     - 76 of 10 x 10 um, one at each end of every strap (x = 0 to 10 um and 2,630 to 2,640 um)
+   * - ``VSS``
+     - ground
+     - TopMetal2
+     - 39, 10 um wide, centred at y = 35.12 + 52 k um (k = 0 to 38)
+     - 78 of 10 x 10 um, placed as for ``VDD``
+
+Power grid
+----------
+
+The top's grid has Metal1 rails along the rows, TopMetal1 straps in ``VDD`` and ``VSS`` pairs, and TopMetal2 straps 10 um wide that run east to west across the whole die, over the clusters, the banks and the keep-out. Each ``VDD`` strap lies 16 um north of a ``VSS`` strap, which leaves 6 um between them to stay clear of the kit's wide-metal spacing rule (TM2.bR), and the pairs repeat every 52 um. The TopMetal2 straps join the top's TopMetal1 straps by vias. They reach each cluster through vias onto the cluster's supply pins, which are TopMetal1 straps 2.2 um wide on a pitch of 50.4 um. The banks are fed by Metal5 straps over their Metal4 supply pins.
+
+The SoC's grid joins the AVU only at the ends of the TopMetal2 straps, where every strap has a pin on the west and on the east die edge. No supply pin lies on the north or south edge, and no SoC strap can cross the AVU, because its own straps occupy TopMetal2. The sign-off's IR-drop analysis feeds the grid at every pin on both edges, so the SoC should connect all of them. The AVU's own static drop is held to 3% from those pins to any cell, 1.5% at each level. It was 0.29% on ``VDD`` and 0.20% on ``VSS`` in the top (``avu-eco-11``, with every cluster drawing its 17.0 mW), and 0.05% and 0.09% in the cluster (``avu_cluster-route-6``). The drop of the SoC's grid up to the AVU's edge adds to these. Strap and via currents in the top reached 29.4% of the technology LEF's DC limits at most (``avu-eco-11``).
+
+Keep-out
+--------
+
+The north-east corner of the AVU, 660.00 x 676.76 um from x = 1,980.00 um and y = 1,353.24 um to the corner of the die, is left to the SoC's process monitor. It holds no cell, macro, signal wire or strap on Metal1 to TopMetal1, which was checked in the final DEF of ``avu-eco-11``. Only the TopMetal2 supply straps cross it: 13 ``VSS`` and 12 ``VDD`` straps, and a further ``VDD`` strap that overlaps its south edge by 2.88 um.
+
+The monitor and its sense lines can use every layer below TopMetal2 inside the keep-out, and TopMetal2 only between the straps, where the gaps are 6 um within a pair and 26 um between pairs. The keep-out meets the die's north and east edges, and the AVU's own logic lies west and south of it, so the sense lines must leave the keep-out across the north or east edge of the AVU. No signal pin lies on those edges.
+
+Pins
+----
+
+The operation and register ports and all clock, reset and test pins are on the west edge, next to the DSP controller. The sample and table ports are on the south edge at the bottoms of the three channels between clusters, one interface to a channel, since the audio fabric and the DMA are across the die. Within a group the pins follow the dictionary order of their names, from south to north on the west edge and from west to east on the south edge, and they alternate between the group's two layers. West pins are 0.84 x 0.28 um at a pitch of about 4.6 um, and south pins are 0.28 x 0.84 um at 0.48 or 0.96 um. The spans below are between pin centres, and every pin is placed exactly in the final DEF and the abstract.
+
+.. list-table:: Pin groups of ``avu`` (run ``avu-eco-11``)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Layers
+     - Span (um)
+   * - Operations
+     - ``op_data[63:0]``, ``op_ready``, ``op_valid``
+     - west
+     - Metal3, Metal5
+     - y = 1,269.66 to 1,567.86
+   * - Clocks, resets, test
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
+     - west
+     - Metal3, Metal5
+     - y = 1,572.48 to 1,668.66
+   * - Register port
+     - ``reg_ack``, ``reg_addr[7:0]``, ``reg_rdata[31:0]``, ``reg_req``, ``reg_wdata[31:0]``, ``reg_write``
+     - west
+     - Metal3, Metal5
+     - y = 1,673.28 to 2,012.64
+   * - Sample input
+     - ``sample_in_channel[5:0]``, ``sample_in_data[31:0]``, ``sample_in_ready``, ``sample_in_valid``
+     - south, between clusters 0 and 1
+     - Metal2, Metal4
+     - x = 736.80 to 773.76
+   * - Table load
+     - ``table_data[63:0]``, ``table_ready``, ``table_valid``
+     - south, between clusters 1 and 2
+     - Metal2, Metal4
+     - x = 1,366.56 to 1,403.52
+   * - Sample output
+     - ``sample_out_channel[5:0]``, ``sample_out_data[31:0]``, ``sample_out_ready``, ``sample_out_valid``
+     - south, between clusters 2 and 3
+     - Metal2, Metal4
+     - x = 1,996.32 to 2,033.28
+   * - Supply
+     - ``VDD``, ``VSS``
+     - west and east
+     - TopMetal2
+     - y = 30.12 to 2,016.12
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, ``func``
+     - Period, ``shift``
+     - Setup and hold uncertainty
+     - Mean arrival at the port registers, slow, typical, fast
+   * - ``clk_core``
+     - Audio PLL, 2,400 times 48 kHz
+     - 8.68 ns
+     - 50 ns
+     - 0.26 ns, 0.05 ns
+     - 2.405, 1.458, 0.918 ns
+   * - ``clk_reg``
+     - Register port clock, asynchronous to ``clk_core``
+     - 20 ns
+     - 50 ns
+     - 0.6 ns, 0.05 ns
+     - 0.605, 0.372, 0.238 ns
+
+Both clocks enter at their pins, and neither mode defines a generated clock. The trees are built inside the AVU. ``clk_core`` drives the four cluster clock pins, the eight banks and the top's registers, and each cluster has its own tree below its pin. The clock gates (``sg13g2_slgcp_1``, 127 in the top and 32 in each cluster) sit inside these trees and need no constraint from the SoC. The arrivals above are from the sign-off of ``avu-eco-11``, and the port budgets below count from them. The derates are 5% early and late on cells and nets.
+
+The two clocks need no phase relation. Only the register port crosses between them. Its request and acknowledge pass two-flop synchronizers, and its address, data and read data are held stable while the level that qualifies them is high, so the crossing paths are bounded by one ``clk_core`` period and have no hold check. In shift mode both clocks come from the tester at 50 ns.
+
+Port budgets
+------------
+
+Every input is driven by an ``sg13g2_buf_2``, and every minimum delay is 0.0 ns. Delays count from the clock's mean arrival at the AVU's port registers, so the SoC's registers on these paths should be clocked at that arrival. An input delay is the time that the SoC takes from its clock edge to the AVU's pin, and an output delay is the time that the SoC needs from the AVU's pin to its own register. The functional ports keep the same delays in shift mode.
+
+.. list-table:: Port budgets by interface
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Input delay, max
+     - Output delay, max
+     - Output load
+   * - Operations
+     - ``op_valid``, ``op_data``
+     - ``op_ready``
+     - ``clk_core``
+     - 3.5 ns
+     - 3.5 ns
+     - 20 fF
+   * - Sample input and output
+     - ``sample_in_valid``, ``sample_in_data``, ``sample_in_channel``, ``sample_out_ready``
+     - ``sample_in_ready``, ``sample_out_valid``, ``sample_out_data``, ``sample_out_channel``
+     - ``clk_core``
+     - 4.8 ns
+     - 4.8 ns
+     - 50 fF
+   * - Table load
+     - ``table_valid``, ``table_data``
+     - ``table_ready``
+     - ``clk_core``
+     - 4.3 ns
+     - 4.3 ns
+     - 50 fF
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - 9.0 ns
+     - 9.0 ns
+     - 20 fF
+   * - Scan chains 0 to 6
+     - ``scan_in[6:0]``
+     - ``scan_out[6:0]``
+     - ``clk_core``
+     - 4.0 ns (``func``), 10.0 ns (``shift``)
+     - 4.0 ns (``func``), 10.0 ns (``shift``)
+     - 20 fF
+   * - Scan chain 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk_reg``
+     - 4.0 ns (``func``), 10.0 ns (``shift``)
+     - 4.0 ns (``func``), 10.0 ns (``shift``)
+     - 20 fF
+   * - Scan enable
+     - ``scan_en``
+     -
+     - ``clk_core``
+     - 4.0 ns (``func``), 10.0 ns (``shift``)
+     -
+     -
+   * - Test mode
+     - ``test_mode``
+     -
+     - ``clk_reg``
+     - 0.0 ns, static while the clocks run
+     -
+     -
+   * - Resets
+     - ``rst_core_n``, ``rst_reg_n``
+     -
+     - own domain
+     - 0.0 ns, with at most 8.68 ns (``rst_core_n``) and 20 ns (``rst_reg_n``) to the synchronizers and no hold check
+     -
+     -
+
+``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+
+Resets
+------
+
+Each reset pin may be asserted asynchronously and is synchronized by two flops in its own domain. Every flop's own reset pin is tied inactive and reset acts synchronously inside, so a clock must run while its reset pin is low. A domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after it rises. A transfer that completes at the first or second edge after the pin falls is discarded, and the first transfer after reset can complete at the third edge after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Minimum low time
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 4 cycles (34.72 ns)
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - 4 cycles (80 ns)
+
+What each reset clears is given in the Resets section of the interface chapter. At power-up both pins are held low together, with both clocks running, for at least 4 cycles of each clock. They may then rise in any order, because the core ignores the register request while ``rst_reg_n`` is low. ``test_mode`` must be 0 in functional operation, because while it is 1 each pin drives its domain's reset directly, without the synchronizer. A reset leaves the delay-line and coefficient memories as they are, and their contents after power-up are undefined. ``rst_core_n`` loses the accumulators. Software therefore begins with a CLEAR of every slot with ``history`` set and loads the coefficients with TABLE before the first FRAME.
 
 Test
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1. The SRAMs are disabled while ``test_mode`` is high, and each reset pin then drives its domain's reset directly. ``scan_in[3:0]`` run through the four clusters in series (four chains of about 500 flops in each cluster), and ``scan_in[7:4]`` are the top's own chains, where chain 7 holds the ``clk_reg`` domain. No chain crosses between clock domains, since the approved list has no lock-up latch.
+Every flop is a scan flop. The chains are stitched by location within one clock domain each and have no lock-up latches, so no chain crosses between the clocks. Chains 0 to 3 run through the four clusters in series, from ``scan_in[k]`` through chain k of ``u_cluster0``, ``u_cluster1``, ``u_cluster2`` and ``u_cluster3`` to ``scan_out[k]``. Chains 4 to 7 hold the top's own flops.
+
+.. list-table:: Scan chains (``avu-eco-11`` and ``avu_cluster-route-6``)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_core``
+     - 2,008 (4 x 502, in the clusters)
+   * - 1 to 3
+     - ``scan_in[3:1]``, ``scan_out[3:1]``
+     - ``clk_core``
+     - 2,012 each (4 x 503, in the clusters)
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_core``
+     - 1,539
+   * - 5, 6
+     - ``scan_in[6:5]``, ``scan_out[6:5]``
+     - ``clk_core``
+     - 1,540 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_reg``
+     - 71
+
+The chains hold 12,734 flops, 4,690 in the top and 2,011 in each cluster. For shift, ``test_mode`` and ``scan_en`` are 1. ``scan_en`` selects every flop's scan input and opens every clock gate through its test enable. ``test_mode`` disables the SRAMs, so that shift never writes them, and lets each reset pin drive its domain's reset directly, so that the tester controls reset. The scan shift simulation of the final netlists (``make scan-sim-avu``) passed through all eight chains with both reset pins held high and one shift clock on both clock pins. Of the test modes only shift is constrained. No capture mode is timed and no test patterns have been generated.
+
+The SRAM wrapper ties every test pin of the memories, so the SRAMs have no test access from the AVU's pins.
+
+.. list-table:: SRAM pins tied in ``avu_sram_512x32``
+   :header-rows: 1
+
+   * - Pin
+     - Tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR[8:0]``, ``A_BIST_DIN[31:0]``, ``A_BIST_BM[31:0]``
+     - 0
+   * - ``A_DLY``
+     - 1
+   * - ``A_BM[31:0]``
+     - all 1, every write takes all 32 bits
+   * - ``A_MEN``
+     - the memory enable, forced to 0 while ``test_mode`` is 1
+   * - ``A_REN``
+     - the inverse of ``A_WEN``
 
 Power
 -----
 
-The cluster's supply pins are TopMetal1 straps (nets ``VDD`` and ``VSS``). The top joins them from TopMetal2 and feeds its TopMetal2 straps at their ends on the die edge, where the SoC grid meets them. Each level is allowed 1.5% of static IR drop, so the SoC grid must deliver the supply at the AVU's edge within the remaining share. The cluster drew 17.0 mW on the bench workload at the typical corner (run ``avu_cluster-route-2``).
+On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns over 55.39 us of simulated time, the AVU draws 106.8 mW, about 89 mA from ``VDD``. This is the top's sign-off figure of ``avu-eco-11``, and it contains the four clusters. The top's power check computes its own cells and banks from the extracted layout and adds each cluster instance at the 17.0 mW of the cluster's own sign-off run (``avu_cluster-route-6``), which is the power of ``u_cluster0`` on the same workload.
 
-Placement in the SoC
---------------------
+.. list-table:: Power on the workload, typical corner (mW)
+   :header-rows: 1
 
-The operation and register ports and all clock, reset and test pins are on the west edge, next to the DSP controller. The sample and table ports are on the south edge at the bottoms of the three channels between clusters, since the audio fabric and the DMA are across the die. A process monitor is expected in the keep-out in the north-east corner, which is free of every layer below TopMetal2.
+   * - Part
+     - Standard cells
+     - SRAMs
+     - Total
+   * - Top, own cells and eight banks (``avu-eco-11``)
+     - 20.74
+     - 18.09
+     - 38.83
+   * - One cluster, two coefficient memories (``avu_cluster-route-6``)
+     - 12.51
+     - 4.49
+     - 17.00
+   * - Four clusters
+     - 50.04
+     - 17.96
+     - 68.01
+   * - AVU
+     - 70.79
+     - 36.05
+     - 106.84
+
+The SRAMs take 34% of the total. Their figures rest on the kit's Liberty of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` at the typical corner. Every cluster copy is counted at the activity of cluster 0. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Known limits
+------------
+
+- The top is not signed off. Its whole sign-off run on ``avu-eco-11`` ends in SIGNOFF OPEN, with 27 checks passed and slack, clocks and electrical open.
+- Setup at the slow corner misses by 0.135 ns in ``func`` (63 endpoints) and 0.102 ns in ``shift`` (45 endpoints) on internal paths of the sample input buffer, from its port registers to its entry addresses and ``written`` flags. A change of the sample input buffer aimed at these paths (commit 3a21b01) has not been through the flow.
+- The port skew of ``clk_core`` is 0.535 ns against a limit of 0.5 ns. 64 of the 494 port registers are clocked more than 0.5 ns from the mean arrival that the port budgets count from.
+- Bank 7's data output ``A_DOUT[5]`` drives 65.41 fF against its own limit of 64 fF at the slow corner.
+- Flat timing across both levels (``make flat-timing``) fails on ``avu-eco-11``, with setup at -0.286 ns (``func``) and -0.350 ns (``shift``) at the slow corner, and hold at -0.172 ns (slow) and -0.124 ns (fast) at the outputs ``op_ready`` and ``sample_in_ready``. The sign-off, which times the clusters by their Liberty, passes hold at these outputs.
+- Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 8 gates over the rule of 200, worst 240.8. The sign-off's antenna check passes.
+- The layout of record does not come whole from one clean checkout. Its scan netlist comes from the clean run ``avu-route-13`` of commit dcf679c, and the stages from the clock tree on were run by hand with the scripts of commit d578059.
+- The abstract that the flow writes (``write_abstract_lef -bloat_occupied_layers``, tried on the final database of ``avu-eco-11``) obstructs Metal1 to TopMetal2 over the whole outline, the keep-out included. The process monitor cannot be placed in the keep-out from that abstract alone.
+- The SRAMs have no test access from the AVU's pins (see Test), and no capture mode or test pattern exists.
+- Three control mutants survive the bench, the operand and coefficient valid resets of the lane and the full flag of the sample write buffer. None can be reached from the top's ports with legal inputs.
