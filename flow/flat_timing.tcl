@@ -4,6 +4,8 @@ foreach name {TIMING_MODE CORNER FLAT_DIR PLATFORM_DIR SDC TOP_NETLIST CLUSTER_N
         exit 1
     }
 }
+
+source [file join [file dirname [file normalize [info script]]] avu settings.tcl]
 set mode $::env(TIMING_MODE)
 set corner $::env(CORNER)
 set flat_dir $::env(FLAT_DIR)
@@ -64,21 +66,40 @@ if {![llength $clusters]} {
 }
 
 # parasitics, the cluster once for each instance
+# The flow extracts each level once at nominal values. The sign-off's extraction scales the capacitance of both
+# levels for the slow and fast corners, with the factors kept in the top's settings, so each file is read through
+# a copy with that capacitance unit.
+set capacitance_scale 1.0
+if {[dict exists $corner_capacitance_scale $corner]} {
+    set capacitance_scale [dict get $corner_capacitance_scale $corner]
+}
+
 # A SPEF of another design loads without error and only warns for each name, so its header and the warnings are
 # checked as well as its age.
-proc load_spef {file design netlist args} {
+proc scaled_spef {file design netlist} {
     if {[file mtime $file] < [file mtime $netlist]} {
         flat_fail "$file is older than $netlist"
     }
     set channel [open $file r]
-    set header [read $channel 4096]
+    set text [read $channel]
     close $channel
-    if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> found]} {
+    if {![regexp {\*DESIGN\s+"([^"]*)"} [string range $text 0 4095] -> found]} {
         flat_fail "$file has no SPEF header"
     }
     if {$found ne $design} {
         flat_fail "$file is a SPEF of $found, not $design"
     }
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::capacitance_scale PF" text] != 1} {
+        flat_fail "$file has no capacitance unit of 1 PF, so it is not the flow's nominal extraction"
+    }
+    set copy [file join $::flat_dir ${design}_$::corner.spef]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
+}
+
+proc load_spef {file args} {
     sta::redirect_string_begin
     set code [catch {read_spef {*}$args $file} result]
     set log [sta::redirect_string_end]
@@ -90,12 +111,35 @@ proc load_spef {file design netlist args} {
         flat_fail "$file did not load, [llength $misses] names not found, first [lindex $misses 0]"
     }
 }
-load_spef $::env(TOP_SPEF) avu $::env(TOP_NETLIST)
+set top_spef [scaled_spef $::env(TOP_SPEF) avu $::env(TOP_NETLIST)]
+load_spef $top_spef
+set cluster_spef [scaled_spef $::env(CLUSTER_SPEF) avu_cluster $::env(CLUSTER_NETLIST)]
 foreach cluster $clusters {
-    load_spef $::env(CLUSTER_SPEF) avu_cluster $::env(CLUSTER_NETLIST) -path [get_full_name $cluster]
+    load_spef $cluster_spef -path [get_full_name $cluster]
 }
+file delete $top_spef $cluster_spef
 
 # constraints with the built tree
+# The top's port budgets count from the mean clock arrival at its own registers. The sign-off times the top in
+# OpenROAD with each cluster as a Liberty view, and leaves the macros out of that mean. The clusters' registers
+# are clocked later than the top's and would move the mean and every port's reference, so the clusters' inputs
+# and the clock pins of the top's macros are held at 0 while the SDC measures.
+proc in_cluster {name} {
+    foreach cluster $::clusters {
+        if {[string first [get_full_name $cluster]/ $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set held [get_pins -of_objects $clusters -filter "direction == input"]
+foreach pin [all_registers -clock_pins] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {![in_cluster [get_full_name $pin]] && [get_property $cell filename] ne [lindex $libs 0]} {
+        lappend held $pin
+    }
+}
+set_case_analysis 0 $held
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set code [catch {read_sdc $::env(SDC)} result]
@@ -114,13 +158,51 @@ foreach clock [all_clocks] {
     }
 }
 
+# a register that a clock still reaches here counted in the mean
+foreach pin [all_registers -clock_pins] {
+    if {([in_cluster [get_full_name $pin]] || $pin in $held) && [llength [get_property $pin clocks]]} {
+        flat_fail "[get_full_name $pin] is clocked while the SDC measures the mean clock arrival"
+    }
+}
+set top_means {}
+foreach clock [all_clocks] {
+    dict set top_means [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}
+unset_case_analysis $held
+# The timer keeps the released registers out of its clock network, and check_setup lists them unclocked, until
+# the clocks are set propagated once more.
+set_propagated_clock [all_clocks]
+
+# constraints as applied, and the registers that the ports count from
+set applied [file join $flat_dir flat_timing_${mode}_$corner.sdc]
+write_sdc -no_timestamp -digits 6 $applied
+set channel [open $applied r]
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} [read $channel]]]
+close $channel
+set reference_lines {}
+foreach reference $references {
+    regexp {\{([^\}]*)\}} $reference -> name
+    set pin [get_pins $name]
+    if {[in_cluster $name]} {
+        flat_fail "port delays count from $name inside a cluster"
+    }
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    lappend reference_lines [format "%-8s %-50s %.3f ns, mean of the top's registers %.3f ns, of all registers %.3f ns" \
+        $clock $name $arrival [dict get $top_means $clock] [mean_clock_arrival $clock]]
+}
+if {![llength $reference_lines]} {
+    flat_fail "no port delay counts from a register"
+}
+
 # report sections
 set problems {}
 set channel [open $report w]
 puts $channel "flat timing of avu with [llength $clusters] avu_cluster instances, mode $mode, corner $corner"
 puts $channel "top netlist $::env(TOP_NETLIST), parasitics $::env(TOP_SPEF)"
 puts $channel "cluster netlist $::env(CLUSTER_NETLIST), parasitics $::env(CLUSTER_SPEF)"
-puts $channel "constraints $::env(SDC)\n"
+puts $channel "constraints $::env(SDC), as applied $applied"
+puts $channel "wire capacitance scaled by $capacitance_scale\n"
 close $channel
 
 proc section {title marker command} {
@@ -134,6 +216,12 @@ proc section {title marker command} {
         lappend ::problems "section $title missing"
     }
     return $text
+}
+
+section "port references (clock arrival midway between early and late)" {} {
+    foreach line $::reference_lines {
+        puts $line
+    }
 }
 
 # slack

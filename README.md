@@ -46,7 +46,7 @@ Open:
 - The top's setup at the slow corner: -0.135 ns (func) at 63 endpoints and -0.102 ns (shift) at 45, on the sample input buffer's paths from its port registers to its entry addresses and `written` flags (`all_written` is the AND of 64 flags). Global routing left -0.686 ns after five repair rounds, and the repair stage sizes no cells, because a resized cell's nets lose their wires and the reroute of one such net through the crowded strip cost 1.5 ns (`avu-eco-5`).
 - The top's port skew on `clk_core`: 0.535 ns against 0.5 ns. The port registers on the ungated register tree are clocked at about 1.87 ns, the table port's registers behind the table loader's gate at about 2.9 ns, and the mean of all 494 lies near the 304 gated registers of the operation queue (2.405 ns). Five trees were aimed at the spread (`avu-cts-25` to `avu-cts-29`). Delay buffers for the register tree's port registers made global routing diverge (`avu-grt-21`), because the worst setup paths start at such registers, and moving the late gates further up, a stronger row branch driver, a delay at the top of the register tree or the operation queue's gates one level up each left global routing 0.6 to 1.3 ns worse in setup than `avu-grt-20`. The routed layout of the register tree delay (`avu-route-18`) read -0.652 ns setup before its repair stage, against -0.152 ns for `avu-route-17`. The item stays open at 0.535 ns, limited by the port registers' three kinds of clock branch and by the sample input paths that cross between them.
 - One SRAM data output, bank 7's `A_DOUT[5]`, drives 65.41 fF against its own limit of 64 fF at the slow corner. A second repair stage with electrical repair and sizing on the final database left it at 65.95 fF and made setup 0.08 ns worse (`avu-eco-13`).
-- Flat timing across both levels (`make flat-timing`) fails: setup -0.286 ns (func) and -0.350 ns (shift) at the slow corner, and hold -0.172 ns at the slow corner and -0.124 ns at the fast corner on the outputs `op_ready` and `sample_in_ready`, which the sign-off's own output hold check passes. Per-layer antenna ratios (`make antenna-strict-avu`) leave 8 gates over the rule, worst 240.8.
+- Flat timing across both levels (`make flat-timing`) fails on the same setup miss as the sign-off, -0.135 ns (func) and -0.102 ns (shift) at the same endpoints, and meets hold (worst +0.029 ns at the fast corner, on a path into cluster 1 that reads +0.055 ns through the cluster's view). The cluster's input budgets of 2.0 ns and 0.0 ns do not cover the routed top at every pin, and the views read 0.25 to 0.81 ns more setup slack than the flat netlist at the cluster's inputs, so a new sign-off of the cluster with matched budgets is open (runs record, Flat timing of avu-eco-11). Per-layer antenna ratios (`make antenna-strict-avu`) leave 8 gates over the rule, worst 240.8.
 - The layout of record does not come whole from one clean checkout. Its scan netlist comes from the clean run of commit dcf679c, and the stages from the clock tree on were run by hand with the scripts of commit d578059 at 8 threads (the clock tree and global route repeated byte for byte at 7 threads). The later flow commits 61ac513 and 7db8fef share a procedure, with a byte-identical clock tree database, and rename a diode only where its name is taken, which a single repair stage never meets. The flow's placement stage is unchanged since dcf679c. Clean runs do not always repeat each other: a clean run of commit bc238a1 mirrored one cell more in the cluster's legalization after its clock tree, and its cluster views and the top's global route differ from there (`avu_cluster-route-8`).
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 
