@@ -145,11 +145,16 @@ $(BUILD)/%/cells_place.rpt: $(BUILD)/%/4_place.odb flow/check_cells.tcl $(APPROV
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=place $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_place.log
 
 # timing models are written one corner to a session, because a session with several gives every view the slow clock-to-output
+# The cluster's abstract blocks each layer it uses over its whole outline. The top's keeps its own shapes, so that
+# the SoC sees its keep-out open.
 VIEW_STAGE ?= 6_final
+ABSTRACT_OPTIONS_avu_cluster := -bloat_occupied_layers
+ABSTRACT_OPTIONS_avu :=
 define view_rule
-$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) $(SDC_$1)
+$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) $(SDC_$1) $(DONT_USE) $(LEVEL_INPUTS_$1)
 	for corner in slow typ fast; do \
-		$(call level_env,$1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(openroad) flow/views.tcl 2>&1 | tee $(BUILD)/$1/views_$$$$corner.log; \
+		$(call level_env,$1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) ABSTRACT_OPTIONS="$(ABSTRACT_OPTIONS_$1)" \
+			$(openroad) flow/views.tcl 2>&1 | tee $(BUILD)/$1/views_$$$$corner.log; \
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
@@ -213,16 +218,60 @@ signoff:
 	tests/xcheck/run.sh || status=1; \
 	exit $$status
 
-# hand-off views of a level: GDS, abstract, timing models, netlist, parasitics per corner and constraints
-.PHONY: handoff-%
-handoff-%: $(BUILD)/%/6_final.gds $(BUILD)/%/views/$$*.lef
-	mkdir -p $(BUILD)/handoff/$*
-	cp $(BUILD)/$*/6_final.gds $(BUILD)/handoff/$*/$*.gds
-	cp $(BUILD)/$*/6_final.v $(BUILD)/handoff/$*/$*.v
-	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib $(BUILD)/handoff/$*/
-	for corner in slow typ fast; do cp $(BUILD)/$*/views_$$corner.spef $(BUILD)/handoff/$*/$*_$$corner.spef; done
-	cp $(MODE_SDCS_$*) $(BUILD)/handoff/$*/
-	cp $(BUILD)/$*/cells_*.rpt $(BUILD)/approved/approved_cells.txt $(BUILD)/approved/dont_use.txt $(BUILD)/handoff/$*/
+# hand-off views of a level from its final database, the cluster's ahead of the top's since the top reads them
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_CHECKS_avu := check-models
+HANDOFF_BEFORE_avu := handoff-views-avu_cluster
+.PHONY: handoff handoff-% handoff-views-% check-models
+handoff: handoff-avu_cluster handoff-avu
+handoff-%: handoff-views-% $$(HANDOFF_CHECKS_$$*) ;
+
+$(BUILD)/%/4_scan.v: $(BUILD)/%/4_scan.odb flow/handoff_netlist.tcl $(common_scripts) $(DONT_USE) $$(LEVEL_INPUTS_$$*)
+	$(call level_env,$*) CORNER=slow NETLIST_INPUT=$< NETLIST_OPTIONS= NETLIST_OUTPUT=$@ \
+		$(openroad) flow/handoff_netlist.tcl 2>&1 | tee $(BUILD)/$*/4_scan_netlist.log
+
+$(BUILD)/%/6_final_lvs.v: $(BUILD)/%/6_final.odb flow/handoff_netlist.tcl $(common_scripts) $(DONT_USE) $$(LEVEL_INPUTS_$$*)
+	$(call level_env,$*) CORNER=slow NETLIST_INPUT=$< NETLIST_OPTIONS=-include_pwr_gnd NETLIST_OUTPUT=$@ \
+		$(openroad) flow/handoff_netlist.tcl 2>&1 | tee $(BUILD)/$*/6_final_lvs.log
+
+handoff-views-%: $$(HANDOFF_BEFORE_$$*) $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.def $(BUILD)/%/views/$$*.lef $(BUILD)/%/1_synth.v \
+		$(BUILD)/%/4_scan.v $(BUILD)/%/6_final.v $(BUILD)/%/6_final_lvs.v $(BUILD)/%/6_final_slow.spef \
+		$(BUILD)/%/6_final_typ.spef $(BUILD)/%/6_final_fast.spef $(BUILD)/%/cells_final.rpt $(APPROVED) $(DONT_USE) \
+		$$(MODE_SDCS_$$*) flow/handoff_check_abstract.tcl
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*
+	tclsh flow/handoff_check_abstract.tcl $(BUILD)/$*/views/$*.lef $(BUILD)/$*/6_final.def $* 2>&1 | tee $(BUILD)/$*/handoff_abstract.log
+	grep -qx 'non-approved instances: 0' $(BUILD)/$*/cells_final.rpt
+	cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/views/$*.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/views/$*_$(corner).lib) $(HANDOFF)/$*/
+	cp $(BUILD)/$*/1_synth.v $(HANDOFF)/$*/$*_synth.v
+	cp $(BUILD)/$*/4_scan.v $(HANDOFF)/$*/$*_scan.v
+	cp $(BUILD)/$*/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/6_final_lvs.v $(HANDOFF)/$*/$*_lvs.v
+	for corner in slow typ fast; do cp $(BUILD)/$*/6_final_$$corner.spef $(HANDOFF)/$*/$*_$$corner.spef; done
+	cp $(MODE_SDCS_$*) $(HANDOFF)/$*/
+	cp $(APPROVED) $(DONT_USE) $(HANDOFF)/$*/
+	cp $(BUILD)/$*/cells_final.rpt $(HANDOFF)/$*/$*_cells.rpt
+
+# The top timed with the cluster's Liberty views, one session for each mode and corner as the sign-off does, against
+# flat timing. Flat timing fails on its own negative slack, and its path groups are compared all the same.
+MODEL_CHECK_CORNERS := slow typ fast
+MODEL_CHECK_INPUTS := $(BUILD)/avu/6_final.v $(BUILD)/avu_cluster/6_final.v \
+	$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/avu/6_final_$(corner).spef)
+check-models: handoff-views-avu $(BUILD)/avu/6_final.odb $(MODEL_CHECK_INPUTS) $(BUILD)/avu_cluster/views/avu_cluster.lef \
+		flow/handoff_timing.tcl flow/handoff_paths.tcl flow/handoff_check_timing.tcl flow/flat_timing.tcl $(MODE_SDCS_avu)
+	rm -f $(BUILD)/avu/handoff_timing_*.paths
+	for sdc in $(MODE_SDCS_avu); do \
+		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+		for corner in $(MODEL_CHECK_CORNERS); do \
+			$(call level_env,avu) SDC=$$sdc TIMING_MODE=$$mode CORNER=$$corner CLUSTER_CELL=avu_cluster \
+				$(openroad) flow/handoff_timing.tcl 2>&1 | tee $(BUILD)/avu/handoff_timing_$${mode}_$$corner.log; \
+		done; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNERS="$(MODEL_CHECK_CORNERS)" $(foreach file,$(MODEL_CHECK_INPUTS),-o $(file)) || true
+	tclsh flow/handoff_check_timing.tcl $(HANDOFF)/avu/avu_model_check.rpt $(BUILD)/avu $(FLAT_DIR) \
+		"$(foreach sdc,$(MODE_SDCS_avu),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))" "$(MODEL_CHECK_CORNERS)"
 
 # strap and via currents of the sign-off run's IR analysis against the technology LEF's DC limits
 .PHONY: em-%

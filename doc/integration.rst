@@ -6,7 +6,7 @@ The AVU is delivered as the top level ``avu`` with four placed copies of the har
 Hand-off views
 --------------
 
-``make handoff-LEVEL`` collects the views of a level in ``build/handoff/LEVEL``. They are built from the committed sources by the flow and are not committed.
+``make handoff`` builds the hand-off views of both levels in ``build/handoff/LEVEL``, and ``make handoff-LEVEL`` those of one level. ``make handoff-avu`` builds the cluster's first, because the top is built on the cluster's abstract and timing models. The synthesized and scan netlists come from the synthesis and scan stages, and every other view from the level's final database. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -17,18 +17,32 @@ Hand-off views
      - ``LEVEL.gds``
    * - Abstract
      - ``LEVEL.lef``
-   * - Timing models, one session per corner
+   * - Timing models
      - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
-   * - Netlist with scan
+   * - Synthesized netlist
+     - ``LEVEL_synth.v``
+   * - Netlist with the scan chains stitched
+     - ``LEVEL_scan.v``
+   * - Final netlist
      - ``LEVEL.v``
+   * - Final netlist with supply connections, for LVS
+     - ``LEVEL_lvs.v``
    * - Parasitics per corner
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
    * - Constraints by mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-   * - Approved cell list and cell-usage reports
-     - ``approved_cells.txt``, ``dont_use.txt``, ``cells_STAGE.rpt``
+   * - Approved cell list
+     - ``approved_cells.txt``, ``dont_use.txt``
+   * - Cell usage of the final database
+     - ``LEVEL_cells.rpt``
+   * - Timing models against flat timing (top only)
+     - ``avu_model_check.rpt``
 
-The approved cell list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time. Only the cluster's views exist at present. The top has no routed database yet (see the README).
+The cluster's abstract blocks every layer that it uses over its whole outline. The top's abstract keeps the bloated shapes of its own wiring, so that the keep-out in the north-east corner is free of obstructions on every layer below TopMetal2, and the process monitor can be placed there. The target fails if an abstract misses a pin of the layout, differs in size from the die or has an obstruction in a keep-out.
+
+The timing models are written by OpenROAD from the final database with extracted parasitics, one session for each corner, because a session with several corners gives every model the slow clock-to-output. The top's models contain the clusters through the cluster's own models. The platform has one extraction model, so the three parasitics files hold the same nominal values. The constraints are those of the sign-off. They take the port budgets from the mean clock arrival at the level's registers with the procedures of the installed sign-off, which a timer must load to read them. The cell-usage report gives the count and area of each master and the number of non-approved instances, which must be zero, or the target fails. The approved list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time.
+
+``make handoff-avu`` also checks the cluster's timing models against the routed databases (``make check-models``). The top is timed with the cluster's models, one OpenROAD session for each mode and corner as in the sign-off, and compared with flat timing of both levels (``make flat-timing``). Both read the final stage's parasitics. The worst setup and hold slack are compared in three groups of paths: from an input or to an output port, between registers across a cluster's pins, and between the top's own registers and macros. Paths inside one cluster are left out, since its models do not hold them. The two figures of every group, mode and corner must agree within 0.05 ns, the hold uncertainty of the constraints, or the target fails once the other views are in place. A figure whose worst path starts or ends at an SRAM is marked, since it rests on the SRAM's own Liberty in both sessions. Note that the port budgets of the two sessions count from different means, because the cluster's registers are counted in flat timing and are hidden in its models.
 
 Clocks and resets
 -----------------

@@ -30,6 +30,7 @@ puts $channel [format "%-34s %8s %12s %s" cell count area_um2 status]
 set total_count 0
 set total_area 0.0
 set rejected {}
+set rejected_count 0
 foreach name [lsort [dict keys $usage]] {
     set master [[ord::get_db] findMaster $name]
     set count [dict get $usage $name]
@@ -41,13 +42,14 @@ foreach name [lsort [dict keys $usage]] {
     } else {
         set status REJECTED
         lappend rejected "$name ($count)"
+        incr rejected_count $count
     }
     puts $channel [format "%-34s %8d %12.1f %s" $name $count $area $status]
     incr total_count $count
     set total_area [expr {$total_area + $area}]
 }
 puts $channel [format "%-34s %8d %12.1f" total $total_count $total_area]
-puts $channel "non-approved: [expr {[llength $rejected] ? [join $rejected {, }] : "none"}]"
+puts $channel "non-approved instances: $rejected_count[expr {[llength $rejected] ? ", [join $rejected {, }]" : ""}]"
 close $channel
 utl::report "cell usage of $level at $stage: $total_count instances, [format %.1f $total_area] um2, written to $report"
 

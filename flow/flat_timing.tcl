@@ -10,7 +10,8 @@ set flat_dir $::env(FLAT_DIR)
 file mkdir $flat_dir
 set report [file join $flat_dir flat_timing_${mode}_$corner.rpt]
 set summary [file join $flat_dir flat_timing_${mode}_$corner.summary]
-file delete -force $report $summary
+set path_groups [file join $flat_dir flat_timing_${mode}_$corner.paths]
+file delete -force $report $summary $path_groups
 
 proc write_summary {line} {
     set channel [open $::summary w]
@@ -216,6 +217,10 @@ section "worst hold paths" {^Path Type: min} {
 section "electrical violators" {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
+
+# worst paths by group, for the check of the cluster's Liberty views
+source [file join [file dirname [info script]] handoff_paths.tcl]
+write_path_groups $path_groups avu_cluster
 
 set figures "setup [dict get $slack setup] hold [dict get $slack hold] ns"
 if {[llength $problems]} {

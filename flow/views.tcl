@@ -29,6 +29,21 @@ file mkdir $views_dir
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $::env(CORNER)]
 write_timing_model -library_name ${level}_$corner_name -cell_name $level $views_dir/${level}_$corner_name.lib
 
+# A keep-out's obstructions only hold the level's own cells and wires out of it. They are left out of the abstract,
+# so that the SoC sees the keep-out free on the layers that it blocks.
 if {$::env(CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+    set block [ord::get_db_block]
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $keepouts} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    write_abstract_lef {*}$::env(ABSTRACT_OPTIONS) $views_dir/$level.lef
 }

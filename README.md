@@ -47,6 +47,7 @@ Open:
 - The top's port skew on `clk_core`: 0.535 ns against 0.5 ns. The port registers on the ungated register tree are clocked at about 1.87 ns, the table port's registers behind the table loader's gate at about 2.9 ns, and the mean of all 494 lies near the 304 gated registers of the operation queue (2.405 ns). Five trees were aimed at the spread (`avu-cts-25` to `avu-cts-29`). Delay buffers for the register tree's port registers made global routing diverge (`avu-grt-21`), because the worst setup paths start at such registers, and moving the late gates further up, a stronger row branch driver, a delay at the top of the register tree or the operation queue's gates one level up each left global routing 0.6 to 1.3 ns worse in setup than `avu-grt-20`. The routed layout of the register tree delay (`avu-route-18`) read -0.652 ns setup before its repair stage, against -0.152 ns for `avu-route-17`. The item stays open at 0.535 ns, limited by the port registers' three kinds of clock branch and by the sample input paths that cross between them.
 - One SRAM data output, bank 7's `A_DOUT[5]`, drives 65.41 fF against its own limit of 64 fF at the slow corner. A second repair stage with electrical repair and sizing on the final database left it at 65.95 fF and made setup 0.08 ns worse (`avu-eco-13`).
 - Flat timing across both levels (`make flat-timing`) fails: setup -0.286 ns (func) and -0.350 ns (shift) at the slow corner, and hold -0.172 ns at the slow corner and -0.124 ns at the fast corner on the outputs `op_ready` and `sample_in_ready`, which the sign-off's own output hold check passes. Per-layer antenna ratios (`make antenna-strict-avu`) leave 8 gates over the rule, worst 240.8.
+- The check of the cluster's timing models against flat timing (`make check-models`, the last step of `make handoff`) fails on the layout of record `avu-eco-11`, against a bound of 0.05 ns. Paths between the top's own registers agree exactly. Port paths are 0.69 ns more optimistic with the models at the slow corner (0.44 ns typical, 0.31 ns fast) in setup and 0.40 ns in hold, because the cluster's registers are hidden in its models and the mean `clk_core` arrival that the port budgets count from falls from 2.920 ns to 2.267 ns. Setup of the paths into the clusters is 0.48 ns more optimistic with the models (0.30 ns typical, 0.19 ns fast), and their hold 0.23 ns more pessimistic at most (shift, slow corner).
 - The layout of record does not come whole from one clean checkout. Its scan netlist comes from the clean run of commit dcf679c, and the stages from the clock tree on were run by hand with the scripts of commit d578059 at 8 threads (the clock tree and global route repeated byte for byte at 7 threads). The later flow commits 61ac513 and 7db8fef share a procedure, with a byte-identical clock tree database, and rename a diode only where its name is taken, which a single repair stage never meets. The flow's placement stage is unchanged since dcf679c. Clean runs do not always repeat each other: a clean run of commit bc238a1 mirrored one cell more in the cluster's legalization after its clock tree, and its cluster views and the top's global route differ from there (`avu_cluster-route-8`).
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 
@@ -62,7 +63,7 @@ The test command, which CI runs, is:
 
 It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed` and took about 10 minutes on 15 cores.
 
-Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-strict-avu`, `make em-LEVEL`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks, running every check once both levels are built and failing at the end if any failed. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8), because placement and routing can repeat exactly only at one count (they did not always, see the open list). The top's SDC sets no slew limit on clock paths, so no clock-slew script of the project's own applies, and the sign-off run's clock slew check stands alone.
+Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make handoff` for both levels, `make check-models`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-strict-avu`, `make em-LEVEL`, and `make signoff`, which rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks, running every check once both levels are built and failing at the end if any failed. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8), because placement and routing can repeat exactly only at one count (they did not always, see the open list). The top's SDC sets no slew limit on clock paths, so no clock-slew script of the project's own applies, and the sign-off run's clock slew check stands alone.
 
 ## Layout of the repository
 
