@@ -67,6 +67,9 @@ if {[info exists tie_cells_before_placement] && $tie_cells_before_placement} {
     }
     repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 }
+if {[file exists $flow_dir/$level/pre_global_place.tcl]} {
+    source $flow_dir/$level/pre_global_place.tcl
+}
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 if {[file exists $flow_dir/$level/post_global_place.tcl]} {
     source $flow_dir/$level/post_global_place.tcl
@@ -82,7 +85,7 @@ if {$::env(STOP_AFTER) eq "gpl"} {
 
 # electrical and setup repair
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
+flow_repair_setup -setup_margin 0.0 -skip_gate_cloning
 
 # legal placement
 detailed_placement

@@ -1,3 +1,8 @@
+# The bank read registers are released, so that repair can size them and legalization move them a site or two.
+foreach register $bank_read_registers {
+    $register setPlacementStatus PLACED
+}
+
 # corridor, west column and channel spines open to repair buffers
 # The spines were blocked until the clock tree, and a long-wire buffer of the placement stage's repair, placed at
 # the foot of a cluster, then found no legal site within reach once the channel's pocket was full (avu-place-3).

@@ -45,6 +45,7 @@ set bank_channel_utilization 0.54
 set bank_channel_units {u_delay_memory.* u_bank_arbiter.* u_crossbar.* g_lane*.u_addr_gen.*}
 
 # placement
+set bank_read_register_rows 2
 set tie_cells_before_placement 1
 set stray_buffer_distance 100.0
 # One tie cell for each of the 4,954 tied reset pins took 36,000 um2, and placement packed the region above the
