@@ -42,3 +42,59 @@ foreach inst [$block getInsts] {
     incr moved
 }
 utl::report "moved $moved cells out of the keep-out"
+
+# Tie cells were shared before placement by the tied pins' names, and global placement left 148 of their nets over
+# 200 um and the longest at 1.8 mm, some across the south bank row (e50). The pins are regrouped here by location,
+# by halving each set along its longer side until a group fits the fanout, and each tie cell moves to its group.
+proc tie_groups {pins fanout} {
+    if {[llength $pins] <= $fanout} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $pins]
+    set groups [expr {([llength $pins] + $fanout - 1) / $fanout}]
+    set split [expr {$fanout * (($groups + 1) / 2)}]
+    return [concat [tie_groups [lrange $sorted 0 [expr {$split - 1}]] $fanout] [tie_groups [lrange $sorted $split end] $fanout]]
+}
+
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set ties {}
+set tied_pins {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie_master} continue
+    set net [[$inst findITerm L_HI] getNet]
+    if {[llength [$net getBTerms]]} continue
+    lappend ties [list [$inst getName] $inst $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend tied_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y $iterm]
+    }
+}
+set tie_groups [tie_groups [lsort -index 0 $tied_pins] $tie_high_fanout]
+if {[llength $tie_groups] > [llength $ties]} {
+    flow_fail "[llength $tie_groups] tie groups for [llength $ties] tie cells"
+}
+set ties [lsort -dictionary -index 0 $ties]
+foreach pin $tied_pins {
+    [lindex $pin 3] disconnect
+}
+foreach group $tie_groups tie [lrange $ties 0 [expr {[llength $tie_groups] - 1}]] {
+    lassign $tie name inst net
+    set x 0
+    set y 0
+    foreach pin $group {
+        [lindex $pin 3] connect $net
+        set x [expr {$x + [lindex $pin 1]}]
+        set y [expr {$y + [lindex $pin 2]}]
+    }
+    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}
+foreach tie [lrange $ties [llength $tie_groups] end] {
+    lassign $tie name inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+utl::report "[llength $tied_pins] tied-high pins regrouped by location onto [llength $tie_groups] tie cells"
