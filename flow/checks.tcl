@@ -136,15 +136,21 @@ proc flow_timing_report {report} {
         set scene [sta::find_scene $corner]
         foreach side {max min} {
             set check [dict get {max setup min hold} $side]
+            if {$side eq "max"} {
+                flow_functional_case
+            }
             set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
             set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
             puts $channel [format "%-8s %-6s %10.3f %10.3f" $corner $check $worst $total]
             lappend summary [format "%s %s %.3f/%.3f" $corner $check $worst $total]
+            flow_free_case
         }
     }
     close $channel
     foreach corner $::corners {
+        flow_functional_case
         report_checks -corner $corner -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+        flow_free_case
         report_checks -corner $corner -path_delay min -format full_clock_expanded -digits 3 >> $report
     }
     report_clock_skew -digits 3 >> $report

@@ -47,16 +47,17 @@ if {[info exists repair_max_transition]} {
     set_max_transition $repair_max_transition [current_design]
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+set tree_setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : $setup_margin}]
+flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning
 
 # Legalizing the hold buffers moves their neighbours too, so a level with many can repair setup once more on
 # legal positions.
 if {[info exists setup_repair_after_legalization] && $setup_repair_after_legalization} {
     detailed_placement
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+    flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning
 }
 
 detailed_placement

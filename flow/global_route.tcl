@@ -64,7 +64,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+    flow_repair_setup -setup_margin $setup_margin -skip_gate_cloning
     if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     }
@@ -93,7 +93,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     set met 1
     foreach corner $corners {
         foreach side {max min} {
+            if {$side eq "max"} {
+                flow_functional_case
+            }
             set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
+            flow_free_case
             utl::report [format "repair round %d: %s %s slack %.3f ns" $round $corner $side [expr {$slack * 1e9}]]
             if {$slack < 0} {
                 set met 0

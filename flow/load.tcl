@@ -104,3 +104,24 @@ proc flow_split_clock_drivers {fanout_limit} {
         utl::report "split [$net getName]: [llength $loads] loads, half to [$twin getName]"
     }
 }
+
+# Setup repair, and the setup slack that the flow reports, hold the level's test ports at their functional values
+# where its settings name them, and hold repair leaves them free for the shift paths.
+proc flow_functional_case {} {
+    if {![info exists ::setup_case_analysis]} return
+    dict for {port value} $::setup_case_analysis {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
+proc flow_free_case {} {
+    if {![info exists ::setup_case_analysis]} return
+    unset_case_analysis [get_ports [dict keys $::setup_case_analysis]]
+}
+
+proc flow_repair_setup {args} {
+    flow_functional_case
+    repair_timing -setup {*}$args
+    flow_free_case
+}
+

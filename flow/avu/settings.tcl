@@ -126,8 +126,16 @@ set layer_rc {
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 
 # timing repair
+# Sign-off times scan_en and the test-mode reset paths only in the shift mode, at 50 ns. Left free in setup repair,
+# they were repaired against 8.68 ns, and on global routes the scan enable's buffer tree ran to the top of the die
+# and set setup to -7.349 ns (e50), so setup repair holds them at their functional values.
+set setup_case_analysis {scan_en 0 test_mode 0}
 # The hold margin is below the cluster's, because 0.08 ran hold repair into its buffer limit (RSZ-0060).
 set setup_margin 0.05
+# After the tree the repair works to a margin that covers the loss of 0.205 ns from the tree's placement estimate
+# to the extracted route (avu-cts-24 +0.070 ns, avu-eco-11 -0.135 ns). Global routes read setup about 0.55 ns worse
+# than the extraction (avu-grt-20 -0.686 ns), so their repair keeps the smaller margin.
+set cts_setup_margin 0.25
 set hold_margin 0.05
 set setup_repair_after_legalization 1
 set slew_margin 20
