@@ -8,6 +8,34 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# the global router's overflow markers, one line per gcell, with the total by direction
+proc flow_congestion_report {report} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set channel [open $report w]
+    set totals {}
+    foreach category [$block getMarkerCategories] {
+        if {[$category getName] ne "Global route"} continue
+        foreach direction [$category getMarkerCategories] {
+            set total 0
+            foreach marker [$direction getMarkers] {
+                set box [$marker getBBox]
+                if {![regexp {overflow:(\d+)} [$marker getComment] -> overflow]} {
+                    close $channel
+                    flow_fail "unparsed congestion marker: [$marker getComment]"
+                }
+                incr total $overflow
+                puts $channel [format "%s %.1f %.1f %.1f %.1f %s" [lindex [$direction getName] 0] \
+                    [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+                    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}] [$marker getComment]]
+            }
+            lappend totals "[$direction getName] $total"
+        }
+    }
+    close $channel
+    utl::report "global route overflow: [expr {[llength $totals] ? [join $totals {, }] : {none}}]"
+}
+
 # a level may add its own cells ahead of routing
 if {[file exists $flow_dir/$level/pre_global_route.tcl]} {
     source $flow_dir/$level/pre_global_route.tcl
@@ -45,9 +73,11 @@ if {[info exists route_clock_nets_first] && $route_clock_nets_first} {
     }
     global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion -verbose \
         -congestion_report_file $level_dir/5_grt_congestion.rpt
+    flow_congestion_report $level_dir/5_grt_first_overflow.rpt
     utl::report "routed the clock nets and [expr {[info exists route_first_nets] ? [dict size $route_first_nets] : 0}] signal nets ahead of [llength $held] others"
 } else {
     global_route -congestion_iterations $congestion_iterations -congestion_report_file $level_dir/5_grt_congestion.rpt -allow_congestion
+    flow_congestion_report $level_dir/5_grt_first_overflow.rpt
 }
 estimate_parasitics -global_routing
 flow_timing_report [file join $level_dir 5_grt_before_repair.rpt]
