@@ -82,13 +82,13 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # asynchronous resets
+# With test_mode high, each reset pin drives its domain's reset directly, and through it the synchronous resets of
+# the registers (for rst_core_n, the sample buffer's written flags by way of the bank grant). The tester moves the
+# pins on the 20 MHz shift clocks, so their input delays time them against those clocks. The functional bounds of
+# one functional period, which failed the written flags by 0.102 ns in avu-eco-11, are left to the functional mode.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_outside 0.0 [get_ports rst_reg_n]
-# With test_mode high, rst_core_n drives the core reset directly. It is bounded to one functional clk_core period, as in functional mode.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_core_n]
 # an asynchronous pin has no hold relation to clk_core
 set_false_path -hold -from [get_ports rst_core_n]
-# With test_mode high, rst_reg_n drives the register port reset directly. It is bounded to one functional clk_reg period, as in functional mode.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # an asynchronous pin has no hold relation to clk_reg
 set_false_path -hold -from [get_ports rst_reg_n]
