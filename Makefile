@@ -217,18 +217,29 @@ ci:
 	THREADS=$(THREADS) tests/ci.sh
 
 # full rebuild of both levels and the sign-off of record, cluster first since the top reads its views
+# The cluster's checks run beside the top's flow, and the strict antenna check beside the top's sign-off run.
 .PHONY: signoff
 # Once both levels are built, every check runs even after an earlier one has failed, and the target fails at the end.
 signoff:
 	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster
-	$(MAKE) final-avu gds-avu timing-avu
 	status=0; \
-	$(MAKE) scan-sim-avu_cluster || status=1; \
-	signoff run signoff/avu_cluster.toml -j $(THREADS) || status=1; \
-	$(MAKE) em-avu_cluster || status=1; \
-	$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu || status=1; \
-	signoff run signoff/avu.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k em-avu tm2-avu antenna-strict-avu flat-timing || status=1; \
+	( checks=0; \
+	  $(MAKE) scan-sim-avu_cluster || checks=1; \
+	  signoff run signoff/avu_cluster.toml -j $(THREADS) || checks=1; \
+	  $(MAKE) em-avu_cluster || checks=1; \
+	  exit $$checks ) > $(BUILD)/signoff_checks_avu_cluster.log 2>&1 & cluster_checks=$$!; \
+	if $(MAKE) final-avu gds-avu timing-avu; then \
+		$(MAKE) antenna-strict-avu > $(BUILD)/signoff_antenna_strict_avu.log 2>&1 & antenna=$$!; \
+		$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu || status=1; \
+		signoff run signoff/avu.toml -j $(THREADS) || status=1; \
+		$(MAKE) -k em-avu tm2-avu flat-timing || status=1; \
+		wait $$antenna || status=1; \
+		cat $(BUILD)/signoff_antenna_strict_avu.log; \
+	else \
+		status=1; \
+	fi; \
+	wait $$cluster_checks || status=1; \
+	cat $(BUILD)/signoff_checks_avu_cluster.log; \
 	tests/xcheck/run.sh || status=1; \
 	exit $$status
 
