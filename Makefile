@@ -298,6 +298,12 @@ check-models: handoff-views-avu $(BUILD)/avu/6_final.odb $(MODEL_CHECK_INPUTS) $
 	tclsh flow/handoff_check_timing.tcl $(HANDOFF)/avu/avu_model_check.rpt $(BUILD)/avu $(FLAT_DIR) \
 		"$(foreach sdc,$(MODE_SDCS_avu),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))" "$(MODEL_CHECK_CORNERS)"
 
+# load of every bank data output at the slow corner against the SRAM's own limit, as a report
+.PHONY: bank-outputs-avu
+bank-outputs-avu: $(BUILD)/avu/6_final.odb $(BUILD)/avu/6_final_slow.spef flow/avu/report_bank_outputs.tcl $(common_scripts)
+	$(call level_env,avu) CORNER=slow REPORT=$(BUILD)/avu/bank_outputs.rpt $(openroad) flow/avu/report_bank_outputs.tcl 2>&1 \
+		| tee $(BUILD)/avu/bank_outputs.log
+
 # strap and via currents of the sign-off run's IR analysis against the technology LEF's DC limits
 .PHONY: em-%
 em-%: $(BUILD)/%/6_final.def
