@@ -232,7 +232,7 @@ signoff:
 		$(MAKE) antenna-strict-avu > $(BUILD)/signoff_antenna_strict_avu.log 2>&1 & antenna=$$!; \
 		$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu || status=1; \
 		signoff run signoff/avu.toml -j $(THREADS) || status=1; \
-		$(MAKE) -k em-avu tm2-avu flat-timing || status=1; \
+		$(MAKE) -k em-avu tm2-avu flat-timing bank-outputs-avu || status=1; \
 		wait $$antenna || status=1; \
 		cat $(BUILD)/signoff_antenna_strict_avu.log; \
 	else \
