@@ -48,7 +48,7 @@ Open:
 - One SRAM data output, bank 7's `A_DOUT[5]`, drives 65.41 fF against its own limit of 64 fF at the slow corner. A second repair stage with electrical repair and sizing on the final database left it at 65.95 fF and made setup 0.08 ns worse (`avu-eco-13`).
 - Flat timing across both levels (`make flat-timing`) fails: setup -0.286 ns (func) and -0.350 ns (shift) at the slow corner, and hold -0.172 ns at the slow corner and -0.124 ns at the fast corner on the outputs `op_ready` and `sample_in_ready`, which the sign-off's own output hold check passes. Per-layer antenna ratios (`make antenna-strict-avu`) leave 8 gates over the rule, worst 240.8.
 - The layout of record does not come whole from one clean checkout. Its scan netlist comes from the clean run of commit dcf679c, and the stages from the clock tree on were run by hand with the scripts of commit d578059 at 8 threads (the clock tree and global route repeated byte for byte at 7 threads). The later flow commits 61ac513 and 7db8fef share a procedure, with a byte-identical clock tree database, and rename a diode only where its name is taken, which a single repair stage never meets. The flow's placement stage is unchanged since dcf679c. Clean runs do not always repeat each other: a clean run of commit bc238a1 mirrored one cell more in the cluster's legalization after its clock tree, and its cluster views and the top's global route differ from there (`avu_cluster-route-8`).
-- Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
+- Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached with legal inputs, and each is proved output-equivalent to the RTL by a SymbiYosys run of its own (`tests/formal/mutants/run.sh`, about 2 minutes), which CI does not run yet.
 
 ## Tools
 
@@ -69,7 +69,7 @@ Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | bench, reference model and case generator, unit tests, generated cases |
+| `tb/`, `model/`, `tests/` | bench, reference model and case generator, unit tests, generated cases, mutant proofs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `signoff/`, `designs/` | sign-off configuration and locked limits, design descriptions |
