@@ -28,6 +28,8 @@ step cases python3 model/gen_cases.py --check
 step model python3 model/avu_model.py
 step fma_unit tests/fma/run.sh
 step xcheck tests/xcheck/run.sh
+step sample_in_equivalence tests/formal/sample_in_equivalence/run.sh
+step mutant_proofs tests/formal/mutants/run.sh
 step avu_function signoff run signoff/avu.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_avu" -j "$threads"
 step avu_cluster_function signoff run signoff/avu_cluster.toml --only lock,design,bench,coverage --out "$out/signoff_avu_cluster" -j "$threads"
 step avu_cluster_gpl make gpl-avu_cluster THREADS=4
