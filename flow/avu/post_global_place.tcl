@@ -46,6 +46,9 @@ utl::report "moved $moved cells out of the keep-out"
 # Tie cells were shared before placement by the tied pins' names, and global placement left 148 of their nets over
 # 200 um and the longest at 1.8 mm, some across the south bank row (e50). The pins are regrouped here by location,
 # by halving each set along its longer side until a group fits the fanout, and each tie cell moves to its group.
+# Ties that hold macro pins keep their groups, since the name order keeps each group on one bank's pin edge.
+# Regrouped by location, bank 3's A_BM pins shared ties with cells up to 600 um away and reached a slew of 1.73 ns
+# against the SRAM's 0.595 ns (e51).
 proc tie_groups {pins fanout} {
     if {[llength $pins] <= $fanout} {
         return [list $pins]
@@ -66,6 +69,13 @@ foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tie_master} continue
     set net [[$inst findITerm L_HI] getNet]
     if {[llength [$net getBTerms]]} continue
+    set on_macro 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set on_macro 1
+        }
+    }
+    if {$on_macro} continue
     lappend ties [list [$inst getName] $inst $net]
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $inst} continue
