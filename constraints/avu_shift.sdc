@@ -83,12 +83,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # asynchronous resets
 # With test_mode high, each reset pin drives its domain's reset directly, and through it the synchronous resets of
-# the registers (for rst_core_n, the sample buffer's written flags by way of the bank grant). The tester moves the
-# pins on the 20 MHz shift clocks, so their input delays time them against those clocks. The functional bounds of
-# one functional period, which failed the written flags by 0.102 ns in avu-eco-11, are left to the functional mode.
+# the registers (for rst_core_n, the sample buffer's written flags and clear address by way of the bank grant). The
+# tester moves the pins on the 20 MHz shift clocks, so each pin is bounded to one shift period here. The functional
+# bounds of 8.68 ns and 20 ns belong to the functional mode, where they cover the synchronizers' first stages, and
+# in shift they failed the written flags by 0.102 ns in avu-eco-11.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_outside 0.0 [get_ports rst_reg_n]
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # an asynchronous pin has no hold relation to clk_core
 set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 # an asynchronous pin has no hold relation to clk_reg
 set_false_path -hold -from [get_ports rst_reg_n]
