@@ -165,7 +165,8 @@ VIEW_STAGE ?= 6_final
 ABSTRACT_OPTIONS_avu_cluster := -bloat_occupied_layers
 ABSTRACT_OPTIONS_avu :=
 define view_rule
-$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) $(SDC_$1) $(DONT_USE) $(LEVEL_INPUTS_$1)
+$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) flow/$1/settings.tcl $(SDC_$1) $(DONT_USE) \
+		$(LEVEL_INPUTS_$1)
 	for corner in slow typ fast; do \
 		$(call level_env,$1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) ABSTRACT_OPTIONS="$(ABSTRACT_OPTIONS_$1)" \
 			$(openroad) flow/views.tcl 2>&1 | tee $(BUILD)/$1/views_$$$$corner.log; \

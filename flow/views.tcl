@@ -1,23 +1,71 @@
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/$level/settings.tcl
 
 set stage $::env(VIEW_STAGE)
+set corner $::env(CORNER)
 read_db $level_dir/$stage.odb
 set stage_number [lindex [split $stage _] 0]
-if {$stage_number >= 5} {
-    set ::clock_tree_built 1
+
+# The constraints are read with the driving cells held off the clock ports, and off every port where the level
+# gives its pins' transitions below. write_timing_model adds a driving cell's delay to every arc while the top
+# times its own driver into the pin, and set_drive does not remove a driving cell once it is set.
+set keep_data_drivers [expr {![info exists view_input_transition]}]
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+    }
+    set driven {}
+    foreach port [get_ports [lindex $args end]] {
+        if {$::keep_data_drivers && [get_full_name $port] ni $clock_ports} {
+            lappend driven $port
+        }
+    }
+    if {[llength $driven]} {
+        sdc_set_driving_cell {*}[lrange $args 0 end-1] $driven
+    }
 }
 read_constraints $::env(SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
-# clock ports lose their drivers here, because write_timing_model would otherwise add that delay to every arc
-foreach clock [all_clocks] {
-    set_drive 0 [get_ports [get_full_name [get_property $clock sources]]]
+# Input delays stay without a reference pin here, so that the checks below can set their own.
+if {$stage_number >= 5} {
+    set_propagated_clock [all_clocks]
 }
+set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+set data_inputs [all_inputs -no_clocks]
+if {[info exists view_input_transition]} {
+    set_input_transition -max [dict get $view_input_transition $corner] $data_inputs
+    set_input_transition -min 0.0 $data_inputs
+    set_input_transition [dict get $view_clock_transition $corner] $clock_ports
+}
+
+# parasitics, with the capacitance scaled for the corner as the sign-off extraction scales it
+# The extraction is written at nominal values, which flat timing scales itself.
 flow_rc
 if {$stage in {5_route 6_final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $level_dir/views_$::env(CORNER).spef
-    read_spef $level_dir/views_$::env(CORNER).spef
+    set spef $level_dir/views_$corner.spef
+    write_spef $spef
+    set scale 1.0
+    if {[info exists corner_capacitance_scale] && [dict exists $corner_capacitance_scale $corner]} {
+        set scale [dict get $corner_capacitance_scale $corner]
+    }
+    set channel [open $spef r]
+    set extracted [read $channel]
+    close $channel
+    if {[regsub {\*C_UNIT 1 PF} $extracted "*C_UNIT $scale PF" scaled] != 1} {
+        flow_fail "no capacitance unit of 1 PF in $spef"
+    }
+    set scaled_spef $level_dir/views_${corner}_scaled.spef
+    set channel [open $scaled_spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef $scaled_spef
+    file delete $scaled_spef
 } elseif {$stage_number >= 5} {
     estimate_parasitics -global_routing
 } else {
@@ -26,12 +74,89 @@ if {$stage in {5_route 6_final}} {
 
 set views_dir $level_dir/views
 file mkdir $views_dir
-set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $::env(CORNER)]
-write_timing_model -library_name ${level}_$corner_name -cell_name $level $views_dir/${level}_$corner_name.lib
+set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set model $views_dir/${level}_$corner_name.lib
+write_timing_model -library_name ${level}_$corner_name -cell_name $level $model
+
+# setup and hold arcs with the derates
+# write_timing_model leaves the derates out of every arc, and the top derates cell delays only, which covers the
+# clock-to-output arcs but not the checks. Each input's checks are timed again from an input delay of 0, as the
+# model counts them, once with the derates to write and once without to compare with the model's own values.
+proc check_margins {} {
+    set margins {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set_input_delay 0.0 -clock $clock $::data_inputs
+        foreach port $::data_inputs {
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 20 \
+                        -endpoint_path_count 1]
+                    foreach end $ends {
+                        if {![$end is_check] || [get_name [$end target_clk]] ne $name} continue
+                        if {![regexp { clk_src (\S+) } [[$end path] tag] -> source] || $source ne $name} continue
+                        set data [$end data_arrival_time]
+                        set latency [$end target_clk_delay]
+                        set margin [expr {$side eq "max" ? $data - $latency : $latency - $data}]
+                        set margin [sta::time_sta_ui [expr {$margin + [$end margin]}]]
+                        set type [$end check_role]_[expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+                        set key [list [get_full_name $port] $name $type $edge]
+                        if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+                            dict set margins $key $margin
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $margins
+}
+set derated [check_margins]
+unset_timing_derate
+set underated [check_margins]
+
+set channel [open $model r]
+set lines [split [read $channel] \n]
+close $channel
+set misses {}
+set written {}
+set patched {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]*)"\)} $line -> pin]} {
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]*)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head value tail] && [regexp {^(setup|hold)_} $type]} {
+        set key [list $pin $related $type $edge]
+        dict set written $key 1
+        if {![dict exists $underated $key] || ![dict exists $derated $key]} {
+            lappend misses "[join $key] no path"
+        } elseif {abs([dict get $underated $key] - $value) > 0.001} {
+            lappend misses [format "%s model %.4f, timed %.4f" [join $key] $value [dict get $underated $key]]
+        } else {
+            set line [format "%s%.5f%s" $head [dict get $derated $key] $tail]
+        }
+    }
+    lappend patched $line
+}
+dict for {key margin} $underated {
+    if {![dict exists $written $key]} {
+        lappend misses "[join $key] not in the model"
+    }
+}
+if {[llength $misses]} {
+    flow_fail "[llength $misses] check arcs of $model differ from the timing without derates: [join [lrange $misses 0 9] {; }]"
+}
+set channel [open $model w]
+puts -nonewline $channel [join $patched \n]
+close $channel
+utl::report "derated [dict size $written] setup and hold arcs of $model"
 
 # A keep-out's obstructions only hold the level's own cells and wires out of it. They are left out of the abstract,
 # so that the SoC sees the keep-out free on the layers that it blocks.
-if {$::env(CORNER) eq "slow"} {
+if {$corner eq "slow"} {
     set block [ord::get_db_block]
     set keepouts {}
     foreach blockage [$block getBlockages] {
