@@ -276,6 +276,39 @@ Each reset pin is synchronized by two plain flops in its own domain. Every flop'
 
 Only the register port crosses between the domains. Its request and acknowledge levels pass through ``avu_sync``. Address, direction, write data and read data are held stable while the level that qualifies them is high, so they cross without synchronizers and are bounded by a maximum delay of one ``clk_core`` period.
 
+Cluster port budgets
+--------------------
+
+Every signal pin of a cluster faces a register in the top's strip, so each path across the cluster boundary runs from a strip register into the cluster, or from the cluster into a strip register, within one ``clk_core`` period. The cluster's constraints split that period at its pins. The budgets count from the cluster's own mean clock arrival, taken over its 2,011 registers with the SRAMs left out, in the same way as the top's budgets count from the top's registers. The same figures hold in ``shift``, where the longer period leaves the setup side slack.
+
+.. list-table:: Split of the 8.68 ns period at a cluster's pins
+   :header-rows: 1
+
+   * - Path
+     - Top's share
+     - Cluster's share
+     - Cluster constraint
+   * - Strip register to cluster register, setup
+     - 2.8 ns, the strip register's clock-to-output and the route down to the pin
+     - 5.88 ns from the pin to the capture register, of which the uncertainty takes 0.26 ns
+     - input delay, maximum 2.8 ns
+   * - Strip register to cluster register, hold
+     - the data may change from 0.55 ns (slow), 0.3 ns (typical) or 0.2 ns (fast) before the mean arrival
+     - the hold of its registers against that early change
+     - input delay, minimum -0.55, -0.3 or -0.2 ns by corner
+   * - Cluster register to strip register, setup
+     - 2.0 ns, the route up from the pin and the strip register's setup
+     - 6.68 ns from the clock edge to the pin, of which the uncertainty takes 0.26 ns
+     - output delay, maximum 2.0 ns
+   * - Cluster register to strip register, hold
+     - the strip register's hold, met if the pin holds until the mean arrival
+     - the pin holds its value until the mean arrival
+     - output delay, minimum 0.0 ns
+
+The shares are measured on the routed top of record, ``avu-eco-11``, timed flat with the clusters' own netlists and extraction in both modes and at all three corners. Against each cluster's mean arrival, midway between the early and the late arrival as the constraints count it, the strip registers reach the data pins at most 2.64 ns after it (slow corner, ``u_cluster3/lane_command[31]``). They reach them at least 0.50 ns before it at the slow corner (``u_cluster1/lane_command[28]``), 0.27 ns at the typical and 0.18 ns at the fast corner, since the early offset scales with the delays of the corner. Taken instead as the input delay at which the cluster's own timing of a pin equals the flat timing of it, the limits are 2.73 ns, and -0.44, -0.23 and -0.13 ns. The input budgets take the wider of each pair and add 0.02 to 0.07 ns. A single minimum for all corners would hold the fast corner, where the hold repair works, to the slow corner's 0.55 ns. In run ``avu_cluster-grt-1`` that took 1,505 more hold buffers than the previous budgets and left the global route too congested for the antenna repair. The constraints therefore take the minimum of the corner that a session times, and a session of several corners, as in the flow's repair, takes the fast corner's. The sign-off times each corner in a session of its own. On the output side the top needs at most 1.61 ns after a pin (slow corner, ``u_cluster3/lane_result[61]``) and holds no output past 0.28 ns before the mean arrival (fast corner), so the output budgets cover it as they are.
+
+The cluster's timing models give each setup and hold arc one value, so they are written for the slowest transitions that the top may give the cluster's pins: 0.8 ns (slow), 0.5 ns (typical) and 0.3 ns (fast) at the data pins, and 0.13, 0.08 and 0.05 ns at the clock pin. ``avu-eco-11`` reaches 0.76, 0.44 and 0.26 ns at the data pins, and its clock pins stay within the figures given.
+
 Scan and clock gating
 ---------------------
 

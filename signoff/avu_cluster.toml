@@ -21,7 +21,7 @@ sdc = ["constraints/avu_cluster_shift.sdc"]
 # the cluster's own budgets: its pins face registers in the top's strip
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.0]
+input_ns = [-0.2, 2.8]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
