@@ -93,7 +93,8 @@ proc check_margins {} {
                     set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 20 \
                         -endpoint_path_count 1]
                     foreach end $ends {
-                        if {![$end is_check] || [get_name [$end target_clk]] ne $name} continue
+                        if {!([$end is_check] || [$end is_path_delay]) || [$end target_clk] eq "NULL"} continue
+                        if {[get_name [$end target_clk]] ne $name} continue
                         if {![regexp { clk_src (\S+) } [[$end path] tag] -> source] || $source ne $name} continue
                         set data [$end data_arrival_time]
                         set latency [$end target_clk_delay]
