@@ -29,7 +29,7 @@ Levels
 
 The clusters are hardened once and placed four times. The top sees a cluster through its abstract and its timing models. The parameter ``LANES`` of ``avu_cluster`` (1 or 2) sets the lanes per cluster. It is 2, which gives eight multiply-adds per cycle. With 1 the frame capacity halves to 32 channels.
 
-Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The top's figure is that of its layout of record, run ``avu-eco-11``, and the cluster's that of its sign-off of record, run ``avu_cluster-route-6``.
+Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The top's figure is that of its layout of record, run ``avu-eco-11``, and the cluster's that of run ``avu_cluster-route-6``, which that layout holds. The cluster's later sign-off of record, ``avu_cluster-route-10``, has 22,550 placed cells and 427 antenna diodes.
 
 .. list-table:: Placed standard cells by class
    :header-rows: 1

@@ -8,7 +8,7 @@ The picture shows the top's cells in its final database of run `avu-eco-11` ([ru
 
 ## Status
 
-The figures below come from the runs that each row names, and every run is recorded in `runs/runs.rst` with the commit of its flow. The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), and again in `make signoff` from a clean checkout of commit e6e8030 (run `avu_cluster-route-5`), whose clock tree differed from `avu_cluster-route-3` in the orientation of three delay buffers, so that its netlist differs in antenna diodes. The top `avu` is **not signed off**. Its layout of record is run `avu-eco-11`: the scan netlist of `avu-route-13` (flow of commit dcf679c, from a clean checkout), then the clock tree, global and detailed routing, repair stage and final stage of commit d578059, on the cluster views of `avu_cluster-route-6`. The router and the sign-off's routing, antenna, DRC and LVS checks find nothing. Its whole sign-off run ends in SIGNOFF OPEN with 27 checks passed, and three misses stand in `signoff/pending`: setup by 0.135 ns (func) and 0.102 ns (shift) at the slow corner, one SRAM data output 1.4 fF over its own capacitance limit, and a port skew of 0.535 ns on `clk_core` against 0.5 ns.
+The figures below come from the runs that each row names, and every run is recorded in `runs/runs.rst` with the commit of its flow. The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in a whole run (run `avu_cluster-route-3`), and again in `make signoff` from a clean checkout of commit e6e8030 (run `avu_cluster-route-5`), whose clock tree differed from `avu_cluster-route-3` in the orientation of three delay buffers, so that its netlist differs in antenna diodes. Its sign-off of record is now run `avu_cluster-route-10`, with input budgets taken from the routed top, timing views that read at most 0.05 ns optimistic against flat timing, and a diode at every gate of an input pin and every SRAM input. The top `avu` is **not signed off**. Its layout of record is run `avu-eco-11`: the scan netlist of `avu-route-13` (flow of commit dcf679c, from a clean checkout), then the clock tree, global and detailed routing, repair stage and final stage of commit d578059, on the cluster views of `avu_cluster-route-6`. The router and the sign-off's routing, antenna, DRC and LVS checks find nothing. Its whole sign-off run ends in SIGNOFF OPEN with 27 checks passed, and three misses stand in `signoff/pending`: setup by 0.135 ns (func) and 0.102 ns (shift) at the slow corner, one SRAM data output 1.4 fF over its own capacitance limit, and a port skew of 0.535 ns on `clk_core` against 0.5 ns.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -17,10 +17,10 @@ The figures below come from the runs that each row names, and every run is recor
 | Coverage, in CI | 90% lines and branches | top 99.2% and 97.6%, cluster 100% and 100% | `signoff --only coverage` on the frozen RTL |
 | Mutants (all, control) | 26 of 30 and 14 of 20 | cluster 30 of 30 and 18 of 20, top 30 of 30 and 19 of 20 | `signoff --only mutants` after the bench's new cases |
 | Non-approved cell instances | 0 at every level and stage | 0 at both levels through the final database | `avu_cluster-route-3`, `avu-eco-11` |
-| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.664 ns, +0.061 ns | `avu_cluster-route-3` |
-| Cluster static IR drop | at most 1.5% | 0.09% | `avu_cluster-route-3` |
-| Cluster strap and via currents | within the technology LEF's DC limits | 12.7% of the limit at most | `avu_cluster-route-3`, `make em-avu_cluster` |
-| Cluster DRC and LVS | clean | clean | `avu_cluster-route-3` |
+| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-10` |
+| Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-10` |
+| Cluster strap and via currents | within the technology LEF's DC limits | 11.5% of the limit at most | `avu_cluster-route-10`, `tests/em/strap_currents.py` |
+| Cluster DRC and LVS | clean | clean | `avu_cluster-route-10` |
 | Cluster cells (synthesis) | planned 18,000, limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-3` |
 | Top cells of its own (synthesis) | planned 13,000, limit 1.5 x 26,000 | 25,103 | `avu-eco-11` |
 | Top placed setup slack, slow corner | at least -0.43 ns at placement | +0.047 ns | `avu-cts-14` |
@@ -46,7 +46,7 @@ Open:
 - The top's setup at the slow corner: -0.135 ns (func) at 63 endpoints and -0.102 ns (shift) at 45, on the sample input buffer's paths from its port registers to its entry addresses and `written` flags (`all_written` is the AND of 64 flags). Global routing left -0.686 ns after five repair rounds, and the repair stage sizes no cells, because a resized cell's nets lose their wires and the reroute of one such net through the crowded strip cost 1.5 ns (`avu-eco-5`).
 - The top's port skew on `clk_core`: 0.535 ns against 0.5 ns. The port registers on the ungated register tree are clocked at about 1.87 ns, the table port's registers behind the table loader's gate at about 2.9 ns, and the mean of all 494 lies near the 304 gated registers of the operation queue (2.405 ns). Five trees were aimed at the spread (`avu-cts-25` to `avu-cts-29`). Delay buffers for the register tree's port registers made global routing diverge (`avu-grt-21`), because the worst setup paths start at such registers, and moving the late gates further up, a stronger row branch driver, a delay at the top of the register tree or the operation queue's gates one level up each left global routing 0.6 to 1.3 ns worse in setup than `avu-grt-20`. The routed layout of the register tree delay (`avu-route-18`) read -0.652 ns setup before its repair stage, against -0.152 ns for `avu-route-17`. The item stays open at 0.535 ns, limited by the port registers' three kinds of clock branch and by the sample input paths that cross between them.
 - One SRAM data output, bank 7's `A_DOUT[5]`, drives 65.41 fF against its own limit of 64 fF at the slow corner. A second repair stage with electrical repair and sizing on the final database left it at 65.95 fF and made setup 0.08 ns worse (`avu-eco-13`).
-- Flat timing across both levels (`make flat-timing`) fails on the same setup miss as the sign-off, -0.135 ns (func) and -0.102 ns (shift) at the same endpoints, and meets hold (worst +0.029 ns at the fast corner, on a path into cluster 1 that reads +0.055 ns through the cluster's view). The cluster's input budgets of 2.0 ns and 0.0 ns do not cover the routed top at every pin, and the views read 0.25 to 0.81 ns more setup slack than the flat netlist at the cluster's inputs, so a new sign-off of the cluster with matched budgets is open (runs record, Flat timing of avu-eco-11). Per-layer antenna ratios (`make antenna-strict-avu`) leave 8 gates over the rule, worst 240.8.
+- Flat timing across both levels (`make flat-timing`) fails on the same setup miss as the sign-off, -0.135 ns (func) and -0.102 ns (shift) at the same endpoints, and meets hold (worst +0.029 ns at the fast corner, on a path into cluster 1 that reads +0.055 ns through the cluster's view). Per-layer antenna ratios (`make antenna-strict-avu`) leave 8 gates over the rule, worst 240.8, three of them inside cluster 0. The cluster has since signed off with budgets that cover the routed top, views at most 0.05 ns optimistic against flat timing, and diodes at its input gates (`avu_cluster-route-10`), but the top has not been built again on it, so neither check has been run on the new cluster inside the top.
 - The layout of record does not come whole from one clean checkout. Its scan netlist comes from the clean run of commit dcf679c, and the stages from the clock tree on were run by hand with the scripts of commit d578059 at 8 threads (the clock tree and global route repeated byte for byte at 7 threads). The later flow commits 61ac513 and 7db8fef share a procedure, with a byte-identical clock tree database, and rename a diode only where its name is taken, which a single repair stage never meets. The flow's placement stage is unchanged since dcf679c. Clean runs do not always repeat each other: a clean run of commit bc238a1 mirrored one cell more in the cluster's legalization after its clock tree, and its cluster views and the top's global route differ from there (`avu_cluster-route-8`).
 - Three control mutants survive: the lane's operand and coefficient valid resets (cluster) and the sample write buffer's full flag (top). None can be reached from the top's ports with legal inputs, and the cluster has no bench of its own.
 
