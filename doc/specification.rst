@@ -29,7 +29,7 @@ Levels
 
 The clusters are hardened once and placed four times. The top sees a cluster through its abstract and its timing models. The parameter ``LANES`` of ``avu_cluster`` (1 or 2) sets the lanes per cluster. It is 2, which gives eight multiply-adds per cycle. With 1 the frame capacity halves to 32 channels.
 
-Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The top's figure is that of its layout of record, run ``avu-eco-11``, and the cluster's that of its sign-off of record, run ``avu_cluster-route-6``.
+Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The top's figure is that of its layout of record, run ``avu-eco-11``, and the cluster's that of run ``avu_cluster-route-6``, which that layout holds. The cluster's later sign-off of record, ``avu_cluster-route-10``, has 22,550 placed cells and 427 antenna diodes.
 
 .. list-table:: Placed standard cells by class
    :header-rows: 1
@@ -275,6 +275,39 @@ Clocks and resets
 Each reset pin is synchronized by two plain flops in its own domain. Every flop's reset pin is tied inactive, so reset inside the design is synchronous. In test mode the pin drives the reset directly, so that scan controls it. The masks that hold the ready and valid outputs low during reset always take the synchronized reset, so that no output port has a combinational path from a reset pin in test mode.
 
 Only the register port crosses between the domains. Its request and acknowledge levels pass through ``avu_sync``. Address, direction, write data and read data are held stable while the level that qualifies them is high, so they cross without synchronizers and are bounded by a maximum delay of one ``clk_core`` period.
+
+Cluster port budgets
+--------------------
+
+Every signal pin of a cluster faces a register in the top's strip, so each path across the cluster boundary runs from a strip register into the cluster, or from the cluster into a strip register, within one ``clk_core`` period. The cluster's constraints split that period at its pins. The budgets count from the cluster's own mean clock arrival, taken over its 2,011 registers with the SRAMs left out, in the same way as the top's budgets count from the top's registers. The same figures hold in ``shift``, where the longer period leaves the setup side slack.
+
+.. list-table:: Split of the 8.68 ns period at a cluster's pins
+   :header-rows: 1
+
+   * - Path
+     - Top's share
+     - Cluster's share
+     - Cluster constraint
+   * - Strip register to cluster register, setup
+     - 2.8 ns, the strip register's clock-to-output and the route down to the pin
+     - 5.88 ns from the pin to the capture register, of which the uncertainty takes 0.26 ns
+     - input delay, maximum 2.8 ns
+   * - Strip register to cluster register, hold
+     - the data may change from 0.55 ns (slow), 0.3 ns (typical) or 0.2 ns (fast) before the mean arrival
+     - the hold of its registers against that early change
+     - input delay, minimum -0.55, -0.3 or -0.2 ns by corner
+   * - Cluster register to strip register, setup
+     - 2.0 ns, the route up from the pin and the strip register's setup
+     - 6.68 ns from the clock edge to the pin, of which the uncertainty takes 0.26 ns
+     - output delay, maximum 2.0 ns
+   * - Cluster register to strip register, hold
+     - the strip register's hold, met if the pin holds until the mean arrival
+     - the pin holds its value until the mean arrival
+     - output delay, minimum 0.0 ns
+
+The shares are measured on the routed top of record, ``avu-eco-11``, timed flat with the clusters' own netlists and extraction in both modes and at all three corners. Against each cluster's mean arrival, midway between the early and the late arrival as the constraints count it, the strip registers reach the data pins at most 2.64 ns after it (slow corner, ``u_cluster3/lane_command[31]``). They reach them at least 0.50 ns before it at the slow corner (``u_cluster1/lane_command[28]``), 0.27 ns at the typical and 0.18 ns at the fast corner, since the early offset scales with the delays of the corner. Taken instead as the input delay at which the cluster's own timing of a pin equals the flat timing of it, the limits are 2.73 ns, and -0.44, -0.23 and -0.13 ns. The input budgets take the wider of each pair and add 0.02 to 0.07 ns. A single minimum for all corners would hold the fast corner, where the hold repair works, to the slow corner's 0.55 ns. In run ``avu_cluster-grt-1`` that took 1,505 more hold buffers than the previous budgets and left the global route too congested for the antenna repair. The constraints therefore take the minimum of the corner that a session times, and a session of several corners, as in the flow's repair, takes the fast corner's. The sign-off times each corner in a session of its own. On the output side the top needs at most 1.61 ns after a pin (slow corner, ``u_cluster3/lane_result[61]``) and holds no output past 0.28 ns before the mean arrival (fast corner), so the output budgets cover it as they are.
+
+The cluster's timing models give each setup and hold arc one value, so they are written for the slowest transitions that the top may give the cluster's pins: 0.8 ns (slow), 0.5 ns (typical) and 0.3 ns (fast) at the data pins, and 0.13, 0.08 and 0.05 ns at the clock pin. ``avu-eco-11`` reaches 0.76, 0.44 and 0.26 ns at the data pins, and its clock pins stay within the figures given.
 
 Scan and clock gating
 ---------------------
