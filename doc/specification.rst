@@ -309,6 +309,13 @@ The shares are measured on the routed top of record, ``avu-eco-11``, timed flat 
 
 The cluster's timing models give each setup and hold arc one value, so they are written for the slowest transitions that the top may give the cluster's pins: 0.8 ns (slow), 0.5 ns (typical) and 0.3 ns (fast) at the data pins, and 0.13, 0.08 and 0.05 ns at the clock pin. ``avu-eco-11`` reaches 0.76, 0.44 and 0.26 ns at the data pins, and its clock pins stay within the figures given.
 
+Timing margins
+--------------
+
+The flow repairs setup after placement to no margin, after the clock tree to 0.25 ns and on global routes to 0.05 ns, and hold to 0.05 ns at every stage. The margin after the tree covers the setup that the top lost from its tree's placement estimate to the extraction of its routed layout (0.205 ns in run ``avu-eco-11``). Global routes read setup about 0.55 ns worse than the extraction, so their margin stays small. Setup repair holds ``scan_en`` and ``test_mode`` at 0, because the shift mode times the test paths at 50 ns, and hold repair leaves them free for the shift paths.
+
+The flow runs each level at a fixed thread count (cluster 4, top 8). At that count the flow mostly repeats byte for byte, but the cluster's mirroring after its clock tree turned one cell more in some clean runs than in others, and the top's global-route repair then ended between +0.002 ns and -2.29 ns on the same scripts. That spread is larger than any margin the flow sets, and the top reached +0.093 ns setup and +0.040 ns hold at the flow's own extraction and at the sign-off in one run only (``avu-eco-14``, see the run records).
+
 Scan and clock gating
 ---------------------
 
