@@ -1,0 +1,130 @@
+Closure of the top
+==================
+
+These records follow the top from its layout of record ``avu-eco-11`` (SIGNOFF OPEN, three rows pending) to the clean runs of one commit. Each section gives the tool's lines, the cause, the fix and the figures before and after. Trial runs were made at the top's pinned 8 threads in folders of their own, on the cluster views of ``avu_cluster-route-6``. Slack is at the slow corner in mode ``func`` unless stated, and every figure that rests on the SRAM's timing rests on the kit's Liberty of that macro at all three corners.
+
+.. list-table:: Runs of these records
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - What it tried
+   * - ``avu_cluster-route-11``, ``avu-route-20``
+     - clean checkout of 70b5e63
+     - the flow of ``avu-eco-11`` rebuilt by ``make signoff``, stopped during detailed routing
+   * - ``avu-place-6``, ``avu-cts-30``, ``avu-grt-26``
+     - RTL of 41aa277, bank read registers fixed at their pins
+     - the sample input buffer's retiming and the data outputs' placement
+   * - ``avu-place-7``, ``avu-cts-31``, ``avu-grt-27``, ``avu-route-19``, ``avu-eco-14``
+     - d5f77bb and 0019ae8
+     - as above, with setup repair in the functional mode, a tree margin of 0.25 ns and tie cells regrouped by location
+   * - ``avu-cts-32``, ``avu-grt-28``
+     - as ``avu-cts-31``, tree of ``avu-cts-28``
+     - port skew, on ``avu-place-7``
+   * - ``avu-grt-29``, ``avu-grt-30``
+     - as ``avu-grt-27``, first route only
+     - 100 congestion iterations, and the router's CUGR mode
+   * - ``avu-place-8``, ``avu-cts-33``, ``avu-grt-31``
+     - da808e3
+     - ties of macro pins left in their name-order groups
+
+Reproducible flow
+-----------------
+
+``make signoff`` from a clean checkout of commit 70b5e63, whose flow is the one ``avu-eco-11`` was built with by hand, rebuilt the cluster byte for byte: its routed and final databases and its final netlist equal those of ``avu_cluster-route-6`` (the GDS differs only in its time stamps). The top's scan netlist database equals that of the clean run of dcf679c, and its clock tree and global route databases equal those of ``avu-eco-11`` byte for byte, overflow 934 and the five repair rounds at -1.228, -0.539, -0.505, -0.848 and -0.686 ns alike. Detailed routing went 36,583 and 17,076 violations in its first two passes, as in ``avu-eco-11``, and the run was stopped there to free the cores for the trials below. The two clean runs of the candidate flow, ``make signoff`` of commit b0ad063 (``avu_cluster-route-12``, ``avu-eco-15``) and of commit 83a46d2 (``avu_cluster-route-13``, ``avu-eco-16``), whose flows are the same and differ only in the shift constraints that the sign-off reads, did not repeat each other. Their clusters agreed byte for byte through scan insertion, and the legalization after the clock tree then mirrored 9,087 cells in the first and 9,086 in the second (``DPL-0020``), as in ``avu_cluster-route-6`` and ``avu_cluster-route-11``. The second cluster equals ``avu_cluster-route-6`` in every database and view, the first differs from the clock tree on, and its timing views with it, so the top's timing-driven placement started from other arrivals. The same scripts then gave these global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Cluster views
+     - First route overflow
+     - Repair rounds (ns)
+   * - ``avu-grt-27`` (trial, tie regrouping of commit 4d58cc3)
+     - ``avu_cluster-route-6``
+     - 110
+     - -1.255, -0.591, -0.047, +0.002
+   * - ``avu-grt-31`` (trial, flow of da808e3)
+     - ``avu_cluster-route-6``
+     - 95
+     - -1.588, -0.774, -0.764, -0.741, stopped
+   * - clean run of b0ad063
+     - ``avu_cluster-route-12``
+     - 12
+     - -3.895, -2.242, -1.941, -2.819, -2.287
+
+One mirrored cell in the cluster, or the tie groups of one bank's pins, moved the top's repair result by up to 2.3 ns. That spread is far larger than any setup margin the flow sets, so it is the margin that the next changes must win. In the clean run of b0ad063 the worst path after the fifth round, ``u_sample_in.engine_state[5]`` to ``u_sample_in.buffer_count[1]`` at -2.287 ns, ran through eleven hold buffers that the tree stage had put on ``engine_state[5]`` for the scan path to ``g_entry[1].address[5]/SCD`` (its gated clock arrives 0.56 ns later), which the functional loads then sat behind (about 1 ns), and through a chain of eleven ``sg13g2_buf_16`` that the setup repair had strung on one net (about 1.4 ns). Hold repair is run with ``-allow_setup_violations`` at the tree and on global routes, so nothing stops it from loading a setup path.
+
+Setup at the slow corner
+------------------------
+
+The sign-off run of ``avu-eco-11`` failed setup at 63 endpoints in ``func`` and 45 in ``shift``::
+
+    u_sample_in.port_channel[1]$_DFFE_PP_ -> u_sample_in.g_entry[1].address[10]$_DFF_P_   -0.1350 (VIOLATED)
+    u_sample_in.g_entry[0].address[10]$_DFF_P_ -> u_sample_in.written[45]$_SDFF_PP1_      -0.1157 (VIOLATED)
+    rst_core_n (shift) -> u_sample_in.written[38]$_SDFF_PP1_                              -0.1018 (VIOLATED)
+
+The first path spent 1.4 ns in decoding the pair from ``port_channel`` and buffering the decode to the 32-way descriptor select, whose ``nand3_1`` gates then switched in 1.0 ns each, before the address adder. The second ran from an entry's bank bits through the bank grant into a ripple chain of ``clear_address == 511`` (2.2 ns) ahead of the written flags. The shift paths were the same grant paths, started at ``rst_core_n`` through the test-mode reset bypass and timed against ``set_max_delay 8.68 -from rst_core_n``, a functional bound that the shift constraints had copied.
+
+The RTL now decodes the select one edge early into a one-hot register, loaded at ``accept`` from ``sample_in_channel`` and at ``copy_start`` from the first missing channel (commit 3a21b01), builds each select bit as one OR reduction over the pairs (41aa277, since the first form was kept as a chain of 32 gates: -0.924 ns at placement), and registers ``clear_last`` one edge ahead of the compare. ``tests/formal/sample_in_equivalence/run.sh`` proves the outputs equal to the previous RTL by k-induction, with ``scan_en`` low. The shift constraints time the reset pins against the 20 MHz shift clocks (fb22ff8). The flow's setup repair now holds ``scan_en`` and ``test_mode`` at their functional values (d5f77bb): left free, the scan enable's buffer tree was repaired against 8.68 ns on the global routes of ``avu-grt-26`` and rerouted to the top of the die, and setup went -4.382, -1.575, -1.255, -4.698 and -7.349 ns over the five rounds. After the tree, repair works to 0.25 ns, the loss from ``avu-cts-24`` (+0.070 ns) to the extraction of ``avu-eco-11`` (-0.135 ns) with a margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - After tree
+     - Global route rounds
+     - Extracted, after repair stage
+     - Sign-off setup, hold
+   * - ``avu-eco-11`` line (``avu-cts-24``, ``avu-grt-20``)
+     - +0.047
+     - +0.070
+     - -1.228, -0.539, -0.505, -0.848, -0.686
+     - -0.135 (before the stage -0.152)
+     - -0.135, +0.051
+   * - ``avu-grt-26``
+     - +0.145
+     - +0.060
+     - -4.382, -1.575, -1.255, -4.698, -7.349
+     - not routed
+     - not run
+   * - ``avu-eco-14`` line (``avu-cts-31``, ``avu-grt-27``)
+     - +0.142
+     - +0.040
+     - -1.255, -0.591, -0.047, +0.002
+     - +0.093 (before the stage +0.084)
+     - +0.093, +0.040
+
+The sign-off's routing, antenna, slack and clocks checks pass on ``avu-eco-14``, and its shift setup is +6.883 ns in flat timing. Its electrical check failed at 45 to 47 pins on tie nets, covered under congestion below.
+
+Congestion of the strip and the south bank row
+----------------------------------------------
+
+The first global route of ``avu-grt-20`` overflowed 934 times (Metal4 500, Metal5 318, TopMetal1 59, Metal2 39, Metal3 18) on 4.54 m of wire, and its repair rounds swung by up to 1.5 ns when the tree changed a little. Three causes were found and fixed.
+
+- Global placement put the 256 bank read registers wherever their loads pulled them, so every SRAM data output ran from the bank's pin edge into the strip or across the channel. They are now fixed through global placement in the two rows beside their bank's pin edge, in pin order (237c0f4). ``avu-grt-26`` overflowed 151 times on 4.29 m.
+- The tie-high cells were shared by eight tied pins in name order before placement. After global placement 148 tie nets spanned more than 200 um, the longest 1.8 mm, 33 of them across the south bank row, 105 mm in all. The tied pins of standard cells are now regrouped by location after global placement (4d58cc3), 35 mm in all and 363 um at most. Regrouping the ties of macro pins as well took bank 3's and bank 5's ``A_BM`` and ``A_DLY`` pins onto ties up to 600 um away, and the sign-off of ``avu-eco-14`` found them at a slew of up to 1.734 ns against the SRAM's 0.595 ns, so those ties keep their name-order groups (da808e3).
+- The scan enable's buffer tree and the test-mode reset paths were repaired for setup against 8.68 ns, and their rerouted nets came back up to 1.45 mm longer than their pins' box (``net19889``, from (163, 1461) to (1023, 1745) through (1980, 2030)). Setup repair now works in the functional mode.
+
+``avu-grt-27`` overflowed 110 times (7 horizontal, 103 vertical) and met setup in its fourth round. The overflow sits on the south bank row's lower edge between x = 400 and 700 um, in gcells where TopMetal1 has one track between the grid's straps (59 of the 110) and in the first gap between banks (capacity 24). Nets cross the row there between the descriptors' registers, which global placement splits between the channel and the strip, and the sample input buffer's select and the lanes' address generators on the other side. A first route with 100 congestion iterations left 85 (``avu-grt-29``), and the router's CUGR mode reported 835 overflows in its own stages for the clock and first-routed nets and left hold at -0.966 ns (``avu-grt-30``), so neither was adopted. Detailed routing of ``avu-route-19`` went from this route to one violation in ten passes (28,403, 13,040, 12,569, 1,003, 193, 78, 25, 25, 2, 2, 1), against six for ``avu-route-17``, and the repair stage ended at none. A first route with no overflow was not reached. Placing the descriptors in the channel would take the crossing away, but the channel is 70% full (121,700 of 173,600 um2) and the descriptors' registers alone take 59,000 um2, so it needs a taller channel and a lower south bank row, which was not tried.
+
+Port skew on clk_core
+---------------------
+
+``avu-eco-11`` missed the port skew limit by 0.035 ns (0.535 ns, 64 of 494 port registers over). On ``avu-eco-14`` the sign-off reads 0.463 ns at the slow corner, with ``u_sample_in.port_data[15]`` at 2.025 ns against a mean of 2.488 ns over 526 port registers, none over. The tree's settings are those of ``avu-eco-11``. Against ``avu-eco-11`` the earliest port register moved from 1.869 to 2.025 ns and the mean from 2.405 to 2.488 ns, and 32 more registers (the one-hot select) count as port registers. Which change of placement moved the early registers was not traced, and the margin of 0.037 ns is thin. The tree of ``avu-cts-28`` (table beat gate two levels up, sample output gate one level up, a buffer at the top of the register tree) was tried again on the new RTL as ``avu-cts-32``: its spread after the tree fell to -0.449 and +0.161 ns in the flow's estimate, against -0.576 and +0.153 ns for ``avu-cts-31``, but its global route stayed at -1.113 ns after five rounds (worst from ``u_sample_in.g_entry[2].address[10]`` through the bank grant into ``clear_address[8]``), so it was not adopted.
+
+SRAM output capacitance
+-----------------------
+
+With the read registers fixed beside their pins, the sign-off's electrical check of ``avu-eco-14`` finds no data output over its capacitance limit. ``make bank-outputs-avu`` lists all 256 ``A_DOUT`` nets at the slow corner against the SRAM's 64 fF. On ``avu-eco-11`` it gives bank 7's ``A_DOUT[5]`` at 65.41 fF, the sign-off's own figure. No repair margin of their own is needed for the macro outputs, since no such net runs farther than the halo and a row.
+
+Flat timing
+-----------
+
+The flat script's two faults are recorded in runs.rst (Flat timing of avu-eco-11). On ``avu-eco-14`` ``make flat-timing`` passes at every mode and corner: setup +0.093 ns (func, slow), +6.883 ns (shift, slow), hold +0.028 ns (func, fast) at worst.
+
+Antennas across the cluster edge
+--------------------------------
+
+``make antenna-strict-avu`` on ``avu-eco-14`` finds 14 gates at a cumulative ratio of 200 or more, worst 224.9 (``avu-eco-11``: 8 gates, worst 240.8). They belong to seven nets: three cluster inputs of cluster 0 and one of cluster 3, whose gates are hold buffers just inside the cluster, an input of a coefficient SRAM inside cluster 0, an input of bank 1, and one gate at the top's west edge near (18, 2008). The top already places a diode beside every cluster input before global routing, and the router joins it only from a higher metal on these nets. The cluster's own diodes beside the gates that its inputs drive were not yet in these runs.
