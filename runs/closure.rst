@@ -52,6 +52,12 @@ Reproducible flow
      - ``avu_cluster-route-12``
      - 12
      - -3.895, -2.242, -1.941, -2.819, -2.287
+   * - clean run of 83a46d2
+     - ``avu_cluster-route-13`` (equal to ``avu_cluster-route-6``)
+     - 95
+     - -1.588, -0.774, -0.764, -0.741, -0.849
+
+On the extracted routes, before the repair stage, the three read +0.084 ns (``avu-route-19``), -1.608 ns (``avu-route-21``) and -0.658 ns (``avu-route-22``), and detailed routing ended at 1, 8 and 0 violations.
 
 One mirrored cell in the cluster, or the tie groups of one bank's pins, moved the top's repair result by up to 2.3 ns. That spread is far larger than any setup margin the flow sets, so it is the margin that the next changes must win. In the clean run of b0ad063 the worst path after the fifth round, ``u_sample_in.engine_state[5]`` to ``u_sample_in.buffer_count[1]`` at -2.287 ns, ran through eleven hold buffers that the tree stage had put on ``engine_state[5]`` for the scan path to ``g_entry[1].address[5]/SCD`` (its gated clock arrives 0.56 ns later), which the functional loads then sat behind (about 1 ns), and through a chain of eleven ``sg13g2_buf_16`` that the setup repair had strung on one net (about 1.4 ns). Hold repair is run with ``-allow_setup_violations`` at the tree and on global routes, so nothing stops it from loading a setup path.
 

@@ -12,7 +12,7 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in run `avu_cluster-route-10` (commit fc627c8, built by `make` from its stages), with input budgets taken from the routed top, timing views corrected against flat timing, and a diode at every gate that an input pin drives and at every SRAM input.
 
-The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before, and its top ended with setup at -1.608 ns on the extracted route before the repair stage, so the top's sign-off fails on setup (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6` and repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and it had not finished when these figures were taken.
+The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before, and its top ended with setup at -1.608 ns on the extracted route before the repair stage, so the top's sign-off fails on setup (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
 
 The best routed top so far is the trial run `avu-eco-14`, built stage by stage with the scripts of commits d5f77bb and 0019ae8 on the cluster views of `avu_cluster-route-6`. Its sign-off checks of routing, antenna, slack and clocks pass (setup +0.093 ns, hold +0.040 ns, port skew 0.463 ns against 0.5 ns), flat timing passes at every mode and corner, and its electrical check failed only on tie nets of two banks' mask pins, which commit da808e3 removes at the cause. It is a hand-built database and counts as no sign-off.
 
