@@ -12,7 +12,7 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in run `avu_cluster-route-10` (commit fc627c8, built by `make` from its stages), with input budgets taken from the routed top, timing views corrected against flat timing, and a diode at every gate that an input pin drives and at every SRAM input.
 
-The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before, and its top ended with setup at -1.608 ns on the extracted route before the repair stage, so the top's sign-off fails on setup (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
+The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before (SIGNOFF PASS), and its top was routed clean but ended with setup at -1.623 ns and hold at +0.019 ns on the flow's extraction after the repair stage, so the top's sign-off fails on setup (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
 
 The best routed top so far is the trial run `avu-eco-14`, built stage by stage with the scripts of commits d5f77bb and 0019ae8 on the cluster views of `avu_cluster-route-6`. Its sign-off checks of routing, antenna, slack and clocks pass (setup +0.093 ns, hold +0.040 ns, port skew 0.463 ns against 0.5 ns), flat timing passes at every mode and corner, and its electrical check failed only on tie nets of two banks' mask pins, which commit da808e3 removes at the cause. It is a hand-built database and counts as no sign-off.
 
@@ -32,7 +32,7 @@ The best routed top so far is the trial run `avu-eco-14`, built stage by stage w
 | Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,042 | `avu-eco-15`, b0ad063 |
 | Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-15`, b0ad063 |
 | Top global route | no overflow in corridor and channels (R6) | the corridor and channels pass `make check-congestion-avu`, 12 overflows elsewhere in the first route | `avu-grt-32`, b0ad063 |
-| Top setup and hold, extracted, all corners, both modes | no negative slack | -1.608 ns, +0.044 ns before the repair stage (trial `avu-eco-14`: +0.093 ns, +0.040 ns) | `avu-route-21`, b0ad063 (open) |
+| Top setup and hold, extracted, all corners, both modes | no negative slack | -1.623 ns, +0.019 ns on the flow's extraction (trial `avu-eco-14`: +0.093 ns, +0.040 ns at the sign-off) | `avu-eco-15`, b0ad063 (open) |
 | Top port skew on `clk_core` | at most 0.5 ns | 0.463 ns | `avu-eco-14`, trial |
 | Top SRAM data outputs | within the SRAM's 64 fF | no output over its limit | `avu-eco-14`, trial |
 | Flat timing across both levels | no negative slack | passes at every mode and corner | `avu-eco-14`, trial |
