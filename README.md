@@ -49,7 +49,7 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation and its per-layer antenna check, the four-state reset check, the hand-off views of both levels (`make handoff`), and proofs for the three surviving mutants. On the top, the sample input buffer's setup paths were fixed in the RTL (3a21b01, 41aa277, proved equivalent by `tests/formal/sample_in_equivalence/run.sh`), the bank read registers stand beside their SRAM outputs so that no data output exceeds its capacitance limit (`make bank-outputs-avu`), and the flat timing script counts the port budgets as the sign-off does.
 
 Open:
-- The top's setup, and with it its sign-off. In the clean run of record the global-route repair ended at -2.287 ns and the extraction read -1.608 ns before the repair stage, on `u_sample_in.engine_state[5]` to `u_sample_in.buffer_count[1]`. That path runs through eleven hold buffers that the tree stage put on `engine_state[5]` for its scan path to a register on a later gated clock, in front of the functional loads, and through a chain of eleven `sg13g2_buf_16` from the setup repair. The same scripts met setup in `avu-eco-14`, on a cluster whose legalization mirrored one cell fewer, and ended at -0.741 ns on global routes in `avu-grt-31`, so the repair result spreads by up to 2.3 ns between runs that differ in one cell (runs/closure.rst, Reproducible flow). Hold repair before routing still runs with `-allow_setup_violations`.
+- The top's setup, and with it its sign-off. In the clean run of record the global-route repair ended at -2.287 ns and the extraction read -1.608 ns before the repair stage, on `u_sample_in.engine_state[5]` to `u_sample_in.buffer_count[1]`. That path runs through eleven hold buffers that the tree stage put on `engine_state[5]` for its scan path to a register on a later gated clock, in front of the functional loads, and through a chain of eleven `sg13g2_buf_16` from the setup repair. The same scripts met setup in `avu-eco-14`, on a cluster whose legalization mirrored one cell fewer, and ended at -0.741 ns on global routes in `avu-grt-31`, so the repair result spreads by up to 2.3 ns between runs that differ in one cell (runs/closure.rst, Reproducible flow). Running that hold repair without `-allow_setup_violations` changed nothing (`avu-grt-34`).
 - Clean runs of one commit do not always repeat each other. The cluster's legalization after its clock tree mirrored 9,087 cells in one clean run and 9,086 in three others, and the cluster's views and the top differ from there. Every other stage repeated byte for byte at the pinned thread counts.
 - The top's first global route still overflows: 12 times in the clean run of record, 95 and 110 in the trials, against 934 before (runs/closure.rst, Congestion). Three attempts were made (fixed bank read registers with regrouped ties and functional setup repair, 100 congestion iterations, the router's CUGR mode). What is left sits where the descriptors' registers, split between the bank channel and the strip, cross the south bank row beside its first gap, and a taller bank channel that holds the descriptors was not tried. Detailed routing was started from these routes all the same.
 - The top's port skew passed the sign-off's limit in `avu-eco-14` by 0.037 ns only, and a tree aimed at more margin (`avu-cts-32`) cost 1.1 ns of setup on global routes.
