@@ -12,7 +12,7 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in run `avu_cluster-route-10` (commit fc627c8, built by `make` from its stages), with input budgets taken from the routed top, timing views corrected against flat timing, and a diode at every gate that an input pin drives and at every SRAM input.
 
-The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before (SIGNOFF PASS), and its top was routed clean but ended with setup at -1.623 ns and hold at +0.019 ns on the flow's extraction after the repair stage, so the top's sign-off fails on setup (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
+The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before (SIGNOFF PASS). Its top was routed clean, but its sign-off failed on setup (-1.623 ns at 92 endpoints) and hold (-0.002 ns at one), on one net's slew, on port skew (0.566 ns against 0.5 ns) and clock slew at the typical corner at four clock pins, on four antenna nets, and on the shift constraints of that commit, which 83a46d2 corrects. Its DRC and LVS had not ended when these figures were taken. These misses stand in `signoff/pending` (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
 
 The best routed top so far is the trial run `avu-eco-14`, built stage by stage with the scripts of commits d5f77bb and 0019ae8 on the cluster views of `avu_cluster-route-6`. Its sign-off checks of routing, antenna, slack and clocks pass (setup +0.093 ns, hold +0.040 ns, port skew 0.463 ns against 0.5 ns), flat timing passes at every mode and corner, and its electrical check failed only on tie nets of two banks' mask pins, which commit da808e3 removes at the cause. It is a hand-built database and counts as no sign-off.
 
@@ -33,7 +33,7 @@ The best routed top so far is the trial run `avu-eco-14`, built stage by stage w
 | Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-15`, b0ad063 |
 | Top global route | no overflow in corridor and channels (R6) | the corridor and channels pass `make check-congestion-avu`, 12 overflows elsewhere in the first route | `avu-grt-32`, b0ad063 |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | -1.623 ns, +0.019 ns on the flow's extraction (trial `avu-eco-14`: +0.093 ns, +0.040 ns at the sign-off) | `avu-eco-15`, b0ad063 (open) |
-| Top port skew on `clk_core` | at most 0.5 ns | 0.463 ns | `avu-eco-14`, trial |
+| Top port skew on `clk_core` | at most 0.5 ns | 0.566 ns (trial `avu-eco-14`: 0.463 ns) | `avu-eco-15`, b0ad063 (open) |
 | Top SRAM data outputs | within the SRAM's 64 fF | no output over its limit | `avu-eco-14`, trial |
 | Flat timing across both levels | no negative slack | passes at every mode and corner | `avu-eco-14`, trial |
 | Top antenna ratios on each layer's own connectivity | within the rule (200) | 14 gates over, worst 224.9 | `avu-eco-14`, `make antenna-strict-avu` (open) |
@@ -52,7 +52,7 @@ Open:
 - The top's setup, and with it its sign-off. In the clean run of record the global-route repair ended at -2.287 ns and the extraction read -1.608 ns before the repair stage, on `u_sample_in.engine_state[5]` to `u_sample_in.buffer_count[1]`. That path runs through eleven hold buffers that the tree stage put on `engine_state[5]` for its scan path to a register on a later gated clock, in front of the functional loads, and through a chain of eleven `sg13g2_buf_16` from the setup repair. The same scripts met setup in `avu-eco-14`, on a cluster whose legalization mirrored one cell fewer, and ended at -0.741 ns on global routes in `avu-grt-31`, so the repair result spreads by up to 2.3 ns between runs that differ in one cell (runs/closure.rst, Reproducible flow). Running that hold repair without `-allow_setup_violations` changed nothing (`avu-grt-34`).
 - Clean runs of one commit do not always repeat each other. The cluster's legalization after its clock tree mirrored 9,087 cells in one clean run and 9,086 in three others, and the cluster's views and the top differ from there. Every other stage repeated byte for byte at the pinned thread counts.
 - The top's first global route still overflows: 12 times in the clean run of record, 95 and 110 in the trials, against 934 before (runs/closure.rst, Congestion). Three attempts were made (fixed bank read registers with regrouped ties and functional setup repair, 100 congestion iterations, the router's CUGR mode). What is left sits where the descriptors' registers, split between the bank channel and the strip, cross the south bank row beside its first gap, and a taller bank channel that holds the descriptors was not tried. Detailed routing was started from these routes all the same.
-- The top's port skew passed the sign-off's limit in `avu-eco-14` by 0.037 ns only, and a tree aimed at more margin (`avu-cts-32`) cost 1.1 ns of setup on global routes.
+- The top's port skew passed the sign-off's limit in `avu-eco-14` by 0.037 ns only and failed it in the clean run of record (0.566 ns), and a tree aimed at more margin (`avu-cts-32`) cost 1.1 ns of setup on global routes. The clean run also failed the clock slew limit at four clock pins of the descriptors at the typical corner (385 ps against 150 ps), one net's slew and four antenna nets, all of which passed in `avu-eco-14`.
 - Per-layer antenna ratios (`make antenna-strict-avu`) leave 14 gates at 200 or more on `avu-eco-14`, worst 224.9, on three inputs of cluster 0 and one of cluster 3, an input of bank 1, a coefficient SRAM inside cluster 0 and one gate at the top's west edge. The cluster of `avu_cluster-route-10` now has a diode at every gate of an input pin and passes the check on its own GDS, but the top has not been rebuilt on it.
 - The top has not been built on the cluster of `avu_cluster-route-10`, whose budgets and views changed, so `make check-models` and flat timing on that pair have not run. On the top of `avu-eco-11` with the old views the model check failed its bound of 0.05 ns.
 - `runs/signoff.csv` holds the top's figures of `avu-eco-11`, since no later top was recorded with `--record`.
