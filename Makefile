@@ -221,15 +221,16 @@ ci:
 # The cluster's checks run beside the top's flow, and the strict antenna check beside the top's sign-off run.
 .PHONY: signoff
 # Once both levels are built, every check runs even after an earlier one has failed, and the target fails at the end.
+stage_cell_reports = $(foreach stage,synth place cts grt,$(BUILD)/$1/cells_$(stage).rpt)
 signoff:
-	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster
+	$(MAKE) final-avu_cluster gds-avu_cluster views-avu_cluster timing-avu_cluster $(call stage_cell_reports,avu_cluster)
 	status=0; \
 	( checks=0; \
 	  $(MAKE) scan-sim-avu_cluster || checks=1; \
 	  signoff run signoff/avu_cluster.toml -j $(THREADS) || checks=1; \
 	  $(MAKE) em-avu_cluster || checks=1; \
 	  exit $$checks ) > $(BUILD)/signoff_checks_avu_cluster.log 2>&1 & cluster_checks=$$!; \
-	if $(MAKE) final-avu gds-avu timing-avu; then \
+	if $(MAKE) final-avu gds-avu timing-avu $(call stage_cell_reports,avu); then \
 		$(MAKE) antenna-strict-avu > $(BUILD)/signoff_antenna_strict_avu.log 2>&1 & antenna=$$!; \
 		$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu || status=1; \
 		signoff run signoff/avu.toml -j $(THREADS) || status=1; \

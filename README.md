@@ -29,7 +29,7 @@ The best routed top so far is the trial run `avu-eco-14`, built stage by stage w
 | Cluster DRC and LVS | clean | clean | `avu_cluster-route-10` |
 | Cluster die area | at most 727,000 um2 (goal) | 726,947 um2 | `avu_cluster-route-10` |
 | Cluster cells (synthesis) | limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-10` |
-| Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,042 | `avu-eco-15`, b0ad063 |
+| Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,030 | `avu-eco-15`, b0ad063 |
 | Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-15`, b0ad063 |
 | Top global route | no overflow in corridor and channels (R6) | the corridor and channels pass `make check-congestion-avu`, 12 overflows elsewhere in the first route | `avu-grt-32`, b0ad063 |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | -1.623 ns, +0.019 ns on the flow's extraction (trial `avu-eco-14`: +0.093 ns, +0.040 ns at the sign-off) | `avu-eco-15`, b0ad063 (open) |
