@@ -134,3 +134,20 @@ Antennas across the cluster edge
 --------------------------------
 
 ``make antenna-strict-avu`` on ``avu-eco-14`` finds 14 gates at a cumulative ratio of 200 or more, worst 224.9 (``avu-eco-11``: 8 gates, worst 240.8). They belong to seven nets: three cluster inputs of cluster 0 and one of cluster 3, whose gates are hold buffers just inside the cluster, an input of a coefficient SRAM inside cluster 0, an input of bank 1, and one gate at the top's west edge near (18, 2008). The top already places a diode beside every cluster input before global routing, and the router joins it only from a higher metal on these nets. The cluster's own diodes beside the gates that its inputs drive were not yet in these runs.
+
+The clean run of record
+-----------------------
+
+``make signoff`` of commit b0ad063 ran whole in 229 minutes. The cluster signed off (``avu_cluster-route-12``: SIGNOFF PASS, 29 checks passed). The top (``avu-eco-15``) ended in SIGNOFF FAIL with 23 checks passed, DRC, LVS, IR drop (0.17%) and power (106.8 mW) among them::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -1.6232 ns, u_sample_in.engine_state[5] to u_sample_in.buffer_count[1]; 92 of 10331 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.001799 ns, table_data[23] to table_beat_data[23]
+    FAIL  clocks       port_skew/func/slow_1p08V_125C/clk_core: 0.56645 ns (at most 0.5), 19 of 526 port registers over
+                       slew/func/typ_1p20V_25C: 385.08 ps (at most 150), u_descriptors.g_pair[0].pointer[2]/CLK; 4 of 4723 pins over
+    FAIL  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst wire21675/A 2.697 ns (at most 2.507)
+    FAIL  antenna      4 nets break an antenna rule, worst net14170 on Metal5 (ratio 213.88)
+    FAIL  sdc, constrained  rst_core_n, rst_reg_n in shift (constraints of fb22ff8, corrected in 83a46d2)
+    FAIL  record       setup_slack_ns -1.6232, recorded as -0.13499
+
+The project's checks: scan shift 500,655 bits passed through all eight chains, the corridor and channels carry no overflow, the floorplan targets are met, TopMetal2 spacing passes, strap and via currents reach 15.2% of the limit, the four-state check passes, the largest bank data output load is 37.20 fF, flat timing fails on the sign-off's own setup and hold misses, and the per-layer antenna check finds 18 gates, worst 249.5. The approved-cell reports of synthesis, placement, clock tree and global route were not part of that ``make signoff`` (commit 51e87c9 adds them) and were written afterwards on its databases by the same commit's scripts: no non-approved instance at any of the ten stages of both levels.
+

@@ -12,7 +12,7 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The cluster `avu_cluster` is **signed off**: SIGNOFF PASS in run `avu_cluster-route-10` (commit fc627c8, built by `make` from its stages), with input budgets taken from the routed top, timing views corrected against flat timing, and a diode at every gate that an input pin drives and at every SRAM input.
 
-The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before (SIGNOFF PASS). Its top was routed clean, but its sign-off failed on setup (-1.623 ns at 92 endpoints) and hold (-0.002 ns at one), on one net's slew, on port skew (0.566 ns against 0.5 ns) and clock slew at the typical corner at four clock pins, on four antenna nets, and on the shift constraints of that commit, which 83a46d2 corrects. Its DRC and LVS had not ended when these figures were taken. These misses stand in `signoff/pending` (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
+The top `avu` is **not signed off**. `make signoff` ran whole from a clean checkout of commit b0ad063 (runs `avu_cluster-route-12` and `avu-eco-15`). Its cluster signed off as before (SIGNOFF PASS). Its top was routed clean, but its sign-off failed on setup (-1.623 ns at 92 endpoints) and hold (-0.002 ns at one), on one net's slew, on port skew (0.566 ns against 0.5 ns) and clock slew at the typical corner at four clock pins, on four antenna nets, and on the shift constraints of that commit, which 83a46d2 corrects. Its whole sign-off run ended in SIGNOFF FAIL with 23 checks passed, DRC, LVS, IR drop and power among them, and its record check failed as well, because `runs/signoff.csv` still holds the figures of `avu-eco-11`. Of the project's own checks, scan shift through all eight chains, the corridor and channel check, the floorplan check, TopMetal2 spacing, strap and via currents and the four-state check passed, and flat timing and the per-layer antenna check failed. The run took 229 minutes. Its misses stand in `signoff/pending` (runs/closure.rst). A second clean run, of commit 83a46d2, built a cluster identical to `avu_cluster-route-6`, repeated the placement of the trial `avu-place-8` byte for byte and the repair rounds of `avu-grt-31` to the last digit, and read -0.658 ns on its extracted route before the repair stage (`avu-route-22`, stopped there to free the cores).
 
 The best routed top so far is the trial run `avu-eco-14`, built stage by stage with the scripts of commits d5f77bb and 0019ae8 on the cluster views of `avu_cluster-route-6`. Its sign-off checks of routing, antenna, slack and clocks pass (setup +0.093 ns, hold +0.040 ns, port skew 0.463 ns against 0.5 ns), flat timing passes at every mode and corner, and its electrical check failed only on tie nets of two banks' mask pins, which commit da808e3 removes at the cause. It is a hand-built database and counts as no sign-off.
 
@@ -22,7 +22,7 @@ The best routed top so far is the trial run `avu-eco-14`, built stage by stage w
 | Bench runs on RTL | all pass | 12 of 12 | `signoff --only design,bench`, 83a46d2 |
 | Coverage, in CI | 90% lines and branches | top 99.2% and 97.6%, cluster 100% and 100% | `signoff --only coverage` |
 | Mutants (all, control) | 26 of 30 and 14 of 20 | cluster 30 of 30 and 18 of 20, top 30 of 30 and 19 of 20, the three survivors proved unreachable | `signoff --only mutants`, `tests/formal/mutants/run.sh`, bc38c16 |
-| Non-approved cell instances | 0 at every level and stage | 0 at both levels through the final database | `avu_cluster-route-10`, `avu-eco-15`, b0ad063 |
+| Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-12`, `avu-eco-15`, b0ad063 |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-10`, fc627c8 |
 | Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-10` |
 | Cluster strap and via currents | within the technology LEF's DC limits | 11.5% of the limit at most | `avu_cluster-route-10` |
@@ -32,15 +32,18 @@ The best routed top so far is the trial run `avu-eco-14`, built stage by stage w
 | Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,030 | `avu-eco-15`, b0ad063 |
 | Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-15`, b0ad063 |
 | Top global route | no overflow in corridor and channels (R6) | the corridor and channels pass `make check-congestion-avu`, 12 overflows elsewhere in the first route | `avu-grt-32`, b0ad063 |
-| Top setup and hold, extracted, all corners, both modes | no negative slack | -1.623 ns, +0.019 ns on the flow's extraction (trial `avu-eco-14`: +0.093 ns, +0.040 ns at the sign-off) | `avu-eco-15`, b0ad063 (open) |
+| Top setup and hold, extracted, all corners, both modes | no negative slack | -1.623 ns (func, slow) at 92 endpoints, hold -0.002 ns (fast) at one (trial `avu-eco-14`: +0.093 ns, +0.040 ns) | `avu-eco-15`, b0ad063 (open) |
 | Top port skew on `clk_core` | at most 0.5 ns | 0.566 ns (trial `avu-eco-14`: 0.463 ns) | `avu-eco-15`, b0ad063 (open) |
-| Top SRAM data outputs | within the SRAM's 64 fF | no output over its limit | `avu-eco-14`, trial |
-| Flat timing across both levels | no negative slack | passes at every mode and corner | `avu-eco-14`, trial |
-| Top antenna ratios on each layer's own connectivity | within the rule (200) | 14 gates over, worst 224.9 | `avu-eco-14`, `make antenna-strict-avu` (open) |
-| Top static IR drop | at most 1.5% | 0.29% on VDD, 0.20% on VSS | `avu-eco-11` |
-| Top DRC and LVS | clean, clean | clean, clean | `avu-eco-11` |
-| Top strap and via currents | within the technology LEF's DC limits | 29.4% of the limit at most | `avu-eco-11` |
-| Top power, typical corner, workload, with the four clusters | reported | 106.8 mW, of which the 16 SRAMs 36.1 mW | `avu-eco-11` |
+| Top clock slew | at most 150 ps (typical) | 385 ps at four clock pins (trial `avu-eco-14`: met) | `avu-eco-15`, b0ad063 (open) |
+| Top SRAM data outputs | within the SRAM's 64 fF | 37.20 fF at most over all 256 | `avu-eco-15`, `make bank-outputs-avu` |
+| Flat timing across both levels | no negative slack | the sign-off's setup and hold misses, no others (trial `avu-eco-14`: passes) | `avu-eco-15`, `make flat-timing` (open) |
+| Top antennas, sign-off | none over the rule | 4 nets, worst 213.88 (trial `avu-eco-14`: none) | `avu-eco-15` (open) |
+| Top antenna ratios on each layer's own connectivity | within the rule (200) | 18 gates over, worst 249.5 (trial `avu-eco-14`: 14, 224.9) | `avu-eco-15`, `make antenna-strict-avu` (open) |
+| Top static IR drop | at most 1.5% | 0.17% on VDD and VSS | `avu-eco-15` |
+| Top DRC and LVS | clean, clean | clean, clean | `avu-eco-15` |
+| Top strap and via currents | within the technology LEF's DC limits | 15.2% of the limit at most | `avu-eco-15`, `make em-avu` |
+| Top scan shift, TopMetal2 spacing | all chains, no miss | 8 chains pass, TM2 passes | `avu-eco-15` |
+| Top power, typical corner, workload, with the four clusters | reported | 106.8 mW, of which the 16 SRAMs 36.1 mW (split taken on `avu-eco-11`) | `avu-eco-15` |
 
 Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is taken at the typical corner on the bench's workload, with every cluster at cluster 0's activity.
 
