@@ -52,11 +52,11 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, the cluster from synthesis to GDS and views with a passing sign-off, its scan shift simulation and its per-layer antenna check, the four-state reset check, the hand-off views of both levels (`make handoff`), and proofs for the three surviving mutants. On the top, the sample input buffer's setup paths were fixed in the RTL (3a21b01, 41aa277, proved equivalent by `tests/formal/sample_in_equivalence/run.sh`), the bank read registers stand beside their SRAM outputs so that no data output exceeds its capacitance limit (`make bank-outputs-avu`), and the flat timing script counts the port budgets as the sign-off does.
 
 Open:
-- The top's setup, and with it its sign-off. In the clean run of record the global-route repair ended at -2.287 ns and the extraction read -1.608 ns before the repair stage, on `u_sample_in.engine_state[5]` to `u_sample_in.buffer_count[1]`. That path runs through eleven hold buffers that the tree stage put on `engine_state[5]` for its scan path to a register on a later gated clock, in front of the functional loads, and through a chain of eleven `sg13g2_buf_16` from the setup repair. The same scripts met setup in `avu-eco-14`, on a cluster whose legalization mirrored one cell fewer, and ended at -0.741 ns on global routes in `avu-grt-31`, so the repair result spreads by up to 2.3 ns between runs that differ in one cell (runs/closure.rst, Reproducible flow). Running that hold repair without `-allow_setup_violations` changed nothing (`avu-grt-34`).
+- The top's setup, and with it its sign-off. In the clean run of record the global-route repair ended at -2.287 ns and the extraction read -1.608 ns before the repair stage, on `u_sample_in.engine_state[5]` to `u_sample_in.buffer_count[1]`. That path runs through eleven hold buffers that the tree stage put on `engine_state[5]` for its scan path to a register on a later gated clock, in front of the functional loads, and through a chain of eleven `sg13g2_buf_16` from the setup repair. Scripts that differ only in the tie groups of the banks' tied pins met setup in `avu-eco-14`, and the second clean run, on a cluster equal to `avu_cluster-route-6`, read -0.658 ns before its repair stage, so the repair result spreads by more than 1.7 ns between runs that differ in one mirrored cell or a few tie groups (runs/closure.rst, Reproducible flow). Running that hold repair without `-allow_setup_violations` changed nothing (`avu-grt-34`).
 - Clean runs of one commit do not always repeat each other. The cluster's legalization after its clock tree mirrored 9,087 cells in one clean run and 9,086 in three others, and the cluster's views and the top differ from there. Every other stage repeated byte for byte at the pinned thread counts.
 - The top's first global route still overflows: 12 times in the clean run of record, 95 and 110 in the trials, against 934 before (runs/closure.rst, Congestion). Three attempts were made (fixed bank read registers with regrouped ties and functional setup repair, 100 congestion iterations, the router's CUGR mode). What is left sits where the descriptors' registers, split between the bank channel and the strip, cross the south bank row beside its first gap, and a taller bank channel that holds the descriptors was not tried. Detailed routing was started from these routes all the same.
 - The top's port skew passed the sign-off's limit in `avu-eco-14` by 0.037 ns only and failed it in the clean run of record (0.566 ns), and a tree aimed at more margin (`avu-cts-32`) cost 1.1 ns of setup on global routes. The clean run also failed the clock slew limit at four clock pins of the descriptors at the typical corner (385 ps against 150 ps), one net's slew and four antenna nets, all of which passed in `avu-eco-14`.
-- Per-layer antenna ratios (`make antenna-strict-avu`) leave 14 gates at 200 or more on `avu-eco-14`, worst 224.9, on three inputs of cluster 0 and one of cluster 3, an input of bank 1, a coefficient SRAM inside cluster 0 and one gate at the top's west edge. The cluster of `avu_cluster-route-10` now has a diode at every gate of an input pin and passes the check on its own GDS, but the top has not been rebuilt on it.
+- Per-layer antenna ratios (`make antenna-strict-avu`) leave 18 gates at 200 or more in the clean run of record, worst 249.5, and 14 on `avu-eco-14`, worst 224.9, there on three inputs of cluster 0 and one of cluster 3, an input of bank 1, a coefficient SRAM inside cluster 0 and one gate at the top's west edge. The cluster of `avu_cluster-route-10` now has a diode at every gate of an input pin and passes the check on its own GDS, but the top has not been rebuilt on it.
 - The top has not been built on the cluster of `avu_cluster-route-10`, whose budgets and views changed, so `make check-models` and flat timing on that pair have not run. On the top of `avu-eco-11` with the old views the model check failed its bound of 0.05 ns.
 - `runs/signoff.csv` holds the top's figures of `avu-eco-11`, since no later top was recorded with `--record`.
 - Release 1.0 has not been made, because the top is not signed off.
