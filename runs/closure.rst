@@ -59,7 +59,7 @@ Reproducible flow
 
 On the extracted routes, before the repair stage, the three read +0.084 ns (``avu-route-19``), -1.608 ns (``avu-route-21``) and -0.658 ns (``avu-route-22``), and detailed routing ended at 1, 8 and 0 violations.
 
-One mirrored cell in the cluster, or the tie groups of one bank's pins, moved the top's repair result by up to 2.3 ns. That spread is far larger than any setup margin the flow sets, so it is the margin that the next changes must win. In the clean run of b0ad063 the worst path after the fifth round, ``u_sample_in.engine_state[5]`` to ``u_sample_in.buffer_count[1]`` at -2.287 ns, ran through eleven hold buffers that the tree stage had put on ``engine_state[5]`` for the scan path to ``g_entry[1].address[5]/SCD`` (its gated clock arrives 0.56 ns later), which the functional loads then sat behind (about 1 ns), and through a chain of eleven ``sg13g2_buf_16`` that the setup repair had strung on one net (about 1.4 ns). A trial on the inputs of that clean run with hold repair at the tree and on global routes run without ``-allow_setup_violations`` (``avu-grt-34``) gave a byte-identical tree database and the same first two repair rounds (-3.895 and -2.242 ns), so the hold buffers were not placed at the cost of setup that the tree stage could see. They are placed where the scan path and the functional loads share a net, and the loss appears only once the routes are long.
+One mirrored cell in the cluster, or the tie groups of one bank's pins, moved the top's repair result by up to 2.3 ns. That spread is far larger than any setup margin the flow sets, so it is the margin that the next changes must win. In the clean run of b0ad063 the worst path after the fifth round, ``u_sample_in.engine_state[5]`` to ``u_sample_in.buffer_count[1]`` at -2.287 ns, ran through eleven hold buffers that the tree stage had put on ``engine_state[5]`` for the scan path to ``g_entry[1].address[5]/SCD`` (its gated clock arrives 0.56 ns later), which the functional loads then sat behind (about 1 ns), and through a chain of eleven ``sg13g2_buf_16`` that the setup repair had strung on one net (about 1.4 ns). A trial on the inputs of that clean run with hold repair at the tree and on global routes run without ``-allow_setup_violations`` (``avu-grt-34``) gave a byte-identical tree database and the same first two repair rounds (-3.895 and -2.242 ns), so the hold buffers were not placed at the cost of setup that the tree stage could see. In the tree database ``engine_state[5]`` drives only the first of eight hold buffers, and behind them sits the placement stage's buffer tree of the net, from which both the functional loads and, after scan stitching, ``g_entry[1].address[5]/SCD`` hang, so the hold repair buffered the driver pin rather than the scan input, and the loss appears only once the routes are long. Stitching each scan input from a branch of its own, so that a hold repair of the shift path cannot land in front of functional loads, is the next change to try.
 
 Setup at the slow corner
 ------------------------
