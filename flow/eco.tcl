@@ -159,6 +159,9 @@ set gates [antenna_gates $level_dir/5_eco_antennas_before.rpt]
 # Setup is left to the earlier stages. A resized cell's nets lose their wires, and the reroute of one such net
 # through the crowded strip ran 991 um instead of 168 um and made setup 1.5 ns worse (avu-eco-5).
 global_route -start_incremental
+if {[info exists scan_hold_at_capture] && $scan_hold_at_capture} {
+    flow_repair_scan_hold $hold_margin $scan_hold_buffer $scan_hold_rounds ""
+}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -end_incremental -allow_congestion
 global_route -start_incremental

@@ -166,6 +166,34 @@ if {$bank_east_gap_blocked} {
     $gap_blockage setSoft
 }
 
+# gaps between the south row's banks
+# With cells in them, a descriptor's registers stood in the first gap and across the row from the rest of its
+# group, its clock leaf was routed through the next gaps up to 1,000 um east, and its clock slew reached 385 ps at
+# the typical corner against 150 ps (avu-grt-32, avu-eco-15). The gaps are where the crossbar's lane buses and the
+# descriptors' nets cross the row. Global placement puts no cells in them, and only buffers are legalized there.
+if {[info exists bank_row_gaps_blocked] && $bank_row_gaps_blocked} {
+    set south_boxes {}
+    foreach inst [dict values $banks] {
+        set box [$inst getBBox]
+        if {[$box yMin] == round($south_y * $dbu)} {
+            lappend south_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $south_boxes] != 4} {
+        flow_fail "found [llength $south_boxes] banks in the south row, expected 4"
+    }
+    set south_boxes [lsort -integer -index 0 $south_boxes]
+    set halo_dbu [expr {round($bank_halo * $dbu)}]
+    for {set k 1} {$k < 4} {incr k} {
+        lassign [lindex $south_boxes [expr {$k - 1}]] x0 y0 x1 y1
+        set next_x0 [lindex $south_boxes $k 0]
+        set gap_blockage [odb::dbBlockage_create $block [expr {$x1 + $halo_dbu}] [expr {$y0 - $halo_dbu}] \
+            [expr {$next_x0 - $halo_dbu}] [expr {$y1 + $halo_dbu}]]
+        $gap_blockage setSoft
+    }
+    utl::report "soft blockages in the 3 gaps of the south bank row"
+}
+
 # rows cut around the keep-out, each macro and its halo
 proc cut_rows_around {boxes} {
     set dbu $::dbu

@@ -85,6 +85,28 @@ dict for {gate_name levels} $clock_gate_levels_up {
     move_up_tree $inst CLK $levels
 }
 
+# The ungated register tree waits a number of buffers at its root (settings: register_tree_delay_buffers), so that
+# its port registers come closer to the gated ones' arrival.
+set register_root_net [$block findNet clk_core_regs]
+if {$register_root_net eq "NULL"} {
+    flow_fail "no net clk_core_regs above the register tree"
+}
+set load_pins {}
+foreach iterm [$register_root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+lassign [[$register_root_net getFirstOutput] getAvgXY] found x y
+set load_net [$register_root_net getName]
+for {set stage 0} {$stage < $register_tree_delay_buffers} {incr stage} {
+    insert_buffer -buffer_cell $cts_row_branch_cell -net $load_net -load_pins $load_pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name register_delay_$stage \
+        -net_name register_delay_$stage
+    set load_net register_delay_$stage
+}
+utl::report "delayed the register tree by $register_tree_delay_buffers buffers"
+
 # Registers of the row branch without a clock gate were clocked about 0.6 ns before the mean of the top's port
 # registers, and those behind the operation queue's gates about 0.2 ns after it (avu-grt-8), against a port skew
 # limit of 0.5 ns. The ungated ones hang on a chain of buffers of their own on each leaf.

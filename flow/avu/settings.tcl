@@ -39,6 +39,11 @@ set bank_east_gap 40.0
 # up to 40 um into the keep-out there (avu-route-8, avu-route-10). Blocked outright, it left three long-wire
 # buffers of the placement stage with no legal site within reach.
 set bank_east_gap_blocked 1
+# The same holds for the three gaps inside the south row (floorplan.tcl). With the scan hold repair and the clock
+# tree below, on the inputs of the clean run of b0ad063, the gaps left open gave 7 overflows in the first global
+# route and -0.115 ns after four repair rounds (avu-grt-36); blocked, the first route had no overflow and the third
+# round met setup at +0.055 ns (avu-grt-37).
+set bank_row_gaps_blocked 1
 set bank_orientations {north R0 south MX}
 set bank_channel_minimum 60.0
 set bank_channel_utilization 0.54
@@ -100,7 +105,14 @@ set row_branch_levels_up 4
 # With three buffers the ungated row registers were still clocked 0.51 ns before the mean of the port registers
 # (avu-eco-3), against a port skew limit of 0.5 ns. A fourth adds about 0.1 ns.
 set row_ungated_delay_buffers 4
-set clock_gate_levels_up {u_table_load.u_beat_gate.u_cell 1}
+# In avu-eco-11, with the table beat gate one level up, the port registers ranged from 1.87 ns on the ungated
+# register tree through 2.3 ns behind the operation queue's gates to 2.72 ns behind the sample output's port gate
+# and 2.9 ns behind the table beat gate, and the clean run of b0ad063 broke the port skew limit of 0.5 ns
+# (avu-eco-15). The two late gates move further up, and the register tree waits one buffer of about 0.1 ns. After
+# the tree the port registers then spread from -0.478 to +0.193 ns around their mean (avu-cts-35), against -0.610
+# to +0.191 ns with 107 of 520 over 0.5 ns on the same placement without (avu-cts-34).
+set clock_gate_levels_up {u_table_load.u_beat_gate.u_cell 2 u_sample_out.u_port_gate.u_cell 1}
+set register_tree_delay_buffers 1
 set clock_gate_cell sg13g2_slgcp_1
 set cluster_clock_levels_up 3
 set cluster_clock_buffer sg13g2_buf_8
@@ -137,6 +149,12 @@ set setup_margin 0.05
 # than the extraction (avu-grt-20 -0.686 ns), so their repair keeps the smaller margin.
 set cts_setup_margin 0.25
 set hold_margin 0.05
+# Scan hops are repaired for hold at the capturing register's scan input (flow_repair_scan_hold in load.tcl), so
+# that no hold buffer stands in front of a launching register's functional loads. On the placement of the clean
+# run of b0ad063, setup before the global-route repair went from -6.014 ns to -2.038 ns (avu-grt-32, avu-grt-35).
+set scan_hold_at_capture 1
+set scan_hold_buffer sg13g2_buf_2
+set scan_hold_rounds 16
 set setup_repair_after_legalization 1
 set slew_margin 20
 set cap_margin 20
