@@ -27,6 +27,9 @@ These records follow the top from its layout of record ``avu-eco-11`` (SIGNOFF O
    * - ``avu-place-8``, ``avu-cts-33``, ``avu-grt-31``
      - da808e3
      - ties of macro pins left in their name-order groups
+   * - ``avu-cts-34`` to ``avu-cts-36``, ``avu-place-9``, ``avu-grt-35`` to ``avu-grt-37``
+     - 811c983 in steps, on the inputs of the clean run of b0ad063
+     - hold of scan hops at the scan inputs, the port registers' tree, the south bank row's gaps
 
 Reproducible flow
 -----------------
@@ -59,7 +62,7 @@ Reproducible flow
 
 On the extracted routes, before the repair stage, the three read +0.084 ns (``avu-route-19``), -1.608 ns (``avu-route-21``) and -0.658 ns (``avu-route-22``), and detailed routing ended at 1, 8 and 0 violations.
 
-One mirrored cell in the cluster, or the tie groups of one bank's pins, moved the top's repair result by up to 2.3 ns. That spread is far larger than any setup margin the flow sets, so it is the margin that the next changes must win. In the clean run of b0ad063 the worst path after the fifth round, ``u_sample_in.engine_state[5]`` to ``u_sample_in.buffer_count[1]`` at -2.287 ns, ran through eleven hold buffers that the tree stage had put on ``engine_state[5]`` for the scan path to ``g_entry[1].address[5]/SCD`` (its gated clock arrives 0.56 ns later), which the functional loads then sat behind (about 1 ns), and through a chain of eleven ``sg13g2_buf_16`` that the setup repair had strung on one net (about 1.4 ns). A trial on the inputs of that clean run with hold repair at the tree and on global routes run without ``-allow_setup_violations`` (``avu-grt-34``) gave a byte-identical tree database and the same first two repair rounds (-3.895 and -2.242 ns), so the hold buffers were not placed at the cost of setup that the tree stage could see. In the tree database ``engine_state[5]`` drives only the first of eight hold buffers, and behind them sits the placement stage's buffer tree of the net, from which both the functional loads and, after scan stitching, ``g_entry[1].address[5]/SCD`` hang, so the hold repair buffered the driver pin rather than the scan input, and the loss appears only once the routes are long. Stitching each scan input from a branch of its own, so that a hold repair of the shift path cannot land in front of functional loads, is the next change to try.
+One mirrored cell in the cluster, or the tie groups of one bank's pins, moved the top's repair result by up to 2.3 ns. That spread is far larger than any setup margin the flow sets, so it is the margin that the next changes must win. In the clean run of b0ad063 the worst path after the fifth round, ``u_sample_in.engine_state[5]`` to ``u_sample_in.buffer_count[1]`` at -2.287 ns, ran through eleven hold buffers that the tree stage had put on ``engine_state[5]`` for the scan path to ``g_entry[1].address[5]/SCD`` (its gated clock arrives 0.56 ns later), which the functional loads then sat behind (about 1 ns), and through a chain of eleven ``sg13g2_buf_16`` that the setup repair had strung on one net (about 1.4 ns). A trial on the inputs of that clean run with hold repair at the tree and on global routes run without ``-allow_setup_violations`` (``avu-grt-34``) gave a byte-identical tree database and the same first two repair rounds (-3.895 and -2.242 ns), so the hold buffers were not placed at the cost of setup that the tree stage could see. In the tree database ``engine_state[5]`` drives only the first of eight hold buffers, and behind them sits the placement stage's buffer tree of the net, from which both the functional loads and, after scan stitching, ``g_entry[1].address[5]/SCD`` hang, so the hold repair buffered the driver pin rather than the scan input, and the loss appears only once the routes are long. Commit 811c983 keeps the hold repair of shift paths off the functional loads (section Scan hold at the scan inputs below).
 
 Setup at the slow corner
 ------------------------
@@ -151,3 +154,48 @@ The clean run of record
 
 The project's checks: scan shift 500,655 bits passed through all eight chains, the corridor and channels carry no overflow, the floorplan targets are met, TopMetal2 spacing passes, strap and via currents reach 15.2% of the limit, the four-state check passes, the largest bank data output load is 37.20 fF, flat timing fails on the sign-off's own setup and hold misses, and the per-layer antenna check finds 18 gates, worst 249.5. The approved-cell reports of synthesis, placement, clock tree and global route were not part of that ``make signoff`` (commit 51e87c9 adds them) and were written afterwards on its databases by the same commit's scripts: no non-approved instance at any of the ten stages of both levels.
 
+
+Scan hold at the scan inputs, the port registers' tree and the bank row's gaps
+-------------------------------------------------------------------------------
+
+The hold repair of OpenROAD put its buffers behind the first driver of a failing path that had setup slack to give at the tree stage. On a scan hop whose launching register also drives logic, that driver is the register's own output, and the buffers then stood in front of every functional load (clean run of b0ad063, see Reproducible flow). ``flow_repair_scan_hold`` (``flow/load.tcl``) now repairs each scan input under the hold margin first, one ``sg13g2_buf_2`` per round placed at the capturing register and driving its ``SCD`` pin alone, at the tree, global-route and repair stages; the generic repair then sees only the functional misses. On the scan database of the clean run of b0ad063 it added 1,960 buffers in twelve rounds (worst hop -0.536 ns at the start), the generic repair 2,815 more (4,511 alone before), and ``u_sample_in.engine_state[5]`` now drives its placement buffer tree and the scan chain's buffers side by side. Setup before the global-route repair went from -6.014 to -2.038 ns, and the first route had no overflow (12 before).
+
+The port registers' arrival after the tree still spread from -0.610 to +0.191 ns around their mean there, 107 of 520 over 0.5 ns, the early ones on the ungated register tree (``u_strip0.top_valid[1]``, as in the sign-off's port skew miss of ``avu-eco-15``). The tree of ``avu-cts-28`` and ``avu-cts-32`` was taken up again: the table beat gate two levels up, the sample output's port gate one level up, and one buffer at the register tree's root. It had cost setup on global routes in ``avu-grt-28``, before the scan hold repair existed; whether hold buffers of scan hops between the branches caused that loss was not traced. With the scan hold repair the spread fell to -0.478 and +0.193 ns with no register over.
+
+The clock slew miss of ``avu-eco-15`` (385 ps at the typical corner on ``u_descriptors.g_pair[0].pointer[2]/CLK``) has its cause in placement: three of that pointer's eight registers stood in the 60 um gap between banks 1 and 3 and five south of the row, and the global route of the leaf nets ran east through the next gaps, to x = 1,519 um, with 0.304 pF on the leaf (its twin carried 0.081 pF). The gaps inside the south row now carry soft placement blockages, as the east gap already did, so that only buffers are legalized there and the lane buses and descriptor nets cross on free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Port registers after tree (ns around mean)
+     - First route overflow
+     - Before repair (ns)
+     - Repair rounds (ns)
+   * - clean run of b0ad063 (``avu-grt-32``)
+     - none
+     - not read
+     - 12
+     - -6.014
+     - -3.895, -2.242, -1.941, -2.819, -2.287
+   * - ``avu-grt-35``
+     - scan hold at the scan inputs
+     - -0.610, +0.191 (107 over 0.5)
+     - 0
+     - -2.038
+     - -2.269, -2.555, -0.995, stopped
+   * - ``avu-grt-36``
+     - and the port registers' tree
+     - -0.478, +0.193 (none over)
+     - 7
+     - -3.078
+     - -2.405, -3.129, -0.793, -0.115, stopped
+   * - ``avu-grt-37``
+     - and the south row's gaps blocked (from the floorplan on)
+     - -0.401, +0.187 (none over)
+     - 0
+     - -1.781
+     - -0.378, -0.146, +0.055 (hold +0.082 slow, +0.051 fast)
+
+The three ran on the cluster views of the clean run of b0ad063 (``avu_cluster-route-12``), ``avu-grt-35`` and ``avu-grt-36`` at 7 threads and ``avu-grt-37`` at 4, so they show the direction of each change and not the figures of a clean run. The port registers' spread is the flow's estimate after the tree, not the sign-off's. Global routing of ``avu-grt-37`` took 6 minutes, against about 45 for the earlier routes. Commit 811c983 holds all three changes.
