@@ -155,10 +155,15 @@ set masters_before [instance_masters $block]
 # antennas left by the first route, mended once the timing repair is done
 set gates [antenna_gates $level_dir/5_eco_antennas_before.rpt]
 
-# hold with buffers
-# Setup is left to the earlier stages. A resized cell's nets lose their wires, and the reroute of one such net
-# through the crowded strip ran 991 um instead of 168 um and made setup 1.5 ns worse (avu-eco-5).
+# setup by sizing and pin swaps where the level names the moves, then hold with buffers
+# A resized cell's nets lose their wires, and the reroute of one such net through the crowded strip ran 991 um
+# instead of 168 um and made setup 1.5 ns worse (avu-eco-5), so no buffer is added or removed here. Sizing alone
+# took the extracted route of the clean run of b0ad063 from -1.608 ns to -0.829 ns in the repair's own estimate,
+# with 45 cells resized and 26 pins swapped (avu-eco-17).
 global_route -start_incremental
+if {[info exists eco_setup_sequence]} {
+    flow_repair_setup -setup_margin $setup_margin -sequence $eco_setup_sequence -skip_gate_cloning
+}
 if {[info exists scan_hold_at_capture] && $scan_hold_at_capture} {
     flow_repair_scan_hold $hold_margin $scan_hold_buffer $scan_hold_rounds ""
 }

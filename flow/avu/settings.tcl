@@ -196,6 +196,8 @@ set eco_antenna_rounds 1
 # The repair stage's passes take seconds to two minutes, because only its changed nets and the violations left over
 # are routed again, and its passes 11 to 21 took the router from 162 to 16 violations (avu-eco-10).
 set eco_detail_route_iterations 30
+# The repair stage sizes cells and swaps pins for setup on the extracted routes before its hold repair (eco.tcl).
+set eco_setup_sequence sizeup,swap
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
