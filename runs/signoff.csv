@@ -1,19 +1,19 @@
 name,figure,value
 avu,bench_conflict_frame_cycles,1100
 avu,bench_frame_cycles,588
-avu,cell_area_um2,662947
+avu,cell_area_um2,628263
 avu,core_area_um2,5.21757e+06
 avu,die_area_um2,5.3592e+06
-avu,excepted_endpoints,3494
+avu,excepted_endpoints,3530
 avu,exceptions,20
-avu,hold_slack_ns,0.050879
-avu,max_delays_ns,28.68
+avu,hold_slack_ns,0.034065
+avu,max_delays_ns,78.68
 avu,period_ns,8.68
-avu,power_mw,106.835
-avu,setup_slack_ns,-0.134992
-avu,synth_cells,25103
-avu,timed_endpoints,20359
-avu,wire_length_um,3.68891e+06
+avu,power_mw,107.082
+avu,setup_slack_ns,0.344375
+avu,synth_cells,25030
+avu,timed_endpoints,20508
+avu,wire_length_um,3.26622e+06
 avu_cluster,bench_conflict_frame_cycles,1100
 avu_cluster,bench_frame_cycles,588
 avu_cluster,cell_area_um2,332561
