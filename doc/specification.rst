@@ -312,9 +312,9 @@ The cluster's timing models give each setup and hold arc one value, so they are 
 Timing margins
 --------------
 
-The flow repairs setup after placement to no margin, after the clock tree to 0.25 ns and on global routes to 0.05 ns, and hold to 0.05 ns at every stage. The margin after the tree covers the setup that the top lost from its tree's placement estimate to the extraction of its routed layout (0.205 ns in run ``avu-eco-11``). Global routes read setup about 0.55 ns worse than the extraction, so their margin stays small. Setup repair holds ``scan_en`` and ``test_mode`` at 0, because the shift mode times the test paths at 50 ns, and hold repair leaves them free for the shift paths.
+The flow repairs setup after placement to no margin, after the clock tree to 0.25 ns, on global routes and on the extracted routes to 0.05 ns, and hold to 0.05 ns at every stage. The margin after the tree covers the setup that the top lost from its tree's placement estimate to the extraction of its routed layout (0.205 ns in run ``avu-eco-11``). Global routes read setup worse than the extraction (-0.284 ns against +0.239 ns in ``avu-eco-19``), so their margin stays small, and setup repair on the extracted routes only resizes cells and swaps pins, so that few wires are routed again. Setup repair holds ``scan_en`` and ``test_mode`` at 0, because the shift mode times the test paths at 50 ns, and hold repair leaves them free for the shift paths. Hold on a scan hop is repaired with buffers that drive the capturing register's scan input alone, ahead of the general hold repair, so that no hold buffer delays a register's functional loads.
 
-The flow runs each level at a fixed thread count (cluster 4, top 8). At that count the flow mostly repeats byte for byte, but the cluster's mirroring after its clock tree turned one cell more in some clean runs than in others, and the top's global-route repair then ended between +0.002 ns and -2.29 ns on the same scripts. That spread is larger than any margin the flow sets, and the top reached +0.093 ns setup and +0.040 ns hold at the flow's own extraction and at the sign-off in one run only (``avu-eco-14``, see the run records).
+The flow runs each level at a fixed thread count (cluster 4, top 8). Two clean checkouts of one commit built equal clusters and equal top databases through global route, where the second was stopped, and a clean checkout of the next commit, whose flow differs only in the repair stage, equalled them through detailed routing. So the spread between clean runs of one commit was zero in these runs. Earlier clean runs had differed by one mirrored cell in the cluster, and the top's global-route repair then ended anywhere between +0.002 ns and -2.29 ns. The flow's changes since then (run records, closure of the top) leave the top at +0.344 ns setup and +0.034 ns hold at the sign-off (``avu-eco-19``).
 
 Scan and clock gating
 ---------------------

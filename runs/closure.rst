@@ -30,6 +30,15 @@ These records follow the top from its layout of record ``avu-eco-11`` (SIGNOFF O
    * - ``avu-cts-34`` to ``avu-cts-36``, ``avu-place-9``, ``avu-grt-35`` to ``avu-grt-37``
      - 811c983 in steps, on the inputs of the clean run of b0ad063
      - hold of scan hops at the scan inputs, the port registers' tree, the south bank row's gaps
+   * - ``avu-eco-17``
+     - a53f89a, on ``avu-route-21``
+     - setup by sizing and pin swaps in the repair stage
+   * - ``avu_cluster-route-14``, ``avu-eco-18``; ``avu_cluster-route-15``
+     - clean checkouts of 811c983
+     - two ``make signoff`` runs side by side
+   * - ``avu_cluster-route-16``, ``avu-eco-19``
+     - clean checkout of a53f89a
+     - ``make signoff``, the run of record
 
 Reproducible flow
 -----------------
@@ -199,3 +208,46 @@ The clock slew miss of ``avu-eco-15`` (385 ps at the typical corner on ``u_descr
      - -0.378, -0.146, +0.055 (hold +0.082 slow, +0.051 fast)
 
 The three ran on the cluster views of the clean run of b0ad063 (``avu_cluster-route-12``), ``avu-grt-35`` and ``avu-grt-36`` at 7 threads and ``avu-grt-37`` at 4, so they show the direction of each change and not the figures of a clean run. The port registers' spread is the flow's estimate after the tree, not the sign-off's. Global routing of ``avu-grt-37`` took 6 minutes, against about 45 for the earlier routes. Commit 811c983 holds all three changes.
+
+Setup in the repair stage
+-------------------------
+
+The global-route repair of 811c983 ends at -0.284 ns (input ``sample_in_channel[2]`` through 0.78 ns of port wire to the one-hot select), and the repair stage had no setup step, because a resized cell's nets lose their wires and a reroute through the crowded strip had cost 1.5 ns in ``avu-eco-5``. Commit a53f89a lets the level name the moves that the repair stage may use for setup on the extracted routes, and the top allows sizing and pin swaps only, so that no buffer is added or removed. On the extracted route of the clean run of b0ad063 (``avu-route-21``, -1.608 ns) that step resized 45 cells and swapped 26 pins, and the repair's own estimate read -0.829 ns after it (``avu-eco-17``). That trial was stopped in its detailed routing to free the cores for the clean runs, so its figure after routing was not read.
+
+The clean runs of 811c983 and a53f89a
+-------------------------------------
+
+Two ``make signoff`` runs of 811c983 were started side by side from clean checkouts. Both built clusters equal byte for byte to each other and to ``avu_cluster-route-10`` (final netlist), and top scan, clock tree and global route databases equal to each other; the first global route had no overflow in either, and the repair rounds read -0.403, -0.213, -0.292, -0.284 and -0.284 ns in both. Both were then stopped during the top's detailed routing by one stop command for their common process group, given in error. The first (``avu-eco-18``) was started again with ``make signoff`` in its own build, where every stage up to global route was up to date, so it routed from its stored global route; the second (``avu_cluster-route-15``) was not continued. A third clean checkout, of a53f89a, then ran ``make signoff`` whole (``avu_cluster-route-16``, ``avu-eco-19``). Its cluster, scan, clock tree, global route and routed databases equal those of ``avu-eco-18`` byte for byte. Its repair stage found no setup miss (+0.239 ns on the extracted route, as in ``avu-eco-18``), yet the hold repair that follows chose otherwise, so the two final databases differ by a few buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-eco-18`` (811c983)
+     - ``avu-eco-19`` (a53f89a)
+   * - First global route overflow
+     - 0
+     - 0
+   * - Repair rounds at global route (ns)
+     - -0.403, -0.213, -0.292, -0.284, -0.284
+     - the same
+   * - Detailed routing violations by pass
+     - 26,626, 13,432, 13,211, 982, 175, 142, 72, 19, 19, 1, 0
+     - the same
+   * - Extracted, before the repair stage: setup, hold slow, hold fast (ns)
+     - +0.239, +0.122, +0.027
+     - the same
+   * - Extracted, after the repair stage
+     - +0.228, +0.145, +0.037
+     - +0.239, +0.139, +0.034
+   * - Sign-off setup, hold (ns)
+     - +0.344, +0.037
+     - +0.344, +0.034
+   * - Sign-off port skew on ``clk_core``, clock slew (typical)
+     - 0.294 ns, 95.7 ps
+     - 0.292 ns, 95.7 ps
+   * - Sign-off verdict of the ``make signoff`` run
+     - FAIL: only the four pending rows under which nothing failed any more, and the record
+     - the same
+
+Both sign-off runs inside ``make signoff`` failed only because ``signoff/pending`` still listed the top's slack, electrical, clocks and antenna misses of ``avu-eco-15`` (the tool fails a row under which nothing fails) and ``runs/signoff.csv`` still held the figures of ``avu-eco-11``. With those rows removed (c7c451f, 3c9d8eb), ``signoff run signoff/avu.toml --record`` on the build of ``avu-eco-19`` ended in SIGNOFF PASS with 30 checks passed and wrote the figures that c984977 commits. The cluster signed off in each run (SIGNOFF PASS, 29 checks passed).
