@@ -129,7 +129,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R8, S5
      - Values and results match
    * - ``corners``
-     - Ignored operation bits set, a buffer that wraps at word 4095, buffers of 64, 32 and 2 words, a pointer written odd, pointers written two steps before they wrap, a FRAME with no slot (every sample of the period missing), FRAMEs with one and two active slots and 1 to 64 taps, a replacing self-MIX, a CLEAR of each single slot after a FRAME that fills all eight, each followed by an EMIT of all slots, FENCE with ``STATUS.idle``, a FENCE that waits for results held by ``sample_out_ready``, and 32 EMITs behind held results that fill the queue.
+     - Ignored operation bits set, a buffer that wraps at word 4095, buffers of 64, 32 and 2 words, a pointer written odd, pointers written two steps before they wrap, a FRAME with no slot (every sample of the period missing), FRAMEs with one and two active slots and 1 to 64 taps, a replacing self-MIX, a CLEAR of each single slot after a FRAME that fills all eight, each followed by an EMIT of all slots, FENCE with ``STATUS.idle``, a FENCE that waits for results held by ``sample_out_ready``, and 32 EMITs behind held results that fill the queue. Last, every pair is given a buffer of 512 words with its pointer written to 508, and in the next period, at pointer 510, only the even channels are sent. Every pointer bit of every pair is then 1 while a sample is written and while a missing sample is copied.
      - S3
      - Results and values match, ``FENCE_COUNT`` stays at 3 while results are held, ``STATUS`` shows a full queue (``queue_level`` 8)
 

@@ -1092,6 +1092,28 @@ def case_corners():
     case.wait_results()
     case.read(REG_STATUS, 0x00000001)
     case.wait_regs()
+
+    # buffers of 512 words with every pointer at 508, then 510. Each base lies 510 words below word 64 of the
+    # pair's reset placement, so the samples and taps of both periods stay in the pair's own bank.
+    for pair in range(PAIRS):
+        case.write(REG_DESC_CFG + pair, (255 << 16) | ((128 * pair + 64 - 510) % 4096))
+        case.write(REG_DESC_PTR + pair, 508)
+    for pair in range(PAIRS):
+        case.read(REG_DESC_PTR + pair)
+    case.wait_regs()
+    case.samples(audio_block(generator, 11))
+    case.wait_samples()
+    case.op(full_frame(taps=8))
+    case.emit(0xFF)
+    case.wait_closed()
+
+    # only the even channels at pointer 510, so every odd channel is copied at it
+    values = audio_block(generator, 12)
+    case.samples(values, order=range(0, CHANNELS, 2))
+    case.wait_samples()
+    case.op(full_frame(taps=8))
+    case.emit(0xFF)
+    case.wait_results()
     return case
 
 
