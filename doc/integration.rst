@@ -368,5 +368,5 @@ Known limits
 - The top's abstract, written from the final database of ``avu-eco-19`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.
 - The sign-off's DRC does not check metal density at either level.
 - The SRAMs have no test access from the AVU's pins (see Test), and no capture mode or test pattern exists.
-- Three control mutants survive the bench, the operand and coefficient valid resets of the lane and the full flag of the sample write buffer. None can be reached from the top's ports with legal inputs. The top's draw on ``avu-eco-19`` also leaves one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132), which has neither a bench case nor a proof.
+- Three control mutants survive the bench, the operand and coefficient valid resets of the lane and the full flag of the sample write buffer. None can be reached from the top's ports with legal inputs. The top's draw on ``avu-eco-19`` also left one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132). The ``corners`` case now runs every descriptor pair at pointers 508 and 510 and catches it (30 of 30 in the mutant check of the commit that extends the case, not yet in a whole sign-off run).
 - In the sign-off's comparison of the top's final netlist with the RTL on ``avu-eco-19``, the next state of ``u_sequencer.round_remaining[0]`` is not proved. It rests on 64 random runs of 20,000 cycles, which found no difference.

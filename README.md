@@ -19,7 +19,7 @@ Of the project's own checks on `avu-eco-19`, all pass except the per-layer anten
 | Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | `avu-eco-19`, a53f89a |
 | Bench runs on RTL | all pass | 16 of 16 bench items | `avu-eco-19` |
 | Coverage, in CI | 90% lines and branches | top 99.3% and 97.6%, cluster 100% and 100% | `avu-eco-19`, `avu_cluster-route-16` |
-| Mutants (all, control) | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20; the three survivors of earlier draws proved unreachable | `avu-eco-19`, `tests/formal/mutants/run.sh` |
+| Mutants (all, control) | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20 in the run of record, 30 of 30 and 19 of 20 once the `corners` case sets every pointer bit (a73dc46, `signoff run --only design,bench,coverage,mutants`); cluster 30 of 30 and 18 of 20; the three control survivors proved unreachable | `avu-eco-19`, a73dc46, `tests/formal/mutants/run.sh` |
 | Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-16`, `avu-eco-19` |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-16` |
 | Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-16` |
