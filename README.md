@@ -52,7 +52,10 @@ Closed: the specification, interface and integration notes (`doc/`), the review 
 Open:
 - The per-layer antenna check (`make antenna-strict-avu`) finds 2 gates at a cumulative ratio of 204.5 against 200, both inputs of bank 0, reached over Metal4 to TopMetal1. The top places no diode beside its banks' inputs, as the cluster does beside its SRAMs'; that is the next change. Earlier attempts: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), and the cluster's own diodes at its input gates and SRAM inputs (2 gates left here). The sign-off's own antenna check passes.
 - The clean runs repeat each other byte for byte through detailed routing, but a repair stage that runs one more command (the setup step of a53f89a, which found nothing to repair) placed its hold buffers differently, so the final databases of 811c983 and a53f89a differ by a few cells (hold +0.037 against +0.034 ns).
-- Release 1.0: see below.
+
+## Release 1.0
+
+Release 1.0 is the layout of `avu_cluster-route-16` and `avu-eco-19`, built by `make signoff` from a clean checkout of commit a53f89a. Both levels are signed off: `signoff run --release` ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and for `avu` (31 checks passed, the lock compared) on that build, from a checkout of commit c984977, which adds only the pending list and the figures of record to a53f89a. The commits after it change the documents, the records and one bench case (`corners`, which now also catches the select-pointer mutant), and no file that the layout is built from. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open with 2 gates at 204.5 against 200 (see above). `make handoff` builds the hand-off views of both levels from that build, and the git tag `v1.0` marks the release commit.
 
 ## Tools
 
