@@ -363,6 +363,7 @@ The SRAMs take 34% of the total. Their figures rest on the kit's Liberty of ``RM
 Known limits
 ------------
 
+- The cluster's Liberty views are pessimistic on the paths between the top's registers and the clusters' pins. Against flat timing they give up to 0.519 ns less setup slack (``func``, slow corner, into a coefficient SRAM's enable) and 0.134 ns less hold slack, beyond the model check's bound of 0.05 ns (``make check-models`` on ``avu-eco-19``). At the ports and between the top's own registers the views and flat timing agree to 0.020 ns.
 - Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 2 gates over the rule of 200 in ``avu-eco-19``, both at inputs of bank 0. Their cumulative ratio reaches 204.5 on Metal4 and stays there through TopMetal1. The top places no diode beside its banks' inputs. The sign-off's antenna check passes.
 - The sign-off's antenna check of the top leaves out the nets that end at the clusters' inputs, because the cluster's abstract gives no gate area for its pins.
 - The top's abstract, written from the final database of ``avu-eco-19`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.

@@ -251,3 +251,19 @@ Two ``make signoff`` runs of 811c983 were started side by side from clean checko
      - the same
 
 Both sign-off runs inside ``make signoff`` failed only because ``signoff/pending`` still listed the top's slack, electrical, clocks and antenna misses of ``avu-eco-15`` (the tool fails a row under which nothing fails) and ``runs/signoff.csv`` still held the figures of ``avu-eco-11``. With those rows removed (c7c451f, 3c9d8eb), ``signoff run signoff/avu.toml --record`` on the build of ``avu-eco-19`` ended in SIGNOFF PASS with 30 checks passed and wrote the figures that c984977 commits. The cluster signed off in each run (SIGNOFF PASS, 29 checks passed).
+
+Release runs
+------------
+
+From a checkout of commit c984977 on the build of ``avu-eco-19``, ``signoff run --release`` ended in SIGNOFF PASS for both levels: ``avu_cluster`` with 30 checks passed and ``avu`` with 31, the lock and the record compared in both. The per-layer antenna check of the top, which the sign-off does not make, still fails there (2 gates at 204.5, both inputs of bank 0). The draw of mutants in these runs left one survivor at the top, ``rtl/avu_sample_in.sv`` line 132 (the select pointer stuck at 0), since no case set the high pointer bits while samples were written. Commit a73dc46 extends the ``corners`` case with two periods at pointers 508 and 510 in every pair, and ``signoff run --only design,bench,coverage,mutants`` then caught 30 of 30 (19 of 20 in control, the survivor being the sample write buffer's full flag that the proofs cover). A whole sign-off run with that case was not made.
+
+Hand-off views and the model check
+----------------------------------
+
+``make handoff`` on the build of ``avu-eco-19`` built the views of both levels (both abstracts pass their check) and then failed ``check-models``. Its model session read the final SPEF at nominal values at every corner, while the sign-off and flat timing scale the capacitance by 1.12 (slow) and 0.88 (fast), so the top's own paths read 0.336 ns better than flat timing at the slow corner and 0.137 ns worse at the fast one. Commit 06b6c64 scales them. Run again by hand with that script on the same build, the ports, top and all groups agree with flat timing to 0.020 ns in both modes at every corner, and only the paths between the top's registers and the clusters' pins miss the bound of 0.05 ns, with the views on the pessimistic side in every row::
+
+    func   slow   setup  clusters      2.275     2.794    -0.519  FAIL   sram
+    func   typ    setup  clusters      4.849     5.138    -0.289  FAIL   sram
+    shift  slow   hold   clusters      0.462     0.596    -0.134  FAIL
+
+The whole ``make handoff`` has not been run with the corrected script.

@@ -47,15 +47,16 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS with a passing sign-off from one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels (`make handoff`), and proofs for the three surviving mutants. The top's closure took four changes of its flow beyond the earlier ones (runs/closure.rst): hold on scan hops is repaired at the capturing register's scan input, so that no hold buffer stands in front of functional loads; the table beat gate and the sample output's port gate sit higher in the tree and the register tree waits one buffer, which balances the port registers; the gaps inside the south bank row are kept free of placed logic; and the repair stage may size cells for setup.
+Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS with a passing sign-off from one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels (`make handoff`, whose model check is open), and proofs for the three surviving mutants. The top's closure took four changes of its flow beyond the earlier ones (runs/closure.rst): hold on scan hops is repaired at the capturing register's scan input, so that no hold buffer stands in front of functional loads; the table beat gate and the sample output's port gate sit higher in the tree and the register tree waits one buffer, which balances the port registers; the gaps inside the south bank row are kept free of placed logic; and the repair stage may size cells for setup.
 
 Open:
 - The per-layer antenna check (`make antenna-strict-avu`) finds 2 gates at a cumulative ratio of 204.5 against 200, both inputs of bank 0, reached over Metal4 to TopMetal1. The top places no diode beside its banks' inputs, as the cluster does beside its SRAMs'; that is the next change. Earlier attempts: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), and the cluster's own diodes at its input gates and SRAM inputs (2 gates left here). The sign-off's own antenna check passes.
+- `make check-models` fails its bound of 0.05 ns between the top timed with the cluster's Liberty views and flat timing, on the paths between the top's registers and the clusters' pins only: there the views give up to 0.519 ns less setup slack (func, slow, into a coefficient SRAM's enable) and up to 0.134 ns less hold slack (shift, slow) than flat timing, so they are pessimistic and never overstate slack. The views are written for the slowest input transitions that the top may give the cluster's pins, which is the likely cause and was not traced further. Paths at the ports and between the top's own registers agree to 0.020 ns at every mode and corner, once the model session scales the capacitance by corner as flat timing does (06b6c64; `make handoff` on the build of `avu-eco-19`, with that script run by hand on the same build).
 - The clean runs repeat each other byte for byte through detailed routing, but a repair stage that runs one more command (the setup step of a53f89a, which found nothing to repair) placed its hold buffers differently, so the final databases of 811c983 and a53f89a differ by a few cells (hold +0.037 against +0.034 ns).
 
 ## Release 1.0
 
-Release 1.0 is the layout of `avu_cluster-route-16` and `avu-eco-19`, built by `make signoff` from a clean checkout of commit a53f89a. Both levels are signed off: `signoff run --release` ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and for `avu` (31 checks passed, the lock compared) on that build, from a checkout of commit c984977, which adds only the pending list and the figures of record to a53f89a. The commits after it change the documents, the records and one bench case (`corners`, which now also catches the select-pointer mutant), and no file that the layout is built from. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open with 2 gates at 204.5 against 200 (see above). `make handoff` builds the hand-off views of both levels from that build, and the git tag `v1.0` marks the release commit.
+Release 1.0 is the layout of `avu_cluster-route-16` and `avu-eco-19`, built by `make signoff` from a clean checkout of commit a53f89a. Both levels are signed off: `signoff run --release` ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and for `avu` (31 checks passed, the lock compared) on that build, from a checkout of commit c984977, which adds only the pending list and the figures of record to a53f89a. The commits after it change the documents, the records and one bench case (`corners`, which now also catches the select-pointer mutant), and no file that the layout is built from. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open with 2 gates at 204.5 against 200 (see above). `make handoff` builds the hand-off views of both levels from that build, and its model check stays open on the paths into the clusters (see above). The git tag `v1.0` marks the release commit.
 
 ## Tools
 
