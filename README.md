@@ -33,13 +33,13 @@ Of the project's own checks on `avu-eco-19`, all pass except the per-layer anten
 | Top setup and hold, extracted, all corners, both modes | no negative slack | +0.344 ns (func, slow), +0.034 ns (fast) | `avu-eco-19` |
 | Top port skew on `clk_core` | at most 0.5 ns | 0.292 ns, none of 526 port registers over | `avu-eco-19` |
 | Top clock slew | at most 150 ps (typical) | 95.7 ps | `avu-eco-19` |
-| Top SRAM data outputs | within the SRAM's 64 fF | 7.49 fF at most over all 256 | `avu-eco-18`, `make bank-outputs-avu` |
-| Flat timing across both levels | no negative slack | passes at every mode and corner: setup +0.344 ns, hold +0.037 ns at worst | `avu-eco-18`, `make flat-timing` |
+| Top SRAM data outputs | within the SRAM's 64 fF | 7.49 fF at most over all 256 | `avu-eco-19`, `make bank-outputs-avu` |
+| Flat timing across both levels | no negative slack | passes at every mode and corner: setup +0.344 ns, hold +0.034 ns at worst | `avu-eco-19`, `make flat-timing` |
 | Top antennas, sign-off | none over the rule | none | `avu-eco-19` |
-| Top antenna ratios on each layer's own connectivity | within the rule (200) | 2 gates over, worst 204.5, at bank 0's inputs (open) | `avu-eco-18`, `make antenna-strict-avu` |
+| Top antenna ratios on each layer's own connectivity | within the rule (200) | 2 gates over, worst 204.5, at bank 0's inputs (open) | `avu-eco-19`, `make antenna-strict-avu` |
 | Top static IR drop | at most 1.5% | 0.17% on VDD and VSS | `avu-eco-19` |
 | Top DRC and LVS | clean, clean | clean, clean | `avu-eco-19` |
-| Top strap and via currents | within the technology LEF's DC limits | 13.8% of the limit at most | `avu-eco-18`, `make em-avu` |
+| Top strap and via currents | within the technology LEF's DC limits | 13.7% of the limit at most | `avu-eco-19`, `make em-avu` |
 | Top scan shift, TopMetal2 spacing | all chains, no miss | 8 chains pass, TM2 passes | `avu-eco-19` |
 | Top power, typical corner, workload, with the four clusters | reported | 107.1 mW; the SRAMs' share was 36.1 mW in the split taken on `avu-eco-11` | `avu-eco-19` |
 
