@@ -34,6 +34,37 @@ foreach cluster [$block getInsts] {
 }
 utl::report "placed $diodes diodes at cluster pins and the gates they drive"
 
+# The per-layer antenna check found 2 gates of bank 0 at a cumulative ratio of 204.5 on avu-eco-19, behind A_DIN[19],
+# a net that runs to three banks and carries a Metal3 ratio of 134 before a diode joins it. The SRAM's LEF has no
+# antenna values, so neither the router nor check_antennas sees those gates. Every bank input on a net with a
+# logic driver therefore gets a diode beside its pin, as the cluster does at its SRAMs. Pins held by a tie cell are
+# left out (their nets end at the bank), and so is the clock pin, since the tree is built by now.
+set bank_diodes 0
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $bank_master} continue
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            flow_fail "bank pin [$bank getName]/[[$iterm getMTerm] getName] has no shape"
+        }
+        set inst [odb::dbInst_create $block $diode bank_antenna_$bank_diodes]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        incr bank_diodes
+    }
+}
+utl::report "placed $bank_diodes diodes beside bank inputs"
+
 # clock drivers over the fanout limit
 flow_split_clock_drivers 8
 flow_supplies
