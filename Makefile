@@ -158,25 +158,36 @@ $(BUILD)/%/cells_synth.rpt: $(BUILD)/%/1_synth.v flow/check_cells.tcl $(APPROVED
 $(BUILD)/%/cells_place.rpt: $(BUILD)/%/4_place.odb flow/check_cells.tcl $(APPROVED)
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=place $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_place.log
 
+# sign-off modes
+MODE_SDCS_avu_cluster := constraints/avu_cluster_func.sdc constraints/avu_cluster_shift.sdc
+MODE_SDCS_avu := constraints/avu_func.sdc constraints/avu_shift.sdc
+
 # timing models are written one corner to a session, because a session with several gives every view the slow clock-to-output
+# The cluster has views for each mode, since the shift mode's case analysis removes checks inside it. The flow and
+# the sign-off read the func views, which keep every check; avu_cluster_shift_CORNER.lib are the shift mode's. The
+# top's views are the func mode's.
+VIEW_SDCS_avu_cluster := $(MODE_SDCS_avu_cluster)
+VIEW_SDCS_avu := constraints/avu_func.sdc
 # The cluster's abstract blocks each layer it uses over its whole outline. The top's keeps its own shapes, so that
 # the SoC sees its keep-out open.
 VIEW_STAGE ?= 6_final
 ABSTRACT_OPTIONS_avu_cluster := -bloat_occupied_layers
 ABSTRACT_OPTIONS_avu :=
 define view_rule
-$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) flow/$1/settings.tcl $(SDC_$1) $(DONT_USE) \
-		$(LEVEL_INPUTS_$1)
-	for corner in slow typ fast; do \
-		$(call level_env,$1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) ABSTRACT_OPTIONS="$(ABSTRACT_OPTIONS_$1)" \
-			$(openroad) flow/views.tcl 2>&1 | tee $(BUILD)/$1/views_$$$$corner.log; \
+$(BUILD)/$1/views/$1.lef: $(BUILD)/$1/$(VIEW_STAGE).odb flow/views.tcl $(common_scripts) flow/$1/settings.tcl $(VIEW_SDCS_$1) \
+		$(DONT_USE) $(LEVEL_INPUTS_$1)
+	for sdc in $(VIEW_SDCS_$1); do \
+		mode=$$$$(basename $$$$sdc .sdc); mode=$$$${mode##*_}; \
+		for corner in slow typ fast; do \
+			$(call level_env,$1) SDC=$$$$sdc VIEW_MODE=$$$$mode CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) \
+				ABSTRACT_OPTIONS="$(ABSTRACT_OPTIONS_$1)" \
+				$(openroad) flow/views.tcl 2>&1 | tee $(BUILD)/$1/views_$$$${mode}_$$$$corner.log; \
+		done; \
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
 
 # sign-off modes, each timed in a session of its own from the final database
-MODE_SDCS_avu_cluster := constraints/avu_cluster_func.sdc constraints/avu_cluster_shift.sdc
-MODE_SDCS_avu := constraints/avu_func.sdc constraints/avu_shift.sdc
 .PHONY: timing-%
 timing-%: $(BUILD)/%/6_final.odb flow/report_timing.tcl $(common_scripts) $$(MODE_SDCS_$$*)
 	for sdc in $(MODE_SDCS_$*); do \
@@ -272,6 +283,7 @@ handoff-views-%: $$(HANDOFF_BEFORE_$$*) $(BUILD)/%/6_final.gds $(BUILD)/%/6_fina
 	grep -qx 'non-approved instances: 0' $(BUILD)/$*/cells_final.rpt
 	cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
 	cp $(BUILD)/$*/views/$*.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/views/$*_$(corner).lib) $(HANDOFF)/$*/
+	$(if $(filter %_shift.sdc,$(VIEW_SDCS_$*)),cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/views/$*_shift_$(corner).lib) $(HANDOFF)/$*/)
 	cp $(BUILD)/$*/1_synth.v $(HANDOFF)/$*/$*_synth.v
 	cp $(BUILD)/$*/4_scan.v $(HANDOFF)/$*/$*_scan.v
 	cp $(BUILD)/$*/6_final.v $(HANDOFF)/$*/$*.v
@@ -281,8 +293,8 @@ handoff-views-%: $$(HANDOFF_BEFORE_$$*) $(BUILD)/%/6_final.gds $(BUILD)/%/6_fina
 	cp $(APPROVED) $(DONT_USE) $(HANDOFF)/$*/
 	cp $(BUILD)/$*/cells_final.rpt $(HANDOFF)/$*/$*_cells.rpt
 
-# The top timed with the cluster's Liberty views, one session for each mode and corner as the sign-off does, against
-# flat timing. Flat timing fails on its own negative slack, and its path groups are compared all the same.
+# The top timed with the cluster's Liberty views of each mode, one session for each mode and corner as the sign-off
+# does, against flat timing. Flat timing fails on its own negative slack, and its path groups are compared all the same.
 MODEL_CHECK_CORNERS := slow typ fast
 MODEL_CHECK_INPUTS := $(BUILD)/avu/6_final.v $(BUILD)/avu_cluster/6_final.v \
 	$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/avu/6_final_$(corner).spef)
@@ -291,8 +303,12 @@ check-models: handoff-views-avu $(BUILD)/avu/6_final.odb $(MODEL_CHECK_INPUTS) $
 	rm -f $(BUILD)/avu/handoff_timing_*.paths
 	for sdc in $(MODE_SDCS_avu); do \
 		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+		views=$(CLUSTER_VIEWS)/avu_cluster$$([ $$mode = func ] || echo _$$mode); \
 		for corner in $(MODEL_CHECK_CORNERS); do \
 			$(call level_env,avu) SDC=$$sdc TIMING_MODE=$$mode CORNER=$$corner CLUSTER_CELL=avu_cluster \
+				MACRO_LIBS_SLOW="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_SLOW_avu)) $${views}_slow_1p08V_125C.lib" \
+				MACRO_LIBS_TYP="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_TYP_avu)) $${views}_typ_1p20V_25C.lib" \
+				MACRO_LIBS_FAST="$(filter-out $(CLUSTER_VIEWS)/%,$(MACRO_LIBS_FAST_avu)) $${views}_fast_1p32V_m40C.lib" \
 				$(openroad) flow/handoff_timing.tcl 2>&1 | tee $(BUILD)/avu/handoff_timing_$${mode}_$$corner.log; \
 		done; \
 	done

@@ -139,7 +139,7 @@ foreach mode $modes {
 # report
 set channel [open $report w]
 puts $channel "Top avu timed with the avu_cluster Liberty views (model) and flat (flat), worst slack in ns, bound $bound ns"
-puts $channel "Groups: ports (from an input or to an output), clusters (between registers across a cluster's pins),"
+puts $channel "Groups: ports (from an input or to an output), clusters (through a cluster's pins),"
 puts $channel "top (between the top's registers and macros), all (the three together). Paths inside one cluster are left out."
 puts $channel "sram: a worst path starts or ends at an SRAM, so its figure rests on the SRAM's own Liberty.\n"
 puts $channel [format "%-6s %-6s %-6s %-9s %9s %9s %9s  %-6s %s" mode corner check group model flat model-flat result note]

@@ -31,17 +31,15 @@ proc write_path_groups {file cluster_cell} {
         error "no $cluster_cell instance"
     }
     set top_cells [get_cells -quiet -filter "ref_name != $cluster_cell" *]
-    set registers [all_registers]
 
-    # a Liberty view holds no register, so the cluster itself starts and ends paths there
-    if {![get_property [lindex $clusters 0] is_hierarchical]} {
-        lappend registers {*}$clusters
-    }
-
-    # Paths inside one cluster are in no group, because its Liberty view does not hold them.
+    # Paths inside one cluster are in no group, because its Liberty view does not hold them. The paths across a
+    # cluster's pins are taken whatever they end at: in flat timing a path into a cluster can end at a clock gate's
+    # enable, which all_registers leaves out, and the view counts that check into the pin's setup arc. With -to the
+    # registers, flat timing missed the worst path into cluster 3 on avu-eco-19 (+2.413 ns at a clock gate against
+    # +2.794 ns at an SRAM).
     set groups [list \
         ports [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] \
-        clusters [list [list -from $registers -through [get_pins -of_objects $clusters] -to $registers]] \
+        clusters [list [list -through [get_pins -of_objects $clusters]]] \
         top [list [list -from $top_cells -to $top_cells]] \
         all [list {}]]
 

@@ -3,6 +3,9 @@ source $flow_dir/$level/settings.tcl
 
 set stage $::env(VIEW_STAGE)
 set corner $::env(CORNER)
+# the func views keep their plain names, since the flow and the sign-off read them
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set mode_suffix [expr {$mode eq "func" ? "" : "_$mode"}]
 read_db $level_dir/$stage.odb
 set stage_number [lindex [split $stage _] 0]
 
@@ -48,7 +51,7 @@ flow_rc
 if {$stage in {5_route 6_final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef $level_dir/views_$corner.spef
+    set spef $level_dir/views${mode_suffix}_$corner.spef
     write_spef $spef
     set scale 1.0
     if {[info exists corner_capacitance_scale] && [dict exists $corner_capacitance_scale $corner]} {
@@ -60,12 +63,16 @@ if {$stage in {5_route 6_final}} {
     if {[regsub {\*C_UNIT 1 PF} $extracted "*C_UNIT $scale PF" scaled] != 1} {
         flow_fail "no capacitance unit of 1 PF in $spef"
     }
-    set scaled_spef $level_dir/views_${corner}_scaled.spef
+    set scaled_spef $level_dir/views${mode_suffix}_${corner}_scaled.spef
     set channel [open $scaled_spef w]
     puts -nonewline $channel $scaled
     close $channel
     read_spef $scaled_spef
     file delete $scaled_spef
+    # flat timing reads the func views' extraction, and the other modes' is the same
+    if {$mode ne "func"} {
+        file delete $spef
+    }
 } elseif {$stage_number >= 5} {
     estimate_parasitics -global_routing
 } else {
@@ -75,13 +82,16 @@ if {$stage in {5_route 6_final}} {
 set views_dir $level_dir/views
 file mkdir $views_dir
 set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set model $views_dir/${level}_$corner_name.lib
-write_timing_model -library_name ${level}_$corner_name -cell_name $level $model
+set model $views_dir/${level}${mode_suffix}_$corner_name.lib
+write_timing_model -library_name ${level}${mode_suffix}_$corner_name -cell_name $level $model
 
-# setup and hold arcs with the derates
+# setup and hold arcs with the derates, as tables over the data pin's transition
 # write_timing_model leaves the derates out of every arc, and the top derates cell delays only, which covers the
 # clock-to-output arcs but not the checks. Each input's checks are timed again from an input delay of 0, as the
-# model counts them, once with the derates to write and once without to compare with the model's own values.
+# model counts them, once without the derates to compare with the model's own values, and with the derates at each
+# transition of view_check_transitions to write. write_timing_model gives single values at one transition, and
+# with the slowest transition that the top may give, the top timed with the views read the setup into a cluster
+# 0.166 ns worse than flat timing on avu-eco-19 (lane_command[31], 0.222 ns at the pin against 0.8 in the view).
 proc check_margins {} {
     set margins {}
     foreach clock [all_clocks] {
@@ -112,7 +122,21 @@ proc check_margins {} {
     }
     return $margins
 }
-set derated [check_margins]
+# A level that gives no transitions keeps its driving cells and single values.
+set tables [info exists view_check_transitions]
+set derated {}
+if {$tables} {
+    set check_transitions [dict get $view_check_transitions $corner]
+    foreach transition $check_transitions {
+        set_input_transition $transition $data_inputs
+        dict set derated $transition [check_margins]
+    }
+    set_input_transition -max [dict get $view_input_transition $corner] $data_inputs
+    set_input_transition -min 0.0 $data_inputs
+} else {
+    set check_transitions {driven}
+    dict set derated driven [check_margins]
+}
 unset_timing_derate
 set underated [check_margins]
 
@@ -122,25 +146,57 @@ close $channel
 set misses {}
 set written {}
 set patched {}
+set template_written [expr {!$tables}]
+set check_template avu_check_transition
+if {$tables} {
+    set index [join [lmap transition $check_transitions { format %.5f $transition }] {, }]
+}
 foreach line $lines {
+    if {!$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+        lappend patched "${indent}lu_table_template($check_template) \{"
+        lappend patched "$indent  variable_1 : constrained_pin_transition;"
+        lappend patched "$indent  index_1(\"$index\");"
+        lappend patched "$indent\}"
+        set template_written 1
+    }
     if {[regexp {^\s*pin\("([^"]*)"\)} $line -> pin]} {
         set related ""
         set type ""
     } elseif {[regexp {^\s*related_pin : "([^"]*)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    } elseif {[regexp {^(\s*(rise|fall)_constraint)\(scalar\)(.*)$} $line -> head edge tail]
+              && [regexp {^(setup|hold)_} $type]} {
+        if {$tables} {
+            set line "$head\($check_template\)$tail"
+        }
     } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-    } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head value tail] && [regexp {^(setup|hold)_} $type]} {
+        if {[regexp {^(setup|hold)_} $type]} {
+            flow_fail "$model gives $pin a $type arc that is not a single value: $line"
+        }
+    } elseif {[regexp {^(\s*)values\("([^"]*)"\);(.*)$} $line -> indent value tail] && [regexp {^(setup|hold)_} $type]} {
         set key [list $pin $related $type $edge]
         dict set written $key 1
-        if {![dict exists $underated $key] || ![dict exists $derated $key]} {
+        set values {}
+        foreach transition $check_transitions {
+            if {[dict exists $derated $transition $key]} {
+                lappend values [format %.5f [dict get $derated $transition $key]]
+            }
+        }
+        if {![dict exists $underated $key] || [llength $values] != [llength $check_transitions]} {
             lappend misses "[join $key] no path"
         } elseif {abs([dict get $underated $key] - $value) > 0.001} {
             lappend misses [format "%s model %.4f, timed %.4f" [join $key] $value [dict get $underated $key]]
+        } elseif {$tables} {
+            lappend patched "${indent}index_1(\"$index\");"
+            set line "${indent}values(\"[join $values {, }]\");$tail"
         } else {
-            set line [format "%s%.5f%s" $head [dict get $derated $key] $tail]
+            set line "${indent}values(\"[lindex $values 0]\");$tail"
         }
     }
     lappend patched $line
+}
+if {!$template_written} {
+    flow_fail "$model has no lu_table_template ahead of its cells"
 }
 dict for {key margin} $underated {
     if {![dict exists $written $key]} {
@@ -153,11 +209,11 @@ if {[llength $misses]} {
 set channel [open $model w]
 puts -nonewline $channel [join $patched \n]
 close $channel
-utl::report "derated [dict size $written] setup and hold arcs of $model"
+utl::report "derated [dict size $written] setup and hold arcs of $model[expr {$tables ? " at transitions $check_transitions ns" : ""}]"
 
 # A keep-out's obstructions only hold the level's own cells and wires out of it. They are left out of the abstract,
 # so that the SoC sees the keep-out free on the layers that it blocks.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     set block [ord::get_db_block]
     set keepouts {}
     foreach blockage [$block getBlockages] {

@@ -59,7 +59,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # views
 # the sign-off extraction scales the capacitance by corner
 set corner_capacitance_scale {slow 1.12 fast 0.88}
-# The timing model's setup and hold arcs are single values, so they are written at the slowest transition that the
-# top may give the data pins (avu-eco-11: 0.76, 0.44 and 0.26 ns) and at the clock pin's (0.128, 0.081, 0.054 ns).
+# write_timing_model gives the setup and hold arcs single values. It is run at the slowest transition that the top
+# may give the data pins (avu-eco-11: 0.76, 0.44 and 0.26 ns) and at the clock pin's (0.128, 0.081, 0.054 ns), and
+# its values are compared there with the level's own timing. The arcs are then written as tables over the data
+# pin's transition, from the fastest to that slowest one, so that the top reads each check at its own transition.
 set view_input_transition {slow 0.8 typ 0.5 fast 0.3}
 set view_clock_transition {slow 0.13 typ 0.08 fast 0.05}
+set view_check_transitions {slow {0.02 0.1 0.2 0.4 0.8} typ {0.02 0.06 0.12 0.25 0.5} fast {0.02 0.04 0.08 0.15 0.3}}
