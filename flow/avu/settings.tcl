@@ -188,11 +188,13 @@ set antenna_margin 30
 
 # detailed routing
 # The passes are bounded so that the top reaches a routed database and a GDS with whatever violations remain,
-# which the router's report then lists. Antennas that the router leaves wait for the repair stage, which runs one
-# round after its own routing, because each round starts the router's convergence again.
+# which the router's report then lists. Antennas that the router leaves wait for the repair stage, which repairs
+# them after its own routing, because each round starts the router's convergence again. A round ends the loop
+# once check_antennas finds nothing. In avu-eco-20 the one round allowed then placed 12 diodes and routed 40 nets
+# again, which left net14453 at a ratio of 336 on Metal3, so up to three rounds are run.
 set detail_route_iterations 10
 set detail_route_antenna_rounds 0
-set eco_antenna_rounds 1
+set eco_antenna_rounds 3
 # The repair stage's passes take seconds to two minutes, because only its changed nets and the violations left over
 # are routed again, and its passes 11 to 21 took the router from 162 to 16 violations (avu-eco-10).
 set eco_detail_route_iterations 30
