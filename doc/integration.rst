@@ -17,8 +17,10 @@ Hand-off views
      - ``LEVEL.gds``
    * - Abstract
      - ``LEVEL.lef``
-   * - Timing models
+   * - Timing models, mode ``func``
      - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
+   * - Timing models, mode ``shift`` (cluster only)
+     - ``avu_cluster_shift_slow_1p08V_125C.lib``, ``avu_cluster_shift_typ_1p20V_25C.lib``, ``avu_cluster_shift_fast_1p32V_m40C.lib``
    * - Synthesized netlist
      - ``LEVEL_synth.v``
    * - Netlist with the scan chains stitched
@@ -40,9 +42,9 @@ Hand-off views
 
 The cluster's abstract blocks every layer that it uses over its whole outline. The top's abstract keeps the bloated shapes of its own wiring, so that the keep-out in the north-east corner is free of obstructions on every layer below TopMetal2, and the process monitor can be placed there. The target fails if an abstract misses a pin of the layout, differs in size from the die or has an obstruction in a keep-out.
 
-The timing models are written by OpenROAD from the final database with extracted parasitics, one session for each corner, because a session with several corners gives every model the slow clock-to-output. The top's models contain the clusters through the cluster's own models. The platform has one extraction model, so the three parasitics files hold the same nominal values. The models read them with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off's extraction does. The constraints are those of the sign-off, with three differences. The driving cells are left off the clock pins, and off the cluster's data pins, because the model writer adds a driving cell's delay to every arc while the timer of the next level times its own driver into the pin. The cluster's data and clock pins take instead the transitions given in the specification (Cluster port budgets). The model writer leaves the derates out, and the next level derates only cell delays, so the setup and hold arcs of every input are timed again with the 5% derates and written over the model's own values, after the same timing without derates has reproduced those values to 1 ps. They take the port budgets from the mean clock arrival at the level's registers with the procedures of the installed sign-off, which a timer must load to read them. The cell-usage report gives the count and area of each master and the number of non-approved instances, which must be zero, or the target fails. The approved list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time.
+The timing models are written by OpenROAD from the final database with extracted parasitics, one session for each corner, because a session with several corners gives every model the slow clock-to-output. The top's models contain the clusters through the cluster's own models. The platform has one extraction model, so the three parasitics files hold the same nominal values. The models read them with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off's extraction does. The constraints are those of the sign-off, with three differences. The driving cells are left off the clock pins, and off the cluster's data pins, because the model writer adds a driving cell's delay to every arc while the timer of the next level times its own driver into the pin. The cluster's data and clock pins take instead the transitions given in the specification (Cluster port budgets). The model writer leaves the derates out, and the next level derates only cell delays, so the setup and hold arcs of every input are timed again with the 5% derates and written over the model's own values, after the same timing without derates has reproduced those values to 1 ps. The model writer gives each check one value at one transition. The cluster's checks are therefore timed at five transitions of its data pins, from 0.02 ns to the slowest given in the specification, and written as tables over the pin's transition, so that the next level reads each check at the transition that it gives the pin. The top's models keep the driving cells of its constraints and single values. The cluster has models of both modes: the shift mode's case analysis holds ``scan_en`` and ``test_mode`` at 1, which removes checks inside the cluster that the ``func`` models keep. The flow and the sign-off of the top read the ``func`` models in both modes, which is pessimistic in ``shift`` only. They take the port budgets from the mean clock arrival at the level's registers with the procedures of the installed sign-off, which a timer must load to read them. The cell-usage report gives the count and area of each master and the number of non-approved instances, which must be zero, or the target fails. The approved list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time.
 
-``make handoff-avu`` also checks the cluster's timing models against the routed databases (``make check-models``). The top is timed with the cluster's models, one OpenROAD session for each mode and corner as in the sign-off, and compared with flat timing of both levels (``make flat-timing``). Both read the final stage's parasitics. The worst setup and hold slack are compared in three groups of paths: from an input or to an output port, between registers across a cluster's pins, and between the top's own registers and macros. Paths inside one cluster are left out, since its models do not hold them. The two figures of every group, mode and corner must agree within 0.05 ns, the hold uncertainty of the constraints, or the target fails once the other views are in place. A figure whose worst path starts or ends at an SRAM is marked, since it rests on the SRAM's own Liberty in both sessions. Note that the port budgets of the two sessions count from different means, because the cluster's registers are counted in flat timing and are hidden in its models. On ``avu-eco-19`` flat timing passes at every mode and corner, with setup at +0.344 ns (``func``, slow) and hold at +0.034 ns (fast) at worst.
+``make handoff-avu`` also checks the cluster's timing models against the routed databases (``make check-models``). The top is timed with the cluster's models of each mode, one OpenROAD session for each mode and corner as in the sign-off, and compared with flat timing of both levels (``make flat-timing``). Both read the final stage's parasitics. The worst setup and hold slack are compared in three groups of paths: from an input or to an output port, through a cluster's pins whatever they end at (in flat timing, a register, an SRAM or a clock gate's enable inside the cluster), and between the top's own registers and macros. Paths inside one cluster are left out, since its models do not hold them. The two figures of every group, mode and corner must agree within 0.05 ns, the hold uncertainty of the constraints, or the target fails once the other views are in place. A figure whose worst path starts or ends at an SRAM is marked, since it rests on the SRAM's own Liberty in both sessions. Note that the port budgets of the two sessions count from different means, because the cluster's registers are counted in flat timing and are hidden in its models. On ``avu-eco-19`` flat timing passes at every mode and corner, with setup at +0.344 ns (``func``, slow) and hold at +0.034 ns (fast) at worst.
 
 Instance
 --------

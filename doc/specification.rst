@@ -307,7 +307,7 @@ Every signal pin of a cluster faces a register in the top's strip, so each path 
 
 The shares are measured on the routed top of record, ``avu-eco-11``, timed flat with the clusters' own netlists and extraction in both modes and at all three corners. Against each cluster's mean arrival, midway between the early and the late arrival as the constraints count it, the strip registers reach the data pins at most 2.64 ns after it (slow corner, ``u_cluster3/lane_command[31]``). They reach them at least 0.50 ns before it at the slow corner (``u_cluster1/lane_command[28]``), 0.27 ns at the typical and 0.18 ns at the fast corner, since the early offset scales with the delays of the corner. Taken instead as the input delay at which the cluster's own timing of a pin equals the flat timing of it, the limits are 2.73 ns, and -0.44, -0.23 and -0.13 ns. The input budgets take the wider of each pair and add 0.02 to 0.07 ns. A single minimum for all corners would hold the fast corner, where the hold repair works, to the slow corner's 0.55 ns. In run ``avu_cluster-grt-1`` that took 1,505 more hold buffers than the previous budgets and left the global route too congested for the antenna repair. The constraints therefore take the minimum of the corner that a session times, and a session of several corners, as in the flow's repair, takes the fast corner's. The sign-off times each corner in a session of its own. On the output side the top needs at most 1.61 ns after a pin (slow corner, ``u_cluster3/lane_result[61]``) and holds no output past 0.28 ns before the mean arrival (fast corner), so the output budgets cover it as they are.
 
-The cluster's timing models give each setup and hold arc one value, so they are written for the slowest transitions that the top may give the cluster's pins: 0.8 ns (slow), 0.5 ns (typical) and 0.3 ns (fast) at the data pins, and 0.13, 0.08 and 0.05 ns at the clock pin. ``avu-eco-11`` reaches 0.76, 0.44 and 0.26 ns at the data pins, and its clock pins stay within the figures given.
+The cluster's timing models give each setup and hold arc as a table over the data pin's transition, from 0.02 ns to the slowest transition that the top may give the cluster's pins: 0.8 ns (slow), 0.5 ns (typical) and 0.3 ns (fast). ``avu-eco-11`` reaches 0.76, 0.44 and 0.26 ns at the data pins. The clock pin is taken at 0.13, 0.08 and 0.05 ns, and the top's clock pins stay within those figures. The cluster has models for each mode: the flow and the sign-off read those of ``func``, which keep every check, and the model check reads those of ``shift`` in that mode, since the shift mode's case analysis removes checks inside the cluster. The top timed with the models must agree with flat timing within 0.05 ns in every path group, mode and corner (Integration notes, Hand-off views).
 
 Timing margins
 --------------

@@ -267,3 +267,14 @@ Hand-off views and the model check
     shift  slow   hold   clusters      0.462     0.596    -0.134  FAIL
 
 The whole ``make handoff`` has not been run with the corrected script.
+
+The paths into the clusters
+---------------------------
+
+The paths behind those rows were read in the two sessions of the slow corner on the same build. The views' worst path into a cluster, ``u_core_reset.rst_n_synced`` to ``u_cluster3/lane_command[31]`` at +2.275 ns, ends at the pin's setup arc of 1.349 ns. Flat timing of the same path through the pin ends at a clock gate's enable inside the cluster (``g_lane[1].u_lane.u_accumulators.g_entry[1].u_gate.u_cell/GATE``) at +2.413 ns. Three causes were found:
+
+- The flat session's group ended at ``all_registers``, which leaves out the clock gates, so it reported an SRAM enable at +2.794 ns and missed the clock gate. The group of paths into the clusters is now every path through a cluster's pins, in both sessions (``flow/handoff_paths.tcl``).
+- The model writer gives each check one value, and the views were written at the slowest transition that the top may give a data pin (0.8 ns at the slow corner). The top gave ``lane_command[31]`` 0.222 ns, and at that transition the cluster's own timing of the pin needs 1.183 ns, not 1.349 ns. ``flow/views.tcl`` now times every check of the cluster at five transitions of its data pins (0.02 ns to the slowest) and writes the arcs as tables over the pin's transition. It still compares the model's own values with the cluster's timing at the model's transition first.
+- In ``shift`` the case analysis of ``scan_en`` and ``test_mode`` removes checks inside the cluster, among them the hold of ``lane_command[1]`` into a coefficient SRAM's address, which the ``func`` views keep. With the table views and the new group, that row alone still failed (``shift``, slow, hold: 0.522 ns against 0.595 ns, -0.073 ns), which also shows the check failing on a wrong input. The cluster now gets views of each mode, and the model check reads the ``shift`` views in that mode. The flow and the sign-off read the ``func`` views, which keep every check.
+
+With commit c116b29 on the same build, run by hand in a scratch copy, every group of both modes at every corner agrees with flat timing within 0.020 ns (worst ``func``, slow, setup, clusters: 1.006 against 1.026 ns; ``shift``, slow, hold, clusters: 0.575 against 0.595 ns), and the model check passes. The views of the run of record and a whole ``make handoff`` are under the clean run below.
