@@ -278,3 +278,10 @@ The paths behind those rows were read in the two sessions of the slow corner on 
 - In ``shift`` the case analysis of ``scan_en`` and ``test_mode`` removes checks inside the cluster, among them the hold of ``lane_command[1]`` into a coefficient SRAM's address, which the ``func`` views keep. With the table views and the new group, that row alone still failed (``shift``, slow, hold: 0.522 ns against 0.595 ns, -0.073 ns), which also shows the check failing on a wrong input. The cluster now gets views of each mode, and the model check reads the ``shift`` views in that mode. The flow and the sign-off read the ``func`` views, which keep every check.
 
 With commit c116b29 on the same build, run by hand in a scratch copy, every group of both modes at every corner agrees with flat timing within 0.020 ns (worst ``func``, slow, setup, clusters: 1.006 against 1.026 ns; ``shift``, slow, hold, clusters: 0.575 against 0.595 ns), and the model check passes. The views of the run of record and a whole ``make handoff`` are under the clean run below.
+
+Antennas at the bank inputs
+---------------------------
+
+The per-layer check's 2 gates of ``avu-eco-19`` (204.5) sat inside bank 0 under ``A_DIN[19]``, a net from one ``sg13g2_buf_8`` to three banks whose Metal3 alone gave a ratio of 134 before a diode joined it. The SRAM's LEF has no antenna values, so neither the router nor ``check_antennas`` sees those gates. Commit b23a7da places a diode beside every bank input whose net has a logic driver (357 pins; tie nets and the clock pins are left out) in the top's step before global routing, as the cluster does beside its SRAMs. This is the third attempt at the class, after the diodes beside every cluster input at the top and the cluster's own diodes.
+
+On the tree database of ``avu-eco-19`` the first global route kept no overflow and the repair rounds ended at -0.273 ns against -0.284 ns (``avu-grt-39``). The clean run of b23a7da (``avu-eco-20``) was byte-identical to ``avu-eco-19`` through the tree and equal to ``avu-grt-39`` at global route. No gate of a bank is over the rule in its per-layer check, but 6 gates of three other nets are: 346.0 at (1962, 1838), 200.9 at (850, 1435) and 200.6 at (549, 1725). The first is ``net14453``, which the sign-off's own antenna check also failed (336.1 on Metal3). The repair stage had placed diodes at 12 gates in its one antenna round and routed 40 nets again, and that route left ``net14453`` over the rule, as the stage's closing ``check_antennas`` reported. The clean run of c116b29 (``avu-eco-21``) ended the same way on another net (``net14065``, 204.9 on Metal4 at ``u_strip3.g_lane[1].result[10]/D``). Commit 42f6f3e lets the repair stage run up to three antenna rounds; the loop already ends once ``check_antennas`` finds nothing.
