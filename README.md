@@ -14,6 +14,8 @@ Both levels are **signed off**. The cluster `avu_cluster` ended in SIGNOFF PASS 
 
 Of the project's own checks on `avu-eco-19`, all pass except the per-layer antenna check, which finds 2 gates at a cumulative ratio of 204.5 against 200 at bank 0's inputs (listed in `signoff/pending`).
 
+Since that run the flow has changed in three places, and no clean `make signoff` of the current flow has ended yet (runs/closure.rst, sections Antennas at the bank inputs and The paths into the clusters). A diode now stands beside every bank input with a logic driver (b23a7da). The cluster's timing views give setup and hold as tables over the pin's transition, and the cluster has views of the shift mode (c116b29). The repair stage runs up to three antenna rounds (42f6f3e). The clean runs of b23a7da (`avu-eco-20`) and c116b29 (`avu-eco-21`) passed every check of both levels except the top's antenna check, where one net was left by the repair stage's single antenna round, and the record, which the bank diodes' excepted endpoints moved. `runs/signoff.csv` now holds the figures of `avu-eco-21` (a8178f5), for the clean run of a8178f5 that is under way. The table below still gives `avu-eco-19`.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | `avu-eco-19`, a53f89a |
@@ -50,13 +52,13 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS with a passing sign-off from one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels (`make handoff`, whose model check is open), and proofs for the three surviving mutants. The top's closure took four changes of its flow beyond the earlier ones (runs/closure.rst): hold on scan hops is repaired at the capturing register's scan input, so that no hold buffer stands in front of functional loads; the table beat gate and the sample output's port gate sit higher in the tree and the register tree waits one buffer, which balances the port registers; the gaps inside the south bank row are kept free of placed logic; and the repair stage may size cells for setup.
 
 Open:
-- The per-layer antenna check (`make antenna-strict-avu`) finds 2 gates at a cumulative ratio of 204.5 against 200, both inputs of bank 0, reached over Metal4 to TopMetal1. The top places no diode beside its banks' inputs, as the cluster does beside its SRAMs'; that is the next change. Earlier attempts: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), and the cluster's own diodes at its input gates and SRAM inputs (2 gates left here). The sign-off's own antenna check passes.
-- `make check-models` fails its bound of 0.05 ns between the top timed with the cluster's Liberty views and flat timing, on the paths between the top's registers and the clusters' pins only: there the views give up to 0.519 ns less setup slack (func, slow, into a coefficient SRAM's enable) and up to 0.134 ns less hold slack (shift, slow) than flat timing, so they are pessimistic and never overstate slack. The views are written for the slowest input transitions that the top may give the cluster's pins, which is the likely cause and was not traced further. Paths at the ports and between the top's own registers agree to 0.020 ns at every mode and corner, once the model session scales the capacitance by corner as flat timing does (06b6c64; `make handoff` on the build of `avu-eco-19`, with that script run by hand on the same build).
+- The per-layer antenna check (`make antenna-strict-avu`) finds 2 gates at a cumulative ratio of 204.5 against 200 in `avu-eco-19`, both inputs of bank 0. The third attempt, a diode beside each bank input, cleared the banks, but the clean runs of b23a7da and c116b29 left other gates just over the rule: 6 gates, worst 346.0 on the net that the repair stage left (`avu-eco-20`), and 8 gates, worst 205.8, the rest at 200.1 to 200.5 (`avu-eco-21`). Earlier attempts: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), and the cluster's own diodes at its input gates and SRAM inputs. The sign-off's own antenna check passes on `avu-eco-19`.
+- `make check-models` failed its bound of 0.05 ns on the paths into the clusters with the views of `avu-eco-19` (up to 0.519 ns pessimistic). The causes were found and fixed in c116b29: the flat group left out clock-gate enables, the views gave each check one value at the slowest transition, and the shift mode's case analysis removes checks that the func views keep. Run by hand with c116b29's scripts and views on the build of `avu-eco-19`, every group, mode and corner agrees within 0.020 ns. A whole `make handoff` with them waits for the clean run of a8178f5.
 - The clean runs repeat each other byte for byte through detailed routing, but a repair stage that runs one more command (the setup step of a53f89a, which found nothing to repair) placed its hold buffers differently, so the final databases of 811c983 and a53f89a differ by a few cells (hold +0.037 against +0.034 ns).
 
 ## Release 1.0
 
-Release 1.0 is the layout of `avu_cluster-route-16` and `avu-eco-19`, built by `make signoff` from a clean checkout of commit a53f89a. Both levels are signed off: `signoff run --release` ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and for `avu` (31 checks passed, the lock compared) on that build, from a checkout of commit c984977, which adds only the pending list and the figures of record to a53f89a. The commits after it change the documents, the records and one bench case (`corners`, which now also catches the select-pointer mutant), and no file that the layout is built from. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open with 2 gates at 204.5 against 200 (see above). `make handoff` builds the hand-off views of both levels from that build, and its model check stays open on the paths into the clusters (see above). The git tag `v1.0` marks the release commit.
+Release 1.0 is the layout of `avu_cluster-route-16` and `avu-eco-19`, built by `make signoff` from a clean checkout of commit a53f89a. Its figures of record are those of commit c984977, since `runs/signoff.csv` now holds those of the later flow. Both levels are signed off: `signoff run --release` ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and for `avu` (31 checks passed, the lock compared) on that build, from a checkout of commit c984977, which adds only the pending list and the figures of record to a53f89a. The commits after it change the documents, the records and one bench case (`corners`, which now also catches the select-pointer mutant), and no file that the layout is built from. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open with 2 gates at 204.5 against 200 (see above). `make handoff` builds the hand-off views of both levels from that build, and its model check stays open on the paths into the clusters (see above). The git tag `v1.0` marks the release commit.
 
 ## Tools
 
