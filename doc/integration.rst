@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The AVU is delivered as the top level ``avu`` with four placed copies of the hardened cluster ``avu_cluster``. This chapter gives what chip integration needs beyond the port behaviour of the interface chapter. Its figures come from the top's layout of record, run ``avu-eco-19``, and from the cluster's sign-off of record, run ``avu_cluster-route-16``, both built by ``make signoff`` from one clean checkout and described in the Runs document. Both levels are signed off, and the open items are listed under Known limits.
+The AVU is delivered as the top level ``avu`` with four placed copies of the hardened cluster ``avu_cluster``. This chapter gives what chip integration needs beyond the port behaviour of the interface chapter. Its figures come from the top's layout of record, run ``avu-eco-22``, and from the cluster's sign-off of record, run ``avu_cluster-route-20``, both built by ``make signoff`` from one clean checkout of commit a8178f5 and described in the Runs document. Both levels are signed off, and the open items are listed under Known limits.
 
 Hand-off views
 --------------
@@ -44,7 +44,7 @@ The cluster's abstract blocks every layer that it uses over its whole outline. T
 
 The timing models are written by OpenROAD from the final database with extracted parasitics, one session for each corner, because a session with several corners gives every model the slow clock-to-output. The top's models contain the clusters through the cluster's own models. The platform has one extraction model, so the three parasitics files hold the same nominal values. The models read them with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off's extraction does. The constraints are those of the sign-off, with three differences. The driving cells are left off the clock pins, and off the cluster's data pins, because the model writer adds a driving cell's delay to every arc while the timer of the next level times its own driver into the pin. The cluster's data and clock pins take instead the transitions given in the specification (Cluster port budgets). The model writer leaves the derates out, and the next level derates only cell delays, so the setup and hold arcs of every input are timed again with the 5% derates and written over the model's own values, after the same timing without derates has reproduced those values to 1 ps. The model writer gives each check one value at one transition. The cluster's checks are therefore timed at five transitions of its data pins, from 0.02 ns to the slowest given in the specification, and written as tables over the pin's transition, so that the next level reads each check at the transition that it gives the pin. The top's models keep the driving cells of its constraints and single values. The cluster has models of both modes: the shift mode's case analysis holds ``scan_en`` and ``test_mode`` at 1, which removes checks inside the cluster that the ``func`` models keep. The flow and the sign-off of the top read the ``func`` models in both modes, which is pessimistic in ``shift`` only. They take the port budgets from the mean clock arrival at the level's registers with the procedures of the installed sign-off, which a timer must load to read them. The cell-usage report gives the count and area of each master and the number of non-approved instances, which must be zero, or the target fails. The approved list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time.
 
-``make handoff-avu`` also checks the cluster's timing models against the routed databases (``make check-models``). The top is timed with the cluster's models of each mode, one OpenROAD session for each mode and corner as in the sign-off, and compared with flat timing of both levels (``make flat-timing``). Both read the final stage's parasitics. The worst setup and hold slack are compared in three groups of paths: from an input or to an output port, through a cluster's pins whatever they end at (in flat timing, a register, an SRAM or a clock gate's enable inside the cluster), and between the top's own registers and macros. Paths inside one cluster are left out, since its models do not hold them. The two figures of every group, mode and corner must agree within 0.05 ns, the hold uncertainty of the constraints, or the target fails once the other views are in place. A figure whose worst path starts or ends at an SRAM is marked, since it rests on the SRAM's own Liberty in both sessions. Note that the port budgets of the two sessions count from different means, because the cluster's registers are counted in flat timing and are hidden in its models. On ``avu-eco-19`` flat timing passes at every mode and corner, with setup at +0.344 ns (``func``, slow) and hold at +0.034 ns (fast) at worst.
+``make handoff-avu`` also checks the cluster's timing models against the routed databases (``make check-models``). The top is timed with the cluster's models of each mode, one OpenROAD session for each mode and corner as in the sign-off, and compared with flat timing of both levels (``make flat-timing``). Both read the final stage's parasitics. The worst setup and hold slack are compared in three groups of paths: from an input or to an output port, through a cluster's pins whatever they end at (in flat timing, a register, an SRAM or a clock gate's enable inside the cluster), and between the top's own registers and macros. Paths inside one cluster are left out, since its models do not hold them. The two figures of every group, mode and corner must agree within 0.05 ns, the hold uncertainty of the constraints, or the target fails once the other views are in place. A figure whose worst path starts or ends at an SRAM is marked, since it rests on the SRAM's own Liberty in both sessions. Note that the port budgets of the two sessions count from different means, because the cluster's registers are counted in flat timing and are hidden in its models. On ``avu-eco-22`` flat timing passes at every mode and corner, with setup at +0.348 ns (``func``, slow) and hold at +0.014 ns (slow) at worst, and every group of the model check agrees with it within 0.020 ns (``build/handoff/avu/avu_model_check.rpt``).
 
 Instance
 --------
@@ -88,12 +88,12 @@ Power grid
 
 The top's grid has Metal1 rails along the rows, TopMetal1 straps in ``VDD`` and ``VSS`` pairs, and TopMetal2 straps 10 um wide that run east to west across the whole die, over the clusters, the banks and the keep-out. Each ``VDD`` strap lies 16 um north of a ``VSS`` strap, which leaves 6 um between them to stay clear of the kit's wide-metal spacing rule (TM2.bR), and the pairs repeat every 52 um. The TopMetal2 straps join the top's TopMetal1 straps by vias. They reach each cluster through vias onto the cluster's supply pins, which are TopMetal1 straps 2.2 um wide on a pitch of 50.4 um. The banks are fed by Metal5 straps over their Metal4 supply pins.
 
-The SoC's grid joins the AVU only at the ends of the TopMetal2 straps, where every strap has a pin on the west and on the east die edge. No supply pin lies on the north or south edge, and no SoC strap can cross the AVU, because its own straps occupy TopMetal2. The sign-off's IR-drop analysis feeds the grid at every pin on both edges, so the SoC should connect all of them. The AVU's own static drop is held to 3% from those pins to any cell, 1.5% at each level. It was 0.17% on both ``VDD`` and ``VSS`` in the top (``avu-eco-19``, with every cluster drawing its 17.18 mW), and 0.08% on both in the cluster (``avu_cluster-route-16``). The drop of the SoC's grid up to the AVU's edge adds to these. Strap and via currents reached 13.7% of the technology LEF's DC limits at most in the top, on the ``VDD`` vias from Via1 to Via4 (``avu-eco-19``), and 11.5% in the cluster (``avu_cluster-route-16``).
+The SoC's grid joins the AVU only at the ends of the TopMetal2 straps, where every strap has a pin on the west and on the east die edge. No supply pin lies on the north or south edge, and no SoC strap can cross the AVU, because its own straps occupy TopMetal2. The sign-off's IR-drop analysis feeds the grid at every pin on both edges, so the SoC should connect all of them. The AVU's own static drop is held to 3% from those pins to any cell, 1.5% at each level. It was 0.17% on both ``VDD`` and ``VSS`` in the top (``avu-eco-22``, with every cluster drawing its 17.18 mW), and 0.08% on both in the cluster (``avu_cluster-route-20``). The drop of the SoC's grid up to the AVU's edge adds to these. Strap and via currents reached 12.4% of the technology LEF's DC limits at most in the top, on the ``VDD`` Metal1 rails (``avu-eco-22``), and 11.5% in the cluster (``avu_cluster-route-20``).
 
 Keep-out
 --------
 
-The north-east corner of the AVU, 660.00 x 676.76 um from x = 1,980.00 um and y = 1,353.24 um to the corner of the die, is left to the SoC's process monitor. It holds no cell, macro, signal wire or strap on Metal1 to TopMetal1, which was checked in the final database of ``avu-eco-19``. Only the TopMetal2 supply straps cross it: 13 ``VSS`` and 12 ``VDD`` straps, and a further ``VDD`` strap that overlaps its south edge by 2.88 um.
+The north-east corner of the AVU, 660.00 x 676.76 um from x = 1,980.00 um and y = 1,353.24 um to the corner of the die, is left to the SoC's process monitor. It holds no cell, macro, signal wire or strap on Metal1 to TopMetal1, which was checked in the final database of ``avu-eco-22``. Only the TopMetal2 supply straps cross it: 13 ``VSS`` and 12 ``VDD`` straps, and a further ``VDD`` strap that overlaps its south edge by 2.88 um.
 
 The monitor and its sense lines can use every layer below TopMetal2 inside the keep-out, and TopMetal2 only between the straps, where the gaps are 6 um within a pair and 26 um between pairs. The keep-out meets the die's north and east edges, and the AVU's own logic lies west and south of it, so the sense lines must leave the keep-out across the north or east edge of the AVU. No signal pin lies on those edges.
 
@@ -102,7 +102,7 @@ Pins
 
 The operation and register ports and all clock, reset and test pins are on the west edge, next to the DSP controller. The sample and table ports are on the south edge at the bottoms of the three channels between clusters, one interface to a channel, since the audio fabric and the DMA are across the die. Within a group the pins follow the dictionary order of their names, from south to north on the west edge and from west to east on the south edge, and they alternate between the group's two layers. West pins are 0.84 x 0.28 um at a pitch of about 4.6 um, and south pins are 0.28 x 0.84 um at 0.48 or 0.96 um. The spans below are between pin centres, and every pin is placed exactly in the final DEF and the abstract.
 
-.. list-table:: Pin groups of ``avu`` (run ``avu-eco-19``)
+.. list-table:: Pin groups of ``avu`` (run ``avu-eco-22``, pins equal to ``avu-eco-19``)
    :header-rows: 1
 
    * - Group
@@ -171,7 +171,7 @@ Clocks
      - 0.6 ns, 0.05 ns
      - 0.557, 0.345, 0.217 ns
 
-Both clocks enter at their pins, and neither mode defines a generated clock. The trees are built inside the AVU. ``clk_core`` drives the four cluster clock pins, the eight banks and the top's registers, and each cluster has its own tree below its pin. The clock gates (``sg13g2_slgcp_1``, 127 in the top and 32 in each cluster) sit inside these trees and need no constraint from the SoC. The arrivals above are from the sign-off of ``avu-eco-19``, and the port budgets below count from them. The derates are 5% early and late on cells and nets.
+Both clocks enter at their pins, and neither mode defines a generated clock. The trees are built inside the AVU. ``clk_core`` drives the four cluster clock pins, the eight banks and the top's registers, and each cluster has its own tree below its pin. The clock gates (``sg13g2_slgcp_1``, 127 in the top and 32 in each cluster) sit inside these trees and need no constraint from the SoC. The arrivals above are from the sign-off of ``avu-eco-22``, and the port budgets below count from them. The derates are 5% early and late on cells and nets.
 
 The two clocks need no phase relation. Only the register port crosses between them. Its request and acknowledge pass two-flop synchronizers, and its address, data and read data are held stable while the level that qualifies them is high, so the crossing paths are bounded by one ``clk_core`` period and have no hold check. In shift mode both clocks come from the tester at 50 ns.
 
@@ -281,7 +281,7 @@ Test
 
 Every flop is a scan flop. The chains are stitched by location within one clock domain each and have no lock-up latches, so no chain crosses between the clocks. Chains 0 to 3 run through the four clusters in series, from ``scan_in[k]`` through chain k of ``u_cluster0``, ``u_cluster1``, ``u_cluster2`` and ``u_cluster3`` to ``scan_out[k]``. Chains 4 to 7 hold the top's own flops.
 
-.. list-table:: Scan chains (``avu-eco-19`` and ``avu_cluster-route-16``)
+.. list-table:: Scan chains (``avu-eco-22`` and ``avu_cluster-route-20``)
    :header-rows: 1
 
    * - Chain
@@ -309,7 +309,7 @@ Every flop is a scan flop. The chains are stitched by location within one clock 
      - ``clk_reg``
      - 71
 
-The chains hold 12,767 flops, 4,723 in the top and 2,011 in each cluster. For shift, ``test_mode`` and ``scan_en`` are 1. ``scan_en`` selects every flop's scan input and opens every clock gate through its test enable. ``test_mode`` disables the SRAMs, so that shift never writes them, and lets each reset pin drive its domain's reset directly, so that the tester controls reset. The scan shift simulation of the final netlists of ``avu-eco-19`` (``make scan-sim-avu``) passed through all eight chains with both reset pins held high and one shift clock on both clock pins. Of the test modes only shift is constrained. No capture mode is timed and no test patterns have been generated.
+The chains hold 12,767 flops, 4,723 in the top and 2,011 in each cluster. For shift, ``test_mode`` and ``scan_en`` are 1. ``scan_en`` selects every flop's scan input and opens every clock gate through its test enable. ``test_mode`` disables the SRAMs, so that shift never writes them, and lets each reset pin drive its domain's reset directly, so that the tester controls reset. The scan shift simulation of the final netlists of ``avu-eco-22`` (``make scan-sim-avu``) passed through all eight chains with both reset pins held high and one shift clock on both clock pins. Of the test modes only shift is constrained. No capture mode is timed and no test patterns have been generated.
 
 The SRAM wrapper ties every test pin of the memories, so the SRAMs have no test access from the AVU's pins.
 
@@ -334,7 +334,7 @@ The SRAM wrapper ties every test pin of the memories, so the SRAMs have no test 
 Power
 -----
 
-On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns over 55.39 us of simulated time, the AVU draws 107.1 mW, about 89 mA from ``VDD``. This is the top's sign-off figure of ``avu-eco-19``, and it contains the four clusters. The top's power check computes its own cells and banks from the extracted layout and adds each cluster instance at the 17.18 mW of the cluster's own sign-off run (``avu_cluster-route-16``), which is the power of ``u_cluster0`` on the same workload.
+On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns over 55.39 us of simulated time, the AVU draws 107.0 mW, about 89 mA from ``VDD``. This is the top's sign-off figure of ``avu-eco-22``, and it contains the four clusters. The top's power check computes its own cells and banks from the extracted layout and adds each cluster instance at the 17.18 mW of the cluster's own sign-off run (``avu_cluster-route-20``), which is the power of ``u_cluster0`` on the same workload.
 
 .. list-table:: Power on the workload, typical corner (mW)
    :header-rows: 1
@@ -343,11 +343,11 @@ On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns over
      - Standard cells
      - SRAMs
      - Total
-   * - Top, own cells and eight banks (``avu-eco-19``)
-     - 20.26
+   * - Top, own cells and eight banks (``avu-eco-22``)
+     - 20.17
      - 18.09
-     - 38.35
-   * - One cluster, two coefficient memories (``avu_cluster-route-16``)
+     - 38.25
+   * - One cluster, two coefficient memories (``avu_cluster-route-20``)
      - 12.69
      - 4.49
      - 17.18
@@ -356,20 +356,20 @@ On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns over
      - 17.96
      - 68.74
    * - AVU
-     - 71.03
+     - 70.94
      - 36.05
-     - 107.08
+     - 106.99
 
 The SRAMs take 34% of the total. Their figures rest on the kit's Liberty of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` at the typical corner. Every cluster copy is counted at the activity of cluster 0. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Known limits
 ------------
 
-- The cluster's Liberty views are pessimistic on the paths between the top's registers and the clusters' pins. Against flat timing they give up to 0.519 ns less setup slack (``func``, slow corner, into a coefficient SRAM's enable) and 0.134 ns less hold slack, beyond the model check's bound of 0.05 ns (``make check-models`` on ``avu-eco-19``). At the ports and between the top's own registers the views and flat timing agree to 0.020 ns.
-- Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 2 gates over the rule of 200 in ``avu-eco-19``, both at inputs of bank 0. Their cumulative ratio reaches 204.5 on Metal4 and stays there through TopMetal1. The top places no diode beside its banks' inputs. The sign-off's antenna check passes.
+- The sign-off and the flow time the top's ``shift`` mode with the cluster's ``func`` views, which keep checks inside the cluster that the shift mode's case analysis removes. They are pessimistic there by up to 0.073 ns of hold on the paths into the clusters (model check by hand on the build of ``avu-eco-19``). The ``shift`` views are for the SoC's own timing of that mode and for the model check.
+- Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 6 gates over the rule of 200 in ``avu-eco-22``, at 200.1 to 200.5, inputs of an ``xor2`` and a ``nand2`` just below bank 0 at (441, 1800). The router's own antenna check passes their nets, and so does the sign-off's antenna check.
 - The sign-off's antenna check of the top leaves out the nets that end at the clusters' inputs, because the cluster's abstract gives no gate area for its pins.
-- The top's abstract, written from the final database of ``avu-eco-19`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.
+- The top's abstract, written from the final database of ``avu-eco-22`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.
 - The sign-off's DRC does not check metal density at either level.
 - The SRAMs have no test access from the AVU's pins (see Test), and no capture mode or test pattern exists.
-- Three control mutants survive the bench, the operand and coefficient valid resets of the lane and the full flag of the sample write buffer. None can be reached from the top's ports with legal inputs. The top's draw on ``avu-eco-19`` also left one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132). The ``corners`` case now runs every descriptor pair at pointers 508 and 510 and catches it (30 of 30 in the mutant check of the commit that extends the case, not yet in a whole sign-off run).
-- In the sign-off's comparison of the top's final netlist with the RTL on ``avu-eco-19``, the next state of ``u_sequencer.round_remaining[0]`` is not proved. It rests on 64 random runs of 20,000 cycles, which found no difference.
+- Three control mutants survive the bench, the operand and coefficient valid resets of the lane and the full flag of the sample write buffer. None can be reached from the top's ports with legal inputs. The top's draw on ``avu-eco-19`` also left one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132). The ``corners`` case now runs every descriptor pair at pointers 508 and 510, and the draw of ``avu-eco-22`` caught all 30.
+- In the sign-off's comparison of the top's final netlist with the RTL on ``avu-eco-22``, the next state of ``u_sequencer.round_remaining[0]`` is not proved. It rests on 64 random runs of 20,000 cycles, which found no difference.

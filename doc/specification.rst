@@ -314,7 +314,7 @@ Timing margins
 
 The flow repairs setup after placement to no margin, after the clock tree to 0.25 ns, on global routes and on the extracted routes to 0.05 ns, and hold to 0.05 ns at every stage. The margin after the tree covers the setup that the top lost from its tree's placement estimate to the extraction of its routed layout (0.205 ns in run ``avu-eco-11``). Global routes read setup worse than the extraction (-0.284 ns against +0.239 ns in ``avu-eco-19``), so their margin stays small, and setup repair on the extracted routes only resizes cells and swaps pins, so that few wires are routed again. Setup repair holds ``scan_en`` and ``test_mode`` at 0, because the shift mode times the test paths at 50 ns, and hold repair leaves them free for the shift paths. Hold on a scan hop is repaired with buffers that drive the capturing register's scan input alone, ahead of the general hold repair, so that no hold buffer delays a register's functional loads.
 
-The flow runs each level at a fixed thread count (cluster 4, top 8). Two clean checkouts of one commit built equal clusters and equal top databases through global route, where the second was stopped, and a clean checkout of the next commit, whose flow differs only in the repair stage, equalled them through detailed routing. So the spread between clean runs of one commit was zero in these runs. Earlier clean runs had differed by one mirrored cell in the cluster, and the top's global-route repair then ended anywhere between +0.002 ns and -2.29 ns. The flow's changes since then (run records, closure of the top) leave the top at +0.344 ns setup and +0.034 ns hold at the sign-off (``avu-eco-19``).
+The flow runs each level at a fixed thread count (cluster 4, top 8). Two clean checkouts of one commit built equal clusters and equal top databases through global route, where the second was stopped, and a clean checkout of the next commit, whose flow differs only in the repair stage, equalled them through detailed routing. So the spread between clean runs of one commit was zero in these runs. Earlier clean runs had differed by one mirrored cell in the cluster, and the top's global-route repair then ended anywhere between +0.002 ns and -2.29 ns. The flow's changes since then (run records, closure of the top) left the top at +0.344 ns setup and +0.034 ns hold at the sign-off (``avu-eco-19``). The clean runs of c116b29 and a8178f5, whose flows differ only in the repair stage's antenna rounds, built equal clusters and equal top databases through detailed routing, and the layout of record, ``avu-eco-22``, signs off at +0.348 ns setup and +0.014 ns hold (slow corner).
 
 Scan and clock gating
 ---------------------

@@ -285,3 +285,55 @@ Antennas at the bank inputs
 The per-layer check's 2 gates of ``avu-eco-19`` (204.5) sat inside bank 0 under ``A_DIN[19]``, a net from one ``sg13g2_buf_8`` to three banks whose Metal3 alone gave a ratio of 134 before a diode joined it. The SRAM's LEF has no antenna values, so neither the router nor ``check_antennas`` sees those gates. Commit b23a7da places a diode beside every bank input whose net has a logic driver (357 pins; tie nets and the clock pins are left out) in the top's step before global routing, as the cluster does beside its SRAMs. This is the third attempt at the class, after the diodes beside every cluster input at the top and the cluster's own diodes.
 
 On the tree database of ``avu-eco-19`` the first global route kept no overflow and the repair rounds ended at -0.273 ns against -0.284 ns (``avu-grt-39``). The clean run of b23a7da (``avu-eco-20``) was byte-identical to ``avu-eco-19`` through the tree and equal to ``avu-grt-39`` at global route. No gate of a bank is over the rule in its per-layer check, but 6 gates of three other nets are: 346.0 at (1962, 1838), 200.9 at (850, 1435) and 200.6 at (549, 1725). The first is ``net14453``, which the sign-off's own antenna check also failed (336.1 on Metal3). The repair stage had placed diodes at 12 gates in its one antenna round and routed 40 nets again, and that route left ``net14453`` over the rule, as the stage's closing ``check_antennas`` reported. The clean run of c116b29 (``avu-eco-21``) ended the same way on another net (``net14065``, 204.9 on Metal4 at ``u_strip3.g_lane[1].result[10]/D``). Commit 42f6f3e lets the repair stage run up to three antenna rounds; the loop already ends once ``check_antennas`` finds nothing.
+
+The clean run of a8178f5
+------------------------
+
+``make signoff`` of a clean checkout of commit a8178f5 ran in 164 minutes, beside other runs. Its cluster was byte-identical to those of the three clean runs before it, and its top equal to ``avu-eco-21`` through detailed routing. The repair stage placed diodes at 3 gates in its first antenna round and at 1 in its second, and its closing ``check_antennas`` found none. Both sign-off runs inside it ended in SIGNOFF PASS: ``avu_cluster`` (``avu_cluster-route-20``) with 29 checks passed and ``avu`` (``avu-eco-22``) with 30, the record compared against the figures that a8178f5 commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-eco-19`` (a53f89a)
+     - ``avu-eco-22`` (a8178f5)
+   * - First global route overflow
+     - 0
+     - 0
+   * - Repair rounds at global route (ns)
+     - -0.403, -0.213, -0.292, -0.284, -0.284
+     - -0.373, +0.004
+   * - Detailed routing violations by pass
+     - 26,626 to 0 in 11 passes
+     - 27,299 to 0 in 10 passes
+   * - Sign-off setup, hold (ns)
+     - +0.344 (func, slow), +0.034 (fast)
+     - +0.348 (func, slow), +0.014 (slow)
+   * - Sign-off port skew on ``clk_core``, clock slew (typical)
+     - 0.292 ns, 95.7 ps
+     - 0.309 ns, 107.6 ps
+   * - Placed cells at the top, cell area
+     - 36,764, 628,263 um2
+     - 37,051, 630,435 um2
+   * - Power, typical corner, workload
+     - 107.08 mW
+     - 106.99 mW
+   * - Bank data outputs, worst
+     - 7.49 fF
+     - 7.95 fF
+   * - Strap and via currents, worst share of the limit
+     - 13.7%
+     - 12.4%
+   * - Per-layer antenna check
+     - 2 gates, worst 204.5
+     - 6 gates, 200.1 to 200.5
+   * - Model check (views against flat timing)
+     - fails on the paths into the clusters, up to 0.519 ns
+     - passes, within 0.020 ns
+
+The global route repair reached positive slack in its second round, since the table views no longer charge the paths into the clusters with the slowest transition. The worst hold at sign-off moved from the fast to the slow corner (``desc_write_data[18]`` to ``u_descriptors.g_pair[8].length_code[2]``, +0.014 ns). The repair stage's hold repair found that endpoint at +0.012 ns, under its margin of 0.05 ns, and added no buffer, while its closing line reported +0.054 ns at another endpoint; why it left the endpoint was not traced. The scan shift simulations of both levels, the four-state check, the floorplan and congestion checks, flat timing at every mode and corner, the strap and via currents, TopMetal2 spacing and the approved-cell check at every stage passed. The per-layer antenna check found 6 gates over the rule at 200.1 to 200.5, inputs of an ``xor2`` and a ``nand2`` just below bank 0 at (441, 1800) on two nets that the router's own check passes, so the ``make signoff`` target exited with an error after both sign-off runs had passed. The same gates stood at the same ratios in ``avu-eco-21``. The class stays open after three attempts (``signoff/pending``).
+
+Release runs and hand-off of a8178f5
+------------------------------------
+
+From a checkout of commit 2baf65d, whose sign-off configuration, lock, pending keys and figures of record are those of a8178f5, ``signoff run --release`` on the build of ``avu-eco-22`` ended in SIGNOFF PASS for ``avu_cluster`` (30 checks passed) and ``avu`` (31 checks passed, the lock and the record compared). The draw of mutants caught 30 of 30 at the top (19 of 20 in control, the survivor being the sample write buffer's full flag that the proofs cover).

@@ -4,61 +4,61 @@ Fling-AVU is a four-cluster FP32 audio vector unit for an automotive zone-audio 
 
 ![Top-level layout](runs/avu_routed.png)
 
-The picture shows the top's cells in the final database of run `avu-eco-19` (the run of record, [runs/closure.rst](runs/closure.rst)): bank block in the north-west, keep-out in the north-east, the four clusters along the south edge, standard cells coloured by unit. The gaps between the south row's banks hold only buffers.
+The picture shows the top's cells in the final database of run `avu-eco-22` (the run of record, [runs/closure.rst](runs/closure.rst)): bank block in the north-west, keep-out in the north-east, the four clusters along the south edge, standard cells coloured by unit. The gaps between the south row's banks hold only buffers.
 
 ## Status
 
-Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit of its flow, and each figure below names its run. The figures of record come from `make signoff` of a clean checkout of commit a53f89a (runs `avu_cluster-route-16` and `avu-eco-19`), whose flow is the flow of this commit.
+Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit of its flow, and each figure below names its run. The figures of record come from one `make signoff` of a clean checkout of commit a8178f5 (runs `avu_cluster-route-20` and `avu-eco-22`), whose flow is the flow of this commit.
 
-Both levels are **signed off**. The cluster `avu_cluster` ended in SIGNOFF PASS inside that `make signoff` (29 checks passed). The top `avu` ended in SIGNOFF FAIL there only because `signoff/pending` still listed four misses of the earlier run `avu-eco-15` that no longer failed, and because `runs/signoff.csv` still held older figures; with those rows removed, `signoff run signoff/avu.toml --record` on the same build ended in SIGNOFF PASS (30 checks passed) and wrote the figures in `runs/signoff.csv` (commit c984977). A second clean checkout, of 811c983, whose flow differs only in the repair stage's setup step, built the same cluster, placement, clock tree, global route and routed database byte for byte and passed the same checks (`avu-eco-18`, setup +0.344 ns, hold +0.037 ns).
+Both levels are **signed off** by that one run: `avu_cluster` ended in SIGNOFF PASS (29 checks passed) and `avu` in SIGNOFF PASS (30 checks passed), with the lock, the record and the pending list of that commit. `signoff run --release` on the same build ended in SIGNOFF PASS for both levels (30 and 31 checks passed, commit 2baf65d, whose sign-off files are those of a8178f5).
 
-Of the project's own checks on `avu-eco-19`, all pass except the per-layer antenna check, which finds 2 gates at a cumulative ratio of 204.5 against 200 at bank 0's inputs (listed in `signoff/pending`).
-
-Since that run the flow has changed in three places, and no clean `make signoff` of the current flow has ended yet (runs/closure.rst, sections Antennas at the bank inputs and The paths into the clusters). A diode now stands beside every bank input with a logic driver (b23a7da). The cluster's timing views give setup and hold as tables over the pin's transition, and the cluster has views of the shift mode (c116b29). The repair stage runs up to three antenna rounds (42f6f3e). The clean runs of b23a7da (`avu-eco-20`) and c116b29 (`avu-eco-21`) passed every check of both levels except the top's antenna check, where one net was left by the repair stage's single antenna round, and the record, which the bank diodes' excepted endpoints moved. `runs/signoff.csv` now holds the figures of `avu-eco-21` (a8178f5), for the clean run of a8178f5 that is under way. The table below still gives `avu-eco-19`.
+Of the project's own checks in that run, all pass except the per-layer antenna check, which finds 6 gates at a cumulative ratio of 200.1 to 200.5 against 200, so the `make signoff` target itself exits with an error. That miss stands in `signoff/pending` after three attempts (see below).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | `avu-eco-19`, a53f89a |
-| Bench runs on RTL | all pass | 16 of 16 bench items | `avu-eco-19` |
-| Coverage, in CI | 90% lines and branches | top 99.3% and 97.6%, cluster 100% and 100% | `avu-eco-19`, `avu_cluster-route-16` |
-| Mutants (all, control) | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20 in the run of record, 30 of 30 and 19 of 20 once the `corners` case sets every pointer bit (a73dc46, `signoff run --only design,bench,coverage,mutants`); cluster 30 of 30 and 18 of 20; the three control survivors proved unreachable | `avu-eco-19`, a73dc46, `tests/formal/mutants/run.sh` |
-| Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-16`, `avu-eco-19` |
-| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-16` |
-| Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-16` |
-| Cluster DRC and LVS | clean | clean | `avu_cluster-route-16` |
-| Cluster die area | at most 727,000 um2 (goal) | 726,947 um2 | `avu_cluster-route-16` |
-| Cluster cells (synthesis) | limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-16` |
-| Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,030 | `avu-eco-19` |
-| Placed cells, top and four clusters | about 85,000 | 36,764 at the top and 4 x 22,977 in the clusters (128,672 with fill, taps and diodes); 90,752 logic cells at both levels as the sign-off counts them | `avu-eco-19`, `avu_cluster-route-16` |
-| Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-19` |
-| Top global route | no overflow in corridor and channels (R6) | no overflow anywhere in the first route | `avu-grt-38` (within `avu-eco-19`) |
-| Top setup and hold, extracted, all corners, both modes | no negative slack | +0.344 ns (func, slow), +0.034 ns (fast) | `avu-eco-19` |
-| Top port skew on `clk_core` | at most 0.5 ns | 0.292 ns, none of 526 port registers over | `avu-eco-19` |
-| Top clock slew | at most 150 ps (typical) | 95.7 ps | `avu-eco-19` |
-| Top SRAM data outputs | within the SRAM's 64 fF | 7.49 fF at most over all 256 | `avu-eco-19`, `make bank-outputs-avu` |
-| Flat timing across both levels | no negative slack | passes at every mode and corner: setup +0.344 ns, hold +0.034 ns at worst | `avu-eco-19`, `make flat-timing` |
-| Top antennas, sign-off | none over the rule | none | `avu-eco-19` |
-| Top antenna ratios on each layer's own connectivity | within the rule (200) | 2 gates over, worst 204.5, at bank 0's inputs (open) | `avu-eco-19`, `make antenna-strict-avu` |
-| Top static IR drop | at most 1.5% | 0.17% on VDD and VSS | `avu-eco-19` |
-| Top DRC and LVS | clean, clean | clean, clean | `avu-eco-19` |
-| Top strap and via currents | within the technology LEF's DC limits | 13.7% of the limit at most | `avu-eco-19`, `make em-avu` |
-| Top scan shift, TopMetal2 spacing | all chains, no miss | 8 chains pass, TM2 passes | `avu-eco-19` |
-| Top power, typical corner, workload, with the four clusters | reported | 107.1 mW; the SRAMs' share was 36.1 mW in the split taken on `avu-eco-11` | `avu-eco-19` |
+| Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | `avu-eco-22`, a8178f5 |
+| Bench runs on RTL | all pass | 16 of 16 bench items | `avu-eco-22` |
+| Coverage, in CI | 90% lines and branches | top 99.3% and 97.6%, cluster 100% and 100% | `avu-eco-22`, `avu_cluster-route-20` |
+| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20; the three control survivors proved unreachable | `avu-eco-22`, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
+| Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-20`, `avu-eco-22` |
+| Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-20` |
+| Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-20` |
+| Cluster DRC and LVS | clean | clean | `avu_cluster-route-20` |
+| Cluster die area | at most 727,000 um2 (goal) | 726,947 um2 | `avu_cluster-route-20` |
+| Cluster cells (synthesis) | limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-20` |
+| Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,030 | `avu-eco-22` |
+| Placed cells, top and four clusters | about 85,000 | 37,051 at the top and 4 x 22,977 in the clusters (128,959 with fill, taps and diodes); 90,752 logic cells at both levels as the sign-off counts them | `avu-eco-22`, `avu_cluster-route-20` |
+| Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-22` |
+| Top global route | no overflow in corridor and channels (R6) | no overflow anywhere in the first route | `avu-eco-22` |
+| Top setup and hold, extracted, all corners, both modes | no negative slack | +0.348 ns (func, slow), +0.014 ns (slow) | `avu-eco-22` |
+| Top port skew on `clk_core` | at most 0.5 ns | 0.309 ns, none of 526 port registers over | `avu-eco-22` |
+| Top clock slew | at most 150 ps (typical) | 107.6 ps | `avu-eco-22` |
+| Top SRAM data outputs | within the SRAM's 64 fF | 7.95 fF at most over all 256 | `avu-eco-22`, `make bank-outputs-avu` |
+| Flat timing across both levels | no negative slack | passes at every mode and corner: setup +0.348 ns, hold +0.014 ns at worst | `avu-eco-22`, `make flat-timing` |
+| Cluster timing views against flat timing | within 0.05 ns in every path group, mode and corner | within 0.020 ns | `avu-eco-22`, `make check-models` |
+| Top antennas, sign-off | none over the rule | none | `avu-eco-22` |
+| Top antenna ratios on each layer's own connectivity | within the rule (200) | 6 gates over, 200.1 to 200.5 (open) | `avu-eco-22`, `make antenna-strict-avu` |
+| Top static IR drop | at most 1.5% | 0.17% on VDD and VSS | `avu-eco-22` |
+| Top DRC and LVS | clean, clean | clean, clean | `avu-eco-22` |
+| Top strap and via currents | within the technology LEF's DC limits | 12.4% of the limit at most | `avu-eco-22`, `make em-avu` |
+| Top scan shift, TopMetal2 spacing | all chains, no miss | 8 chains pass, TM2 passes | `avu-eco-22` |
+| Top power, typical corner, workload, with the four clusters | reported | 107.0 mW, of which 86.8 mW in the macros (the four clusters at 17.2 mW each and the eight banks); the SRAMs' share of the whole unit was 36.1 mW in the split taken on `avu-eco-11` | `avu-eco-22` |
 
 Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is taken at the typical corner on the bench's workload, with every cluster at cluster 0's activity.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS with a passing sign-off from one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels (`make handoff`, whose model check is open), and proofs for the three surviving mutants. The top's closure took four changes of its flow beyond the earlier ones (runs/closure.rst): hold on scan hops is repaired at the capturing register's scan input, so that no hold buffer stands in front of functional loads; the table beat gate and the sample output's port gate sit higher in the tree and the register tree waits one buffer, which balances the port registers; the gaps inside the south bank row are kept free of placed logic; and the repair stage may size cells for setup.
+Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the three surviving mutants. This session's changes to the flow (runs/closure.rst): a diode beside every bank input with a logic driver (b23a7da); the cluster's timing views give setup and hold as tables over the pin's transition, the cluster has views of the shift mode, and the model check's group of paths into the clusters ends wherever they end (c116b29); the repair stage runs up to three antenna rounds (42f6f3e); and `runs/signoff.csv` holds the figures of this flow (a8178f5).
 
 Open:
-- The per-layer antenna check (`make antenna-strict-avu`) finds 2 gates at a cumulative ratio of 204.5 against 200 in `avu-eco-19`, both inputs of bank 0. The third attempt, a diode beside each bank input, cleared the banks, but the clean runs of b23a7da and c116b29 left other gates just over the rule: 6 gates, worst 346.0 on the net that the repair stage left (`avu-eco-20`), and 8 gates, worst 205.8, the rest at 200.1 to 200.5 (`avu-eco-21`). Earlier attempts: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), and the cluster's own diodes at its input gates and SRAM inputs. The sign-off's own antenna check passes on `avu-eco-19`.
-- `make check-models` failed its bound of 0.05 ns on the paths into the clusters with the views of `avu-eco-19` (up to 0.519 ns pessimistic). The causes were found and fixed in c116b29: the flat group left out clock-gate enables, the views gave each check one value at the slowest transition, and the shift mode's case analysis removes checks that the func views keep. Run by hand with c116b29's scripts and views on the build of `avu-eco-19`, every group, mode and corner agrees within 0.020 ns. A whole `make handoff` with them waits for the clean run of a8178f5.
-- The clean runs repeat each other byte for byte through detailed routing, but a repair stage that runs one more command (the setup step of a53f89a, which found nothing to repair) placed its hold buffers differently, so the final databases of 811c983 and a53f89a differ by a few cells (hold +0.037 against +0.034 ns).
+- The per-layer antenna check (`make antenna-strict-avu`) finds 6 gates at a cumulative ratio of 200.1 to 200.5 against 200 in `avu-eco-22`, all inputs of an `xor2` and a `nand2` just below bank 0 at (441, 1800), on two nets that the router's own antenna check passes. Three attempts were made: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), the cluster's own diodes at its input gates and SRAM inputs (2 gates, worst 204.5, at bank 0's inputs in `avu-eco-19`), and a diode beside each bank input (b23a7da), which cleared the banks. What limits it: the repair stage places diodes only at gates that `check_antennas` flags, and that check counts a diode joined on any metal, while the per-layer check does not. The sign-off's own antenna check passes.
+- `make signoff` therefore exits with an error after both sign-off runs have passed.
 
-## Release 1.0
+## Release
 
-Release 1.0 is the layout of `avu_cluster-route-16` and `avu-eco-19`, built by `make signoff` from a clean checkout of commit a53f89a. Its figures of record are those of commit c984977, since `runs/signoff.csv` now holds those of the later flow. Both levels are signed off: `signoff run --release` ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and for `avu` (31 checks passed, the lock compared) on that build, from a checkout of commit c984977, which adds only the pending list and the figures of record to a53f89a. The commits after it change the documents, the records and one bench case (`corners`, which now also catches the select-pointer mutant), and no file that the layout is built from. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open with 2 gates at 204.5 against 200 (see above). `make handoff` builds the hand-off views of both levels from that build, and its model check stays open on the paths into the clusters (see above). The git tag `v1.0` marks the release commit.
+Release 1.1 is the layout of `avu_cluster-route-20` and `avu-eco-22`, built by `make signoff` from a clean checkout of commit a8178f5. Both levels are signed off: that run ended in SIGNOFF PASS for both, and `signoff run --release` on its build, from a checkout of commit 2baf65d, ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and `avu` (31 checks passed, the lock and the record compared). The commits after a8178f5 change only the documents, the records, the pending list's text and the layout picture. `make handoff` on that build builds the views of both levels and passes its abstract and model checks. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open (see above). The git tag `v1.1` marks the release commit.
+
+Release 1.0 (tag `v1.0`) was the layout of `avu-eco-19` from commit a53f89a, with the figures of record of commit c984977. Its per-layer antenna check left 2 gates at 204.5, and its cluster views missed the model check's bound on the paths into the clusters.
 
 ## Tools
 
