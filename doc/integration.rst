@@ -163,13 +163,13 @@ Clocks
      - 8.68 ns
      - 50 ns
      - 0.26 ns, 0.05 ns
-     - 2.394, 1.453, 0.916 ns
+     - 2.409, 1.458, 0.918 ns
    * - ``clk_reg``
      - Register port clock, asynchronous to ``clk_core``
      - 20 ns
      - 50 ns
      - 0.6 ns, 0.05 ns
-     - 0.557, 0.345, 0.217 ns
+     - 0.511, 0.318, 0.200 ns
 
 Both clocks enter at their pins, and neither mode defines a generated clock. The trees are built inside the AVU. ``clk_core`` drives the four cluster clock pins, the eight banks and the top's registers, and each cluster has its own tree below its pin. The clock gates (``sg13g2_slgcp_1``, 127 in the top and 32 in each cluster) sit inside these trees and need no constraint from the SoC. The arrivals above are from the sign-off of ``avu-eco-22``, and the port budgets below count from them. The derates are 5% early and late on cells and nets.
 

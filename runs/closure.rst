@@ -337,3 +337,7 @@ Release runs and hand-off of a8178f5
 ------------------------------------
 
 From a checkout of commit 2baf65d, whose sign-off configuration, lock, pending keys and figures of record are those of a8178f5, ``signoff run --release`` on the build of ``avu-eco-22`` ended in SIGNOFF PASS for ``avu_cluster`` (30 checks passed) and ``avu`` (31 checks passed, the lock and the record compared). The draw of mutants caught 30 of 30 at the top (19 of 20 in control, the survivor being the sample write buffer's full flag that the proofs cover).
+
+``make handoff`` on the build of ``avu-eco-22`` ran whole in 18 minutes. It built every view of both levels, with the cluster's ``func`` and ``shift`` timing views. Both abstracts passed their check. The model check passed with every group of both modes at every corner within 0.020 ns of flat timing (worst: ``func``, slow, hold, clusters, 0.466 against 0.486 ns; ``func``, slow, setup, clusters, 0.976 against 0.992 ns). The same target had passed on the build of ``avu-eco-21`` with the same worst figures.
+
+The figures of record in a8178f5 were written from the build of ``avu-eco-21``. ``signoff run signoff/avu.toml --record`` on the build of ``avu-eco-22``, from a checkout of bd7e159, ended in SIGNOFF PASS with 30 checks passed. It wrote that run's own figures, which differ in the fifth digit (setup +0.347981 against +0.347974 ns, cell area 630,435 against 630,430 um2), and the following commit commits them.

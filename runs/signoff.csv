@@ -1,19 +1,19 @@
 name,figure,value
 avu,bench_conflict_frame_cycles,1100
 avu,bench_frame_cycles,588
-avu,cell_area_um2,630430
+avu,cell_area_um2,630435
 avu,core_area_um2,5.21757e+06
 avu,die_area_um2,5.3592e+06
 avu,excepted_endpoints,3696
 avu,exceptions,20
-avu,hold_slack_ns,0.013845
+avu,hold_slack_ns,0.01382
 avu,max_delays_ns,78.68
 avu,period_ns,8.68
 avu,power_mw,106.989
-avu,setup_slack_ns,0.347974
+avu,setup_slack_ns,0.347981
 avu,synth_cells,25030
 avu,timed_endpoints,20591
-avu,wire_length_um,3.28337e+06
+avu,wire_length_um,3.28338e+06
 avu_cluster,bench_conflict_frame_cycles,1100
 avu_cluster,bench_frame_cycles,588
 avu_cluster,cell_area_um2,332561

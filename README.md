@@ -10,7 +10,7 @@ The picture shows the top's cells in the final database of run `avu-eco-22` (the
 
 Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit of its flow, and each figure below names its run. The figures of record come from one `make signoff` of a clean checkout of commit a8178f5 (runs `avu_cluster-route-20` and `avu-eco-22`), whose flow is the flow of this commit.
 
-Both levels are **signed off** by that one run: `avu_cluster` ended in SIGNOFF PASS (29 checks passed) and `avu` in SIGNOFF PASS (30 checks passed), with the lock, the record and the pending list of that commit. `signoff run --release` on the same build ended in SIGNOFF PASS for both levels (30 and 31 checks passed, commit 2baf65d, whose sign-off files are those of a8178f5).
+Both levels are **signed off** by that one run: `avu_cluster` ended in SIGNOFF PASS (29 checks passed) and `avu` in SIGNOFF PASS (30 checks passed), with the lock, the record and the pending list of that commit. That commit's figures of record were written from the build of `avu-eco-21`, whose flow differs only in the repair stage's further antenna rounds. `signoff run --record` on the build of `avu-eco-22` then passed (30 checks) and wrote the figures in `runs/signoff.csv`, which differ from those in the fifth digit. `signoff run --release` on the same build ended in SIGNOFF PASS for both levels (30 and 31 checks passed, commit 2baf65d, whose sign-off files are those of a8178f5).
 
 Of the project's own checks in that run, all pass except the per-layer antenna check, which finds 6 gates at a cumulative ratio of 200.1 to 200.5 against 200, so the `make signoff` target itself exits with an error. That miss stands in `signoff/pending` after three attempts (see below).
 
@@ -70,7 +70,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed` and took about 18 minutes on 15 cores.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed`. On a fresh clone of commit bd7e159 with an empty HOME it gave 14 passed, 0 failed in 17.7 minutes on 15 cores, beside other runs.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
