@@ -1,7 +1,7 @@
 Fling-AVU specification
 =======================
 
-The AVU (audio vector unit) is a four-cluster FP32 vector unit for an automotive zone-audio DSP. It runs FIR filters, gains and cross-channel mixes over 64 audio channels for the host DSP, which issues decoded vector operations to it. It is built on IHP SG13G2 with the approved subset of the sg13g2 standard cells and closes at 115.2 MHz (8.68 ns) at the slow corner (1.08 V, 125 C). The design holds 16 single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and 126,752 placed standard cells, fill and antenna diodes aside.
+The AVU (audio vector unit) is a four-cluster FP32 vector unit for an automotive zone-audio DSP. It runs FIR filters, gains and cross-channel mixes over 64 audio channels for the host DSP, which issues decoded vector operations to it. It is built on IHP SG13G2 with the approved subset of the sg13g2 standard cells and closes at 115.2 MHz (8.68 ns) at the slow corner (1.08 V, 125 C). The design holds 16 single-port 512x32 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and 126,087 placed standard cells, fill and antenna diodes aside.
 
 The behaviour at the ports, the operation encoding and the register map are given in the interface chapter. This chapter gives the structure, the pipeline, the floorplan, the clocks and the power plan, with the sizes and margins derived from them.
 
@@ -29,7 +29,7 @@ Levels
 
 The clusters are hardened once and placed four times. The top sees a cluster through its abstract and its timing models. The parameter ``LANES`` of ``avu_cluster`` (1 or 2) sets the lanes per cluster. It is 2, which gives eight multiply-adds per cycle. With 1 the frame capacity halves to 32 channels.
 
-Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The top's figure is that of its layout of record, run ``avu-eco-11``, and the cluster's that of run ``avu_cluster-route-6``, which that layout holds. The cluster's later sign-off of record, ``avu_cluster-route-10``, has 22,550 placed cells and 427 antenna diodes.
+Cells after synthesis are the standard cells of the flow's flat synthesis of the frozen RTL, macros aside. The sign-off holds each level to 1.5 times its locked size. Placed cells are the standard cells of the final database without fill, tap cells and antenna diodes, counted by class with ``flow/count_cells.tcl`` (``make count-cells-LEVEL``). The figures are those of the layout of record, runs ``avu-eco-22`` and ``avu_cluster-route-20``, which that layout holds.
 
 .. list-table:: Placed standard cells by class
    :header-rows: 1
@@ -39,43 +39,43 @@ Cells after synthesis are the standard cells of the flow's flat synthesis of the
      - One cluster
      - Top and four clusters
    * - Logic, flops and inverters
-     - 25,007
+     - 24,941
      - 16,401
-     - 90,611
+     - 90,545
    * - Buffers and delay cells outside the clock trees
-     - 11,213
-     - 2,637
-     - 21,761
+     - 8,319
+     - 3,226
+     - 21,223
    * - Clock trees, with the clock gates
-     - 1,444
-     - 689
-     - 4,200
+     - 1,377
+     - 690
+     - 4,137
    * - Tie cells
-     - 1,248
+     - 1,250
      - 2,233
-     - 10,180
+     - 10,182
    * - Placed cells
-     - 38,912
-     - 21,960
-     - 126,752
+     - 35,887
+     - 22,550
+     - 126,087
    * - Antenna diodes
-     - 829
-     - 17
-     - 897
+     - 1,164
+     - 427
+     - 2,872
    * - Tap cells
      - 0
      - 0
      - 0
    * - Fill
-     - 41,661
-     - 22,744
-     - 132,637
+     - 43,472
+     - 22,067
+     - 131,740
    * - All standard cells
-     - 81,402
-     - 44,721
-     - 260,286
+     - 80,523
+     - 45,044
+     - 260,699
 
-The requirements estimate about 85,000 placed cells. The design holds 126,752, and 90,611 of them are logic. Buffers, clock trees and tie cells make up the other 36,141. The kit has no tap cell, and the sign-off's count of placed cells includes the diodes (39,741 for the top and 21,977 for a cluster).
+The requirements estimate about 85,000 placed cells. The design holds 126,087, and 90,545 of them are logic. Buffers, clock trees and tie cells make up the other 35,542. The kit has no tap cell, and the sign-off's count of placed cells includes the diodes (37,051 for the top and 22,977 for a cluster).
 
 Function
 --------

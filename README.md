@@ -27,7 +27,7 @@ Of the project's own checks in that run, all pass except the per-layer antenna c
 | Cluster die area | at most 727,000 um2 (goal) | 726,947 um2 | `avu_cluster-route-20` |
 | Cluster cells (synthesis) | limit 1.5 x 36,000 | 16,502 | `avu_cluster-route-20` |
 | Top cells of its own (synthesis) | limit 1.5 x 26,000 | 25,030 | `avu-eco-22` |
-| Placed cells, top and four clusters | about 85,000 | 37,051 at the top and 4 x 22,977 in the clusters (128,959 with fill, taps and diodes); 90,752 logic cells at both levels as the sign-off counts them | `avu-eco-22`, `avu_cluster-route-20` |
+| Placed cells, top and four clusters | about 85,000 | 37,051 at the top and 4 x 22,977 in the clusters as the sign-off counts them, diodes included and fill aside (128,959); 126,087 without the diodes (`make count-cells-LEVEL`); 90,752 logic cells as the sign-off counts them | `avu-eco-22`, `avu_cluster-route-20` |
 | Top die area | at most 5,360,000 um2 (goal) | 5,359,200 um2 | `avu-eco-22` |
 | Top global route | no overflow in corridor and channels (R6) | no overflow anywhere in the first route | `avu-eco-22` |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | +0.348 ns (func, slow), +0.014 ns (slow) | `avu-eco-22` |
@@ -56,7 +56,7 @@ Open:
 
 ## Release
 
-Release 1.1 is the layout of `avu_cluster-route-20` and `avu-eco-22`, built by `make signoff` from a clean checkout of commit a8178f5. Both levels are signed off: that run ended in SIGNOFF PASS for both, and `signoff run --release` on its build, from a checkout of commit 2baf65d, ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and `avu` (31 checks passed, the lock and the record compared). The commits after a8178f5 change only the documents, the records, the pending list's text and the layout picture. `make handoff` on that build builds the views of both levels and passes its abstract and model checks. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open (see above). The git tag `v1.1` marks the release commit.
+Release 1.1 is the layout of `avu_cluster-route-20` and `avu-eco-22`, built by `make signoff` from a clean checkout of commit a8178f5. Both levels are signed off: that run ended in SIGNOFF PASS for both, and `signoff run --release` on its build, from a checkout of commit 2baf65d, ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and `avu` (31 checks passed, the lock and the record compared). The commits after a8178f5 change only the documents, the records, the pending list's text, the layout picture and the figures of record, which now come from `avu-eco-22` itself. `make handoff` on that build builds the views of both levels and passes its abstract and model checks. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open (see above). The git tag `v1.1` marks the release commit.
 
 Release 1.0 (tag `v1.0`) was the layout of `avu-eco-19` from commit a53f89a, with the figures of record of commit c984977. Its per-layer antenna check left 2 gates at 204.5, and its cluster views missed the model check's bound on the paths into the clusters.
 
