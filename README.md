@@ -48,7 +48,7 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the three surviving mutants. This session's changes to the flow (runs/closure.rst): a diode beside every bank input with a logic driver (b23a7da); the cluster's timing views give setup and hold as tables over the pin's transition, the cluster has views of the shift mode, and the model check's group of paths into the clusters ends wherever they end (c116b29); the repair stage runs up to three antenna rounds (42f6f3e); and `runs/signoff.csv` holds the figures of this flow (a8178f5).
+Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the three surviving mutants. The latest changes to the flow (runs/closure.rst): a diode beside every bank input with a logic driver (b23a7da); the cluster's timing views give setup and hold as tables over the pin's transition, the cluster has views of the shift mode, and the model check's group of paths into the clusters ends wherever they end (c116b29); the repair stage runs up to three antenna rounds (42f6f3e); and `runs/signoff.csv` holds the figures of this flow (a8178f5).
 
 Open:
 - The per-layer antenna check (`make antenna-strict-avu`) finds 6 gates at a cumulative ratio of 200.1 to 200.5 against 200 in `avu-eco-22`, all inputs of an `xor2` and a `nand2` just below bank 0 at (441, 1800), on two nets that the router's own antenna check passes. Three attempts were made: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), the cluster's own diodes at its input gates and SRAM inputs (2 gates, worst 204.5, at bank 0's inputs in `avu-eco-19`), and a diode beside each bank input (b23a7da), which cleared the banks. What limits it: the repair stage places diodes only at gates that `check_antennas` flags, and that check counts a diode joined on any metal, while the per-layer check does not. The sign-off's own antenna check passes.
