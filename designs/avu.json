@@ -15,6 +15,7 @@
     "rtl/avu_cluster_control.sv",
     "rtl/avu_cluster.sv",
     "rtl/avu_reg_port.sv",
+    "rtl/avu_revision_tie.sv",
     "rtl/avu_reg_file.sv",
     "rtl/avu_op_queue.sv",
     "rtl/avu_scoreboard.sv",

@@ -22,12 +22,12 @@ foreach macro_lib $::env(MACRO_LIBS_SLOW) {
 # read_slang inlines submodules, so the box must exist before the level is read and its own file is left out
 set sources $::env(RTL)
 foreach box $::env(BLACKBOXES) {
-    read_slang --ignore-assertions --top $box {*}$sources
+    read_slang --ignore-assertions -D AVU_TIE_CELLS --top $box {*}$sources
     blackbox $box
     set sources [lsearch -all -inline -not -glob $sources */$box.sv]
 }
 
-read_slang --ignore-assertions --top $level {*}$sources
+read_slang --ignore-assertions -D AVU_TIE_CELLS --top $level {*}$sources
 hierarchy -check -top $level
 
 # generic synthesis
@@ -58,6 +58,7 @@ close $channel
 abc -liberty $liberty {*}$dont_use -script $abc_script -constr $constraints -D [expr {round($::env(CLOCK_PERIOD) * 1000)}]
 
 # constants and port feedthroughs
+# hilomap ties constant bits only, so the revision register's kept tie cells, which drive nets, stay as they are
 setundef -zero
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 opt_clean -purge
@@ -66,6 +67,18 @@ opt_clean -purge
 
 check -assert -noinit
 hierarchy -check -top $level
+
+# revision register
+# Each bit must keep its tie-high and tie-low cell and drive a load from one of them, or no metal-only change can
+# set it.
+if {$level eq "avu"} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set tie u_reg_file.g_revision?$bit?.u_tie
+        select -assert-count 1 t:sg13g2_tiehi n:$tie.u_high %i
+        select -assert-count 1 t:sg13g2_tielo n:$tie.u_low %i
+        select -assert-min 1 n:$tie.u_* %co2 c:* %i n:$tie.u_* %d
+    }
+}
 
 # reports and netlist
 set stat_libs [list -liberty $liberty]

@@ -22,11 +22,11 @@ foreach macro_lib $::env(MACRO_LIBS_SLOW) {
 # wide buses.
 set sources $::env(RTL)
 foreach box $::env(BLACKBOXES) {
-    read_slang --ignore-assertions --top $box {*}$sources
+    read_slang --ignore-assertions -D AVU_TIE_CELLS --top $box {*}$sources
     blackbox $box
     set sources [lsearch -all -inline -not -glob $sources */$box.sv]
 }
-read_slang --ignore-assertions --keep-hierarchy --top $level {*}$sources
+read_slang --ignore-assertions -D AVU_TIE_CELLS --keep-hierarchy --top $level {*}$sources
 hierarchy -check -top $level
 
 # Each unit is the level's child, with everything below it flattened in. Kept any deeper, the cluster counted

@@ -1,4 +1,6 @@
-module avu (
+module avu #(
+  parameter logic [7:0] REVISION = 8'd0
+) (
   input  logic        clk_core,
   input  logic        clk_reg,
   input  logic        rst_core_n,
@@ -166,7 +168,9 @@ module avu (
     .access_read_data  (access_read_data)
   );
 
-  avu_reg_file u_reg_file (
+  avu_reg_file #(
+    .REVISION (REVISION)
+  ) u_reg_file (
     .clk_core          (clk_core),
     .core_reset        (core_reset),
     .rst_reg_n         (rst_reg_n),

@@ -1,4 +1,6 @@
-module avu_reg_file (
+module avu_reg_file #(
+  parameter logic [7:0] REVISION = 8'd0
+) (
   input  logic        clk_core,
   input  logic        core_reset,
   input  logic        rst_reg_n,
@@ -30,6 +32,7 @@ module avu_reg_file (
   localparam logic [7:0]  ADDRESS_FRAME_CYCLES = 8'h03;
   localparam logic [7:0]  ADDRESS_STALL_CYCLES = 8'h04;
   localparam logic [7:0]  ADDRESS_FENCE_COUNT = 8'h05;
+  localparam logic [7:0]  ADDRESS_REVISION = 8'h06;
   localparam logic [31:0] ID_VALUE = 32'h4156_5531;
 
   logic        request_synced;
@@ -48,6 +51,7 @@ module avu_reg_file (
   logic [31:0] fence_count;
   logic [31:0] status;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   avu_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk_core),
@@ -131,6 +135,13 @@ module avu_reg_file (
     end
   end
 
+  // metal revision
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    avu_revision_tie #(.VALUE(REVISION[index])) u_tie (
+      .level (revision[index])
+    );
+  end
+
   // read data
   assign status = {25'd0, history_locked, frame_active, queue_level, engine_idle & (queue_level == 4'd0)};
 
@@ -146,6 +157,7 @@ module avu_reg_file (
         ADDRESS_FRAME_CYCLES: read_value = frame_cycles;
         ADDRESS_STALL_CYCLES: read_value = stall_cycles;
         ADDRESS_FENCE_COUNT: read_value = fence_count;
+        ADDRESS_REVISION: read_value = {24'd0, revision};
         default: read_value = '0;
       endcase
     end
