@@ -338,6 +338,11 @@ Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-o
      - RO
      - 0
      - Number of finished FENCE operations, modulo 2^32
+   * - 0x06
+     - ``REVISION``
+     - RO
+     - ``REVISION`` (0 in release 1.2)
+     - Bits 7:0 ``revision``, the metal revision of the layout, which the parameter ``REVISION`` of ``avu`` gives. Bits 31:8 read 0
    * - 0x40 + ``p``
      - ``DESC_CFG[p]``
      - RW

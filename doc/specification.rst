@@ -321,6 +321,13 @@ Scan and clock gating
 
 Clock gates are placed through ``avu_clock_gate`` on ``sg13g2_slgcp_1`` at each lane's operand and FMA stages, each accumulator entry, each descriptor, the operation queue entries and the crossbar, shuffle and FIFO registers. Their test enable is ``scan_en``. Every flop is a scan flop. Chains are stitched by location per clock domain, four in each cluster, and the top's ``scan_in[3:0]`` run through the four clusters in series. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, and in ``func`` mode both are 0.
 
+Metal revision
+--------------
+
+The register ``REVISION`` reads the metal revision of the layout, which is 0 in release 1.2. Each of its eight bits comes from a pair of tie cells, one ``sg13g2_tiehi`` and one ``sg13g2_tielo``, which are placed side by side (``u_reg_file.g_revision[i].u_tie.u_high`` and ``u_low``). The bit's net joins one cell of the pair, and the other cell is kept with its output open. A metal-only ECO sets a new revision by moving the net of each changed bit to the other cell of its pair, so no base layer is touched.
+
+The RTL takes the revision as the parameter ``REVISION`` of ``avu``, which must equal the revision of the layout, so that the RTL, the reference model and the testbench read the value that the layout holds. The tie cells are instantiated only under the define ``AVU_TIE_CELLS``, which the flow's synthesis sets, and synthesis fails unless every bit keeps both cells and drives the read path from one of them. Simulation, lint and formal runs read each bit as a constant.
+
 Floorplan
 ---------
 
