@@ -7,7 +7,7 @@ if {[llength $argv] != 3} {
 lassign $argv lef_file def_file macro
 set misses {}
 
-# outline, pins and keep-outs of the layout, up to its special nets
+# outline, pins, keep-outs and the cells on each pin's net in the layout
 set channel [open $def_file r]
 set section ""
 set units 0
@@ -15,6 +15,9 @@ set die {}
 set def_pins {}
 set layer_blockages {}
 set keepouts {}
+set pin_cells {}
+set nets_read 0
+set collecting 0
 while {[gets $channel line] >= 0} {
     set line [string trim $line]
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} continue
@@ -22,12 +25,43 @@ while {[gets $channel line] >= 0} {
         set die [list $x0 $y0 $x1 $y1]
         continue
     }
-    if {[regexp {^(PINS|BLOCKAGES) } $line -> section]} continue
-    if {[regexp {^END (PINS|BLOCKAGES)} $line]} {
+    if {[regexp {^(PINS|BLOCKAGES|SPECIALNETS|NETS) } $line -> section]} continue
+    if {$line eq "END NETS"} {
+        set nets_read 1
+        break
+    }
+    if {[regexp {^END (PINS|BLOCKAGES|SPECIALNETS)} $line]} {
         set section ""
         continue
     }
-    if {[regexp {^(SPECIALNETS|NETS) } $line]} break
+    if {$section eq "SPECIALNETS"} continue
+
+    # A net's connections run from its name to its first property or its end.
+    if {$section eq "NETS"} {
+        if {[regexp {^- \S+(.*)$} $line -> line]} {
+            set collecting 1
+            set connections ""
+        } elseif {!$collecting} {
+            continue
+        }
+        set ended [regexp {^([^+;]*)[+;]} $line -> line]
+        append connections " $line"
+        if {!$ended} continue
+        set collecting 0
+        set net_pins {}
+        set cells 0
+        foreach {- instance terminal} [regexp -all -inline {\( (\S+) (\S+) \)} $connections] {
+            if {$instance eq "PIN"} {
+                lappend net_pins [string map {\\ {}} $terminal]
+            } else {
+                incr cells
+            }
+        }
+        foreach name $net_pins {
+            dict set pin_cells $name $cells
+        }
+        continue
+    }
     set rect {RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)}
     switch -- $section {
         PINS {
@@ -45,8 +79,8 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-if {!$units || ![llength $die] || ![llength $def_pins]} {
-    puts stderr "error: $def_file has no units, die area or pins"
+if {!$units || ![llength $die] || ![llength $def_pins] || !$nets_read} {
+    puts stderr "error: $def_file has no units, die area, pins or nets"
     exit 1
 }
 
@@ -61,6 +95,10 @@ set obstructions {}
 set pin ""
 set in_obs 0
 set layer ""
+set pin_direction {}
+set pin_use {}
+set antenna_gate {}
+set antenna_diff {}
 while {[gets $channel line] >= 0} {
     if {!$found} {
         set found [expr {$line eq "MACRO $macro"}]
@@ -86,6 +124,18 @@ while {[gets $channel line] >= 0} {
     }
     if {$line eq "  END"} {
         set in_obs 0
+        continue
+    }
+    if {$pin ne "" && [regexp {^\s+(DIRECTION|USE) (\S+) ;} $line -> keyword value]} {
+        dict set pin_[string tolower $keyword] $pin $value
+        continue
+    }
+    if {$pin ne "" && [regexp {^\s+ANTENNA(GATE|DIFF)AREA } $line -> kind]} {
+        if {![regexp {^\s+ANTENNA(?:GATE|DIFF)AREA (\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)( LAYER \S+)? ;$} $line -> area]} {
+            lappend misses "pin $pin: unread antenna line '[string trim $line]'"
+        } elseif {$area > 0} {
+            dict set antenna_[string tolower $kind] $pin $area
+        }
         continue
     }
     if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
@@ -115,6 +165,39 @@ if {![llength $size]} {
 foreach name $lef_pins {
     if {![dict exists $shaped $name]} {
         lappend misses "pin $name has no shape"
+    }
+}
+
+# Every signal input needs its gate area and every output its driver's diffusion, since the top's antenna check
+# passes over a macro pin without them. Only a pin whose net reaches no cell in the layout may go without.
+set antenna_pins 0
+set unloaded_pins 0
+foreach name $lef_pins {
+    set use [expr {[dict exists $pin_use $name] ? [dict get $pin_use $name] : "SIGNAL"}]
+    if {$use in {POWER GROUND}} continue
+    set direction [expr {[dict exists $pin_direction $name] ? [dict get $pin_direction $name] : "none"}]
+    switch -- $direction {
+        INPUT - INOUT {
+            set needed [dict exists $antenna_gate $name]
+            set figure ANTENNAGATEAREA
+        }
+        OUTPUT {
+            set needed [dict exists $antenna_diff $name]
+            set figure ANTENNADIFFAREA
+        }
+        default {
+            lappend misses "pin $name has no direction"
+            continue
+        }
+    }
+    if {$needed} {
+        incr antenna_pins
+    } elseif {![dict exists $pin_cells $name]} {
+        lappend misses "$direction pin $name has no $figure and no net in the layout"
+    } elseif {[dict get $pin_cells $name] == 0} {
+        incr unloaded_pins
+    } else {
+        lappend misses "$direction pin $name has no $figure"
     }
 }
 foreach name [lsort $def_pins] {
@@ -148,7 +231,7 @@ foreach keepout $keepouts {
     }
 }
 
-puts "$lef_file: $macro $lef_width by $lef_height um, [llength $lef_pins] pins, obstructions on [join [lmap {layer boxes} $obstructions { format "%s (%d)" $layer [llength $boxes] }] {, }]"
+puts "$lef_file: $macro $lef_width by $lef_height um, [llength $lef_pins] pins, $antenna_pins with antenna figures, $unloaded_pins reaching no cell, obstructions on [join [lmap {layer boxes} $obstructions { format "%s (%d)" $layer [llength $boxes] }] {, }]"
 if {[llength $misses]} {
     puts "ABSTRACT CHECK FAIL\n[join $misses \n]"
     exit 1

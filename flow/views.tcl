@@ -228,4 +228,100 @@ if {$corner eq "slow" && $mode eq "func"} {
         }
     }
     write_abstract_lef {*}$::env(ABSTRACT_OPTIONS) $views_dir/$level.lef
+
+    # antenna figures of the cells' pins, the largest of a pin's layers as check_antennas takes them
+    set cell_pin_areas {}
+    foreach lef [list $platform_dir/lef/sg13g2_stdcell.lef {*}$::env(MACRO_LEFS)] {
+        set channel [open $lef r]
+        set macro ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*MACRO (\S+)\s*$} $line -> macro]} {
+                set pin ""
+            } elseif {$macro ne "" && [regexp {^\s*PIN (\S+)\s*$} $line -> pin]} {
+                set model OXIDE1
+            } elseif {[regexp {^\s*END (\S+)\s*$} $line -> name]} {
+                if {$name eq $pin} {
+                    set pin ""
+                } elseif {$name eq $macro} {
+                    set macro ""
+                }
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNAMODEL (\S+) ;} $line -> name]} {
+                set model $name
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA (\S+)} $line -> kind area]} {
+                set key [list $macro $pin $kind]
+                if {$kind eq "GATE" && $model ne "OXIDE1"} continue
+                if {![dict exists $cell_pin_areas $key] || $area > [dict get $cell_pin_areas $key]} {
+                    dict set cell_pin_areas $key $area
+                }
+            }
+        }
+        close $channel
+    }
+
+    # Each signal pin of the abstract gets the gate area of every cell input on its net, and the diffusion of the
+    # drivers and diodes there. A pin without either would be passed over by the top's antenna check. Pins whose
+    # nets reach no cell (unused inputs) have nothing to protect and are left without.
+    set pin_figures {}
+    set bare {}
+    set unconnected 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {![llength [$net getITerms]]} {
+            incr unconnected
+            continue
+        }
+        set gate_area 0.0
+        set diff_area 0.0
+        foreach iterm [$net getITerms] {
+            set cell_pin [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal] && [dict exists $cell_pin_areas [list {*}$cell_pin GATE]]} {
+                set gate_area [expr {$gate_area + [dict get $cell_pin_areas [list {*}$cell_pin GATE]]}]
+            }
+            if {[dict exists $cell_pin_areas [list {*}$cell_pin DIFF]]} {
+                set diff_area [expr {$diff_area + [dict get $cell_pin_areas [list {*}$cell_pin DIFF]]}]
+            }
+        }
+        set name [$bterm getName]
+        set lines {}
+        if {$diff_area > 0.0} {
+            lappend lines [format "    ANTENNADIFFAREA %.4f ;" $diff_area]
+        }
+        if {$gate_area > 0.0} {
+            lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate_area]
+        }
+        set needed [expr {[$bterm getIoType] eq "OUTPUT" ? $diff_area : $gate_area}]
+        if {$needed <= 0.0} {
+            lappend bare "$name ([$bterm getIoType])"
+        }
+        dict set pin_figures $name $lines
+    }
+    if {[llength $bare]} {
+        flow_fail "[llength $bare] signal pins of $level have no antenna figure to give: [join [lrange $bare 0 9] {, }]"
+    }
+
+    # figures after each pin's USE line
+    set channel [open $views_dir/$level.lef r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set patched {}
+    set pin ""
+    set written 0
+    foreach line $lines {
+        lappend patched $line
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} continue
+        if {$pin ne "" && [regexp {^    USE } $line] && [dict exists $pin_figures $pin]} {
+            lappend patched {*}[dict get $pin_figures $pin]
+            dict unset pin_figures $pin
+            incr written
+        }
+    }
+    if {[dict size $pin_figures]} {
+        flow_fail "[dict size $pin_figures] pins of $level not found in its abstract: [join [lrange [dict keys $pin_figures] 0 9] {, }]"
+    }
+    set channel [open $views_dir/$level.lef w]
+    puts -nonewline $channel [join $patched \n]
+    close $channel
+    utl::report "antenna figures on $written pins of $views_dir/$level.lef, $unconnected pins reach no cell"
 }
