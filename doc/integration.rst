@@ -42,6 +42,8 @@ Hand-off views
 
 The cluster's abstract blocks every layer that it uses over its whole outline. The top's abstract keeps the bloated shapes of its own wiring, so that the keep-out in the north-east corner is free of obstructions on every layer below TopMetal2, and the process monitor can be placed there. The target fails if an abstract misses a pin of the layout, differs in size from the die or has an obstruction in a keep-out.
 
+Both abstracts carry antenna figures on their signal pins, because OpenROAD's antenna check sees only what a macro's LEF states. They are written by the view step from the level's final database, after the abstract itself. An input pin has ``ANTENNAGATEAREA``, the sum of the gate areas of the cell and SRAM inputs on its net inside the level, each taken from that cell's LEF. It also has ``ANTENNADIFFAREA``, the diffusion of the diodes and drivers on the same net. The cluster places an ``sg13g2_antennanp`` beside every gate on an input pin's net, so every cluster input has 2.0154 um2 of diffusion for each gate behind it. An output pin has the ``ANTENNADIFFAREA`` of its drivers. The figures are given under the oxide model ``OXIDE1``, the only one of the technology LEF, and without a layer, so that they hold on every layer. No partial metal area or cumulative ratio (``ANTENNAPARTIALMETALAREA``, ``ANTENNAMAXAREACAR``) is written, because the antenna check reads neither. The metal inside a level and the metal above it are therefore never added over the same gate. At a cluster input the diode lets the rule allow a cumulative ratio of about 40,000, against at most 602 on the top's wires to a cluster pin (``avu-eco-22``) and 259 on an input's net inside the cluster (``avu_cluster-route-20``). A pin whose net reaches no cell carries no figure (26 ``op_data`` and 12 ``reg_wdata`` pins of the top). The target fails if any other signal input lacks its gate area or any output its diffusion.
+
 The timing models are written by OpenROAD from the final database with extracted parasitics, one session for each corner, because a session with several corners gives every model the slow clock-to-output. The top's models contain the clusters through the cluster's own models. The platform has one extraction model, so the three parasitics files hold the same nominal values. The models read them with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off's extraction does. The constraints are those of the sign-off, with three differences. The driving cells are left off the clock pins, and off the cluster's data pins, because the model writer adds a driving cell's delay to every arc while the timer of the next level times its own driver into the pin. The cluster's data and clock pins take instead the transitions given in the specification (Cluster port budgets). The model writer leaves the derates out, and the next level derates only cell delays, so the setup and hold arcs of every input are timed again with the 5% derates and written over the model's own values, after the same timing without derates has reproduced those values to 1 ps. The model writer gives each check one value at one transition. The cluster's checks are therefore timed at five transitions of its data pins, from 0.02 ns to the slowest given in the specification, and written as tables over the pin's transition, so that the next level reads each check at the transition that it gives the pin. The top's models keep the driving cells of its constraints and single values. The cluster has models of both modes: the shift mode's case analysis holds ``scan_en`` and ``test_mode`` at 1, which removes checks inside the cluster that the ``func`` models keep. The flow and the sign-off of the top read the ``func`` models in both modes, which is pessimistic in ``shift`` only. They take the port budgets from the mean clock arrival at the level's registers with the procedures of the installed sign-off, which a timer must load to read them. The cell-usage report gives the count and area of each master and the number of non-approved instances, which must be zero, or the target fails. The approved list is written from the installed Liberty by ``flow/approved_cells.tcl`` at build time.
 
 ``make handoff-avu`` also checks the cluster's timing models against the routed databases (``make check-models``). The top is timed with the cluster's models of each mode, one OpenROAD session for each mode and corner as in the sign-off, and compared with flat timing of both levels (``make flat-timing``). Both read the final stage's parasitics. The worst setup and hold slack are compared in three groups of paths: from an input or to an output port, through a cluster's pins whatever they end at (in flat timing, a register, an SRAM or a clock gate's enable inside the cluster), and between the top's own registers and macros. Paths inside one cluster are left out, since its models do not hold them. The two figures of every group, mode and corner must agree within 0.05 ns, the hold uncertainty of the constraints, or the target fails once the other views are in place. A figure whose worst path starts or ends at an SRAM is marked, since it rests on the SRAM's own Liberty in both sessions. Note that the port budgets of the two sessions count from different means, because the cluster's registers are counted in flat timing and are hidden in its models. On ``avu-eco-22`` flat timing passes at every mode and corner, with setup at +0.348 ns (``func``, slow) and hold at +0.014 ns (slow) at worst, and every group of the model check agrees with it within 0.020 ns (``build/handoff/avu/avu_model_check.rpt``).
@@ -367,7 +369,7 @@ Known limits
 
 - The sign-off and the flow time the top's ``shift`` mode with the cluster's ``func`` views, which keep checks inside the cluster that the shift mode's case analysis removes. They are pessimistic there by up to 0.073 ns of hold on the paths into the clusters (model check by hand on the build of ``avu-eco-19``). The ``shift`` views are for the SoC's own timing of that mode and for the model check.
 - Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 6 gates over the rule of 200 in ``avu-eco-22``, at 200.1 to 200.5, inputs of an ``xor2`` and a ``nand2`` just below bank 0 at (441, 1800). The router's own antenna check passes their nets, and so does the sign-off's antenna check.
-- The sign-off's antenna check of the top leaves out the nets that end at the clusters' inputs, because the cluster's abstract gives no gate area for its pins.
+- The sign-off's antenna check of ``avu-eco-22`` left out the nets that end at the clusters' inputs, because the cluster's abstract of that run gave no gate area for its pins. The abstracts now carry antenna figures (see Hand-off views). With the cluster's abstract written again from the final database of ``avu_cluster-route-20``, OpenROAD's antenna check of the final layout of ``avu-eco-22`` finds no violation, but no sign-off has been run on it.
 - The top's abstract, written from the final database of ``avu-eco-22`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.
 - The sign-off's DRC does not check metal density at either level.
 - The SRAMs have no test access from the AVU's pins (see Test), and no capture mode or test pattern exists.

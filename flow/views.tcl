@@ -229,7 +229,7 @@ if {$corner eq "slow" && $mode eq "func"} {
     }
     write_abstract_lef {*}$::env(ABSTRACT_OPTIONS) $views_dir/$level.lef
 
-    # antenna figures of the cells' pins, the largest of a pin's layers as check_antennas takes them
+    # antenna figures of the cells' pins, the largest where a pin gives several layers
     set cell_pin_areas {}
     foreach lef [list $platform_dir/lef/sg13g2_stdcell.lef {*}$::env(MACRO_LEFS)] {
         set channel [open $lef r]
