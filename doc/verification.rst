@@ -15,7 +15,10 @@ The following is checked in every run:
 - register reads against their expected value, and that ``reg_rdata`` stays stable while ``reg_ack`` and ``reg_req`` are high;
 - that ``reg_ack`` rises only for an access in progress and stays high until ``reg_req`` falls;
 - that ``op_ready``, ``sample_in_ready``, ``table_ready`` and ``sample_out_valid`` are low from the second ``clk_core`` edge after ``rst_core_n`` falls until the second edge after it rises, and ``reg_ack`` likewise for ``rst_reg_n`` and ``clk_reg``;
-- that every run ends with all its stimulus taken and all its results received.
+- that every run ends with all its stimulus taken and all its results received;
+- that ``REVISION`` (0x06) reads the testbench's ``REVISION`` parameter in bits 7:0 and 0 in bits 31:8, at the end of the run before and after a write of the inverted value.
+
+The testbench's ``REVISION`` parameter (0 unless given) is the metal revision of the layout under test. The case files are generated for revision 0, so every read of ``REVISION`` that they contain is judged against the parameter instead. The parameter is passed on to the ``REVISION`` parameter of ``avu`` only when the testbench is built with ``REVISION_PARAMETER`` defined, because a gate-level netlist has no parameter and the sign-off bench must not override one. Without the define the RTL keeps its default of 0, and a build with a non-zero parameter then fails every run.
 
 No output is judged before the first reset has reached the logic, because a gate-level run starts from random flop and memory contents. For the same reason every run clears the delay lines with CLEAR ``history`` and loads every coefficient it uses with TABLE, and no result depends on an accumulator before a CLEAR or a FRAME with ``clear``. The model holds every memory word as undefined until it is written and stops with an error when one is used, so a case that breaks this rule cannot be generated.
 
@@ -35,9 +38,11 @@ Reference model
 
 The model holds the delay-line memory, the descriptors with their pointers and written marks, the accumulators, the eight coefficient memories, the registers and the list of results in EMIT order. The multiply-add is computed exactly with rational arithmetic and rounded once. Subnormal inputs are read as zeros of their sign, and a nonzero result is flushed to a zero of its sign when its value rounded to 24 significant bits with an unbounded exponent is below 2^-126. NaN results are 0x7FC00000, and zero signs follow the interface chapter.
 
+The model takes the layout's metal revision (0 unless given) and returns it from ``REVISION`` in bits 7:0. Writes and resets leave it unchanged.
+
 ``STALL_CYCLES`` is modelled as one cycle for every extra gather on a bank in every gather group. ``STATUS`` and ``FRAME_CYCLES`` depend on timing and are checked against bounds. For ``frame_cycles`` the model gives a lower bound from the issue rate, one gather group a cycle with a slot issued at most once every six cycles, and one result a cycle on ``sample_out`` (568 cycles for 64 taps and eight slots). The upper bound is the specification's limit of 600 cycles.
 
-``python3 model/avu_model.py`` runs the model's self-test. It checks the multiply-add against 39 hand-worked cases (the flush boundary, zeros and their signs, infinities, NaNs, overflow, ties and the single rounding) and against about 5,600 random cases where binary64 holds the exact sum. It also checks the missing-sample copy and the frame-cycle bound.
+``python3 model/avu_model.py`` runs the model's self-test. It checks the multiply-add against 39 hand-worked cases (the flush boundary, zeros and their signs, infinities, NaNs, overflow, ties and the single rounding) and against about 5,600 random cases where binary64 holds the exact sum. It also checks the missing-sample copy, the frame-cycle bound and that ``REVISION`` holds its value through writes and resets.
 
 Cases
 -----
@@ -105,9 +110,9 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R3
      - Results match, ``STALL_CYCLES`` is 512, then between 512 and 1,024, then 0. ``conflict_frame_cycles`` is printed
    * - ``registers``
-     - Reads of all 256 addresses after reset, writes and reads of every descriptor including pointer bit 0, writes to read-only and unmapped addresses, ERROR set by classes 0, 7, 8 and 15 and cleared only by writing 1, FENCE_COUNT. Reads during a FRAME, and descriptor writes during a FRAME that the next period must use.
+     - Reads of all 256 addresses after reset, writes and reads of every descriptor including pointer bit 0, writes to read-only registers (``REVISION`` among them) and unmapped addresses, ERROR set by classes 0, 7, 8 and 15 and cleared only by writing 1, FENCE_COUNT. Reads during a FRAME, and descriptor writes during a FRAME that the next period must use.
      - R5
-     - Values match, the descriptor write is acknowledged only after sample input reopens, reads during the FRAME are acknowledged before
+     - Values match, ``REVISION`` reads the testbench's parameter after reset and after the write, the descriptor write is acknowledged only after sample input reopens, reads during the FRAME are acknowledged before
    * - ``fma``
      - 576 multiply-adds through one-tap FRAMEs: the flush boundary cases of the interface chapter, 86 cases near 2^-126, zeros of both signs, infinities, NaNs with payloads, subnormal inputs, overflow, cancellation, single rounding and ties, random operands, and 64 cancellations. In these the addend is the exact negated product of two 12-bit significands, which must give +0, or the rounded negated product of two full significands, as it is or one or two units away. The last 128 cases place the leading bit of the exact sum at every position from the last bit of the product to 73 places above it, and then at random positions, so that normalization is exercised at every shift. Below 23 places the sum is the exact remainder of a cancellation, built from significands of 1 + u and 1 + v (or 2 - v) units, whose product has u v as its low bits. The addend is loaded by a first FRAME with coefficient 1.0 (or -2^-126 times 0.5 for -0). Every lane has its own multiply-add, so the run is repeated eight times with the cases moved one lane further each time, and the coefficients are loaded again for each placement.
      - R9
@@ -150,6 +155,8 @@ The cases are regenerated and checked with:
    python3 model/gen_cases.py --check
 
 The testbench is built with Verilator (``--binary --timing -DFUNCTIONAL``) from ``tb/avu_tb.sv``, the RTL and the PDK's SRAM models (``RM_IHPSG13_1P_512x32_c2_bm_bist.v`` and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``), and run from the repository's root, for example ``obj/avu_tb +test=reset_both +seed=1 +period_ns=8.68``. The twelve runs take about 4 s of simulation together on the RTL.
+
+The sign-off runs use revision 0. ``tests/revision/run.sh`` builds the testbench with ``-DREVISION_PARAMETER -GREVISION=N`` for every revision it is given, 1 and 165 (0xA5) unless given, and runs ``registers`` on each build. CI runs it, and every build takes about 15 s on two threads. ``REVISION_RTL`` names another folder that holds the RTL files.
 
 Coverage
 --------

@@ -35,6 +35,7 @@ REG_ERROR = 0x02
 REG_FRAME_CYCLES = 0x03
 REG_STALL_CYCLES = 0x04
 REG_FENCE_COUNT = 0x05
+REG_REVISION = 0x06
 REG_DESC_CFG = 0x40
 REG_DESC_PTR = 0x60
 
@@ -141,7 +142,11 @@ class Descriptor:
 
 
 class Avu:
-    def __init__(self):
+    def __init__(self, revision=0):
+        if not 0 <= revision <= 0xFF:
+            raise ValueError(f"revision {revision} does not fit in eight bits")
+        self.revision = revision
+
         # memories start undefined, as they do in a gate-level run
         self.delay = [None] * DELAY_WORDS
         self.coef = [[None] * COEF_WORDS for _ in range(LANES)]
@@ -317,6 +322,8 @@ class Avu:
             return self.stall_cycles
         if address == REG_FENCE_COUNT:
             return self.fence_count
+        if address == REG_REVISION:
+            return self.revision
         if address in (REG_STATUS, REG_FRAME_CYCLES):
             return None
         if REG_DESC_CFG <= address < REG_DESC_CFG + PAIRS:
@@ -489,6 +496,14 @@ def _self_test():
     low, high = unit.frame_cycle_bounds()
     if (low, high) != (568, 600):
         raise AssertionError("frame cycle bounds")
+
+    # the revision survives writes and resets
+    unit = Avu(revision=0xA5)
+    unit.reg_write(REG_REVISION, 0xFFFFFFFF)
+    unit.reset_core()
+    unit.reset_reg()
+    if unit.reg_read(REG_REVISION) != 0xA5 or Avu().reg_read(REG_REVISION) != 0:
+        raise AssertionError("revision register")
     print(f"model self-test passed ({compared} random FMA cases against binary64)")
 
 

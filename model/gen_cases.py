@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from avu_model import (  # noqa: E402
     Avu, CHANNELS, LANES, PAIRS, SLOTS, REG_DESC_CFG, REG_DESC_PTR, REG_ERROR, REG_FENCE_COUNT,
-    REG_FRAME_CYCLES, REG_ID, REG_STALL_CYCLES, REG_STATUS,
+    REG_FRAME_CYCLES, REG_ID, REG_REVISION, REG_STALL_CYCLES, REG_STATUS,
     bits_value, clear_word, emit_word, fence_word, float_bits, frame_word, mix_word, table_word,
 )
 
@@ -467,12 +467,12 @@ def case_registers():
     for pair in range(PAIRS):
         case.read(REG_DESC_CFG + pair)
         case.read(REG_DESC_PTR + pair)
-    for address in (REG_ID, REG_STATUS, REG_FRAME_CYCLES, REG_STALL_CYCLES, REG_FENCE_COUNT, 0x06, 0x3F, 0x80, 0xFF):
+    for address in (REG_ID, REG_STATUS, REG_FRAME_CYCLES, REG_STALL_CYCLES, REG_FENCE_COUNT, REG_REVISION, 0x3F, 0x80, 0xFF):
         case.write(address, 0xFFFFFFFF)
     case.read(REG_ID)
     case.read(REG_STATUS, 0x00000001)
     case.read(REG_FRAME_CYCLES, 0)
-    for address in (REG_STALL_CYCLES, REG_FENCE_COUNT, 0x06, 0x3F, 0x80, 0xFF):
+    for address in (REG_STALL_CYCLES, REG_FENCE_COUNT, REG_REVISION, 0x3F, 0x80, 0xFF):
         case.read(address)
     for pair in range(PAIRS):
         case.write(REG_DESC_CFG + pair, (63 << 16) | (128 * pair))

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module avu_tb;
+module avu_tb #(
+  parameter logic [7:0] REVISION = 8'd0
+);
 
   localparam int STIM_WORDS = 65536;
   localparam int RESULT_WORDS = 16384;
@@ -36,6 +38,8 @@ module avu_tb;
   localparam int REG_POLL = 2;
   localparam int REG_BELOW_FIGURE = 3;
 
+  localparam logic [7:0] REG_REVISION = 8'h06;
+
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic rst_core_n = 1'b0;
@@ -63,7 +67,13 @@ module avu_tb;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
 
+  // Gate-level netlists have no REVISION parameter, and the sign-off bench may not override one. The parameter
+  // therefore reaches the RTL only in builds that define REVISION_PARAMETER, and other builds expect its default of 0.
+`ifdef REVISION_PARAMETER
+  avu #(.REVISION(REVISION)) dut (
+`else
   avu dut (
+`endif
     .clk_core          (clk_core),
     .clk_reg           (clk_reg),
     .rst_core_n        (rst_core_n),
@@ -489,7 +499,12 @@ module avu_tb;
 
     case (int'(access.kind))
       REG_EQUAL: begin
-        if ((value & access.mask) != (access.value & access.mask))
+        // the case files are generated for revision 0, so REVISION is judged against the parameter
+        if (access.addr == REG_REVISION) begin
+          if (value != {24'd0, REVISION})
+            fail($sformatf("read of %s: expected REVISION %02h in bits 7:0 and 0 above, seen %08h (Registers: REVISION)",
+                           name, REVISION, value));
+        end else if ((value & access.mask) != (access.value & access.mask))
           fail($sformatf("read of %s: expected %08h under mask %08h, seen %08h", name, access.value, access.mask, value));
       end
       REG_RANGE: begin
@@ -516,6 +531,25 @@ module avu_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // revision read before and after a write of the inverse
+  task automatic check_revision();
+    reg_access_t access;
+    access = '0;
+    access.kind = 3'(REG_EQUAL);
+    access.addr = REG_REVISION;
+    access.mask = '1;
+    reg_queue.push_back(access);
+    access.write = 1'b1;
+    access.wdata = ~{24'd0, REVISION};
+    reg_queue.push_back(access);
+    access.write = 1'b0;
+    reg_queue.push_back(access);
+    while (reg_queue.size() != 0) begin
+      wait_core(1);
+      stall_check("the REVISION accesses");
+    end
   endtask
 
   // waiting
@@ -647,7 +681,8 @@ module avu_tb;
       $display("BENCH FAIL no stimulus for test %s", test_name);
       $finish;
     end
-    $display("note: test %s, seed %0d, clk_core period %0.3f ns, %0d results expected", test_name, seed, period_ns, result_total);
+    $display("note: test %s, seed %0d, clk_core period %0.3f ns, revision %02h, %0d results expected",
+             test_name, seed, period_ns, REVISION, result_total);
 
     // power-on reset, both pins low from the start
     repeat (6) @(posedge clk_reg);
@@ -757,6 +792,7 @@ module avu_tb;
       wait_core(1);
       stall_check("the end of the run");
     end
+    check_revision();
     ready_mode = 0;
     wait_core(200);
     if (result_index != result_total)
