@@ -209,6 +209,11 @@ scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_clus
 	tests/scan/scan_shift.sh $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu/scan_sim \
 		$(BUILD)/avu_cluster/6_final.v $(BUILD)/avu_cluster/scan_chains.txt
 
+# spare groups of the final database: count, area, reach over the logic cells, and the revision tie pairs
+.PHONY: check-spares-%
+check-spares-%: $(BUILD)/%/6_final.odb flow/check_spares.tcl $(common_scripts) flow/$$*/settings.tcl
+	$(call level_env,$*) CHECK_INPUT=$< $(openroad) flow/check_spares.tcl 2>&1 | tee $(BUILD)/$*/check_spares.log
+
 # overflow and track use of the top's corridor and channels on its last global route (review finding R6)
 .PHONY: check-congestion-avu
 check-congestion-avu: $(BUILD)/avu/5_grt.odb flow/avu/check_congestion.tcl $(common_scripts)
@@ -238,12 +243,13 @@ signoff:
 	status=0; \
 	( checks=0; \
 	  $(MAKE) scan-sim-avu_cluster || checks=1; \
+	  $(MAKE) check-spares-avu_cluster || checks=1; \
 	  signoff run signoff/avu_cluster.toml -j $(THREADS) || checks=1; \
 	  $(MAKE) em-avu_cluster || checks=1; \
 	  exit $$checks ) > $(BUILD)/signoff_checks_avu_cluster.log 2>&1 & cluster_checks=$$!; \
 	if $(MAKE) final-avu gds-avu timing-avu $(call stage_cell_reports,avu); then \
 		$(MAKE) antenna-strict-avu > $(BUILD)/signoff_antenna_strict_avu.log 2>&1 & antenna=$$!; \
-		$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu || status=1; \
+		$(MAKE) -k check-floorplan-avu check-congestion-avu scan-sim-avu check-spares-avu || status=1; \
 		signoff run signoff/avu.toml -j $(THREADS) || status=1; \
 		$(MAKE) -k em-avu tm2-avu flat-timing bank-outputs-avu || status=1; \
 		wait $$antenna || status=1; \

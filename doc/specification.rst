@@ -328,6 +328,28 @@ The register ``REVISION`` reads the metal revision of the layout, which is 0 in 
 
 The RTL takes the revision as the parameter ``REVISION`` of ``avu``, which must equal the revision of the layout, so that the RTL, the reference model and the testbench read the value that the layout holds. The tie cells are instantiated only under the define ``AVU_TIE_CELLS``, which the flow's synthesis sets, and synthesis fails unless every bit keeps both cells and drives the read path from one of them. Simulation, lint and formal runs read each bit as a constant.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out can be made in the metal and via masks alone. Each group holds one cell of each kind in the table, chosen from the most used functions and drives in the cell-usage report of release 1.1, and its own ``sg13g2_tielo`` and ``sg13g2_tiehi``. Every input of a group is held by its own tie cells, the flop's ``RESET_B`` high and all other inputs low, and every output is open. NAND, NOR and the and-or-invert cells build any small function, the XNOR serves comparisons and counters, the buffer repairs hold or drive, and the scan flop adds a state bit.
+
+.. list-table:: Spare group contents (one cell of each)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Group area
+   * - ``avu``
+     - ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``o21ai_1``, ``a21oi_1``, ``nor2_1``, ``inv_2``, ``buf_2``, ``a22oi_1``
+     - 137.9 um2 with the tie cells
+   * - ``avu_cluster``
+     - ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``inv_2``, ``o21ai_1``, ``buf_2``
+     - 132.4 um2 with the tie cells
+
+The groups are placed after global placement. The first stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. The groups therefore stand only where logic stands, which is the strip, the bank channel and the west end at the top and both lane regions in the cluster. They never stand in the keep-out, the corridor or over a macro, since these hold no logic cells during global placement, and legalization then sets each group into the rows around its seed. The count gives about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster): 90 groups at the top and 50 in the cluster. At placement every logic cell then lies within 100 um of a group. Buffers of the later repairs stand a little farther out, so the limit that ``make check-spares-LEVEL`` holds on the final database is 110 um from every logic, buffer and clock cell to the centre of the nearest group. The same check counts the groups and their cells, confirms that every spare input is held by its group's tie cells and every output is open, and that no spare cell overlaps a macro or a placement blockage. ``make count-cells-LEVEL`` counts spares as a class of their own, and the cell-usage reports give each cell's spare count.
+
+A spare flop's clock input is tied low, so the flop is no sink of the clock tree and stays out of its balance. An ECO that uses it joins its ``CLK`` to the nearest clock-tree leaf net with fewer than eight loads, since the library's fanout limit of 8 binds the tree. Its scan enable and scan input are tied low, so it stays off the chains. An ECO that must scan it moves one hop of the nearest chain, the next flop's ``SCD``, to the spare flop's ``Q`` and joins the spare's ``SCD`` and ``SCE`` to the hop's source and ``scan_en``.
+
 Floorplan
 ---------
 

@@ -25,6 +25,9 @@ proc cell_class {inst} {
     if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
         return fill
     }
+    if {[string match spare_* [$inst getName]]} {
+        return spare
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -40,7 +43,7 @@ proc cell_class {inst} {
     return logic
 }
 
-set classes {logic buffer clock tie fill tap diode macro}
+set classes {logic buffer clock tie spare fill tap diode macro}
 set counts [dict create]
 foreach class $classes {
     dict set counts $class 0
@@ -59,7 +62,7 @@ foreach class $classes {
         incr standard [dict get $counts $class]
     }
 }
-set without_fill [expr {$standard - [dict get $counts fill] - [dict get $counts tap] - [dict get $counts diode]}]
+set without_fill [expr {$standard - [dict get $counts fill] - [dict get $counts tap] - [dict get $counts diode] - [dict get $counts spare]}]
 puts $channel [format "%-8s %8d" standard $standard]
 puts $channel [format "%-8s %8d" functional $without_fill]
 close $channel

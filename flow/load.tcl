@@ -67,7 +67,19 @@ proc flow_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD!$}
     add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
     add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+    # global_connect skips cells marked do-not-touch (spares and revision ties), so the mark is lifted around it
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend kept $inst
+            $inst setDoNotTouch 0
+        }
+    }
     global_connect
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
 }
 
 # The tree builder leaves some roots driving 16 branch buffers. Each gets a twin of the same cell on the same input,

@@ -25,7 +25,7 @@ proc share_tie_high {fanout} {
     set tied_pins {}
     set old_ties {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $tie_master} continue
+        if {[$inst getMaster] ne $tie_master || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm L_HI] getNet]
         if {[llength [$net getBTerms]]} continue
         lappend old_ties $inst
@@ -56,6 +56,11 @@ proc share_tie_high {fanout} {
     }
     utl::report "[llength $pins] tied-high pins share $tie_count tie cells"
 }
+source $flow_dir/spares.tcl
+if {[info exists revision_tie_pattern]} {
+    flow_keep_revision_ties
+}
+
 # A level whose flops mostly lack a reset gets its tie cells here, so that global placement makes room for them.
 # Added after placement, the top's 4,954 tie cells (36,000 um2) moved their neighbours by 12 um on average and set
 # the worst path 1.5 ns back.
@@ -73,6 +78,12 @@ if {[file exists $flow_dir/$level/pre_global_place.tcl]} {
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 if {[file exists $flow_dir/$level/post_global_place.tcl]} {
     source $flow_dir/$level/post_global_place.tcl
+}
+if {[info exists revision_tie_pattern]} {
+    flow_place_revision_ties
+}
+if {[info exists spare_group_count]} {
+    flow_place_spares
 }
 estimate_parasitics -placement
 check_macros

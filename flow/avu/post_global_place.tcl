@@ -66,7 +66,7 @@ set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set ties {}
 set tied_pins {}
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tie_master} continue
+    if {[$inst getMaster] ne $tie_master || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm L_HI] getNet]
     if {[llength [$net getBTerms]]} continue
     set on_macro 0

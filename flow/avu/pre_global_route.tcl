@@ -3,6 +3,21 @@
 # cluster output drives, and the router is left to repair the rest.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc place_pin_diode {block diode target name require_shape} {
+    lassign [$target getAvgXY] found x y
+    if {!$found} {
+        if {$require_shape} {
+            flow_fail "pin [[$target getInst] getName]/[[$target getMTerm] getName] has no shape"
+        }
+        lassign [[$target getInst] getLocation] x y
+    }
+    set inst [odb::dbInst_create $block $diode $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$target getNet]
+}
+
 set diodes 0
 foreach cluster [$block getInsts] {
     if {[[$cluster getMaster] getName] ne $cluster_master} continue
@@ -20,14 +35,7 @@ foreach cluster [$block getInsts] {
             }
         }
         foreach target $targets {
-            lassign [$target getAvgXY] found x y
-            if {!$found} {
-                lassign [[$target getInst] getLocation] x y
-            }
-            set inst [odb::dbInst_create $block $diode cluster_antenna_$diodes]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
+            place_pin_diode $block $diode $target cluster_antenna_$diodes 0
             incr diodes
         }
     }
@@ -52,14 +60,7 @@ foreach bank [$block getInsts] {
             }
         }
         if {$tied} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            flow_fail "bank pin [$bank getName]/[[$iterm getMTerm] getName] has no shape"
-        }
-        set inst [odb::dbInst_create $block $diode bank_antenna_$bank_diodes]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
+        place_pin_diode $block $diode $iterm bank_antenna_$bank_diodes 1
         incr bank_diodes
     }
 }

@@ -57,6 +57,16 @@ set stray_buffer_distance 100.0
 # cluster row to a target density of 0.94. The liberty fanout limit of 8 bounds the sharing.
 set tie_high_fanout 8
 
+# spares and the revision ties
+# One group holds about 127 um2, so 100 groups take 2% of the cell area of release 1.1 and leave every logic cell
+# within about 100 um of a group at placement. Buffers added later stand a little farther out.
+set spare_group_count 100
+set spare_group_cells {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1 sg13g2_nor2_1 1 sg13g2_inv_2 1 sg13g2_buf_2 1}
+set revision_tie_pattern u_reg_file.g_revision*
+set revision_bits 8
+set spare_reach 110.0
+set revision_tie_reach 10.0
+
 # pins
 set west_pin_layers {Metal3 Metal5}
 set south_pin_layers {Metal2 Metal4}

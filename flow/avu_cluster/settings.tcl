@@ -15,6 +15,13 @@ set macro_orientations {{*g_lane?0?.*} MX {*g_lane?1?.*} R0}
 set corridor_track_share 0.25
 set corridor_layers {Metal2 Metal4}
 
+# spares
+# One group holds about 130 um2, so 50 groups take 2% of the cell area of release 1.1 and leave every logic cell
+# within about 100 um of a group at placement. Buffers added later stand a little farther out.
+set spare_group_count 50
+set spare_group_cells {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xnor2_1 1 sg13g2_inv_2 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1}
+set spare_reach 110.0
+
 # pins
 set pin_edges {* north}
 set pin_layer Metal4
