@@ -20,6 +20,15 @@ if {[info exists stored_route_antenna_iterations] && $stored_route_antenna_itera
     check_placement -verbose
 }
 
+# decoupling
+if {[info exists decap_cells]} {
+    source $flow_dir/decap.tcl
+    flow_place_decap $decap_cells $decap_rules $level_dir/5_decap.rpt
+    flow_supplies
+    detailed_placement
+    check_placement -verbose
+}
+
 # detailed routing
 set route_options {}
 if {[info exists detail_route_iterations]} {

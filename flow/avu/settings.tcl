@@ -201,5 +201,11 @@ set eco_detail_route_iterations 30
 # The repair stage sizes cells and swaps pins for setup on the extracted routes before its hold repair (eco.tcl).
 set eco_setup_sequence sizeup,swap
 
+# decoupling
+# Decap cells are placed before detailed routing, beside the clock drivers and then in the two rows outside the
+# banks' halos along their supply pins. The clusters' 20 um halos leave no free site in that reach.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_rules {clock 4.0 macro_supply 12.0}
+
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

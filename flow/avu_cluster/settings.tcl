@@ -53,6 +53,12 @@ set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_iterations 5
 set antenna_margin 30
 
+# decoupling
+# Decap cells are placed before detailed routing, beside the clock drivers and then within 10 um of the SRAM halos
+# along the supply stripes. The other free sites stay open for the router's antenna diodes and fill.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_rules {clock 4.0 macro_supply 20.0}
+
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
