@@ -393,6 +393,62 @@ Power
 
 The cluster's grid uses Metal1 rails, Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that are the cluster's supply pins. The top adds TopMetal1 and TopMetal2 straps and joins the clusters' TopMetal1 pins from TopMetal2. TopMetal2 straps are fed at their ends on the die edge, where the SoC grid meets them. Only TopMetal2 straps cross the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for over 50 um (TM2.bR). The static IR-drop limit of 3% is split into 1.5% at each level, because the drops of the two levels add. Strap and via currents are held to the DC current limits of the technology LEF.
 
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed in free sites after global routing and before detailed routing, so that the router sees their Metal1. They go first within 4 um of every driver of a clock net, and then along the macros' supply pins, within 20 um of the SRAMs' pin shapes in a cluster (10 um outside the halo) and within 12 um of the banks' pin shapes at the top. The settings ``decap_cells`` and ``decap_rules`` of each level name the cells and this order. The other free sites are kept for the router's antenna diodes and the repair stage, and take plain fill at the final stage.
+
+A decap cell is a pair of MOS capacitors between ``VDD`` and ``VSS``. The kit's standard-cell netlist gives ``sg13g2_decap_4`` an NMOS of 0.42 x 1.0 um and a PMOS of 1.0 x 1.0 um, and ``sg13g2_decap_8`` twice that gate area (2.84 um2). Their capacitance was simulated at 1 MHz with the kit's low-voltage MOS models (SG13G2 device library, PSP 103.6, corner sections ``mos_ss``, ``mos_tt`` and ``mos_ff``). The oxide thicknesses of those models (2.24 nm NMOS, 1.97 nm PMOS) give 24.0 and 48.0 fF as the oxide capacitance, and the simulated values are about 75% of that.
+
+.. list-table:: Capacitance of one decap cell (fF)
+   :header-rows: 1
+
+   * - Corner
+     - ``sg13g2_decap_4``
+     - ``sg13g2_decap_8``
+   * - Slow, 1.08 V, 125 C
+     - 17.07
+     - 33.77
+   * - Typical, 1.20 V, 25 C
+     - 17.92
+     - 35.47
+   * - Fast, 1.32 V, -40 C
+     - 18.62
+     - 36.87
+
+.. list-table:: Decap cells placed, capacitance at the typical corner
+   :header-rows: 1
+
+   * - Level and rule
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance (pF)
+   * - Cluster, beside clock drivers
+     - 954
+     - 676
+     - 45.95
+   * - Cluster, along the SRAMs' supply pins
+     - 46
+     - 37
+     - 2.29
+   * - One cluster
+     - 1,000
+     - 713
+     - 48.25
+   * - Four clusters
+     - 4,000
+     - 2,852
+     - 193.0
+   * - Top, beside clock drivers
+     - 939
+     - 755
+     - 46.84
+   * - Top, along the banks' supply pins
+     - 137
+     - 598
+     - 15.58
+
+The cluster's figures are those of run ``avu_cluster-decap-2``. The top's come from the same placement on the previous release's global-routed top, which was not routed further, so its own run replaces them.
+
+The kit's DRC deck finds no M1.b marker, and no marker of any rule on a decap cell, both with the decap cells placed before detailed routing (run ``avu_cluster-decap-2``) and with them placed after routing as fill, where the final stage places fill (``avu_cluster-decap-1``).
+
 On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns, the AVU draws 106.8 mW. This is the figure of the top's sign-off on its layout of record (``avu-eco-11``), and it contains the clusters. The top's power check computes the top's own cells and banks from the extracted layout and counts each cluster instance at the 17.0 mW of the cluster's sign-off (``avu_cluster-route-6``), which is the power of ``u_cluster0`` on the same workload.
 
 .. list-table:: Power on the workload, typical corner (mW)

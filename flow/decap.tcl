@@ -1,8 +1,6 @@
-# Decap cells go into the free sites before detailed routing, so that the router sees their Metal1. Placed after
-# routing, as fill, they break M1.b against the router's Metal1 (avu_cluster-decap-1).
-# The free sites are taken in the order of the rules, each a target and a reach in um: clock (the drivers of clock
-# nets), macro_supply (the macros' supply pins) and remaining (every other free site, reach ignored). In each row a
-# gap inside a rule's boxes gets the widest decap that fits, from the west.
+# Free sites are taken rule by rule, each rule a target and a reach in um: clock (the drivers of clock nets),
+# macro_supply (the macros' supply pin shapes) and remaining (every other free site, reach ignored). In each row a
+# gap inside a rule's boxes takes the widest decap that fits, from the west.
 proc flow_place_decap {cells rules report_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,8 @@ source $flow_dir/$level/settings.tcl
 # a level with a repair after routing reads that stage's database
 read_db $level_dir/[expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}].odb
 
-# plain fill only, because the kit's decap cells break M1.b
+# Plain fill only, because decap cells are placed ahead of detailed routing (decap_cells in the level's settings).
+# Placed here as fill after routing in avu_cluster-decap-1, they broke no rule of the kit's DRC deck.
 filler_placement $fill_cells
 check_placement -verbose
 flow_supplies
