@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the cluster boundary and the corners, the clock and power plans, and the design's own hazards. Each row gives a failing case that was shown, the fix, and the test or run that covers it. Rows R1 to R11 come from the first review of the plan. Rows S1 to S5 come from a second review of the same plan, and each of their cases held for the plan as it then stood. The fixes are part of the specification and of the interface chapter.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the cluster boundary and the corners, the clock and power plans, and the design's own hazards. Each row gives a failing case that was shown, the fix, and the test or run that covers it. Rows R1 to R11 come from the first review of the plan. Rows S1 to S5 come from a second review of the same plan, and each of their cases held for the plan as it then stood. Rows T1 onward come from a review of the release 1.2 changes (spares, revision register, decoupling), made on the specification, the flow and two builds with spares before the first full run of their layout. The fixes are part of the specification and of the interface chapter.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -92,3 +92,58 @@ The plan was reviewed against the requirements before design work began, by work
      - Serious
      - The register port uses a four-phase handshake. The core drops a held access when its synchronized request falls, and after a reset the port waits for the core's acknowledge to fall before it starts. Each reset has a stated minimum length.
      - Bench run ``reset_reg`` (reset during a held write, then a read)
+   * - T1
+     - Every spare flop has its ``CLK`` on the group's tie-low net, and the timer lists such a pin as an unclocked register pin (``check_setup -no_clock`` on a netlist of one clocked and one spare ``sg13g2_sdfrbpq_1`` with the kit's Liberty reports ``s/CLK``). ``make flat-timing`` runs that check on both levels flat and fails on any line of it, so the 300 spare clock pins (50 in each cluster copy and 100 at the top) fail it, and ``make signoff`` with it. The flow's own ``check_setup`` runs before the spares exist, so no earlier stage shows this.
+     - Serious
+     - The specification states that spare flops are unclocked registers. Flat timing, and every later ``check_setup`` of the flow, exempt the ``CLK`` pins of ``spare_*`` instances by name and report their count, and fail on any other unclocked pin.
+     - ``make flat-timing`` on the databases of the full run, with the exempt count equal to the spare flop count
+   * - T2
+     - The 110 um reach is not met at the top. On a build of the top with spares, read after the clock tree, 406 of 35,325 logic, buffer and clock cells lie over 110 um from the nearest group centre, the worst 622 um (``wire8558`` at (756.2, 689.9), in the channel between clusters 0 and 1). They are long-wire and clock buffers (``sg13g2_buf_16``, ``buf_8``, ``buf_2``) in the three channels between clusters and in the corridor, and logic in the strip near (845, 1490), from which group 0's centre moved when its cells were legalized apart (T3). The channels and the corridor hold no logic at global placement, so no seed can stand there. A routed cluster with spares passes at 101.7 um.
+     - Serious
+     - The rule must name what it covers. Either groups are also seeded in the channel pockets and the corridor after they are opened, or the buffers of those regions are left out of the reach by rule and the text says so. The limit is derived again for the rule chosen.
+     - ``make check-spares-avu`` on the final database of the full run, which fails as the flow stands
+   * - T3
+     - A group is set on one point and left to legalization, so it falls apart where the rows are full. On the same top build, 31 of 100 groups have a cell over 20 um from their centre, ``spare_24_nor2_1_0`` stands 158 um east of its group's centre (1723.3, 1501.7), and detailed placement's largest displacement was 153 um. In the routed cluster 10 of 50 groups spread over 20 um (worst 39 um). The reach is measured to the centre, so a logic cell within 110 um of a centre can lie over 200 um from the NOR of that group.
+     - Serious
+     - Each group is placed into free sites of one row, or two adjacent rows, beside its seed (about 35 um of row at either level) and fixed, so that the decap step, the antenna rounds and the repair stage cannot move it. The text gives the largest distance of a spare cell from its group's centre.
+     - ``make check-spares-LEVEL``, extended to hold every spare cell to that distance and to report the spread of each group
+   * - T4
+     - The corridor is blocked only through global placement, so the check finds no blockage there and "never in the corridor" is assumed. On the same top build, five cells of group 53 lie wholly or partly east of the keep-out's west edge (x = 1,980 um) and below its south edge (y = 1,353.24 um), which is inside the corridor, for example ``spare_53_nor2_1_0`` at (1983.4, 1336.2).
+     - Minor
+     - Either the text allows spare cells in the corridor, or the check tests the corridor's box (keep-out's west edge to the die edge, cluster row to keep-out) as it tests a blockage, and seeds keep a margin from it.
+     - ``make check-spares-avu`` with a corridor test
+   * - T5
+     - The revision tie pairs are not side by side. The open cell is set beside its partner on the global placement, both are only placed, and detailed placement legalizes them apart. On the same top build the pairs of bits 2 and 3 stand 21.2 and 11.7 um apart (bit 2 ``u_high`` at (52.80, 1625.40), ``u_low`` at (43.20, 1644.30)), over the check's limit of 10 um, and only the pair of bit 7 abuts. The decap step and the antenna rounds legalize again. A change to 0x5A (bits 1, 3, 4 and 6) can still be wired in metal, but the check fails and the text's "side by side" does not hold.
+     - Serious
+     - After detailed placement the open cell is moved into the site beside its partner, a neighbour moved if needed, and both cells are fixed. The text states the limit of 10 um between the centres of a pair.
+     - ``make check-spares-avu`` (pair distance) on the full run, which fails as the flow stands
+   * - T6
+     - The top's spare group in the specification differs from the flow. The table lists eight cells with ``a22oi_1``, 137.9 um2 and 90 groups. The settings and the top build hold seven cells without it, 127.0 um2 and 100 groups. Both give about 2% (12,411 and 12,701 um2 of 630,400 um2), and the spare check reads the settings, so it passes either way. The base layers are frozen in release 1.2, so the group cannot change later.
+     - Serious
+     - The group is decided before the run, and the table and the settings are made to agree.
+     - ``make check-spares-avu`` (counts and kinds) once both agree, and ``make count-cells-avu``
+   * - T7
+     - The procedure for using a spare flop is unsafe as written. The nearest leaf net with fewer than eight loads is most often the output of an ``sg13g2_slgcp_1`` with an unrelated enable, or a net of the other clock. ``RESET_B`` stays tied high, so the new bit has no reset. "The nearest chain" may belong to another clock, so shift crosses domains. The chain then grows by one flop, the chain list written by the scan stitch no longer matches, and ``scan-sim-LEVEL`` fails on the length (at the top, a cluster chain counts four times).
+     - Minor
+     - The text requires an ungated tree net (the input net of a clock gate) of the flop's own clock, or a gated leaf whose enable covers the new logic, and ``RESET_B`` on that domain's reset where the bit needs one. The scan hop stays within a chain of the same clock, and the ECO writes the chain list again from its layout.
+     - ``scan-sim-LEVEL`` on an ECO layout with a chain list read from that layout, which needs a new step to write it
+   * - T8
+     - The revision held by the layout is compared with nothing. The sign-off bench is built without ``REVISION_PARAMETER``, so after a metal change to 0x5A every gate-level run fails at its closing read of ``REVISION`` unless the defaults of ``REVISION`` in ``avu`` and in the testbench change in the same commit, which the text does not require. ``tests/revision/run.sh`` overrides the RTL's default, so it passes whatever that default is, and it runs the RTL only. The tie-cell branch with a bit set (``u_high`` driving) is never synthesized or simulated before the first change.
+     - Minor
+     - The text requires a revision change to set both defaults with the layout. The spare check reads which cell of each pair drives a load, reports the layout's revision and fails if it differs from the default of ``avu``.
+     - ``make check-spares-avu`` with the revision comparison, and the sign-off's gate-level runs at the new default
+   * - T9
+     - The spare check is weaker than the text. It accepts any input whose net is named ``spare_N_``, so ``RESET_B`` on the low net or a data input on the high net would pass. It does not check that a group's tie nets carry only that group's spare pins, so a functional pin moved onto ``spare_N_low`` would pass. The revision pairs' connections (one output loaded, the other open) are checked at placement only. The builds read show none of these faults, and the tie sharing and tie repair steps skip the do-not-touch ties.
+     - Minor
+     - The check tests each pin's polarity, the loads of every spare tie net and each revision pair's connections on the final database.
+     - ``make check-spares-LEVEL``, extended
+   * - T10
+     - Decap cells fill every free site within 4 um of a clock driver and 12 um of a bank's supply pins before detailed routing at the top, where the rows above the cluster row were 82.6% full after the tree of ``avu-cts-9``. The same placement on the previous release's top took 2,429 decap cells (about 23,500 um2). The repair stage then places hold buffers and diodes beside their gates with every other cell locked, and the router's antenna rounds legalize every cell. Hold buffers stand at flop inputs, next to the clock drivers whose sites the decaps take. The top has not been routed with decap cells.
+     - Serious
+     - Before the run, either the top places its decap cells at the final stage in the sites that the repair stage left, which ``avu_cluster-decap-1`` showed to be clean in the kit's DRC deck, or the clock rule is held to a share of the free sites of each region. The text gives the free sites left for the repair stage.
+     - The full run's repair stage, with the count and displacement of its hold buffers and diodes compared with ``avu-eco-22``
+   * - T11
+     - The decap cells stand in dense bands (around 690 clock drivers and 10 um outside the SRAM halos), but the density rules of Activ, GatPoly and Metal1 were run on no layout with them. The maximal deck was run on one window of 589.92 x 300 um, and the sign-off's DRC does not check density.
+     - Minor
+     - The text lists density as unchecked under the known limits until the rules have been run on a whole cluster with decap cells.
+     - A new run of the kit's density rules on the full run's cluster GDS

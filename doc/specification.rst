@@ -344,7 +344,7 @@ Both levels carry groups of spare cells, so that a logic fix after tape-out can 
      - 137.9 um2 with the tie cells
    * - ``avu_cluster``
      - ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``inv_2``, ``o21ai_1``, ``buf_2``
-     - 132.4 um2 with the tie cells
+     - 132.5 um2 with the tie cells
 
 The groups are placed after global placement. The first stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. The groups therefore stand only where logic stands, which is the strip, the bank channel and the west end at the top and both lane regions in the cluster. They never stand in the keep-out, the corridor or over a macro, since these hold no logic cells during global placement, and legalization then sets each group into the rows around its seed. The count gives about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster): 90 groups at the top and 50 in the cluster. At placement every logic cell then lies within 100 um of a group. Buffers of the later repairs stand a little farther out, so the limit that ``make check-spares-LEVEL`` holds on the final database is 110 um from every logic, buffer and clock cell to the centre of the nearest group. The same check counts the groups and their cells, confirms that every spare input is held by its group's tie cells and every output is open, and that no spare cell overlaps a macro or a placement blockage. ``make count-cells-LEVEL`` counts spares as a class of their own, and the cell-usage reports give each cell's spare count.
 
