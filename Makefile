@@ -92,10 +92,10 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/scan_re
 		$$(call level_scripts,$$*) $$(SDC_$$*) $$(LEVEL_INPUTS_$$*)
 	$(call level_env,$*) $(openroad) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$*/2_floorplan.log
 
-$(BUILD)/%/3_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(common_scripts) $$(SDC_$$*)
+$(BUILD)/%/3_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/spares.tcl $(common_scripts) $$(SDC_$$*)
 	$(call level_env,$*) STOP_AFTER=gpl PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/3_gpl.log
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(common_scripts) $$(SDC_$$*)
+$(BUILD)/%/4_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/spares.tcl $(common_scripts) $$(SDC_$$*)
 	$(call level_env,$*) STOP_AFTER=none PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/4_place.log
 
 $(BUILD)/%/4_scan.odb $(BUILD)/%/scan_chains.txt &: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
@@ -109,7 +109,7 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl $(common_script
 		$$(wildcard flow/$$*/pre_global_route.tcl)
 	$(call level_env,$*) $(openroad) flow/global_route.tcl 2>&1 | tee $(BUILD)/$*/5_grt.log
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scripts) flow/$$*/settings.tcl
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl flow/decap.tcl $(common_scripts) flow/$$*/settings.tcl
 	$(call level_env,$*) $(openroad) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
 # A level's final stage reads its routed database, or the repair on that database with extracted parasitics
@@ -125,7 +125,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef flow/eco.tc
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final_slow.spef \
 		$(BUILD)/%/6_final_typ.spef $(BUILD)/%/6_final_fast.spef &: $(BUILD)/%/$$(ROUTED_STAGE_$$*).odb flow/final.tcl \
-		$(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
+		flow/decap.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
 	$(call level_env,$*) ROUTED_STAGE=$(ROUTED_STAGE_$*) $(openroad) flow/final.tcl 2>&1 | tee $(BUILD)/$*/6_final.log
 
 # the stream reads the kit's own layer map and cell layouts
@@ -211,8 +211,10 @@ scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_clus
 
 # spare groups of the final database: count, area, reach over the logic cells, and the revision tie pairs
 .PHONY: check-spares-%
-check-spares-%: $(BUILD)/%/6_final.odb flow/check_spares.tcl $(common_scripts) flow/$$*/settings.tcl
-	$(call level_env,$*) CHECK_INPUT=$< $(openroad) flow/check_spares.tcl 2>&1 | tee $(BUILD)/$*/check_spares.log
+RTL_REVISION = $(shell sed -n "s/^ *parameter logic \[7:0\] REVISION = \([^ ,;]*\).*/\1/p" rtl/avu.sv)
+check-spares-%: $(BUILD)/%/6_final.odb flow/check_spares.tcl $(common_scripts) flow/$$*/settings.tcl rtl/avu.sv
+	$(call level_env,$*) CHECK_INPUT=$< RTL_REVISION="$(RTL_REVISION)" $(openroad) flow/check_spares.tcl 2>&1 \
+		| tee $(BUILD)/$*/check_spares.log
 
 # overflow and track use of the top's corridor and channels on its last global route (review finding R6)
 .PHONY: check-congestion-avu

@@ -367,7 +367,7 @@ The SRAMs take 34% of the total. Their figures rest on the kit's Liberty of ``RM
 Decoupling
 ----------
 
-Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed at both levels before detailed routing, beside the drivers of the clock nets and then along the macros' supply pins. The free sites that remain hold plain fill. In run ``avu_cluster-decap-2`` a cluster holds 1,000 ``sg13g2_decap_8`` and 713 ``sg13g2_decap_4``, which give 45.94 pF between ``VDD`` and ``VSS`` at the slow corner, 48.25 pF at the typical and 50.15 pF at the fast corner, so the four clusters hold 193.0 pF at the typical corner. The top's own decap cells are counted by its run. The decap cells leave the kit's DRC deck without an M1.b marker, whether they are placed before detailed routing (``avu_cluster-decap-2``) or as fill after it (``avu_cluster-decap-1``).
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed at both levels beside the drivers of the clock nets and then along the macros' supply pins, in the cluster before detailed routing and at the top in the final stage. The free sites that remain hold plain fill. In run ``avu_cluster-decap-2`` a cluster holds 1,000 ``sg13g2_decap_8`` and 713 ``sg13g2_decap_4``, which give 45.94 pF between ``VDD`` and ``VSS`` at the slow corner, 48.25 pF at the typical and 50.15 pF at the fast corner, so the four clusters hold 193.0 pF at the typical corner. The top's own decap cells are counted by its run. The decap cells leave the kit's DRC deck without an M1.b marker, whether they are placed before detailed routing (``avu_cluster-decap-2``) or as fill after it (``avu_cluster-decap-1``).
 
 Known limits
 ------------

@@ -324,31 +324,45 @@ Clock gates are placed through ``avu_clock_gate`` on ``sg13g2_slgcp_1`` at each 
 Metal revision
 --------------
 
-The register ``REVISION`` reads the metal revision of the layout, which is 0 in release 1.2. Each of its eight bits comes from a pair of tie cells, one ``sg13g2_tiehi`` and one ``sg13g2_tielo``, which are placed side by side (``u_reg_file.g_revision[i].u_tie.u_high`` and ``u_low``). The bit's net joins one cell of the pair, and the other cell is kept with its output open. A metal-only ECO sets a new revision by moving the net of each changed bit to the other cell of its pair, so no base layer is touched.
+The register ``REVISION`` reads the metal revision of the layout, which is 0 in release 1.2. Each of its eight bits comes from a pair of tie cells, one ``sg13g2_tiehi`` and one ``sg13g2_tielo``, which abut in one row and are fixed there (``u_reg_file.g_revision[i].u_tie.u_high`` and ``u_low``). The bit's net joins one cell of the pair, and the other cell is kept with its output open. A metal-only ECO sets a new revision by moving the net of each changed bit to the other cell of its pair, so no base layer is touched.
 
-The RTL takes the revision as the parameter ``REVISION`` of ``avu``, which must equal the revision of the layout, so that the RTL, the reference model and the testbench read the value that the layout holds. The tie cells are instantiated only under the define ``AVU_TIE_CELLS``, which the flow's synthesis sets, and synthesis fails unless every bit keeps both cells and drives the read path from one of them. Simulation, lint and formal runs read each bit as a constant.
+The RTL takes the revision as the parameter ``REVISION`` of ``avu``, which must equal the revision of the layout, so that the RTL, the reference model and the testbench read the value that the layout holds. A revision change therefore sets the defaults of ``REVISION`` in ``avu`` and in the testbench in the same commit as the layout, and the spare check fails on a layout whose ties hold another value than the RTL's default. The tie cells are instantiated only under the define ``AVU_TIE_CELLS``, which the flow's synthesis sets, and synthesis fails unless every bit keeps both cells and drives the read path from one of them. Simulation, lint and formal runs read each bit as a constant.
 
 Spare cells
 -----------
 
 Both levels carry groups of spare cells, so that a logic fix after tape-out can be made in the metal and via masks alone. Each group holds one cell of each kind in the table, chosen from the most used functions and drives in the cell-usage report of release 1.1, and its own ``sg13g2_tielo`` and ``sg13g2_tiehi``. Every input of a group is held by its own tie cells, the flop's ``RESET_B`` high and all other inputs low, and every output is open. NAND, NOR and the and-or-invert cells build any small function, the XNOR serves comparisons and counters, the buffer repairs hold or drive, and the scan flop adds a state bit.
 
-.. list-table:: Spare group contents (one cell of each)
+.. list-table:: Spare groups
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Cells of a group (one of each)
      - Group area
+     - Groups
    * - ``avu``
-     - ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``o21ai_1``, ``a21oi_1``, ``nor2_1``, ``inv_2``, ``buf_2``, ``a22oi_1``
-     - 137.9 um2 with the tie cells
+     - ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``o21ai_1``, ``a21oi_1``, ``nor2_1``, ``inv_2``, ``buf_2``
+     - 127.0 um2
+     - 100
    * - ``avu_cluster``
      - ``sg13g2_sdfrbpq_1``, ``nand2_1``, ``nor2_1``, ``xnor2_1``, ``inv_2``, ``o21ai_1``, ``buf_2``
-     - 132.5 um2 with the tie cells
+     - 132.5 um2
+     - 50
 
-The groups are placed after global placement. The first stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. The groups therefore stand only where logic stands, which is the strip, the bank channel and the west end at the top and both lane regions in the cluster. They never stand in the keep-out, the corridor or over a macro, since these hold no logic cells during global placement, and legalization then sets each group into the rows around its seed. The count gives about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster): 90 groups at the top and 50 in the cluster. At placement every logic cell then lies within 100 um of a group. Buffers of the later repairs stand a little farther out, so the limit that ``make check-spares-LEVEL`` holds on the final database is 110 um from every logic, buffer and clock cell to the centre of the nearest group. The same check counts the groups and their cells, confirms that every spare input is held by its group's tie cells and every output is open, and that no spare cell overlaps a macro or a placement blockage. ``make count-cells-LEVEL`` counts spares as a class of their own, and the cell-usage reports give each cell's spare count.
+The areas include the two tie cells. The counts give about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster).
 
-A spare flop's clock input is tied low, so the flop is no sink of the clock tree and stays out of its balance. An ECO that uses it joins its ``CLK`` to the nearest clock-tree leaf net with fewer than eight loads, since the library's fanout limit of 8 binds the tree. Its scan enable and scan input are tied low, so it stays off the chains. An ECO that must scan it moves one hop of the nearest chain, the next flop's ``SCD``, to the spare flop's ``Q`` and joins the spare's ``SCD`` and ``SCE`` to the hop's source and ``scan_en``.
+The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and a cell with a macro less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the bank channel, the gap east of the bank block and the west end at the top and both lane regions in the cluster, and never in the keep-out, the corridor, the blocked gaps of the bank block or the channels between clusters. In a trial without that clearance (run ``avu-grt-40``), groups seeded on cells at the keep-out's west edge and in the blocked gap east of the banks crowded the strip's east end, and the first global route overflowed there by 806 and ran nets through the keep-out. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it.
+
+``make check-spares-LEVEL`` holds the final database to the following rules:
+
+- every logic cell (gate or flop) lies within 110 um of the centre of a group, and every spare cell within 25 um of its own group's centre. At placement the seeds leave every logic cell within 100 um, and the logic that the repairs move stands a little farther out. Buffers and clock cells are left out, since the long-wire buffers of the channels and the corridor stand where no logic is, and so are the few port gates in the channels between clusters, which the check counts.
+- the count of groups and of cells in each group matches the settings, each spare input is held by the right tie cell of its own group, each spare tie net reaches its own group's cells alone, and every spare output is open.
+- no spare cell overlaps a macro or a placement blockage, and at the top none stands east of the keep-out's west edge, which covers the keep-out and the corridor.
+- at the top, the two cells of each revision pair stand within 10 um of each other, exactly one of them drives a load, and the revision that the ties hold equals the default of ``REVISION`` in ``avu``.
+
+``make count-cells-LEVEL`` counts spares as a class of their own, and the cell-usage reports give each cell's spare count. The timer lists the spare flops' clock pins as unclocked, and flat timing allows exactly those pins and fails on any other.
+
+A spare flop's clock input is tied low, so the flop is no sink of the clock tree and stays out of its balance. An ECO that uses it joins its ``CLK`` to a net of the flop's own clock: the input net of a clock gate (an ungated tree net), or a gated leaf whose enable covers the new logic, in either case one with fewer than eight loads, since the library's fanout limit of 8 binds the tree. ``RESET_B`` moves to that domain's synchronized reset where the new bit needs a reset. The scan enable and scan input are tied low, so the flop stays off the chains. An ECO that must scan it moves one hop of a chain of the same clock, the next flop's ``SCD``, to the spare flop's ``Q``, joins the spare's ``SCD`` and ``SCE`` to the hop's source and ``scan_en``, and writes the chain list again from the changed layout so that the scan shift test counts the longer chain.
 
 Floorplan
 ---------
@@ -422,7 +436,7 @@ Power
 
 The cluster's grid uses Metal1 rails, Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that are the cluster's supply pins. The top adds TopMetal1 and TopMetal2 straps and joins the clusters' TopMetal1 pins from TopMetal2. TopMetal2 straps are fed at their ends on the die edge, where the SoC grid meets them. Only TopMetal2 straps cross the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for over 50 um (TM2.bR). The static IR-drop limit of 3% is split into 1.5% at each level, because the drops of the two levels add. Strap and via currents are held to the DC current limits of the technology LEF.
 
-Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed in free sites after global routing and before detailed routing, so that the router sees their Metal1. They go first within 4 um of every driver of a clock net, and then along the macros' supply pins, within 20 um of the SRAMs' pin shapes in a cluster (10 um outside the halo) and within 12 um of the banks' pin shapes at the top. The settings ``decap_cells`` and ``decap_rules`` of each level name the cells and this order. The other free sites are kept for the router's antenna diodes and the repair stage, and take plain fill at the final stage.
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed in free sites, first within 4 um of every driver of a clock net and then along the macros' supply pins, within 20 um of the SRAMs' pin shapes in a cluster (10 um outside the halo) and within 12 um of the banks' pin shapes at the top. The cluster places them after global routing and before detailed routing, so that the router sees their Metal1. The top places them at the final stage, after its repair stage, because its rows are about 83% full and decap cells beside the clock drivers would take the sites that the repair stage's hold buffers and diodes need. The settings ``decap_cells``, ``decap_rules`` and ``decap_stage`` of each level name the cells, this order and the stage. The other free sites take plain fill at the final stage.
 
 A decap cell is a pair of MOS capacitors between ``VDD`` and ``VSS``. The kit's standard-cell netlist gives ``sg13g2_decap_4`` an NMOS of 0.42 x 1.0 um and a PMOS of 1.0 x 1.0 um, and ``sg13g2_decap_8`` twice that gate area (2.84 um2). Their capacitance was simulated at 1 MHz with the kit's low-voltage MOS models (SG13G2 device library, PSP 103.6, corner sections ``mos_ss``, ``mos_tt`` and ``mos_ff``). The oxide thicknesses of those models (2.24 nm NMOS, 1.97 nm PMOS) give 24.0 and 48.0 fF as the oxide capacitance, and the simulated values are about 75% of that.
 
@@ -476,7 +490,7 @@ A decap cell is a pair of MOS capacitors between ``VDD`` and ``VSS``. The kit's 
 
 The cluster's figures are those of run ``avu_cluster-decap-2``. The top's come from the same placement on the previous release's global-routed top, which was not routed further, so its own run replaces them.
 
-The kit's DRC deck finds no M1.b marker, and no marker of any rule on a decap cell, both with the decap cells placed before detailed routing (run ``avu_cluster-decap-2``) and with them placed after routing as fill, where the final stage places fill (``avu_cluster-decap-1``).
+The kit's DRC deck finds no M1.b marker, and no marker of any rule on a decap cell, both with the decap cells placed before detailed routing (run ``avu_cluster-decap-2``) and with them placed after routing as fill, where the final stage places fill (``avu_cluster-decap-1``). The sign-off's LVS passes on both layouts. The density rules of Activ, GatPoly and Metal1 have not been run on a layout with decap cells.
 
 On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns, the AVU draws 106.8 mW. This is the figure of the top's sign-off on its layout of record (``avu-eco-11``), and it contains the clusters. The top's power check computes the top's own cells and banks from the extracted layout and counts each cluster instance at the 17.0 mW of the cluster's sign-off (``avu_cluster-route-6``), which is the power of ``u_cluster0`` on the same workload.
 

@@ -21,7 +21,7 @@ if {[info exists stored_route_antenna_iterations] && $stored_route_antenna_itera
 }
 
 # decoupling
-if {[info exists decap_cells]} {
+if {[info exists decap_cells] && $decap_stage eq "route"} {
     source $flow_dir/decap.tcl
     flow_place_decap $decap_cells $decap_rules $level_dir/5_decap.rpt
     flow_supplies

@@ -4,8 +4,14 @@ source $flow_dir/$level/settings.tcl
 # a level with a repair after routing reads that stage's database
 read_db $level_dir/[expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}].odb
 
-# Plain fill only, because decap cells are placed ahead of detailed routing (decap_cells in the level's settings).
-# Placed here as fill after routing in avu_cluster-decap-1, they broke no rule of the kit's DRC deck.
+# decoupling, where the level places it after its repairs, then plain fill
+# Placed as fill after routing in avu_cluster-decap-1, decap cells broke no rule of the kit's DRC deck, and the
+# layout passed the sign-off's LVS.
+if {[info exists decap_cells] && $decap_stage eq "final"} {
+    source $flow_dir/decap.tcl
+    flow_place_decap $decap_cells $decap_rules $level_dir/6_decap.rpt
+    check_placement -verbose
+}
 filler_placement $fill_cells
 check_placement -verbose
 flow_supplies

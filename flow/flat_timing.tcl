@@ -284,9 +284,35 @@ if {$partial_count} {
 }
 
 # clocks and endpoints
+# Spare flops have their clock pin tied low until a metal change uses them, so they alone may stand unclocked.
 set setup_log [section "unclocked or unconstrained" {} {check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks}]
-if {[string trim $setup_log] ne ""} {
-    lappend problems "check_setup not clean"
+set spare_clocks 0
+set setup_items {}
+set headers {}
+set section_header ""
+foreach line [split $setup_log \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match "Warning: *" $line] || $section_header eq ""} {
+        set section_header $line
+        dict set headers $line 0
+        continue
+    }
+    dict incr headers $section_header
+    if {[string match "*unclocked register/latch pins*" $section_header] && [regexp {(^|/)spare_\d+_[^/]+/CLK$} $line]} {
+        incr spare_clocks
+        continue
+    }
+    lappend setup_items "$section_header $line"
+}
+dict for {header lines} $headers {
+    if {!$lines} {
+        lappend setup_items $header
+    }
+}
+puts "check_setup: $spare_clocks spare flop clock pins unclocked, [llength $setup_items] other items"
+if {[llength $setup_items]} {
+    lappend problems "check_setup not clean: [lindex $setup_items 0]"
 }
 
 # worst paths

@@ -50,11 +50,12 @@ foreach {layer adjustment} $route_adjustments {
 set congestion_iterations [expr {[info exists global_route_iterations] ? $global_route_iterations : 100}]
 if {[info exists route_clock_nets_first] && $route_clock_nets_first} {
     # Signal nets lose their pins while the clock nets, and those that the level names, are routed alone, and get
-    # them back inside an incremental route, which leaves the first routes in place.
+    # them back inside an incremental route, which leaves the first routes in place. The spare and revision tie
+    # nets keep theirs, since their cells are marked do-not-touch.
     set block [ord::get_db_block]
     set held {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
         if {[info exists route_first_nets] && [dict exists $route_first_nets [$net getName]]} continue
         set pins [$net getITerms]
         if {[llength $pins] == 0} continue

@@ -76,14 +76,16 @@ if {[file exists $flow_dir/$level/pre_global_place.tcl]} {
     source $flow_dir/$level/pre_global_place.tcl
 }
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
-if {[file exists $flow_dir/$level/post_global_place.tcl]} {
-    source $flow_dir/$level/post_global_place.tcl
-}
+
+# spares and revision ties, while the level's placement blockages still stand
 if {[info exists revision_tie_pattern]} {
     flow_place_revision_ties
 }
 if {[info exists spare_group_count]} {
     flow_place_spares
+}
+if {[file exists $flow_dir/$level/post_global_place.tcl]} {
+    source $flow_dir/$level/post_global_place.tcl
 }
 estimate_parasitics -placement
 check_macros

@@ -1,17 +1,59 @@
-proc spare_logic_cells {block} {
+# Logic cells, each with whether it may seed a group and whether it counts in the reach. A seed keeps clear of
+# macros and placement blockages, since groups at the keep-out's edge and in the blocked gap east of the banks
+# crowded the strip's east end until global route overflowed there and ran nets through the keep-out (avu-grt-40).
+# Cells with a macro close on either side stand in a channel between clusters, whose pocket rows are kept for the
+# port nets' long-wire buffers, so they neither seed a group nor count.
+proc spare_in_channel {x y macros width} {
+    set west 0
+    set east 0
+    foreach area $macros {
+        if {$y < [$area yMin] || $y > [$area yMax]} continue
+        if {$x >= [$area xMax] && $x - [$area xMax] < $width} {
+            set west 1
+        }
+        if {$x <= [$area xMin] && [$area xMin] - $x < $width} {
+            set east 1
+        }
+    }
+    return [expr {$west && $east}]
+}
+
+proc spare_logic_cells {block clearance channel_width} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set keepouts $macros
+    foreach blockage [$block getBlockages] {
+        lappend keepouts [$blockage getBBox]
+    }
     set cells {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        if {[string match spare_* [$inst getName]] || [string match sg13g2_tie* [$master getName]]} continue
+        if {[string match spare_* [$inst getName]] || [regexp {^sg13g2_(tie|buf_|dly|antenna)} [$master getName]]} continue
         set box [$inst getBBox]
-        lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set counted [expr {![spare_in_channel $x $y $macros $channel_width]}]
+        set allowed $counted
+        foreach area $keepouts {
+            if {$x > [$area xMin] - $clearance && $x < [$area xMax] + $clearance &&
+                $y > [$area yMin] - $clearance && $y < [$area yMax] + $clearance} {
+                set allowed 0
+                break
+            }
+        }
+        lappend cells [list $x $y $allowed $counted]
     }
     return $cells
 }
 
-# Spare groups are seeded by farthest-point traversal over the logic cells, so that each new group goes to the cell
-# that is farthest from every group so far. The first seed is the cell nearest the logic's centroid.
+# Groups are seeded by farthest-point traversal, so that each new group goes to the allowed cell that is farthest
+# from every group so far. The first seed is the allowed cell nearest the logic's centroid. The reach returned is
+# taken over the cells that count.
 proc spare_seeds {cells count} {
     set sum_x 0.0
     set sum_y 0.0
@@ -24,9 +66,9 @@ proc spare_seeds {cells count} {
     set center_y [expr {$sum_y / [llength $cells]}]
     set best 1e30
     foreach cell $cells {
-        lassign $cell x y
+        lassign $cell x y allowed
         set distance [expr {hypot($x - $center_x, $y - $center_y)}]
-        if {$distance < $best} {
+        if {$allowed && $distance < $best} {
             set best $distance
             set seed $cell
         }
@@ -37,13 +79,17 @@ proc spare_seeds {cells count} {
         lassign [lindex $seeds end] seed_x seed_y
         set farthest -1
         set far_distance -1
-        set index 0
+        set reach 0
         set updated {}
+        set index 0
         foreach cell $cells distance $nearest {
-            lassign $cell x y
+            lassign $cell x y allowed counted
             set distance [expr {min($distance, hypot($x - $seed_x, $y - $seed_y))}]
             lappend updated $distance
-            if {$distance > $far_distance} {
+            if {$counted} {
+                set reach [expr {max($reach, $distance)}]
+            }
+            if {$allowed && $distance > $far_distance} {
                 set far_distance $distance
                 set farthest $index
             }
@@ -53,7 +99,95 @@ proc spare_seeds {cells count} {
         if {[llength $seeds] == $count} break
         lappend seeds [lindex $cells $farthest]
     }
-    return [list $seeds $far_distance]
+    return [list $seeds $reach]
+}
+
+# Cells are set side by side on legal sites in one or more rows around a point and fixed, so that legalization of
+# the rest cannot scatter them. Legalized together with the logic, a third of the top's groups had a cell over
+# 20 um from the group's centre, one 158 um. A line that would overlap a fixed cell moves east past it.
+proc spare_place_fixed {block insts x y row_count} {
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        set site [$row getSite]
+        lappend rows [list $row_y $row_x [expr {$row_x + [$row getSiteCount] * [$site getWidth]}] [$site getWidth] \
+            [$site getHeight] [$row getOrient]]
+    }
+    set heights [lsort -integer -unique [lmap row $rows { lindex $row 0 }]]
+    set index -1
+    foreach height $heights {
+        if {$height <= $y} {
+            incr index
+        }
+    }
+    set index [expr {max(0, min($index, [llength $heights] - $row_count))}]
+
+    # the row segment at each height that holds the point, or the nearest one
+    set chosen {}
+    foreach height [lrange $heights $index [expr {$index + $row_count - 1}]] {
+        set best ""
+        set best_distance 1e30
+        foreach row $rows {
+            lassign $row row_y row_x row_end
+            if {$row_y != $height} continue
+            set distance [expr {$x < $row_x ? $row_x - $x : ($x > $row_end ? $x - $row_end : 0)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $row
+            }
+        }
+        lappend chosen $best
+    }
+
+    # widest first, each to the shorter row
+    set lines [lrepeat $row_count {}]
+    set widths [lrepeat $row_count 0]
+    foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $insts] {
+        set shortest [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+        lset lines $shortest [concat [lindex $lines $shortest] [list $inst]]
+        lset widths $shortest [expr {[lindex $widths $shortest] + [[$inst getMaster] getWidth]}]
+    }
+
+    if {![info exists ::spare_fixed_boxes]} {
+        set ::spare_fixed_boxes {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+                set box [$inst getBBox]
+                lappend ::spare_fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    for {set line 0} {$line < $row_count} {incr line} {
+        lassign [lindex $chosen $line] row_y row_x row_end site_width site_height orient
+        set width [lindex $widths $line]
+        set start [expr {$x - $width / 2}]
+        set start [expr {$row_x + max(0, ($start - $row_x) / $site_width) * $site_width}]
+        if {$start + $width > $row_end} {
+            set start [expr {$row_x + max(0, ($row_end - $width - $row_x) / $site_width) * $site_width}]
+        }
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach box $::spare_fixed_boxes {
+                lassign $box x0 y0 x1 y1
+                if {$start < $x1 && $start + $width > $x0 && $row_y < $y1 && $row_y + $site_height > $y0} {
+                    set start [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+                    set moved 1
+                }
+            }
+        }
+        if {$start + $width > $row_end} {
+            set dbu [$block getDbUnitsPerMicron]
+            flow_fail "no room in the row at [expr {double($row_y) / $dbu}] um for fixed spare cells near [expr {double($x) / $dbu}] um"
+        }
+        lappend ::spare_fixed_boxes [list $start $row_y [expr {$start + $width}] [expr {$row_y + $site_height}]]
+        foreach inst [lindex $lines $line] {
+            $inst setOrient $orient
+            $inst setLocation $start $row_y
+            $inst setPlacementStatus FIRM
+            incr start [[$inst getMaster] getWidth]
+        }
+    }
 }
 
 # Groups of spare cells for metal-only changes, each with its own tie cells. Flop inputs are held low, their reset
@@ -61,7 +195,7 @@ proc spare_seeds {cells count} {
 proc flow_place_spares {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set cells [spare_logic_cells $block]
+    set cells [spare_logic_cells $block [expr {round($::spare_clearance * $dbu)}] [expr {round($::spare_channel_width * $dbu)}]]
     lassign [spare_seeds $cells $::spare_group_count] seeds reach
     utl::report "[llength $seeds] spare groups, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
 
@@ -95,9 +229,8 @@ proc flow_place_spares {} {
                 lappend placed $inst
             }
         }
+        spare_place_fixed $block $placed $x $y 2
         foreach inst $placed {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
             if {![[$inst getMaster] isSequential]} {
                 $inst setDoNotTouch 1
             }
@@ -159,11 +292,11 @@ proc flow_keep_revision_ties {} {
 }
 
 proc flow_place_revision_ties {} {
+    set block [ord::get_db_block]
     foreach pair [revision_tie_pairs $::revision_tie_pattern] {
         lassign $pair driving open net
         lassign [$driving getLocation] x y
-        $open setLocation [expr {$x + [[$driving getMaster] getWidth]}] $y
-        $open setPlacementStatus PLACED
+        spare_place_fixed $block [list $driving $open] $x $y 1
     }
     utl::report "$::revision_bits revision tie pairs placed side by side"
 }

@@ -65,6 +65,9 @@ set spare_group_cells {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_o21ai_1 1 sg13
 set revision_tie_pattern u_reg_file.g_revision*
 set revision_bits 8
 set spare_reach 110.0
+set spare_clearance 10.0
+set spare_channel_width 45.0
+set spare_group_spread 25.0
 set revision_tie_reach 10.0
 
 # pins
@@ -212,10 +215,13 @@ set eco_detail_route_iterations 30
 set eco_setup_sequence sizeup,swap
 
 # decoupling
-# Decap cells are placed before detailed routing, beside the clock drivers and then in the two rows outside the
-# banks' halos along their supply pins. The clusters' 20 um halos leave no free site in that reach.
+# Decap cells are placed in the final stage, beside the clock drivers and then in the two rows outside the banks'
+# halos along their supply pins. The clusters' 20 um halos leave no free site in that reach. Placed before detailed
+# routing, they would take the free sites beside the clock drivers, which rows at 83% leave few of, from the hold
+# buffers and diodes of the repair stage.
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_rules {clock 4.0 macro_supply 12.0}
+set decap_stage final
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

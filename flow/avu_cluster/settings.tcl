@@ -21,6 +21,9 @@ set corridor_layers {Metal2 Metal4}
 set spare_group_count 50
 set spare_group_cells {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xnor2_1 1 sg13g2_inv_2 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1}
 set spare_reach 110.0
+set spare_clearance 10.0
+set spare_channel_width 45.0
+set spare_group_spread 25.0
 
 # pins
 set pin_edges {* north}
@@ -65,6 +68,7 @@ set antenna_margin 30
 # along the supply stripes. The other free sites stay open for the router's antenna diodes and fill.
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_rules {clock 4.0 macro_supply 20.0}
+set decap_stage route
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
