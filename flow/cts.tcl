@@ -50,7 +50,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set tree_setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : $setup_margin}]
 flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning
 if {[info exists scan_hold_at_capture] && $scan_hold_at_capture} {
-    flow_repair_scan_hold $hold_margin $scan_hold_buffer $scan_hold_rounds -placement
+    flow_repair_capture_hold {get_pins -hierarchical */SCD} $hold_margin $scan_hold_buffer $scan_hold_rounds -placement
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning

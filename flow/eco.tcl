@@ -164,8 +164,17 @@ global_route -start_incremental
 if {[info exists eco_setup_sequence]} {
     flow_repair_setup -setup_margin $setup_margin -sequence $eco_setup_sequence -skip_gate_cloning
 }
-if {[info exists scan_hold_at_capture] && $scan_hold_at_capture} {
-    flow_repair_scan_hold $hold_margin $scan_hold_buffer $scan_hold_rounds ""
+
+# Every register input under the hold margin gets its buffer at the register first. The generic repair tries a
+# buffer behind the launching register and takes it back, and the net it tried keeps a placement estimate in place
+# of its extracted wire. In avu-eco-22 that estimate put 14.9 fF on desc_write_data[18] against 8.6 fF extracted,
+# read hold at u_descriptors.g_pair[8].length_code[2] as +0.060 ns instead of +0.012 ns, and the repair ended with
+# no buffer (avu-hold-1).
+if {[info exists eco_hold_at_capture] && $eco_hold_at_capture} {
+    flow_repair_capture_hold {all_registers -data_pins} $hold_margin $scan_hold_buffer $scan_hold_rounds "" \
+        $eco_hold_setup_floor
+} elseif {[info exists scan_hold_at_capture] && $scan_hold_at_capture} {
+    flow_repair_capture_hold {get_pins -hierarchical */SCD} $hold_margin $scan_hold_buffer $scan_hold_rounds ""
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -end_incremental -allow_congestion

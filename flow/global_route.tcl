@@ -97,7 +97,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     flow_repair_setup -setup_margin $setup_margin -skip_gate_cloning
     if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
         if {[info exists scan_hold_at_capture] && $scan_hold_at_capture} {
-            flow_repair_scan_hold $hold_margin $scan_hold_buffer $scan_hold_rounds -global_routing
+            flow_repair_capture_hold {get_pins -hierarchical */SCD} $hold_margin $scan_hold_buffer $scan_hold_rounds \
+                -global_routing
         }
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     }

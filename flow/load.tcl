@@ -126,45 +126,61 @@ proc flow_repair_setup {args} {
 }
 
 
-# Hold on a scan hop, repaired at the capturing register's scan input with buffers that drive that pin alone.
-# The resizer's hold repair puts its buffers behind the first driver of a path that has spare setup slack at the
+# Hold at a register input, repaired at the capturing register with buffers that drive that pin alone. Scan hops
+# take it at every stage. The resizer's hold repair puts its buffers behind the first driver of a path that has spare setup slack at the
 # tree stage, and on a hop from a register whose output also feeds logic that is in front of the functional loads:
 # in the clean run of b0ad063, eight buffers stood between u_sample_in.engine_state[5] and its select tree, and
 # setup after global route read -3.895 ns there. A level turns this on with scan_hold_at_capture in its settings.
-# Each round adds one buffer before every scan input still under the margin at any corner; the generic hold repair
-# that follows sees only what is left. PARASITICS names the estimate to refresh between rounds, or is empty where
-# the repair itself estimates the nets that it changes (on an extracted database).
-proc flow_repair_scan_hold {margin buffer_cell max_rounds parasitics} {
+# Each round adds one buffer before every pin that PINS returns and that is still under the margin at any corner;
+# the generic hold repair that follows sees only what is left. PARASITICS names the estimate to refresh between
+# rounds, or is empty where the repair itself estimates the nets that it changes (on an extracted database). Pins
+# whose setup slack in the functional mode is under SETUP_FLOOR are left to the generic repair.
+proc flow_repair_capture_hold {pins margin buffer_cell max_rounds parasitics {setup_floor ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set added 0
-    set scan_pins [get_pins -hierarchical */SCD]
-    if {![llength $scan_pins]} {
-        flow_fail "scan hold repair: no scan input found"
+    set capture_pins [{*}$pins]
+    if {![llength $capture_pins]} {
+        flow_fail "capture hold repair: no pin found by $pins"
     }
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set short {}
         set worst 1e30
-        foreach pin $scan_pins {
+        foreach pin $capture_pins {
             set slack [get_property $pin slack_min]
             if {![string is double -strict $slack]} {
-                flow_fail "scan hold repair: no hold slack at [get_full_name $pin] ($slack)"
+                flow_fail "capture hold repair: no hold slack at [get_full_name $pin] ($slack)"
             }
             if {$slack < $margin} {
                 lappend short $pin
                 set worst [expr {min($worst, $slack)}]
             }
         }
-        utl::report "scan hold repair round $round: [llength $short] scan inputs under $margin ns, worst [format %.3f $worst]"
+        set tight {}
+        if {$setup_floor ne "" && [llength $short]} {
+            flow_functional_case
+            foreach pin $short {
+                if {[get_property $pin slack_max] < $setup_floor} {
+                    lappend tight $pin
+                }
+            }
+            flow_free_case
+        }
+        set line "capture hold repair round $round: [llength $short] pins under $margin ns, worst [format %.3f $worst]"
+        if {[llength $tight]} {
+            append line ", [llength $tight] of them left with under $setup_floor ns of setup slack"
+            set short [lmap pin $short { expr {$pin in $tight ? [continue] : $pin} }]
+        }
+        utl::report $line
         if {![llength $short]} break
         if {$round == $max_rounds} {
-            utl::report "scan hold repair: [llength $short] scan inputs left to the generic hold repair"
+            utl::report "capture hold repair: [llength $short] pins left to the generic hold repair"
             break
         }
         foreach pin $short {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq ""} {
-                flow_fail "scan hold repair: no database pin for [get_full_name $pin]"
+                flow_fail "capture hold repair: no database pin for [get_full_name $pin]"
             }
             set inst [$iterm getInst]
             lassign [$inst getLocation] x y
@@ -177,8 +193,8 @@ proc flow_repair_scan_hold {margin buffer_cell max_rounds parasitics} {
             estimate_parasitics $parasitics
         }
         # the pins now hang on the new nets, so they are looked up again
-        set scan_pins [get_pins -hierarchical */SCD]
+        set capture_pins [{*}$pins]
     }
-    utl::report "scan hold repair: added $added buffers"
+    utl::report "capture hold repair: added $added buffers"
     return $added
 }

@@ -149,7 +149,7 @@ set setup_margin 0.05
 # than the extraction (avu-grt-20 -0.686 ns), so their repair keeps the smaller margin.
 set cts_setup_margin 0.25
 set hold_margin 0.05
-# Scan hops are repaired for hold at the capturing register's scan input (flow_repair_scan_hold in load.tcl), so
+# Scan hops are repaired for hold at the capturing register's scan input (flow_repair_capture_hold in load.tcl), so
 # that no hold buffer stands in front of a launching register's functional loads. On the placement of the clean
 # run of b0ad063, setup before the global-route repair went from -6.014 ns to -2.038 ns (avu-grt-32, avu-grt-35).
 set scan_hold_at_capture 1
@@ -200,6 +200,12 @@ set eco_antenna_rounds 3
 set eco_detail_route_iterations 30
 # The repair stage sizes cells and swaps pins for setup on the extracted routes before its hold repair (eco.tcl).
 set eco_setup_sequence sizeup,swap
+# Its hold repair buffers every register input under the margin at the register, as the scan hold repair does for
+# scan inputs. A pin with less setup slack than the floor is left to the generic repair, which weighs setup. One
+# buffer took 0.247 ns of setup at u_descriptors.g_pair[8].length_code[2] (avu-hold-1), so the floor keeps the setup
+# margin after a pin's last buffer.
+set eco_hold_at_capture 1
+set eco_hold_setup_floor 0.5
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
