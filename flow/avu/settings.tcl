@@ -202,7 +202,7 @@ set eco_detail_route_iterations 30
 set eco_setup_sequence sizeup,swap
 # Its hold repair buffers every register input under the margin at the register, as the scan hold repair does for
 # scan inputs. A pin with less setup slack than the floor is left to the generic repair, which weighs setup. One
-# buffer took 0.247 ns of setup at u_descriptors.g_pair[8].length_code[2] (avu-hold-1), so the floor keeps the setup
+# buffer took 0.247 ns of setup at u_descriptors.g_pair[8].length_code[2] (avu-hold-2), so the floor keeps the setup
 # margin after a pin's last buffer.
 set eco_hold_at_capture 1
 set eco_hold_setup_floor 0.5
