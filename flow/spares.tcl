@@ -2,7 +2,8 @@
 # macros and placement blockages, since groups at the keep-out's edge and in the blocked gap east of the banks
 # crowded the strip's east end until global route overflowed there and ran nets through the keep-out (avu-grt-40).
 # Cells with a macro close on either side stand in a channel between clusters, whose pocket rows are kept for the
-# port nets' long-wire buffers, so they neither seed a group nor count.
+# port nets' long-wire buffers, so they neither seed a group nor count. Nor do cells that global placement left
+# over a macro, since legalization moves them out.
 proc spare_in_channel {x y macros width} {
     set west 0
     set east 0
@@ -38,6 +39,11 @@ proc spare_logic_cells {block clearance channel_width} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set counted [expr {![spare_in_channel $x $y $macros $channel_width]}]
+        foreach area $macros {
+            if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+                set counted 0
+            }
+        }
         set allowed $counted
         foreach area $keepouts {
             if {$x > [$area xMin] - $clearance && $x < [$area xMax] + $clearance &&
@@ -100,6 +106,76 @@ proc spare_seeds {cells count} {
         lappend seeds [lindex $cells $farthest]
     }
     return [list $seeds $reach]
+}
+
+# Farthest-point seeds leave the largest distance up to twice the best. A few rounds move each seed to the allowed
+# cell nearest the middle of the cells it serves, and the round with the smallest reach is kept.
+proc spare_refine {cells seeds reach rounds} {
+    set best_seeds $seeds
+    set best_reach $reach
+    for {set round 0} {$round < $rounds} {incr round} {
+        set boxes [lrepeat [llength $seeds] {}]
+        foreach cell $cells {
+            lassign $cell x y allowed counted
+            if {!$counted} continue
+            set nearest 1e30
+            set index 0
+            set owner 0
+            foreach seed $seeds {
+                set distance [expr {hypot($x - [lindex $seed 0], $y - [lindex $seed 1])}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set owner $index
+                }
+                incr index
+            }
+            set box [lindex $boxes $owner]
+            if {$box eq ""} {
+                set box [list $x $y $x $y]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            }
+            lset boxes $owner $box
+        }
+        set moved {}
+        foreach seed $seeds box $boxes {
+            if {$box eq ""} {
+                lappend moved $seed
+                continue
+            }
+            lassign $box x0 y0 x1 y1
+            set target_x [expr {($x0 + $x1) / 2.0}]
+            set target_y [expr {($y0 + $y1) / 2.0}]
+            set nearest 1e30
+            set choice $seed
+            foreach cell $cells {
+                if {![lindex $cell 2]} continue
+                set distance [expr {hypot([lindex $cell 0] - $target_x, [lindex $cell 1] - $target_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set choice $cell
+                }
+            }
+            lappend moved $choice
+        }
+        set seeds $moved
+        set reach 0
+        foreach cell $cells {
+            lassign $cell x y allowed counted
+            if {!$counted} continue
+            set nearest 1e30
+            foreach seed $seeds {
+                set nearest [expr {min($nearest, hypot($x - [lindex $seed 0], $y - [lindex $seed 1]))}]
+            }
+            set reach [expr {max($reach, $nearest)}]
+        }
+        if {$reach < $best_reach} {
+            set best_reach $reach
+            set best_seeds $seeds
+        }
+    }
+    return [list $best_seeds $best_reach]
 }
 
 # Cells are set side by side on legal sites in one or more rows around a point and fixed, so that legalization of
@@ -197,7 +273,9 @@ proc flow_place_spares {} {
     set dbu [$block getDbUnitsPerMicron]
     set cells [spare_logic_cells $block [expr {round($::spare_clearance * $dbu)}] [expr {round($::spare_channel_width * $dbu)}]]
     lassign [spare_seeds $cells $::spare_group_count] seeds reach
-    utl::report "[llength $seeds] spare groups, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
+    utl::report "[llength $seeds] spare groups seeded, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
+    lassign [spare_refine $cells $seeds $reach $::spare_refine_rounds] seeds reach
+    utl::report "seeds refined, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
 
     set low_master [[ord::get_db] findMaster sg13g2_tielo]
     set high_master [[ord::get_db] findMaster sg13g2_tiehi]

@@ -67,6 +67,7 @@ set revision_bits 8
 set spare_reach 110.0
 set spare_clearance 10.0
 set spare_channel_width 45.0
+set spare_refine_rounds 6
 set spare_group_spread 25.0
 set revision_tie_reach 10.0
 
