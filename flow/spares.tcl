@@ -1,6 +1,6 @@
 # Logic cells, each with whether it may seed a group and whether it counts in the reach. A seed keeps clear of
-# macros and placement blockages, since groups at the keep-out's edge and in the blocked gap east of the banks
-# crowded the strip's east end until global route overflowed there and ran nets through the keep-out (avu-grt-40).
+# macros and placement blockages, so that no fixed group stands in a blocked gap or against the keep-out, where
+# rows are short and routes converge.
 # Cells with a macro close on either side stand in a channel between clusters, whose pocket rows are kept for the
 # port nets' long-wire buffers, so they neither seed a group nor count. Nor do cells that global placement left
 # over a macro, since legalization moves them out.
@@ -178,6 +178,57 @@ proc spare_refine {cells seeds reach rounds} {
     return [list $best_seeds $best_reach]
 }
 
+# Each seed moves to the allowed cell within the radius that stands in the least crowded window of cell area, so
+# that a group takes its rows where the global placement left room.
+proc spare_sparse_seeds {block cells seeds radius window} {
+    set area [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $window}],[expr {([$box yMin] + [$box yMax]) / 2 / $window}]"
+        dict incr area $key [expr {[$master getWidth] * [$master getHeight] / 1000}]
+    }
+    set moved {}
+    foreach seed $seeds {
+        lassign $seed seed_x seed_y
+        set best ""
+        set best_area 1e30
+        foreach cell $cells {
+            lassign $cell x y allowed
+            if {!$allowed || abs($x - $seed_x) > $radius || abs($y - $seed_y) > $radius} continue
+            if {hypot($x - $seed_x, $y - $seed_y) > $radius} continue
+            set column [expr {$x / $window}]
+            set row [expr {$y / $window}]
+            set total 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+                    if {[dict exists $area $key]} {
+                        incr total [dict get $area $key]
+                    }
+                }
+            }
+            if {$total < $best_area} {
+                set best_area $total
+                set best $cell
+            }
+        }
+        lappend moved [expr {$best eq "" ? $seed : $best}]
+    }
+    set reach 0
+    foreach cell $cells {
+        lassign $cell x y allowed counted
+        if {!$counted} continue
+        set nearest 1e30
+        foreach seed $moved {
+            set nearest [expr {min($nearest, hypot($x - [lindex $seed 0], $y - [lindex $seed 1]))}]
+        }
+        set reach [expr {max($reach, $nearest)}]
+    }
+    return [list $moved $reach]
+}
+
 # Cells are set side by side on legal sites in one or more rows around a point and fixed, so that legalization of
 # the rest cannot scatter them. Legalized together with the logic, a third of the top's groups had a cell over
 # 20 um from the group's centre, one 158 um. A line that would overlap a fixed cell moves east past it.
@@ -276,6 +327,11 @@ proc flow_place_spares {} {
     utl::report "[llength $seeds] spare groups seeded, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
     lassign [spare_refine $cells $seeds $reach $::spare_refine_rounds] seeds reach
     utl::report "seeds refined, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
+    if {[info exists ::spare_move_radius] && $::spare_move_radius > 0} {
+        lassign [spare_sparse_seeds $block $cells $seeds [expr {round($::spare_move_radius * $dbu)}] \
+            [expr {round($::spare_density_window * $dbu)}]] seeds reach
+        utl::report "seeds moved to open rows, every logic cell within [format %.1f [expr {$reach / $dbu}]] um of a seed"
+    }
 
     set low_master [[ord::get_db] findMaster sg13g2_tielo]
     set high_master [[ord::get_db] findMaster sg13g2_tiehi]

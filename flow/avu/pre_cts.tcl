@@ -1,6 +1,31 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The gap east of the south bank row is blocked softly, so global placement leaves it free and the placement stage's
+# long-wire buffers can still reach it. From here on it is blocked outright: the tree stage's repair filled the east
+# strip past 80%, its legalization then put 80 to 120 gates into the gap, and the first global route overflowed there
+# by 400 to 1,600 and ran nets through the keep-out (avu-grt-40 to avu-grt-43).
+set die [$block getDieArea]
+set keepout_x ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set keepout_x [$box xMin]
+    }
+}
+set hardened 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] || $keepout_x eq "" || [$box xMax] != $keepout_x} continue
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$corners
+    incr hardened
+}
+if {$bank_east_gap_blocked && $hardened != 1} {
+    flow_fail "expected one soft blockage in the gap east of the bank block, found $hardened"
+}
+
 # Clock loads beside the cluster row, in the west column and the channel pockets, hang on a branch of their own.
 # On the register tree they stretch its box over the whole die, so the tree's root falls into a channel between
 # clusters, and registers side by side at the strip were clocked up to 0.75 ns apart through two of its detours.

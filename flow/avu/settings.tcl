@@ -68,6 +68,8 @@ set spare_reach 110.0
 set spare_clearance 10.0
 set spare_channel_width 45.0
 set spare_refine_rounds 6
+set spare_move_radius 15.0
+set spare_density_window 10.0
 set spare_group_spread 25.0
 set revision_tie_reach 10.0
 
