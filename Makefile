@@ -112,10 +112,10 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/global_route.tcl $(common_script
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/detail_route.tcl $(common_scripts) flow/$$*/settings.tcl
 	$(call level_env,$*) $(openroad) flow/detail_route.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
-# A level's final stage reads its routed database, or the repair on that database with extracted parasitics
-# (make eco-LEVEL) where the level names it here.
+# A level's final stage reads its routed database, or where the level names it here, the repair on that database
+# with extracted parasitics (make eco-LEVEL) or the top's antenna repair after it (make antenna-avu).
 ROUTED_STAGE_avu_cluster := 5_route
-ROUTED_STAGE_avu := 5_eco
+ROUTED_STAGE_avu := 5_antenna
 eco-%: $(BUILD)/%/5_eco.odb ;
 $(BUILD)/%/5_route.spef: $(BUILD)/%/5_route.odb flow/extract.tcl $(common_scripts)
 	$(call level_env,$*) EXTRACT_STAGE=5_route $(openroad) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/5_route_extract.log
@@ -131,11 +131,32 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_
 # the stream reads the kit's own layer map and cell layouts
 GDS_LIBS_avu_cluster := $(SRAM_DIR)/gds/$(SRAM).gds
 GDS_LIBS_avu := $(SRAM_DIR)/gds/$(SRAM).gds $(BUILD)/avu_cluster/6_final.gds
+stream_gds = klayout -b -zz -r flow/gds.py -rd def_file=$2 -rd output=$3 -rd tech_lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	-rd lefs="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS_$1)" \
+	-rd gds="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(GDS_LIBS_$1)" \
+	-rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/gds.py
-	klayout -b -zz -r flow/gds.py -rd def_file=$< -rd output=$@ -rd tech_lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-		-rd lefs="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS_$*)" \
-		-rd gds="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(GDS_LIBS_$*)" \
-		-rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map 2>&1 | tee $(BUILD)/$*/6_gds.log
+	$(call stream_gds,$*,$<,$@) 2>&1 | tee $(BUILD)/$*/6_gds.log
+
+# The top's repair stage is checked once more on each layer's own connectivity, and a diode goes beside each gate
+# that the strict check lists (make antenna-avu). The layout of the repair stage differs from the final one only by
+# fill, and the strict check of the final GDS in make signoff judges the result.
+.PHONY: antenna-avu
+antenna-avu: $(BUILD)/avu/5_antenna.odb ;
+$(BUILD)/avu/5_eco.def: $(BUILD)/avu/5_eco.odb flow/write_def.tcl $(common_scripts)
+	$(call level_env,avu) DEF_STAGE=5_eco $(openroad) flow/write_def.tcl 2>&1 | tee $(BUILD)/avu/5_eco_def.log
+$(BUILD)/avu/5_eco.gds: $(BUILD)/avu/5_eco.def flow/gds.py
+	$(call stream_gds,avu,$<,$@) 2>&1 | tee $(BUILD)/avu/5_eco_gds.log
+# the strict check ends with 1 on a layout that breaks the rule, and with 2 where it could not judge one
+$(BUILD)/avu/5_eco_antenna_gates.txt: $(BUILD)/avu/5_eco.gds tests/antenna/strict_antenna.py flow/antenna_gates.py
+	$(PYTHON_EXE) tests/antenna/strict_antenna.py --gds $< --top avu --work $(BUILD)/avu/antenna_eco 2>&1 \
+		| tee $(BUILD)/avu/5_eco_antenna_strict.log || [ $$? -eq 1 ]
+	klayout -b -r flow/antenna_gates.py -rd report=$(BUILD)/avu/antenna_eco/antenna_strict.lyrdb -rd gds=$< -rd output=$@ \
+		2>&1 | tee $(BUILD)/avu/5_eco_antenna_gates.log
+$(BUILD)/avu/5_antenna.odb: $(BUILD)/avu/5_eco.odb $(BUILD)/avu/5_eco_antenna_gates.txt flow/antenna_repair.tcl \
+		$(common_scripts) flow/avu/settings.tcl
+	$(call level_env,avu) ANTENNA_GATES=$(BUILD)/avu/5_eco_antenna_gates.txt $(openroad) flow/antenna_repair.tcl 2>&1 \
+		| tee $(BUILD)/avu/5_antenna.log
 
 $(BUILD)/%/cells_cts.rpt: $(BUILD)/%/5_cts.odb flow/check_cells.tcl $(APPROVED)
 	$(call level_env,$*) CHECK_INPUT=$< CHECK_STAGE=cts $(openroad) flow/check_cells.tcl 2>&1 | tee $(BUILD)/$*/cells_cts.log

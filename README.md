@@ -72,9 +72,9 @@ The test command, which CI runs, is:
 
 It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed`. On a fresh clone of commit bd7e159 with an empty HOME it gave 14 passed, 0 failed in 17.7 minutes on 15 cores, beside other runs.
 
-`make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
+`make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. At the top, the per-layer antenna check also judges the repair stage's layout before fill, a diode is placed beside each gate that it lists, and the final stage reads that database (`make antenna-avu`). The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
-Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make check-models`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-strict-avu`, `make bank-outputs-avu`, `make em-LEVEL`, `make unit-cells-LEVEL` and `make count-cells-LEVEL`. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8).
+Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make check-models`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-avu`, `make antenna-strict-avu`, `make bank-outputs-avu`, `make em-LEVEL`, `make unit-cells-LEVEL` and `make count-cells-LEVEL`. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8).
 
 ## Layout of the repository
 
