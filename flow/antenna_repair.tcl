@@ -8,10 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # gate pins behind the strict check's list
 set channel [open $::env(ANTENNA_GATES) r]
-set gate_lines [split [string trim [read $channel]] \n]
+set gate_lines [split [read $channel] \n]
 close $channel
 set gates {}
 foreach line $gate_lines {
+    if {[string trim $line] eq ""} continue
     if {[llength $line] != 6} {
         flow_fail "unparsed line in $::env(ANTENNA_GATES): $line"
     }
