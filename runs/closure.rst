@@ -39,6 +39,9 @@ These records follow the top from its layout of record ``avu-eco-11`` (SIGNOFF O
    * - ``avu_cluster-route-16``, ``avu-eco-19``
      - clean checkout of a53f89a
      - ``make signoff``, the run of record
+   * - ``avu-antenna-1``
+     - 1562c92, on copies of the ``avu-eco-22`` build
+     - diodes beside the gates that the per-layer antenna check lists
 
 Reproducible flow
 -----------------
@@ -341,3 +344,70 @@ From a checkout of commit 2baf65d, whose sign-off configuration, lock, pending k
 ``make handoff`` on the build of ``avu-eco-22`` ran whole in 18 minutes. It built every view of both levels, with the cluster's ``func`` and ``shift`` timing views. Both abstracts passed their check. The model check passed with every group of both modes at every corner within 0.020 ns of flat timing (worst: ``func``, slow, hold, clusters, 0.466 against 0.486 ns; ``func``, slow, setup, clusters, 0.976 against 0.992 ns). The same target had passed on the build of ``avu-eco-21`` with the same worst figures.
 
 The figures of record in a8178f5 were written from the build of ``avu-eco-21``. ``signoff run signoff/avu.toml --record`` on the build of ``avu-eco-22``, from a checkout of bd7e159, ended in SIGNOFF PASS with 30 checks passed. It wrote that run's own figures, which differ in the fifth digit (setup +0.347981 against +0.347974 ns, cell area 630,435 against 630,430 um2), and the following commit commits them.
+
+avu-antenna-1
+-------------
+
+The fourth attempt at the per-layer antenna check works from that check's own list of gates, where the three before it placed diodes at classes of pins ahead of global routing. The strict check judges the repair stage's layout before fill. Each gate that it lists is traced through its poly, contacts and Metal1 in the kit's cell layout to an input pin of a placed cell (``flow/antenna_gates.py``). An ``sg13g2_antennanp`` is placed beside each such pin with every other cell locked, and only the nets that gained a diode lose their wires and are routed again, by the incremental global route and the detailed router (``flow/antenna_repair.tcl``). The top's final stage reads that database, ``5_antenna.odb``, so ``make signoff`` runs the stage through ``final-avu``, and its strict check of the final GDS judges the result. The stage fails when a gate does not lead to exactly one cell pin, when the report holds an item of a rule other than Ant.b, or when legalization leaves a diode more than 10 um from its pin. No jumper is placed.
+
+The stage ran on copies of the ``avu-eco-22`` build at 4 threads, where the flow runs the top at 8. The strict check of the repair stage's layout listed the same 6 gates as the release's final GDS, because fill holds no gate. All six are B inputs, four gates in the ``sg13g2_xor2_1`` ``_32918_`` and two in the ``sg13g2_nand2_1`` ``_32920_``, both on ``net9774`` from ``place9774``. The two sets of ratios in the report belong to the Metal1 of these two cells and not to two nets. In ``avu-eco-22`` the net ran 870 um from its driver at (234, 1516), west to x 52 on Metal5, 288 um up on Metal4 and 392 um back east on Metal3. That gave ratios of 114.5 on Metal3 and 83.8 on Metal4, and no diode was joined to it::
+
+    antenna: gate at (440.875, 1801.960), 200.5 on Metal4, is _32918_/B on net9774
+    antenna: gate at (442.305, 1804.220), 200.1 on Metal4, is _32920_/B on net9774
+    antenna: strict_antenna_0 at 4.21 um from _32918_/B
+    antenna: strict_antenna_1 at 4.51 um from _32920_/B
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+    antenna: 2 diodes placed, 0 router violations left
+
+The net was routed again at 509 um, mostly on Metal5 and TopMetal1, with 5.3 um of Metal3. Note that the diodes join the gates through Metal2 and a 4.8 um Metal3 strap, not on Metal1 and Metal2 alone, so the strict check counts them from Metal3 up. The strict check of the new final GDS passed::
+
+    0 gates at a cumulative ratio of 200 or more
+    STRICT ANTENNA PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-eco-22``
+     - ``avu-antenna-1``
+   * - Per-layer antenna check
+     - 6 gates, 200.1 to 200.5
+     - 0 gates
+   * - Diodes on ``net9774``
+     - none
+     - 2
+   * - ``net9774`` wire
+     - 870 um (Metal3 392, Metal4 288, Metal5 184)
+     - 509 um (TopMetal1 273, Metal5 210)
+   * - Router violations after the stage
+     - 0
+     - 0 (14, 3, 2, 0 over four passes)
+   * - ``check_antennas``
+     - none
+     - none
+   * - Sign-off slack check
+     - passed, setup +0.348 ns (func, slow), hold +0.014 ns (slow)
+     - passed (30 of 30 items), figures not written
+
+.. list-table:: Time of each step at 4 threads
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - DEF and GDS of the repair stage
+     - 10 s
+   * - Strict check of that GDS
+     - 14.9 min
+   * - Tracing the gates to pins
+     - 4 s
+   * - Repair stage (pin access 4.0 min, detailed routing 3.5 min)
+     - 8.0 min
+   * - Final stage and cell check
+     - 0.6 min
+   * - GDS of the final stage
+     - 6 s
+   * - Strict check of the final GDS
+     - 14.8 min
+
+The stage adds about 23 minutes ahead of the top's final stage, and the strict check of the final GDS keeps its place beside the sign-off run. In the trial the repair read the list traced from the release's own strict report of its final GDS. The rules from the repair stage's database to the list ran on a second copy and gave the same list line for line. ``signoff run signoff/avu.toml -j 4`` on the repaired build passed slack, routing, antenna, electrical, clocks, power, IR drop and the other checks that had ended after 62 minutes. LVS could not judge the cluster, because the trial build holds no sign-off of ``avu_cluster``. The run was stopped while the DRC decks were still running, so DRC and the record were not judged and no figures were written. ``make signoff`` was not run, so the stage has not run at the top's 8 threads, where its route can differ from this one.
