@@ -209,6 +209,31 @@ scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_clus
 	tests/scan/scan_shift.sh $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu/scan_sim \
 		$(BUILD)/avu_cluster/6_final.v $(BUILD)/avu_cluster/scan_chains.txt
 
+# Metal-only ECO of a level's final database into LEVEL_metal, with ECO_CHANGES naming Tcl files of connection edits
+# and REVISION the value of the top's revision ties. The stage keeps its own copy of the start database, against
+# which the sign-off's frozen check compares. The edits and the start are recorded, so that changing them reruns it.
+ECO_START_avu_cluster ?= $(BUILD)/avu_cluster/6_final.odb
+ECO_START_avu ?= $(BUILD)/avu/6_final.odb
+ECO_CHANGES ?=
+REVISION ?=
+.PHONY: metal-% FORCE
+metal-%: $(BUILD)/%_metal/6_final.gds ;
+FORCE:
+define metal_rule
+$(BUILD)/$1_metal/6_eco.cfg: FORCE
+	mkdir -p $$(@D)
+	echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION)" | cmp -s - $$@ || echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION)" > $$@
+$(BUILD)/$1_metal/6_final.odb $(BUILD)/$1_metal/6_final.def $(BUILD)/$1_metal/6_final.v $(BUILD)/$1_metal/6_final_slow.spef \
+		$(BUILD)/$1_metal/6_final_typ.spef $(BUILD)/$1_metal/6_final_fast.spef &: $(ECO_START_$1) $(BUILD)/$1_metal/6_eco.cfg \
+		$(ECO_CHANGES) $(DONT_USE) flow/metal_eco.tcl flow/metal_edits.tcl $(common_scripts) flow/$1/settings.tcl
+	cp $(ECO_START_$1) $(BUILD)/$1_metal/6_start.odb
+	$(call level_env,$1) LEVEL_DIR=$(BUILD)/$1_metal THREADS=$(THREADS) ECO_CHANGES="$(ECO_CHANGES)" REVISION=$(REVISION) \
+		$(openroad) flow/metal_eco.tcl 2>&1 | tee $(BUILD)/$1_metal/6_eco.log
+MACRO_LEFS_$1_metal = $(MACRO_LEFS_$1)
+GDS_LIBS_$1_metal = $(GDS_LIBS_$1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_rule,$(level))))
+
 # overflow and track use of the top's corridor and channels on its last global route (review finding R6)
 .PHONY: check-congestion-avu
 check-congestion-avu: $(BUILD)/avu/5_grt.odb flow/avu/check_congestion.tcl $(common_scripts)

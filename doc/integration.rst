@@ -364,6 +364,53 @@ On the bench's workload at the typical corner, with ``clk_core`` at 8.68 ns over
 
 The SRAMs take 34% of the total. Their figures rest on the kit's Liberty of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` at the typical corner. Every cluster copy is counted at the activity of cluster 0. The activity comes from a simulation without cell delays, so glitch power is left out.
 
+Metal-only ECOs
+---------------
+
+Both levels contain groups of spare cells, so that a later revision can change the logic in metal alone. Every group has its own tie cells ``spare_<group>_tie_low`` and ``spare_<group>_tie_high`` on the nets ``spare_<group>_low`` and ``spare_<group>_high``, and a few gates and one scan flop (``sg13g2_sdfrbpq_1``), named ``spare_<group>_<cell>_<n>`` (for example ``spare_7_inv_2_0``). Every input of a spare cell is held by its group's tie cells and every output is open. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low and its ``RESET_B`` high. A change joins spare cells, tie cells and existing nets with wires and vias only. No cell is added, removed, moved or resized, and the fill stays in place, so only the masks of metal and vias are made again.
+
+A change is written as a Tcl file of connection edits:
+
+.. list-table:: Connection edits
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``eco_disconnect INSTANCE PIN``
+     - Takes the pin off its net.
+   * - ``eco_connect INSTANCE PIN NET``
+     - Joins the pin to the net, after taking it off its old one.
+   * - ``eco_create_net NET``
+     - Creates an empty net.
+   * - ``eco_clock INSTANCE PORT``
+     - Joins the flop's ``CLK`` to the nearest leaf net of the clock from ``PORT``.
+   * - ``eco_revision N``
+     - Sets the register ``REVISION`` to ``N`` (top only).
+
+An instance is given by its exact name or by a glob pattern that matches exactly one instance. Names in the database carry a backslash before each bracket, which a pattern matches with ``?`` (``{u_reg_file.g_revision?\[3?\].u_tie.u_low}``). For example, ``eco_connect spare_7_inv_2_0 A spare_7_high`` moves the input of a spare inverter from its group's low net to the high one.
+
+A spare flop that joins the logic needs a clock. ``eco_clock`` joins its ``CLK`` to the nearest leaf net of the clock tree that has fewer than 8 loads, because the library's fanout limit of 8 holds on the tree too. A leaf is a net that drives only flop clock pins and reaches the clock port through buffers alone, so that no clock gate holds the new flop. With ``SCE`` left tied low the flop stays off the scan chains. To put it on a chain, the ``SCD`` of one hop is moved: the capturing flop's ``SCD`` is taken off the hop's net and joined to a new net from the spare flop's ``Q``, the spare flop's ``SCD`` joins the hop's net, and its ``SCE`` joins the scan enable. The chain is then one flop longer, and the scan chain list of the level must be corrected by hand.
+
+The register ``REVISION`` is set by moving tie nets (``eco_revision``, or ``REVISION=N`` on the make command line). For every bit of the new revision that differs from the layout, the net of that bit is moved from the tie cell that drives it to the other cell of its pair (``u_reg_file.g_revision[i].u_tie.u_high`` or ``u_low``). Revision 1 thus moves the net of bit 0 from ``u_low`` to ``u_high``. The parameter ``REVISION`` of ``avu`` must be given the same value, because the sign-off compares the layout with the RTL.
+
+``make metal-LEVEL ECO_CHANGES="FILES" REVISION=N`` builds the variant ``build/LEVEL_metal`` from the level's final database (``ECO_START_LEVEL`` names another one). Either argument may be left out, but not both. The stage copies the start database to ``6_start.odb``, starts an incremental global route, applies the edits and the revision, removes the wires of every net that an edit touched, and routes those nets again, globally and in detail. It fails if the router ends with a violation, if the antenna check finds one, if a net of two or more pins has no wire, or if the wire of any other net differs from the start in any point, layer or via. ``6_eco.rpt`` lists the changed nets and these counts. The stage then writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` and the parasitics of the three corners as the final stage does, without placing fill again, and ``6_final.gds`` by the same stream as the level. The edits, the revision and the start are recorded in ``6_eco.cfg``, so that a change of any of them runs the stage again.
+
+Each level has a sign-off configuration of its own for the variant, ``signoff/avu_metal.toml`` and ``signoff/avu_cluster_metal.toml``. It is the level's configuration with the variant's database and layout and a ``[frozen]`` section that compares them with ``6_start.odb``:
+
+.. list-table:: Frozen items of a metal-only ECO
+   :header-rows: 1
+
+   * - Item
+     - Holds
+   * - ``base_layers``, ``placement``
+     - The same cells in the same places, fill included.
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - The level's ports, pin shapes and order, die and core.
+   * - ``clock_tree``
+     - The tree's cells, places and sinks. A spare flop that gets a clock is a new sink and must be listed under ``except`` with a reason.
+   * - TopMetal2 and TopVia2 (top), TopMetal1 and TopVia1 (cluster)
+     - The supply straps above the layers that the stage routes on.
+
 Known limits
 ------------
 

@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/$level/settings.tcl
+
+read_db $level_dir/6_start.odb
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# every signal net's wire as a list of its path points, layers and vias
+set decoder [odb::dbWireDecoder]
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder $::decoder
+    $decoder begin $wire
+    set shape {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_TECH_VIA {
+                lappend shape via [[$decoder getTechVia] getName] [$decoder getPoint]
+            } $odb::dbWireDecoder_VIA {
+                lappend shape via [[$decoder getVia] getName] [$decoder getPoint]
+            } $odb::dbWireDecoder_RECT {
+                lappend shape rect [[$decoder getLayer] getName]
+            } $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM - $odb::dbWireDecoder_RULE {
+            } default {
+                lappend shape $opcode [[$decoder getLayer] getName] [$decoder getPoint]
+            }
+    }
+    return $shape
+}
+
+proc wire_shapes {block} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set shapes [$net getName] [wire_shape $net]
+    }
+    return $shapes
+}
+
+set shapes_before [wire_shapes $block]
+
+source $flow_dir/metal_edits.tcl
+
+global_route -start_incremental
+set changes [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : {}}]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : {}}]
+foreach change $changes {
+    source $change
+}
+if {$revision ne ""} {
+    eco_revision $revision
+}
+if {![dict size $changed_nets]} {
+    flow_fail "eco: no connection changed"
+}
+dict for {name -} $changed_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+
+set route_options {}
+if {[info exists eco_detail_route_iterations]} {
+    lappend route_options -droute_end_iter $eco_detail_route_iterations
+}
+detailed_route -output_drc $level_dir/6_eco_drc.rpt -output_maze $level_dir/6_eco_maze.log -verbose 1 {*}$route_options
+set antennas [check_antennas -report_file $level_dir/6_eco_antennas.rpt]
+
+# router violations, antennas and wires that the change was not meant to move
+proc drc_count {report} {
+    if {![file exists $report]} {
+        flow_fail "eco: no router report $report"
+    }
+    set channel [open $report r]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+set violations [drc_count $level_dir/6_eco_drc.rpt]
+set shapes_after [wire_shapes $block]
+set moved {}
+set unrouted {}
+dict for {name shape} $shapes_after {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength $shape]} {
+        lappend unrouted $name
+    }
+    if {[dict exists $changed_nets $name]} continue
+    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shape} {
+        lappend moved $name
+    }
+}
+
+set report $level_dir/6_eco.rpt
+set channel [open $report w]
+puts $channel "start [file normalize $level_dir/6_start.odb]"
+puts $channel "changes $changes"
+puts $channel "revision $revision"
+puts $channel "nets changed [dict size $changed_nets]: [lsort [dict keys $changed_nets]]"
+puts $channel "other nets rerouted [llength $moved]: [lsort $moved]"
+puts $channel "nets without wires [llength $unrouted]: [lrange $unrouted 0 9]"
+puts $channel "router violations $violations"
+puts $channel "antenna violations $antennas"
+set failed [expr {[llength $moved] || [llength $unrouted] || $violations || $antennas}]
+puts $channel [expr {$failed ? "ECO FAIL" : "ECO PASS"}]
+close $channel
+if {$failed} {
+    flow_fail "eco: [llength $moved] other nets rerouted, [llength $unrouted] unrouted, $violations violations, $antennas antenna violations; see $report"
+}
+
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog $level_dir/6_final.v
+
+# parasitics for flat timing, one file a corner, as the final stage writes them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow typ fast} {
+    write_spef $level_dir/6_final_$corner.spef
+}
