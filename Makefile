@@ -212,23 +212,27 @@ scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_clus
 # Metal-only ECO of a level's final database into LEVEL_metal, with ECO_CHANGES naming Tcl files of connection edits
 # and REVISION the value of the top's revision ties. The stage keeps its own copy of the start database, against
 # which the sign-off's frozen check compares. The edits and the start are recorded, so that changing them reruns it.
+# The stage runs at THREADS, not at the level's fixed count, because it routes only the touched nets.
+# ECO_REROUTE_REACH (um) bounds how far from a changed net the router may move other wires.
 ECO_START_avu_cluster ?= $(BUILD)/avu_cluster/6_final.odb
 ECO_START_avu ?= $(BUILD)/avu/6_final.odb
 ECO_CHANGES ?=
 REVISION ?=
+ECO_REROUTE_REACH ?= 20
 .PHONY: metal-% FORCE
 metal-%: $(BUILD)/%_metal/6_final.gds ;
 FORCE:
 define metal_rule
 $(BUILD)/$1_metal/6_eco.cfg: FORCE
 	mkdir -p $$(@D)
-	echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION)" | cmp -s - $$@ || echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION)" > $$@
+	echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION) $(ECO_REROUTE_REACH)" | cmp -s - $$@ || \
+		echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION) $(ECO_REROUTE_REACH)" > $$@
 $(BUILD)/$1_metal/6_final.odb $(BUILD)/$1_metal/6_final.def $(BUILD)/$1_metal/6_final.v $(BUILD)/$1_metal/6_final_slow.spef \
 		$(BUILD)/$1_metal/6_final_typ.spef $(BUILD)/$1_metal/6_final_fast.spef &: $(ECO_START_$1) $(BUILD)/$1_metal/6_eco.cfg \
 		$(ECO_CHANGES) $(DONT_USE) flow/metal_eco.tcl flow/metal_edits.tcl $(common_scripts) flow/$1/settings.tcl
 	cp $(ECO_START_$1) $(BUILD)/$1_metal/6_start.odb
 	$(call level_env,$1) LEVEL_DIR=$(BUILD)/$1_metal THREADS=$(THREADS) ECO_CHANGES="$(ECO_CHANGES)" REVISION=$(REVISION) \
-		$(openroad) flow/metal_eco.tcl 2>&1 | tee $(BUILD)/$1_metal/6_eco.log
+		ECO_REROUTE_REACH=$(ECO_REROUTE_REACH) $(openroad) flow/metal_eco.tcl 2>&1 | tee $(BUILD)/$1_metal/6_eco.log
 MACRO_LEFS_$1_metal = $(MACRO_LEFS_$1)
 GDS_LIBS_$1_metal = $(GDS_LIBS_$1)
 endef

@@ -393,7 +393,7 @@ A spare flop that joins the logic needs a clock. ``eco_clock`` joins its ``CLK``
 
 The register ``REVISION`` is set by moving tie nets (``eco_revision``, or ``REVISION=N`` on the make command line). For every bit of the new revision that differs from the layout, the net of that bit is moved from the tie cell that drives it to the other cell of its pair (``u_reg_file.g_revision[i].u_tie.u_high`` or ``u_low``). Revision 1 thus moves the net of bit 0 from ``u_low`` to ``u_high``. The parameter ``REVISION`` of ``avu`` must be given the same value, because the sign-off compares the layout with the RTL.
 
-``make metal-LEVEL ECO_CHANGES="FILES" REVISION=N`` builds the variant ``build/LEVEL_metal`` from the level's final database (``ECO_START_LEVEL`` names another one). Either argument may be left out, but not both. The stage copies the start database to ``6_start.odb``, starts an incremental global route, applies the edits and the revision, removes the wires of every net that an edit touched, and routes those nets again, globally and in detail. It fails if the router ends with a violation, if the antenna check finds one, if a net of two or more pins has no wire, or if the wire of any other net differs from the start in any point, layer or via. ``6_eco.rpt`` lists the changed nets and these counts. The stage then writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` and the parasitics of the three corners as the final stage does, without placing fill again, and ``6_final.gds`` by the same stream as the level. The edits, the revision and the start are recorded in ``6_eco.cfg``, so that a change of any of them runs the stage again.
+``make metal-LEVEL ECO_CHANGES="FILES" REVISION=N`` builds the variant ``build/LEVEL_metal`` from the level's final database (``ECO_START_LEVEL`` names another one). Either argument may be left out, but not both. The stage copies the start database to ``6_start.odb``, starts an incremental global route, applies the edits and the revision, removes the wires of every net that an edit touched, and routes those nets again, globally and in detail. Every other net's wire is compared with the start in each point, layer and via. The router may move a few neighbours of the new wires to clear its own violations, which is still a change in metal alone, but a net that it moves farther than ``ECO_REROUTE_REACH`` (20 um) from every changed net shows that wires were lost elsewhere. The stage fails on such a net, if the router ends with a violation, if the antenna check finds one, or if a net of two or more pins has no wire. ``6_eco.rpt`` lists the changed nets, every other rerouted net with its distance, and these counts. The stage then writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` and the parasitics of the three corners as the final stage does, without placing fill again, and ``6_final.gds`` by the same stream as the level. The edits, the revision and the start are recorded in ``6_eco.cfg``, so that a change of any of them runs the stage again.
 
 Each level has a sign-off configuration of its own for the variant, ``signoff/avu_metal.toml`` and ``signoff/avu_cluster_metal.toml``. It is the level's configuration with the variant's database and layout and a ``[frozen]`` section that compares them with ``6_start.odb``:
 

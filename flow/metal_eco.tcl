@@ -75,6 +75,9 @@ detailed_route -output_drc $level_dir/6_eco_drc.rpt -output_maze $level_dir/6_ec
 set antennas [check_antennas -report_file $level_dir/6_eco_antennas.rpt]
 
 # router violations, antennas and wires that the change was not meant to move
+# The router moves a few neighbours of the new wires to clear its own violations, which stays a metal-only
+# change. A net rerouted farther from every changed net than the reach shows wires lost elsewhere, and fails.
+set reroute_reach $::env(ECO_REROUTE_REACH)
 proc drc_count {report} {
     if {![file exists $report]} {
         flow_fail "eco: no router report $report"
@@ -85,19 +88,50 @@ proc drc_count {report} {
     return $count
 }
 
+proc shape_box {shape} {
+    set box {1e30 1e30 -1e30 -1e30}
+    foreach item $shape {
+        if {[llength $item] != 2} continue
+        lassign $item x y
+        lassign $box x_min y_min x_max y_max
+        set box [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]]
+    }
+    return $box
+}
+
+proc box_distance {first second} {
+    lassign $first x_min y_min x_max y_max
+    lassign $second other_x_min other_y_min other_x_max other_y_max
+    set dx [expr {max(0, max($x_min, $other_x_min) - min($x_max, $other_x_max))}]
+    set dy [expr {max(0, max($y_min, $other_y_min) - min($y_max, $other_y_max))}]
+    return [expr {max($dx, $dy)}]
+}
+
 set violations [drc_count $level_dir/6_eco_drc.rpt]
 set shapes_after [wire_shapes $block]
+set changed_boxes {}
+dict for {name -} $changed_nets {
+    set shape [dict get $shapes_after $name]
+    if {[dict exists $shapes_before $name]} {
+        lappend shape {*}[dict get $shapes_before $name]
+    }
+    lappend changed_boxes [shape_box $shape]
+}
 set moved {}
 set unrouted {}
+set farthest 0.0
 dict for {name shape} $shapes_after {
     set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength $shape]} {
         lappend unrouted $name
     }
     if {[dict exists $changed_nets $name]} continue
-    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shape} {
-        lappend moved $name
-    }
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
+    set box [shape_box $shape]
+    set distance [expr {min(1e30, [tcl::mathfunc::min {*}[lmap changed $changed_boxes { box_distance $box $changed }]])}]
+    set distance [expr {$distance / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $distance)}]
+    lappend moved [format "%s (%.1f um)" $name $distance]
 }
 
 set report $level_dir/6_eco.rpt
@@ -106,15 +140,15 @@ puts $channel "start [file normalize $level_dir/6_start.odb]"
 puts $channel "changes $changes"
 puts $channel "revision $revision"
 puts $channel "nets changed [dict size $changed_nets]: [lsort [dict keys $changed_nets]]"
-puts $channel "other nets rerouted [llength $moved]: [lsort $moved]"
+puts $channel "other nets rerouted [llength $moved], farthest [format %.1f $farthest] um from a changed net, limit $reroute_reach um: [lsort $moved]"
 puts $channel "nets without wires [llength $unrouted]: [lrange $unrouted 0 9]"
 puts $channel "router violations $violations"
 puts $channel "antenna violations $antennas"
-set failed [expr {[llength $moved] || [llength $unrouted] || $violations || $antennas}]
+set failed [expr {$farthest > $reroute_reach || [llength $unrouted] || $violations || $antennas}]
 puts $channel [expr {$failed ? "ECO FAIL" : "ECO PASS"}]
 close $channel
 if {$failed} {
-    flow_fail "eco: [llength $moved] other nets rerouted, [llength $unrouted] unrouted, $violations violations, $antennas antenna violations; see $report"
+    flow_fail "eco: [llength $moved] other nets rerouted up to [format %.1f $farthest] um away, [llength $unrouted] unrouted, $violations violations, $antennas antenna violations; see $report"
 }
 
 write_db $level_dir/6_final.odb
