@@ -24,11 +24,11 @@ proc wire_shape {net} {
                 lappend shape via [[$decoder getTechVia] getName] [$decoder getPoint]
             } $odb::dbWireDecoder_VIA {
                 lappend shape via [[$decoder getVia] getName] [$decoder getPoint]
-            } $odb::dbWireDecoder_RECT {
-                lappend shape rect [[$decoder getLayer] getName]
+            } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                lappend shape [$decoder getPoint]
             } $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM - $odb::dbWireDecoder_RULE {
             } default {
-                lappend shape $opcode [[$decoder getLayer] getName] [$decoder getPoint]
+                lappend shape $opcode [[$decoder getLayer] getName]
             }
     }
     return $shape
