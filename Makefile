@@ -213,7 +213,8 @@ scan-sim-avu: $(SCAN_NETLIST_avu) $(BUILD)/avu/scan_chains.txt $(BUILD)/avu_clus
 # and REVISION the value of the top's revision ties. The stage keeps its own copy of the start database, against
 # which the sign-off's frozen check compares. The edits and the start are recorded, so that changing them reruns it.
 # The stage runs at THREADS, not at the level's fixed count, because it routes only the touched nets.
-# ECO_REROUTE_REACH (um) bounds how far from a changed net the router may move other wires.
+# ECO_REROUTE_REACH (um) bounds how far from a changed net the router may move other wires. A missing start
+# database stops the stage rather than starting the level's whole flow.
 ECO_START_avu_cluster ?= $(BUILD)/avu_cluster/6_final.odb
 ECO_START_avu ?= $(BUILD)/avu/6_final.odb
 ECO_CHANGES ?=
@@ -228,7 +229,7 @@ $(BUILD)/$1_metal/6_eco.cfg: FORCE
 	echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION) $(ECO_REROUTE_REACH)" | cmp -s - $$@ || \
 		echo "$(ECO_START_$1) $(ECO_CHANGES) $(REVISION) $(ECO_REROUTE_REACH)" > $$@
 $(BUILD)/$1_metal/6_final.odb $(BUILD)/$1_metal/6_final.def $(BUILD)/$1_metal/6_final.v $(BUILD)/$1_metal/6_final_slow.spef \
-		$(BUILD)/$1_metal/6_final_typ.spef $(BUILD)/$1_metal/6_final_fast.spef &: $(ECO_START_$1) $(BUILD)/$1_metal/6_eco.cfg \
+		$(BUILD)/$1_metal/6_final_typ.spef $(BUILD)/$1_metal/6_final_fast.spef &: $(wildcard $(ECO_START_$1)) $(BUILD)/$1_metal/6_eco.cfg \
 		$(ECO_CHANGES) $(DONT_USE) flow/metal_eco.tcl flow/metal_edits.tcl $(common_scripts) flow/$1/settings.tcl
 	cp $(ECO_START_$1) $(BUILD)/$1_metal/6_start.odb
 	$(call level_env,$1) LEVEL_DIR=$(BUILD)/$1_metal THREADS=$(THREADS) ECO_CHANGES="$(ECO_CHANGES)" REVISION=$(REVISION) \
