@@ -369,6 +369,57 @@ Decoupling
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed at both levels beside the drivers of the clock nets and then along the macros' supply pins, in the cluster before detailed routing and at the top in the final stage. The free sites that remain hold plain fill. In run ``avu_cluster-decap-2`` a cluster holds 1,000 ``sg13g2_decap_8`` and 713 ``sg13g2_decap_4``, which give 45.94 pF between ``VDD`` and ``VSS`` at the slow corner, 48.25 pF at the typical and 50.15 pF at the fast corner, so the four clusters hold 193.0 pF at the typical corner. The top's own decap cells are counted by its run. The decap cells leave the kit's DRC deck without an M1.b marker, whether they are placed before detailed routing (``avu_cluster-decap-2``) or as fill after it (``avu_cluster-decap-1``).
 
+Metal-only ECOs
+---------------
+
+Both levels contain groups of spare cells, so that a later revision can change the logic in metal alone. Every group has its own tie cells ``spare_<group>_tie_low`` and ``spare_<group>_tie_high`` on the nets ``spare_<group>_low`` and ``spare_<group>_high``, and a few gates and one scan flop (``sg13g2_sdfrbpq_1``), named ``spare_<group>_<cell>_<n>`` (for example ``spare_7_inv_2_0``). Every input of a spare cell is held by its group's tie cells and every output is open. The flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low and its ``RESET_B`` high. A change joins spare cells, tie cells and existing nets with wires and vias only. No cell is added, removed, moved or resized, and the fill stays in place, so only the masks of metal and vias are made again.
+
+A change is written as a Tcl file of connection edits:
+
+.. list-table:: Connection edits
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``eco_disconnect INSTANCE PIN``
+     - Takes the pin off its net.
+   * - ``eco_connect INSTANCE PIN NET``
+     - Joins the pin to the net, after taking it off its old one.
+   * - ``eco_create_net NET``
+     - Creates an empty net.
+   * - ``eco_clock INSTANCE PORT``
+     - Joins the flop's ``CLK`` to the nearest leaf net of the clock from ``PORT``.
+   * - ``eco_revision N``
+     - Sets the register ``REVISION`` to ``N`` (top only).
+
+An instance is given by its exact name or by a glob pattern that matches exactly one instance. Names in the database carry a backslash before each bracket, which a pattern matches with ``?`` (``{u_reg_file.g_revision?\[3?\].u_tie.u_low}``). For example, ``eco_connect spare_7_inv_2_0 A spare_7_high`` moves the input of a spare inverter from its group's low net to the high one.
+
+A spare flop that joins the logic needs a clock. ``eco_clock`` joins its ``CLK`` to the nearest leaf net of the clock tree that has fewer than 8 loads, because the library's fanout limit of 8 holds on the tree too. A leaf is a net that drives only flop clock pins and reaches the clock port through buffers alone, so that no clock gate holds the new flop. With ``SCE`` left tied low the flop stays off the scan chains. To put it on a chain, the ``SCD`` of one hop is moved: the capturing flop's ``SCD`` is taken off the hop's net and joined to a new net from the spare flop's ``Q``, the spare flop's ``SCD`` joins the hop's net, and its ``SCE`` joins the scan enable. The chain is then one flop longer, and the scan chain list of the level must be corrected by hand.
+
+The register ``REVISION`` is set by moving tie nets (``eco_revision``, or ``REVISION=N`` on the make command line). For every bit of the new revision that differs from the layout, the net of that bit is moved from the tie cell that drives it to the other cell of its pair (``u_reg_file.g_revision[i].u_tie.u_high`` or ``u_low``). Revision 1 thus moves the net of bit 0 from ``u_low`` to ``u_high``. The parameter ``REVISION`` of ``avu`` must be given the same value, because the sign-off compares the layout with the RTL.
+
+``make metal-LEVEL ECO_CHANGES="FILES" REVISION=N`` builds the variant ``build/LEVEL_metal`` from the level's final database (``ECO_START_LEVEL`` names another one). Either argument may be left out, but not both. The stage copies the start database to ``6_start.odb``, starts an incremental global route, applies the edits and the revision, removes the wires of every net that an edit touched, and routes those nets again, globally and in detail. Every other net's wire is compared with the start in each point, layer and via. The router may move a few neighbours of the new wires to clear its own violations, which is still a change in metal alone, but a net that it moves farther than ``ECO_REROUTE_REACH`` (20 um) from every changed net shows that wires were lost elsewhere. The stage fails on such a net, if the router ends with a violation, if the antenna check finds one, or if a net of two or more pins has no wire. ``6_eco.rpt`` lists the changed nets, every other rerouted net with its distance, and these counts. The stage then writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` and the parasitics of the three corners as the final stage does, without placing fill again, and ``6_final.gds`` by the same stream as the level. The edits, the revision and the start are recorded in ``6_eco.cfg``, so that a change of any of them runs the stage again.
+
+Each level has a sign-off configuration of its own for the variant, ``signoff/avu_metal.toml`` and ``signoff/avu_cluster_metal.toml``. It is the level's configuration with the variant's database and layout and a ``[frozen]`` section that compares them with ``6_start.odb``:
+
+.. list-table:: Frozen items of a metal-only ECO
+   :header-rows: 1
+
+   * - Item
+     - Holds
+   * - ``base_layers``, ``placement``
+     - The same cells in the same places, fill included.
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - The level's ports, pin shapes and order, die and core.
+   * - ``clock_tree``
+     - The tree's cells, places and sinks. A spare flop that gets a clock is a new sink and must be listed under ``except`` with a reason.
+   * - TopMetal2 and TopVia2 (top), TopMetal1 and TopVia1 (cluster)
+     - The supply straps above the layers that the stage routes on.
+
+``signoff run signoff/avu_metal.toml --only frozen`` runs the comparison alone. The configurations keep the release's synthesis netlist as ``files.synth``. A change of function must name the netlist synthesized from the changed RTL there, since the equivalence check compares the layout with it.
+
+The stage has been tried on a routed cluster with spare groups, built ahead of release 1.2, and on the top of release 1.1, which has no spare cells. On the cluster, ``eco_connect spare_7_inv_2_0 A spare_7_high`` rerouted the group's two tie nets and no other net in about 4 minutes at 4 threads, with no router violation. The frozen check passed with 2 nets rerouted (``avu_cluster_metal-spare7``), and so did the sign-off's routing, antenna, DRC and LVS checks. ``eco_clock spare_7_sdfrbpq_1_0 clk_core`` joined the flop to a leaf 70 um away, and ``clock_tree`` then failed until the flop was listed under ``except``. A bad change that destroyed the wire of a net 753 um from the edit failed the stage, and a database with one spare cell moved by one site failed ``base_layers`` and ``placement``. On the top, a tie-high load moved to a neighbouring tie cell rerouted three adjacent nets as well, all within the changed nets' extent, in about 6 minutes. The frozen check passed with 5 nets rerouted (``avu_metal-r11trial``), and so did the routing and antenna checks. No revision has been set on a routed layout yet, because no routed top with the revision ties existed. The revision edit was run on eight tie pairs added to a scratch copy of the cluster's database, where it set revisions 1 and 0xA5 and kept both cells of every pair marked do-not-touch.
+
 Known limits
 ------------
 
