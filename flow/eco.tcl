@@ -10,27 +10,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, with each corner's capacitance scaled as the sign-off extraction scales it
-proc read_extraction {spef_file} {
-    set channel [open $spef_file r]
-    set extracted [read $channel]
-    close $channel
-    foreach corner $::corners {
-        set scale 1.0
-        if {[info exists ::corner_capacitance_scale] && [dict exists $::corner_capacitance_scale $corner]} {
-            set scale [dict get $::corner_capacitance_scale $corner]
-        }
-        if {[regsub {\*C_UNIT 1 PF} $extracted "*C_UNIT $scale PF" scaled] != 1} {
-            flow_fail "no capacitance unit of 1 PF in $spef_file"
-        }
-        set corner_file [file rootname $spef_file]_$corner.spef
-        set channel [open $corner_file w]
-        puts -nonewline $channel $scaled
-        close $channel
-        read_spef -corner $corner $corner_file
-    }
-}
-
 # The routed database is extracted in a session of its own (make), because the router stopped on non-orthogonal
 # wires (DRT-1010) after an extraction in this session. Nets that the repair changes fall back to placement
 # estimates. Estimates on the stored global routes stopped the repair on a net whose guides no longer reached all

@@ -210,3 +210,24 @@ proc flow_repair_capture_hold {pins margin buffer_cell max_rounds parasitics {se
     utl::report "capture hold repair: added $added buffers"
     return $added
 }
+
+# parasitics of the routed wires, with each corner's capacitance scaled as the sign-off extraction scales it
+proc read_extraction {spef_file} {
+    set channel [open $spef_file r]
+    set extracted [read $channel]
+    close $channel
+    foreach corner $::corners {
+        set scale 1.0
+        if {[info exists ::corner_capacitance_scale] && [dict exists $::corner_capacitance_scale $corner]} {
+            set scale [dict get $::corner_capacitance_scale $corner]
+        }
+        if {[regsub {\*C_UNIT 1 PF} $extracted "*C_UNIT $scale PF" scaled] != 1} {
+            flow_fail "no capacitance unit of 1 PF in $spef_file"
+        }
+        set corner_file [file rootname $spef_file]_$corner.spef
+        set channel [open $corner_file w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $corner_file
+    }
+}

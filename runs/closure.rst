@@ -411,3 +411,51 @@ The net was routed again at 509 um, mostly on Metal5 and TopMetal1, with 5.3 um 
      - 14.8 min
 
 The stage adds about 23 minutes ahead of the top's final stage, and the strict check of the final GDS keeps its place beside the sign-off run. In the trial the repair read the list traced from the release's own strict report of its final GDS. The rules from the repair stage's database to the list ran on a second copy and gave the same list line for line. ``signoff run signoff/avu.toml -j 4`` on the repaired build passed slack, routing, antenna, electrical, clocks, power, IR drop and the other checks that had ended after 62 minutes. LVS could not judge the cluster, because the trial build holds no sign-off of ``avu_cluster``. The run was stopped while the DRC decks were still running, so DRC and the record were not judged and no figures were written. ``make signoff`` was not run, so the stage has not run at the top's 8 threads, where its route can differ from this one.
+
+Hold in the repair stage
+------------------------
+
+The sign-off of ``avu-eco-22`` reads hold at +0.014 ns (slow), +0.032 ns (typical) and +0.048 ns (fast), all at ``u_descriptors.g_pair[8].length_code[2]``. The path runs from ``desc_write_data[18]$_DFFE_PP_`` on the register tree (clock at 2.081 ns) through ``_20959_`` to a register behind the descriptor's gated tree (clock at 2.889 ns), so it starts at a register and not at a port. The repair stage saw the endpoint at +0.012 ns (slow) and +0.047 ns (fast) on the extracted route, and its hold repair ended without a buffer::
+
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |   0.012 |   0.000 | u_descriptors.g_pair[8].length_code[2]$_DFF_P_/D
+        final |       0 |       0 |            0 |    +0.0% |   0.054 |   0.000 | u_descriptors.g_pair[8].base[3]$_SDFF_PP0_/SCD
+
+The same session, run again on the routed database of ``avu-eco-22`` with the repair's debug output (``avu-hold-1``), showed the cause. The margin applied at both corners, the endpoint was counted, and the repair reached the path's first driver. The repair tried a buffer behind ``desc_write_data[18]$_DFFE_PP_/Q`` and took it back (``inserted 0``). Why it rejected that buffer was not traced. The net it had tried then kept a placement estimate in place of its extracted wire, with 14.9 fF of wire against 8.6 fF. The arrival at the endpoint grew by 0.047 ns at the slow corner, and the endpoint read +0.060 ns (slow) and +0.063 ns (fast). The pass therefore ended above the margin. The routed design still had the extracted wire, so the stage's closing report and the sign-off found the old figures again.
+
+Commit 6abde82 generalizes the scan hold repair as ``flow_repair_capture_hold``. In the top's repair stage (``eco_hold_at_capture``) it runs on every register data pin before the generic repair, and places one ``sg13g2_buf_2`` at the register for each pin under the margin, which drives that pin alone. ``insert_buffer`` changes only the net of the pin that it buffers, so every other net keeps its extracted parasitics. A pin with less than 0.5 ns of functional setup slack is left to the generic repair. On the routed database of ``avu-eco-22`` (``avu-hold-2``) the step added one buffer before ``length_code[2]``, which then read +0.193 ns (slow) and +0.117 ns (fast), and the generic repair found no violation. The buffer took 0.247 ns of the endpoint's setup slack (6.150 to 5.903 ns). The tree and global-route stages call the same procedure on the scan inputs as before.
+
+The whole repair stage, run again on the same inputs at 3 threads with commit 6abde82 (``avu-hold-3``), added that buffer and the same 117 diodes, routed 2 nets again, and reached no router violations. Its antenna rounds placed diodes at 3 and then 1 gates, as in ``avu-eco-22``, and its closing ``check_antennas`` found none. The final stage, the flow's own timing reports and the sign-off's timing group (``--only timing``, 8 checks passed) were run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``avu-eco-22``
+     - ``avu-hold-3``
+   * - Repair stage, hold buffers added
+     - 0
+     - 1
+   * - Repair stage after its route, hold slow, fast (ns)
+     - +0.014, +0.048
+     - +0.114, +0.057
+   * - Repair stage after its route, setup slow (ns)
+     - +0.344
+     - +0.344
+   * - ``length_code[2]`` after the route, hold slow, fast (ns)
+     - +0.014, +0.048
+     - +0.214, +0.126
+   * - Sign-off hold, ``func``, slow, typical, fast (ns)
+     - +0.014, +0.032, +0.048
+     - +0.114, +0.085, +0.057
+   * - Sign-off hold, ``shift``, slow, typical, fast (ns)
+     - +0.014, +0.032, +0.048
+     - +0.114, +0.085, +0.057
+   * - Sign-off setup, ``func``, slow (ns)
+     - +0.348
+     - +0.348
+   * - ``make timing-avu`` hold, slow, fast, both modes (ns)
+     - +0.059, +0.028
+     - +0.137, +0.048
+
+The worst hold after the fix is at ``u_descriptors.g_pair[7].length_code[5]`` (slow, typical) and on the scan hop into ``u_descriptors.g_pair[8].base[3]`` (fast). The stage's report and the sign-off scale the extracted capacitance by 1.12 (slow) and 0.88 (fast), and they read that hop at +0.057 ns. ``flow/report_timing.tcl`` reads it at nominal capacitance at both corners and puts it at +0.048 ns at the fast corner, below the margin. Because the repair works to the scaled figures, that row was not repaired. The rest of the sign-off (DRC, LVS, antennas, power, the record) was not run on ``avu-hold-3``, and the GDS was not written.
