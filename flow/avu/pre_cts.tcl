@@ -17,9 +17,9 @@ set hardened 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {![$blockage isSoft] || $keepout_x eq "" || [$box xMax] != $keepout_x} continue
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set gap_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
-    odb::dbBlockage_create $block {*}$corners
+    odb::dbBlockage_create $block {*}$gap_box
     incr hardened
 }
 if {$bank_east_gap_blocked && $hardened != 1} {
