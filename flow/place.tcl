@@ -83,6 +83,9 @@ if {[info exists revision_tie_pattern]} {
 }
 if {[info exists spare_group_count]} {
     flow_place_spares
+    if {[info exists spare_global_placement] && $spare_global_placement} {
+        global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+    }
 }
 if {[file exists $flow_dir/$level/post_global_place.tcl]} {
     source $flow_dir/$level/post_global_place.tcl

@@ -27,14 +27,8 @@ proc spare_logic_cells {block clearance channel_width} {
         }
     }
     set keepouts $macros
-    set die [$block getDieArea]
-    set corner {}
     foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        lappend keepouts $box
-        if {[info exists ::spare_corner_reach] && ![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-            set corner [list [expr {[$box xMin] - round($::spare_corner_reach * [$block getDbUnitsPerMicron])}] [$box yMin]]
-        }
+        lappend keepouts [$blockage getBBox]
     }
     set cells {}
     foreach inst [$block getInsts] {
@@ -51,9 +45,6 @@ proc spare_logic_cells {block clearance channel_width} {
             }
         }
         set allowed $counted
-        if {[llength $corner] && $x > [lindex $corner 0] && $y < [lindex $corner 1]} {
-            set allowed 0
-        }
         foreach area $keepouts {
             if {$x > [$area xMin] - $clearance && $x < [$area xMax] + $clearance &&
                 $y > [$area yMin] - $clearance && $y < [$area yMax] + $clearance} {

@@ -67,11 +67,12 @@ set revision_bits 8
 set spare_reach 110.0
 set spare_clearance 10.0
 set spare_channel_width 45.0
-# No group is seeded in the strip within 150 um west of the keep-out and below it, where the crossbar to cluster 3
-# turns into the corridor. With groups there, the tree stage's legalization pushed 50 gates into the corridor, and
-# two-pin nets between them and the strip went round cluster 2 in the first global route (avu-grt-46, overflow
-# 3,051). Without, it overflowed 16 times, at the corridor's mouth (avu-grt-48).
-set spare_corner_reach 150.0
+# The logic is placed again around the fixed groups. Added to a finished global placement, the groups took room
+# in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the
+# corridor, and the first global route overflowed by 1,600 to 3,000 (avu-grt-42, avu-grt-46). Placed again, it
+# overflowed 81 times and the repair rounds met -0.037 ns (avu-grt-47). Keeping groups out of the corridor's mouth
+# instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (avu-grt-48).
+set spare_global_placement 1
 set spare_refine_rounds 6
 set spare_move_radius 15.0
 set spare_density_window 10.0
