@@ -351,11 +351,11 @@ Both levels carry groups of spare cells, so that a logic fix after tape-out can 
 
 The areas include the two tie cells. The counts give about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster).
 
-The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Six rounds then move each seed to the allowed cell nearest the middle of the cells it serves, and keep the round with the smallest reach. Last, each seed moves within 15 um to the cell whose surroundings hold the least cell area, so that a group takes its rows where placement left room. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and a cell with a macro less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the bank channel, the gap east of the bank block's channel and the west end at the top and both lane regions in the cluster, and never in the keep-out, the corridor, the blocked gaps of the bank block or the channels between clusters. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it. At the top the logic is then placed again around the fixed groups. Added to a finished global placement, the groups took room in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the corridor, and the first global route overflowed by 1,600 to 3,000 (runs ``avu-grt-42`` and ``avu-grt-46``). Placed again, it overflowed 81 times and the repair rounds ended at -0.037 ns (``avu-grt-47``). Keeping the groups out of the strip's last 150 um before the corridor instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (``avu-grt-48``). On the top's global placement of release 1.2 the seeds leave every counted logic cell within 83.2 um (run ``avu-grt-42``).
+The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Six rounds then move each seed to the allowed cell nearest the middle of the cells it serves, and keep the round with the smallest reach. Last, each seed moves within 15 um to the cell whose surroundings hold the least cell area, so that a group takes its rows where placement left room. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and at the top a cell with a cluster less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the bank channel, the gap east of the bank block's channel and the west end at the top and both lane regions in the cluster, and never in the keep-out, the corridor, the blocked gaps of the bank block or the channels between clusters. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it. At the top the logic is then placed again around the fixed groups. Added to a finished global placement, the groups took room in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the corridor, and the first global route overflowed by 1,600 to 3,000 (runs ``avu-grt-42`` and ``avu-grt-46``). Placed again, it overflowed 81 times and the repair rounds ended at -0.037 ns (``avu-grt-47``). Keeping the groups out of the strip's last 150 um before the corridor instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (``avu-grt-48``). On the top's global placement of release 1.2 the seeds leave every counted logic cell within 83.2 um (run ``avu-grt-42``).
 
 ``make check-spares-LEVEL`` holds the final database to the following rules:
 
-- every logic cell (gate or flop) lies within 110 um of the centre of a group, and every spare cell within 25 um of its own group's centre. At placement the seeds leave every logic cell within 100 um, and the logic that the repairs move stands a little farther out. Buffers and clock cells are left out, since the long-wire buffers of the channels and the corridor stand where no logic is, and so are the few port gates in the channels between clusters, which the check counts.
+- every logic cell (gate or flop) lies within 110 um of the centre of a group, and every spare cell within 25 um of its own group's centre. At placement the seeds leave every logic cell within 100 um, and the logic that the repairs move stands a little farther out. Buffers and clock cells (clock gates and tree buffers) are left out, since the long-wire buffers of the channels and the corridor stand where no logic is, and so are the few port gates in the channels between clusters, which the check counts.
 - the count of groups and of cells in each group matches the settings, each spare input is held by the right tie cell of its own group, each spare tie net reaches its own group's cells alone, and every spare output is open.
 - no spare cell overlaps a macro or a placement blockage, and at the top none stands east of the keep-out's west edge, which covers the keep-out and the corridor.
 - at the top, the two cells of each revision pair stand within 10 um of each other, exactly one of them drives a load, and the revision that the ties hold equals the default of ``REVISION`` in ``avu``.

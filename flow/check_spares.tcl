@@ -67,18 +67,21 @@ foreach inst [$block getInsts] {
     }
     if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
-    if {![regexp {^sg13g2_(tie|buf_|dly|antenna)} [$master getName]]} {
+    if {[regexp {^sg13g2_(tie|buf_|dly|antenna)} [$master getName]]} continue
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set drives_clock 1
+        }
+    }
+    if {!$drives_clock} {
         lappend logic [list $name {*}[center $inst]]
     }
 }
 
 # logic in the channels between clusters is left out of the reach
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-    }
-}
+set macros [spare_channel_macros $block]
 set channel_cells 0
 set logic [lmap cell $logic {
     lassign $cell name x y

@@ -1,7 +1,7 @@
 # Logic cells, each with whether it may seed a group and whether it counts in the reach. A seed keeps clear of
 # macros and placement blockages, so that no fixed group stands in a blocked gap or against the keep-out, where
 # rows are short and routes converge.
-# Cells with a macro close on either side stand in a channel between clusters, whose pocket rows are kept for the
+# Cells with a cluster close on either side stand in a channel between clusters, whose pocket rows are kept for the
 # port nets' long-wire buffers, so they neither seed a group nor count. Nor do cells that global placement left
 # over a macro, since legalization moves them out.
 proc spare_in_channel {x y macros width} {
@@ -19,6 +19,16 @@ proc spare_in_channel {x y macros width} {
     return [expr {$west && $east}]
 }
 
+proc spare_channel_macros {block} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::spare_channel_masters} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    return $macros
+}
+
 proc spare_logic_cells {block clearance channel_width} {
     set macros {}
     foreach inst [$block getInsts] {
@@ -26,6 +36,7 @@ proc spare_logic_cells {block clearance channel_width} {
             lappend macros [$inst getBBox]
         }
     }
+    set channel_macros [spare_channel_macros $block]
     set keepouts $macros
     foreach blockage [$block getBlockages] {
         lappend keepouts [$blockage getBBox]
@@ -38,7 +49,7 @@ proc spare_logic_cells {block clearance channel_width} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set counted [expr {![spare_in_channel $x $y $macros $channel_width]}]
+        set counted [expr {![spare_in_channel $x $y $channel_macros $channel_width]}]
         foreach area $macros {
             if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
                 set counted 0

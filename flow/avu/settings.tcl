@@ -67,6 +67,7 @@ set revision_bits 8
 set spare_reach 110.0
 set spare_clearance 10.0
 set spare_channel_width 45.0
+set spare_channel_masters {avu_cluster}
 # The logic is placed again around the fixed groups. Added to a finished global placement, the groups took room
 # in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the
 # corridor, and the first global route overflowed by 1,600 to 3,000 (avu-grt-42, avu-grt-46). Placed again, it

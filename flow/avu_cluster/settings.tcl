@@ -23,6 +23,7 @@ set spare_group_cells {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g
 set spare_reach 110.0
 set spare_clearance 10.0
 set spare_channel_width 45.0
+set spare_channel_masters {}
 set spare_refine_rounds 6
 set spare_move_radius 15.0
 set spare_density_window 10.0
