@@ -236,19 +236,26 @@ while {[llength $pending]} {
         }
     }
 }
+# spare flops stay off the chains with their scan enable on their group's tie-low net
 set registers 0
+set spares 0
 foreach cell [all_registers -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock]} continue
     incr registers
     set enable [$inst findITerm SCE]
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && $enable ne "NULL" && [$enable getNet] ne "NULL" &&
+        [[$enable getNet] getName] eq "spare_${group}_low"} {
+        incr spares
+        continue
+    }
     if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
         miss "register [$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
     } elseif {[$enable getNet] eq "NULL" || ![dict exists $enable_nets [[$enable getNet] getName]]} {
         miss "register [$inst getName] has its scan enable off scan_en"
     }
 }
-utl::report "$registers registers checked for scan"
+utl::report "$registers registers checked for scan, $spares of them spare flops off the chains"
 
 if {[llength $misses]} {
     flow_fail "[llength $misses] floorplan misses"
