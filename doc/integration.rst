@@ -367,7 +367,7 @@ The SRAMs take 34% of the total. Their figures rest on the kit's Liberty of ``RM
 Decoupling
 ----------
 
-Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed at both levels beside the drivers of the clock nets and then along the macros' supply pins, in the cluster before detailed routing and at the top in the final stage. The free sites that remain hold plain fill. In run ``avu_cluster-decap-2`` a cluster holds 1,000 ``sg13g2_decap_8`` and 713 ``sg13g2_decap_4``, which give 45.94 pF between ``VDD`` and ``VSS`` at the slow corner, 48.25 pF at the typical and 50.15 pF at the fast corner, so the four clusters hold 193.0 pF at the typical corner. The top's own decap cells are counted by its run. The decap cells leave the kit's DRC deck without an M1.b marker, whether they are placed before detailed routing (``avu_cluster-decap-2``) or as fill after it (``avu_cluster-decap-1``).
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed at both levels beside the drivers of the clock nets and then along the macros' supply pins, in the cluster before detailed routing and at the top in the final stage. The free sites that remain hold plain fill. In run ``avu_cluster-route-22`` a cluster holds 976 ``sg13g2_decap_8`` and 709 ``sg13g2_decap_4``, which give 45.06 pF between ``VDD`` and ``VSS`` at the slow corner, 47.32 pF at the typical and 49.19 pF at the fast corner (Specification, Power), so the four clusters hold 189.3 pF at the typical corner. The top's own decap cells are counted by its run. The decap cells leave the kit's DRC deck without an M1.b marker, whether they are placed before detailed routing (``avu_cluster-decap-2``) or as fill after it (``avu_cluster-decap-1``).
 
 Metal-only ECOs
 ---------------
@@ -424,10 +424,10 @@ Known limits
 ------------
 
 - The sign-off and the flow time the top's ``shift`` mode with the cluster's ``func`` views, which keep checks inside the cluster that the shift mode's case analysis removes. They are pessimistic there by up to 0.073 ns of hold on the paths into the clusters (model check by hand on the build of ``avu-eco-19``). The ``shift`` views are for the SoC's own timing of that mode and for the model check.
-- Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 6 gates over the rule of 200 in ``avu-eco-22``, at 200.1 to 200.5, inputs of an ``xor2`` and a ``nand2`` just below bank 0 at (441, 1800). The router's own antenna check passes their nets, and so does the sign-off's antenna check.
+- Antenna ratios taken on each layer's own connectivity (``make antenna-strict-avu``) leave 6 gates over the rule of 200 in ``avu-eco-22``, at 200.1 to 200.5, on one net below bank 0. The router's own antenna check passes the net, and so does the sign-off's antenna check. The top's flow now runs a stage driven by that check's own list of gates (``make antenna-avu``), which cleared all six on a copy of ``avu-eco-22`` (``avu-antenna-1``). No signed-off layout has been built with it.
 - The sign-off's antenna check of ``avu-eco-22`` left out the nets that end at the clusters' inputs, because the cluster's abstract of that run gave no gate area for its pins. The abstracts now carry antenna figures (see Hand-off views). With the cluster's abstract written again from the final database of ``avu_cluster-route-20``, OpenROAD's antenna check of the final layout of ``avu-eco-22`` finds no violation, but no sign-off has been run on it.
 - The top's abstract, written from the final database of ``avu-eco-22`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.
-- The sign-off's DRC does not check metal density at either level.
+- The sign-off's DRC does not check metal density at either level, and the density rules of Activ, GatPoly and Metal1 have not been run on a layout with decap cells.
 - The SRAMs have no test access from the AVU's pins (see Test), and no capture mode or test pattern exists.
 - Three control mutants survive the bench, the operand and coefficient valid resets of the lane and the full flag of the sample write buffer. None can be reached from the top's ports with legal inputs. The top's draw on ``avu-eco-19`` also left one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132). The ``corners`` case now runs every descriptor pair at pointers 508 and 510, and the draw of ``avu-eco-22`` caught all 30.
 - In the sign-off's comparison of the top's final netlist with the RTL on ``avu-eco-22``, the next state of ``u_sequencer.round_remaining[0]`` is not proved. It rests on 64 random runs of 20,000 cycles, which found no difference.

@@ -464,31 +464,23 @@ A decap cell is a pair of MOS capacitors between ``VDD`` and ``VSS``. The kit's 
      - ``sg13g2_decap_4``
      - Capacitance (pF)
    * - Cluster, beside clock drivers
-     - 954
-     - 676
-     - 45.95
+     - 926
+     - 668
+     - 44.81
    * - Cluster, along the SRAMs' supply pins
-     - 46
-     - 37
-     - 2.29
+     - 50
+     - 41
+     - 2.51
    * - One cluster
-     - 1,000
-     - 713
-     - 48.25
+     - 976
+     - 709
+     - 47.32
    * - Four clusters
-     - 4,000
-     - 2,852
-     - 193.0
-   * - Top, beside clock drivers
-     - 939
-     - 755
-     - 46.84
-   * - Top, along the banks' supply pins
-     - 137
-     - 598
-     - 15.58
+     - 3,904
+     - 2,836
+     - 189.3
 
-The cluster's figures are those of run ``avu_cluster-decap-2``. The top's come from the same placement on the previous release's global-routed top, which was not routed further, so its own run replaces them.
+The cluster's figures are those of run ``avu_cluster-route-22``, whose 686 clock drivers and 208 SRAM supply pin shapes took them. At the slow and fast corners one cluster holds 45.06 and 49.19 pF. The top's decap cells are placed by its final stage, and its figures are those of the run that places them.
 
 The kit's DRC deck finds no M1.b marker, and no marker of any rule on a decap cell, both with the decap cells placed before detailed routing (run ``avu_cluster-decap-2``) and with them placed after routing as fill, where the final stage places fill (``avu_cluster-decap-1``). The sign-off's LVS passes on both layouts. The density rules of Activ, GatPoly and Metal1 have not been run on a layout with decap cells.
 

@@ -8,11 +8,11 @@ The picture shows the top's cells in the final database of run `avu-eco-22` (the
 
 ## Status
 
-Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit of its flow, and each figure below names its run. The figures of record come from one `make signoff` of a clean checkout of commit a8178f5 (runs `avu_cluster-route-20` and `avu-eco-22`), whose flow is the flow of this commit.
+Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit of its flow, and each figure below names its run.
 
-Both levels are **signed off** by that one run: `avu_cluster` ended in SIGNOFF PASS (29 checks passed) and `avu` in SIGNOFF PASS (30 checks passed), with the lock, the record and the pending list of that commit. That commit's figures of record were written from the build of `avu-eco-21`, whose flow differs only in the repair stage's further antenna rounds. `signoff run --record` on the build of `avu-eco-22` then passed (30 checks) and wrote the figures in `runs/signoff.csv`, which differ from those in the fifth digit. `signoff run --release` on the same build ended in SIGNOFF PASS for both levels (30 and 31 checks passed, commit 2baf65d, whose sign-off files are those of a8178f5).
+The signed-off release is still release 1.1, the layout of `avu_cluster-route-20` and `avu-eco-22` from one `make signoff` of a clean checkout of commit a8178f5. Both levels ended that run in SIGNOFF PASS (29 and 30 checks passed), and `signoff run --release` on its build passed for both (30 and 31 checks, commit 2baf65d). Of the project's own checks in that run, all passed except the per-layer antenna check (6 gates at 200.1 to 200.5 against 200). The table below gives that run's figures, and `runs/signoff.csv` holds them.
 
-Of the project's own checks in that run, all pass except the per-layer antenna check, which finds 6 gates at a cumulative ratio of 200.1 to 200.5 against 200, so the `make signoff` target itself exits with an error. That miss stands in `signoff/pending` after three attempts (see below).
+The flow of this commit is not that flow. It is the flow of release 1.2, which changes the base layers once so that later releases can be metal-only changes, and which is not signed off. `make signoff` of a clean checkout of commit c3198db (runs `avu_cluster-route-22` and `avu-eco-23`) signed off the cluster, SIGNOFF PASS with 29 checks passed and the figures of release 1.1 compared within 2%, but the top's global route ended its repair at -4.107 ns (see What is closed and what is open). The top was then routed and repaired, and its sign-off had not ended when this commit was written (runs/closure.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,13 +48,31 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the three surviving mutants. The latest changes to the flow (runs/closure.rst): a diode beside every bank input with a logic driver (b23a7da); the cluster's timing views give setup and hold as tables over the pin's transition, the cluster has views of the shift mode, and the model check's group of paths into the clusters ends wherever they end (c116b29); the repair stage runs up to three antenna rounds (42f6f3e); and `runs/signoff.csv` holds the figures of this flow (a8178f5).
+Closed in release 1.1: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the three surviving mutants.
+
+Release 1.2, by item (Specification: Metal revision, Spare cells, Power; Integration notes: Decoupling, Metal-only ECOs, Hand-off views; `runs/closure.rst`):
+
+| Item | State | Run |
+|---|---|---|
+| Spare groups, 2% of the cell area, every logic cell within 110 um of a group | in the flow and checked (`make check-spares-LEVEL`); the cluster passes at 95.9 um, 2.01%, groups within 8.2 um | `avu_cluster-route-22`; top at global route 93.5 um (`avu-grt-47`) |
+| `REVISION` register at 0x06 from tie pairs, RTL parameter, model, bench | done; the bench checks it at revisions 0, 1 and 0xA5 in CI, and the spare check compares the layout's revision with the RTL's | CI of 47d0952 |
+| Decap cells | placed in the cluster before detailed routing (1,685 cells, 47.32 pF typical) and at the top in the final stage; the kit's DRC deck finds no M1.b marker with decap cells as fill or before routing, and the sign-off's LVS passes on both | `avu_cluster-decap-1`, `avu_cluster-decap-2`, `avu_cluster-route-22` |
+| Fresh review of the specification's changes | rows T1 to T11 in the design review, acted on before the full run | |
+| Per-layer antenna check | a fourth attempt, a stage driven by the check's own list of gates, cleared all 6 gates of release 1.1 | `avu-antenna-1` on a copy of `avu-eco-22` |
+| Antenna figures in both abstracts | done; the top's antenna check now sees the cluster's pins | view step on the builds of release 1.1 |
+| Hold at the slow corner | cause traced (the resizer's withdrawn trial buffer left a net on a placement estimate), hold buffers at the capturing register fixed it: sign-off hold +0.114 (slow), +0.057 ns (fast) | `avu-hold-3` on a copy of `avu-eco-22` |
+| Same-shape pair in the top's step before global routing | gone; `duplicates` now lists other pairs, added by release 1.2 (see below) | |
+| Metal-only ECO stage with its `[frozen]` configuration | written; on a cluster with spare groups the frozen check passed | `avu_cluster_metal-spare7` |
+| Release 1.2 signed off at both levels | open: the top's global route ends at -4.107 ns | `avu-eco-23` |
 
 Open:
-- The per-layer antenna check (`make antenna-strict-avu`) finds 6 gates at a cumulative ratio of 200.1 to 200.5 against 200 in `avu-eco-22`, all inputs of an `xor2` and a `nand2` just below bank 0 at (441, 1800), on two nets that the router's own antenna check passes. Three attempts were made: diodes beside every cluster input at the top (18 gates, worst 249.5 in `avu-eco-15`), the cluster's own diodes at its input gates and SRAM inputs (2 gates, worst 204.5, at bank 0's inputs in `avu-eco-19`), and a diode beside each bank input (b23a7da), which cleared the banks. What limits it: the repair stage places diodes only at gates that `check_antennas` flags, and that check counts a diode joined on any metal, while the per-layer check does not. The sign-off's own antenna check passes.
-- `make signoff` therefore exits with an error after both sign-off runs have passed.
+- The top of release 1.2 does not close. Its first global route overflowed 245 times over bank 7 and the gap west of it, and the repair rounds ended at -4.107 ns, on paths inside the sample input buffer whose nets the router had sent around the crowded crossing of the south bank row. The same flow on the same netlist with the cluster views of release 1.1 met -0.037 ns with 81 overflows (`avu-grt-47`). The `REVISION` register changed the top's synthesized netlist throughout, and the placements of the new netlist have made the strip's east end and the crossing of the south bank row overflow in seven of nine trials. Three fixes went into the flow (the gap beside the south row blocked outright from the clock tree on, spare groups fixed on two rows, the logic placed again around them), and a fourth (no groups near the corridor) was dropped. What limits it: the crossing of the south bank row has little spare capacity, and the top's global placement decides whether it is overrun.
+- `duplicates` lists pairs that release 1.2 added: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare seeding. They were left as run, so that the flow of the clean run stays the flow of this commit.
+- The per-layer antenna check of release 1.1 stays open in `signoff/pending` until a release with the new stage is signed off.
 
 ## Release
+
+Release 1.2 has not been made: its flow is in this commit, its cluster is signed off by the clean run of c3198db, and its top does not close (see above). No tag `v1.2` exists.
 
 Release 1.1 is the layout of `avu_cluster-route-20` and `avu-eco-22`, built by `make signoff` from a clean checkout of commit a8178f5. Both levels are signed off: that run ended in SIGNOFF PASS for both, and `signoff run --release` on its build, from a checkout of commit 2baf65d, ended in SIGNOFF PASS for `avu_cluster` (30 checks passed) and `avu` (31 checks passed, the lock and the record compared). The commits after a8178f5 change only the documents, the records, the pending list's text, the layout picture and the figures of record, which now come from `avu-eco-22` itself. `make handoff` on that build builds the views of both levels and passes its abstract and model checks. The per-layer antenna check, which is the project's own and not part of the sign-off, stays open (see above). The git tag `v1.1` marks the release commit.
 
@@ -70,11 +88,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed`. On a fresh clone of commit bd7e159 with an empty HOME it gave 14 passed, 0 failed in 17.7 minutes on 15 cores, beside other runs.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check and the four-state reset check. It ends with a line `N passed, N failed`. On a fresh clone of commit 47d0952 with an empty HOME it gave 15 passed, 0 failed in 12 minutes on 15 cores, beside the top's flow of another run.
 
-`make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. At the top, the per-layer antenna check also judges the repair stage's layout before fill, a diode is placed beside each gate that it lists, and the final stage reads that database (`make antenna-avu`). The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
+`make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, the spare-cell check of both levels, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. At the top, the per-layer antenna check also judges the repair stage's layout before fill, a diode is placed beside each gate that it lists, and the final stage reads that database (`make antenna-avu`). The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
-Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make check-models`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-avu`, `make antenna-strict-avu`, `make bank-outputs-avu`, `make em-LEVEL`, `make unit-cells-LEVEL` and `make count-cells-LEVEL`. `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8).
+Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `scan-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `handoff-LEVEL` and `scan-sim-LEVEL` for `LEVEL` = `avu_cluster` or `avu`, `make check-models`, `make flat-timing`, `make check-congestion-avu`, `make tm2-avu`, `make antenna-avu`, `make antenna-strict-avu`, `make bank-outputs-avu`, `make em-LEVEL`, `make unit-cells-LEVEL`, `make count-cells-LEVEL`, `make check-spares-LEVEL`, and `make metal-LEVEL` for a metal-only ECO on a level's final database (Integration notes, Metal-only ECOs). `build/` is the work folder, and every stage saves its database there. Each level's flow runs at a fixed thread count (cluster 4, top 8).
 
 ## Layout of the repository
 
