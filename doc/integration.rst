@@ -418,7 +418,7 @@ Each level has a sign-off configuration of its own for the variant, ``signoff/av
 
 ``signoff run signoff/avu_metal.toml --only frozen`` runs the comparison alone. The configurations keep the release's synthesis netlist as ``files.synth``. A change of function must name the netlist synthesized from the changed RTL there, since the equivalence check compares the layout with it.
 
-The stage has been tried on a routed cluster with spare groups, built ahead of release 1.2, and on the top of release 1.1, which has no spare cells. On the cluster, ``eco_connect spare_7_inv_2_0 A spare_7_high`` rerouted the group's two tie nets and no other net in about 4 minutes at 4 threads, with no router violation. The frozen check passed with 2 nets rerouted (``avu_cluster_metal-spare7``), and so did the sign-off's routing, antenna, DRC and LVS checks. ``eco_clock spare_7_sdfrbpq_1_0 clk_core`` joined the flop to a leaf 70 um away, and ``clock_tree`` then failed until the flop was listed under ``except``. A bad change that destroyed the wire of a net 753 um from the edit failed the stage, and a database with one spare cell moved by one site failed ``base_layers`` and ``placement``. On the top, a tie-high load moved to a neighbouring tie cell rerouted three adjacent nets as well, all within the changed nets' extent, in about 6 minutes. The frozen check passed with 5 nets rerouted (``avu_metal-r11trial``), and so did the routing and antenna checks. No revision has been set on a routed layout yet, because no routed top with the revision ties existed. The revision edit was run on eight tie pairs added to a scratch copy of the cluster's database, where it set revisions 1 and 0xA5 and kept both cells of every pair marked do-not-touch.
+The stage has been tried on a routed cluster with spare groups, built ahead of release 1.2, and on the top of release 1.1, which has no spare cells. On the cluster, ``eco_connect spare_7_inv_2_0 A spare_7_high`` rerouted the group's two tie nets and no other net in about 4 minutes at 4 threads, with no router violation. The frozen check passed with 2 nets rerouted (``avu_cluster_metal-spare7``), and so did the sign-off's routing, antenna, DRC and LVS checks. ``eco_clock spare_7_sdfrbpq_1_0 clk_core`` joined the flop to a leaf 70 um away, and ``clock_tree`` then failed until the flop was listed under ``except``. A bad change that destroyed the wire of a net 753 um from the edit failed the stage, and a database with one spare cell moved by one site failed ``base_layers`` and ``placement``. On the top, a tie-high load moved to a neighbouring tie cell rerouted three adjacent nets as well, all within the changed nets' extent, in about 6 minutes. The frozen check passed with 5 nets rerouted (``avu_metal-r11trial``), and so did the routing and antenna checks. No revision has been set on a routed layout yet, because no routed top with the revision ties existed. The revision edit was run on eight tie pairs added to a scratch copy of the cluster's database, where it set revisions 1 and 0xA5 and kept both cells of every pair marked do-not-touch. On the cluster of release 1.2 (``avu_cluster-route-22``), the same edit rerouted the two tie nets of group 7 and no other net, with no router or antenna violation, and the frozen check passed with 9 of 9 items (``avu_cluster_metal-1``).
 
 Known limits
 ------------

@@ -62,7 +62,7 @@ Release 1.2, by item (Specification: Metal revision, Spare cells, Power; Integra
 | Antenna figures in both abstracts | done; the top's antenna check now sees the cluster's pins | view step on the builds of release 1.1 |
 | Hold at the slow corner | cause traced (the resizer's withdrawn trial buffer left a net on a placement estimate), hold buffers at the capturing register fixed it: sign-off hold +0.114 (slow), +0.057 ns (fast) | `avu-hold-3` on a copy of `avu-eco-22` |
 | Same-shape pair in the top's step before global routing | gone; `duplicates` now lists other pairs, added by release 1.2 (see below) | |
-| Metal-only ECO stage with its `[frozen]` configuration | written; on a cluster with spare groups the frozen check passed | `avu_cluster_metal-spare7` |
+| Metal-only ECO stage with its `[frozen]` configuration | written; on the cluster of release 1.2 a spare-cell edit rerouted only the group's two tie nets and the frozen check passed (9 of 9); revision 1 was not tried on a top of release 1.2, since none closed | `avu_cluster_metal-1` on the build of `avu_cluster-route-22` |
 | Release 1.2 signed off at both levels | open: the top's global route ends at -4.107 ns | `avu-eco-23` |
 
 Open:
