@@ -12,7 +12,7 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The signed-off release is still release 1.1, the layout of `avu_cluster-route-20` and `avu-eco-22` from one `make signoff` of a clean checkout of commit a8178f5. Both levels ended that run in SIGNOFF PASS (29 and 30 checks passed), and `signoff run --release` on its build passed for both (30 and 31 checks, commit 2baf65d). Of the project's own checks in that run, all passed except the per-layer antenna check (6 gates at 200.1 to 200.5 against 200). The table below gives that run's figures, and `runs/signoff.csv` holds them.
 
-The flow of this commit is not that flow. It is the flow of release 1.2, which changes the base layers once so that later releases can be metal-only changes, and which is not signed off. `make signoff` of a clean checkout of commit c3198db (runs `avu_cluster-route-22` and `avu-eco-23`) signed off the cluster, SIGNOFF PASS with 29 checks passed and the figures of release 1.1 compared within 2%, but the top's global route ended its repair at -4.107 ns (see What is closed and what is open). The top was then routed and repaired, and its sign-off had not ended when this commit was written (runs/closure.rst).
+The flow of this commit is not that flow. It is the flow of release 1.2, which changes the base layers once so that later releases can be metal-only changes, and which is not signed off. `make signoff` of a clean checkout of commit c3198db (runs `avu_cluster-route-22` and `avu-eco-23`) signed off the cluster, SIGNOFF PASS with 29 checks passed and the figures of release 1.1 compared within 2%, but the top's global route ended its repair at -4.107 ns (see What is closed and what is open). The top's detailed route then ended with 130 violations, its repair stage read -3.662 ns of setup on the extracted routes before repair, and that stage was still routing when this commit was written, so the top's sign-off, the antenna stage and the per-layer check of release 1.2 have no result yet (runs/closure.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
