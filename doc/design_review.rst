@@ -125,7 +125,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - T7
      - The procedure for using a spare flop is unsafe as written. The nearest leaf net with fewer than eight loads is most often the output of an ``sg13g2_slgcp_1`` with an unrelated enable, or a net of the other clock. ``RESET_B`` stays tied high, so the new bit has no reset. "The nearest chain" may belong to another clock, so shift crosses domains. The chain then grows by one flop, the chain list written by the scan stitch no longer matches, and ``scan-sim-LEVEL`` fails on the length (at the top, a cluster chain counts four times).
      - Minor
-     - The text requires an ungated tree net (the input net of a clock gate) of the flop's own clock, or a gated leaf whose enable covers the new logic, and ``RESET_B`` on that domain's reset where the bit needs one. The scan hop stays within a chain of the same clock, and the ECO writes the chain list again from its layout.
+     - The text requires an ungated tree net (the input net of a clock gate) of the flop's own clock, or a gated leaf whose enable covers the new logic. ``RESET_B`` stays on the group's high net, and a bit that needs a reset takes that domain's synchronized reset through a spare gate at ``D``. The scan hop stays within a chain of the same clock, and the ECO writes the chain list again from its layout.
      - ``scan-sim-LEVEL`` on an ECO layout with a chain list read from that layout, which needs a new step to write it
    * - T8
      - The revision held by the layout is compared with nothing. The sign-off bench is built without ``REVISION_PARAMETER``, so after a metal change to 0x5A every gate-level run fails at its closing read of ``REVISION`` unless the defaults of ``REVISION`` in ``avu`` and in the testbench change in the same commit, which the text does not require. ``tests/revision/run.sh`` overrides the RTL's default, so it passes whatever that default is, and it runs the RTL only. The tie-cell branch with a bit set (``u_high`` driving) is never synthesized or simulated before the first change.

@@ -137,7 +137,7 @@ Channels ``2p`` and ``2p + 1`` form pair ``p`` (0 to 31). Each pair has a descri
 Operations
 ----------
 
-Operations are accepted into a queue of eight entries and executed in order. The result of every sequence of operations equals the result of executing them one after another. The exceptions are the sample and table rules below, which define how the ports interleave with operations. The class is given by ``op_data[63:60]``. Bits that the tables below do not name are ignored.
+Operations are accepted into a queue of eight entries and executed in order. An operation leaves the queue when it starts executing. The result of every sequence of operations equals the result of executing them one after another. The exceptions are the sample and table rules below, which define how the ports interleave with operations. The class is given by ``op_data[63:60]``. Bits that the tables below do not name are ignored.
 
 .. list-table:: Operation classes
    :header-rows: 1
@@ -270,18 +270,20 @@ The multiply-add is IEEE 754 binary32 fused multiply-add ``fma(x, h, a) = x * h 
 Delay lines and samples
 -----------------------
 
-A sample for channel ``c`` in pair ``p`` is written to the delay-line word at address ``(base + P + (c & 1)) mod 4096``, where ``P`` is the pair's current pointer, and the channel is marked as written. A second sample for the same channel before the next advance overwrites the first. The order in which channels arrive has no effect.
+A sample for channel ``c`` in pair ``p`` is written to the delay-line word at address ``(base + P + (c & 1)) mod 4096``, where ``base`` and ``P`` are the pair's descriptor in the cycle after the sample is accepted, and the channel is marked as written. A second sample for the same channel before the next advance overwrites the first. The order in which channels arrive has no effect.
 
 An advancing FRAME first copies, for every channel that is not marked as written, the word at offset ``(P - 2 + (c & 1)) mod length`` to offset ``P + (c & 1)`` of its pair, so that a missing sample repeats the previous period's value. It then sets every pointer to ``(P + 2) mod length`` and clears every written mark. After a reset all channels are marked as written. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses for that pair's samples and taps, and have no other effect.
 
-Sample input is closed (``sample_in_ready`` low) in these cases:
+Sample input is closed (``sample_in_ready`` low) in these cases, and open in every other cycle:
 
 - from the start of any FRAME until the cycle after its last gather is granted a bank,
 - from the start of a FRAME with ``advance`` until the cycle after the last gather grant of the next FRAME with ``last`` (which can be the same FRAME),
 - while a CLEAR with ``history`` runs,
 - while the sample write buffer is full, and while the core domain is in reset.
 
-A FRAME starts only when every accepted sample has been written. A sample accepted before a FRAME starts is therefore always seen by it, and no sample is written between the first and the last tap of a sample period.
+A CLEAR with ``history`` starts only when every accepted sample has been written.
+
+A FRAME starts once the operation before it has issued all its work, or, after a FRAME, once that FRAME's last gather is granted. Its first tap waits until every accepted sample has been written, every earlier write to its active slots is made and its advance is done. A sample accepted before a FRAME starts is therefore always seen by it, and no sample is written between the first and the last tap of a sample period.
 
 Table loads
 -----------
@@ -296,7 +298,7 @@ Results leave in the order in which EMIT operations name them. ``sample_out_vali
 Registers
 ---------
 
-A register access starts when ``reg_req`` rises with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The AVU raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid from the rising edge of ``reg_ack`` until ``reg_req`` falls. The host then lowers ``reg_req``, and the AVU lowers ``reg_ack``. The host must keep ``reg_req`` high until ``reg_ack`` rises, and may raise ``reg_req`` again only after ``reg_ack`` has fallen. An access starts on a rising edge of ``reg_req`` only, so a request that the host holds high through a reset of the register domain is not started again. The host lowers ``reg_req`` and raises it for a new access. The address, direction and write data must stay stable while ``reg_req`` is high. An access passes through two synchronizers in each direction and takes about four ``clk_reg`` cycles and four ``clk_core`` cycles when the core does not hold it.
+A register access starts when ``reg_req`` rises with ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The AVU raises ``reg_ack`` when the access is done. For a read, ``reg_rdata`` is valid from the rising edge of ``reg_ack`` until ``reg_req`` falls. The host then lowers ``reg_req``, and the AVU lowers ``reg_ack``. The host must keep ``reg_req`` high until ``reg_ack`` rises, and may raise ``reg_req`` again only after ``reg_ack`` has fallen. An access starts on a rising edge of ``reg_req`` only, so a request that the host holds high through a reset of the register domain is not started again. The host lowers ``reg_req`` and raises it for a new access. The address, direction and write data must stay stable while ``reg_req`` is high. An access passes through two synchronizers in each direction and takes at most four ``clk_reg`` cycles and four ``clk_core`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack`` when the core does not hold it. ``clk_reg`` may stop while no register access is in progress.
 
 Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-only registers are acknowledged and have no effect.
 
@@ -317,7 +319,7 @@ Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-o
      - ``STATUS``
      - RO
      - 0x00000001
-     - Bit 0 ``idle`` (queue empty, no operation executing, no result waiting), bits 4:1 ``queue_level`` (0 to 8), bit 5 ``frame_active`` (a FRAME executes, from its start to its last accumulator write), bit 6 ``history_locked`` (sample input is closed between an advancing FRAME and the last gather grant of the FRAME with ``last``)
+     - Bit 0 ``idle`` (queue empty, no operation executing, no result waiting), bits 4:1 ``queue_level`` (0 to 8, not counting the executing operation), bit 5 ``frame_active`` (a FRAME executes, from its start to its last accumulator write), bit 6 ``history_locked`` (sample input is closed between an advancing FRAME and the last gather grant of the FRAME with ``last``)
    * - 0x02
      - ``ERROR``
      - RW1C
@@ -327,12 +329,12 @@ Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-o
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - Cycles from the start of the last FRAME to its last accumulator write
+     - Cycles from the start of the last FRAME to its last accumulator write, counting while the FRAME runs. A FRAME with no active slot counts to the end of its advance
    * - 0x04
      - ``STALL_CYCLES``
      - RO
      - 0
-     - Cycles in which the last FRAME's gathers waited for a bank
+     - Cycles in which the last FRAME's gathers waited for a bank, counting while the FRAME runs, 0 for a FRAME with no active slot
    * - 0x05
      - ``FENCE_COUNT``
      - RO
@@ -354,6 +356,8 @@ Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-o
      - 0
      - Bits 8:0 ``pointer``. Bit 0 reads 0 and ignores writes
 
+Bits that the map does not name read 0 and ignore writes.
+
 The reset values place pair ``p`` at 128 ``p`` with a length of 128 words, so lane ``L``'s pairs lie in bank ``L`` and a FRAME meets no bank conflict.
 
 A write to a descriptor register is held, with ``reg_ack`` low, while sample input is closed by a FRAME (the first two cases in the list of the previous section). It is performed and acknowledged when that window ends. Reads are never held. No order is defined between register accesses and operations, since they arrive in different clock domains. ``STATUS``, ``FRAME_CYCLES`` and ``STALL_CYCLES`` show the state at the cycle in which the core performs the read.
@@ -361,7 +365,7 @@ A write to a descriptor register is held, with ``reg_ack`` low, while sample inp
 Resets
 ------
 
-Each reset pin is asserted asynchronously and is synchronized by two flops in its own domain, so a domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after the pin rises. A transfer that completes at the first or second edge after the pin falls is discarded. While a domain is in reset, every ready or acknowledge output of that domain is low and every valid output is low. The first transfer can complete at the third edge after the pin rises.
+Each reset pin is asserted asynchronously and is synchronized by two flops in its own domain, so a domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after the pin rises. A transfer into the AVU that completes at the first or second edge after the pin falls is discarded. A result transferred at those edges is valid. While a domain is in reset, every ready or acknowledge output of that domain is low and every valid output is low. The first transfer can complete at the third edge after the pin rises.
 
 .. list-table:: Reset lengths and effects
    :header-rows: 1
@@ -374,7 +378,7 @@ Each reset pin is asserted asynchronously and is synchronized by two flops in it
      - The queue, the executing operation, all accumulators, descriptors, written marks, counters and waiting results are lost, and registers take their reset values. The delay-line and coefficient memories keep their contents. A register access that is waiting for the core is performed after the reset ends.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
-     - The register port forgets its access. An access that the core holds is dropped and has no effect. After the reset, the port starts a new access only once the core has lowered its own acknowledge of the old one. The length covers the core's two synchronizer edges and one edge to drop its acknowledge (about 26 ns) plus two ``clk_reg`` edges for that acknowledge to reach the port, so a shorter reset can let the old acknowledge answer a new access.
+     - The register port forgets its access. An access that the core holds is dropped and has no effect. A write that the core does not hold may have been performed. After the reset, the port starts a new access only once the core has lowered its own acknowledge of the old one. The length covers the core's two synchronizer edges and one edge to drop its acknowledge (about 26 ns) plus two ``clk_reg`` edges for that acknowledge to reach the port, so a shorter reset can let the old acknowledge answer a new access.
    * - both
      - 4 cycles of each clock
      - As above. The two pins may rise and fall in any order.

@@ -362,7 +362,7 @@ The groups are placed after global placement, while the level's placement blocka
 
 ``make count-cells-LEVEL`` counts spares as a class of their own, and the cell-usage reports give each cell's spare count. The timer lists the spare flops' clock pins as unclocked, and flat timing allows exactly those pins and fails on any other.
 
-A spare flop's clock input is tied low, so the flop is no sink of the clock tree and stays out of its balance. An ECO that uses it joins its ``CLK`` to a net of the flop's own clock: the input net of a clock gate (an ungated tree net), or a gated leaf whose enable covers the new logic, in either case one with fewer than eight loads, since the library's fanout limit of 8 binds the tree. ``RESET_B`` moves to that domain's synchronized reset where the new bit needs a reset. The scan enable and scan input are tied low, so the flop stays off the chains. An ECO that must scan it moves one hop of a chain of the same clock, the next flop's ``SCD``, to the spare flop's ``Q``, joins the spare's ``SCD`` and ``SCE`` to the hop's source and ``scan_en``, and writes the chain list again from the changed layout so that the scan shift test counts the longer chain.
+A spare flop's clock input is tied low, so the flop is no sink of the clock tree and stays out of its balance. An ECO that uses it joins its ``CLK`` to a net of the flop's own clock: the input net of a clock gate (an ungated tree net), or a gated leaf whose enable covers the new logic, in either case one with fewer than eight loads, since the library's fanout limit of 8 binds the tree. ``RESET_B`` stays on the group's high net, and a bit that needs a reset takes that domain's synchronized reset through a spare gate at ``D``. The scan enable and scan input are tied low, so the flop stays off the chains. An ECO that must scan it moves one hop of a chain of the same clock, the next flop's ``SCD``, to the spare flop's ``Q``, joins the spare's ``SCD`` and ``SCE`` to the hop's source and ``scan_en``, and writes the chain list again from the changed layout so that the scan shift test counts the longer chain.
 
 Floorplan
 ---------
