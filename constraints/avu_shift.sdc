@@ -67,9 +67,9 @@ set_output_delay {*}$reg_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-# test_mode is static while the clocks run, so it has no budget of its own. It is taken against clk_reg
-# because it also reaches reg_ack through the register port reset.
-set_input_delay {*}$reg_outside 0.0 [get_ports test_mode]
+# test_mode is static while the clocks run and held by case analysis in each mode, so it has no budget of its own.
+# It is taken against clk_core, the clock of most of its loads (the SRAM enables and the core reset).
+set_input_delay {*}$core_outside 0.0 [get_ports test_mode]
 
 # clock domain crossings
 # The two clocks come from separate tester channels in shift. The functional bound of one clk_core period is kept on the handshake paths between them.

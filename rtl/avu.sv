@@ -33,6 +33,7 @@ module avu #(
 
   logic core_reset;
   logic core_port_reset;
+  logic reg_port_reset;
   logic reg_reset;
 
   logic        access_request;
@@ -147,13 +148,14 @@ module avu #(
     .rst_n     (rst_reg_n),
     .test_mode    (test_mode),
     .reset        (reg_reset),
-    .reset_synced ()
+    .reset_synced (reg_port_reset)
   );
 
   // register port and queue
   avu_reg_port u_reg_port (
     .clk_reg           (clk_reg),
     .reg_reset         (reg_reset),
+    .port_reset        (reg_port_reset),
     .reg_req           (reg_req),
     .reg_ack           (reg_ack),
     .reg_write         (reg_write),

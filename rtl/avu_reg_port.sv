@@ -1,6 +1,7 @@
 module avu_reg_port (
   input  logic        clk_reg,
   input  logic        reg_reset,
+  input  logic        port_reset,
   input  logic        reg_req,
   output logic        reg_ack,
   input  logic        reg_write,
@@ -77,7 +78,7 @@ module avu_reg_port (
     end
   end
 
-  assign reg_ack = acknowledge & ~reg_reset;
+  assign reg_ack = acknowledge & ~port_reset;
 
   // read data
   always_ff @(posedge clk_reg) begin
