@@ -261,7 +261,7 @@ Every input is driven by an ``sg13g2_buf_2``, and every minimum delay is 0.0 ns.
 Resets
 ------
 
-Each reset pin may be asserted asynchronously and is synchronized by two flops in its own domain. Every flop's own reset pin is tied inactive and reset acts synchronously inside, so a clock must run while its reset pin is low. A domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after it rises. A transfer that completes at the first or second edge after the pin falls is discarded, and the first transfer after reset can complete at the third edge after the pin rises.
+Each reset pin may be asserted asynchronously and is synchronized by two flops in its own domain. Every flop's own reset pin is tied inactive and reset acts synchronously inside, so a clock must run while its reset pin is low. A domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after it rises. A transfer into the AVU that completes at the first or second edge after the pin falls is discarded, a result transferred at those edges is valid, and the first transfer after reset can complete at the third edge after the pin rises.
 
 .. list-table::
    :header-rows: 1
