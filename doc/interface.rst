@@ -187,7 +187,7 @@ Operations are accepted into a queue of eight entries and executed in order. An 
      - Tap 0 adds to +0 in place of the accumulator
    * - 33
      - ``advance``
-     - Copy missing samples and advance every pointer before the first tap
+     - Advance every pointer before the first tap, so that the period's samples become tap 0
    * - 34
      - ``last``
      - Last pass of the sample period, which reopens sample input
@@ -272,7 +272,7 @@ Delay lines and samples
 
 A sample for channel ``c`` in pair ``p`` is written to the delay-line word at address ``(base + P + (c & 1)) mod 4096``, where ``base`` and ``P`` are the pair's descriptor in the cycle after the sample is accepted, and the channel is marked as written. A second sample for the same channel before the next advance overwrites the first. The order in which channels arrive has no effect.
 
-An advancing FRAME first copies, for every channel that is not marked as written, the word at offset ``(P - 2 + (c & 1)) mod length`` to offset ``P + (c & 1)`` of its pair, so that a missing sample repeats the previous period's value. It then sets every pointer to ``(P + 2) mod length`` and clears every written mark. After a reset all channels are marked as written. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses for that pair's samples and taps, and have no other effect.
+An advancing FRAME sets every pointer to ``(P + 2) mod length`` and clears every written mark before its first tap. A channel that was not marked as written repeats the previous period's value: the AVU copies the word at offset ``(P - 2 + (c & 1)) mod length`` of its pair to offset ``P + (c & 1)``, where ``P`` is the pointer before the advance. The copies run after the last gather grant of the FRAME with ``last``, one channel every seven cycles, and a sample write waiting in the buffer goes first. Until a channel's copy is made, the first tap of every FRAME reads the source word in its place, so taps always see the repeated value. While a copy is pending, ``STATUS.idle`` reads 0, descriptor writes are held, and a FRAME with ``advance`` waits for the copies before it advances. A reset or a CLEAR with ``history`` marks every channel as written and leaves no copy pending. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses for that pair's samples and taps, and have no other effect.
 
 Sample input is closed (``sample_in_ready`` low) in these cases, and open in every other cycle:
 
@@ -319,7 +319,7 @@ Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-o
      - ``STATUS``
      - RO
      - 0x00000001
-     - Bit 0 ``idle`` (queue empty, no operation executing, no result waiting), bits 4:1 ``queue_level`` (0 to 8, not counting the executing operation), bit 5 ``frame_active`` (a FRAME executes, from its start to its last accumulator write), bit 6 ``history_locked`` (sample input is closed between an advancing FRAME and the last gather grant of the FRAME with ``last``)
+     - Bit 0 ``idle`` (queue empty, no operation executing, no result waiting, no copy of a missing sample pending), bits 4:1 ``queue_level`` (0 to 8, not counting the executing operation), bit 5 ``frame_active`` (a FRAME executes, from its start to its last accumulator write), bit 6 ``history_locked`` (sample input is closed between an advancing FRAME and the last gather grant of the FRAME with ``last``)
    * - 0x02
      - ``ERROR``
      - RW1C
@@ -360,7 +360,7 @@ Bits that the map does not name read 0 and ignore writes.
 
 The reset values place pair ``p`` at 128 ``p`` with a length of 128 words, so lane ``L``'s pairs lie in bank ``L`` and a FRAME meets no bank conflict.
 
-A write to a descriptor register is held, with ``reg_ack`` low, while sample input is closed by a FRAME (the first two cases in the list of the previous section). It is performed and acknowledged when that window ends. Reads are never held. No order is defined between register accesses and operations, since they arrive in different clock domains. ``STATUS``, ``FRAME_CYCLES`` and ``STALL_CYCLES`` show the state at the cycle in which the core performs the read.
+A write to a descriptor register is held, with ``reg_ack`` low, while sample input is closed by a FRAME (the first two cases in the list of the previous section) and while a copy of a missing sample is pending. It is performed and acknowledged when both have ended. Reads are never held. No order is defined between register accesses and operations, since they arrive in different clock domains. ``STATUS``, ``FRAME_CYCLES`` and ``STALL_CYCLES`` show the state at the cycle in which the core performs the read.
 
 Resets
 ------
@@ -388,4 +388,4 @@ Frame timing
 
 Each cycle the AVU issues one gather group, which is one tap of one slot in all eight lanes, so it performs eight multiply-adds per cycle. The slots of a FRAME are issued in round-robin order, taps outer. A slot is issued at most once every six cycles, so a FRAME with fewer than six active slots has idle cycles. A bank conflict delays a group by one cycle for each extra gather on the bank that the group uses most, because each bank grants one gather a cycle and the banks work in parallel.
 
-The figure ``frame_cycles`` is counted from the edge at which a FRAME with all eight slots and 64 taps is accepted on ``op_`` (queue empty, an EMIT of all eight slots queued behind it) to the edge at which its 64th result is transferred on ``sample_out`` with ``sample_out_ready`` held high. The specification's limit is 600 cycles.
+The figure ``frame_cycles`` is counted from the edge at which a FRAME with all eight slots and 64 taps is accepted on ``op_`` (queue empty, an EMIT of all eight slots queued behind it) to the edge at which its 64th result is transferred on ``sample_out`` with ``sample_out_ready`` held high. The specification's limit is 600 cycles, whichever channels of the period have no sample. A FRAME with ``advance`` that is accepted while copies of the previous advance are still pending (``STATUS.idle`` low) waits up to seven cycles for each of them.

@@ -56,6 +56,7 @@ module avu #(
   logic [3:0]  queue_level;
 
   logic        engine_idle;
+  logic        status_idle;
   logic        frame_active;
   logic        history_locked;
   logic        illegal_op;
@@ -101,6 +102,8 @@ module avu #(
   logic        advance_request;
   logic        advance_done;
   logic        pointer_advance;
+  logic [63:0] copy_pending;
+  logic        copies_pending;
   logic        history_clear_request;
   logic        history_clear_done;
   logic        sample_buffer_empty;
@@ -170,6 +173,9 @@ module avu #(
     .access_read_data  (access_read_data)
   );
 
+  // the AVU is idle only once the copies of missing samples are done
+  assign status_idle = engine_idle & ~copies_pending;
+
   avu_reg_file #(
     .REVISION (REVISION)
   ) u_reg_file (
@@ -189,7 +195,7 @@ module avu #(
     .desc_read_index   (desc_read_index),
     .desc_read_data    (desc_read_data),
     .queue_level       (queue_level),
-    .engine_idle       (engine_idle),
+    .engine_idle       (status_idle),
     .frame_active      (frame_active),
     .history_locked    (history_locked),
     .illegal_op        (illegal_op),
@@ -266,6 +272,7 @@ module avu #(
     .core_reset       (core_reset),
     .scan_en          (scan_en),
     .frame_window     (frame_window),
+    .copies_pending   (copies_pending),
     .pointer_advance  (pointer_advance),
     .desc_write_valid (desc_write_valid),
     .desc_write_index (desc_write_index),
@@ -284,6 +291,7 @@ module avu #(
       .pair_base        (pair_base[4*lane+3:4*lane]),
       .pair_length_code (pair_length_code[4*lane+3:4*lane]),
       .pair_pointer     (pair_pointer[4*lane+3:4*lane]),
+      .copy_pending     (copy_pending[8*lane+7:8*lane]),
       .frame_start      (frame_start),
       .issue_valid      (issue_valid),
       .issue_slot       (issue_slot),
@@ -358,6 +366,8 @@ module avu #(
     .pair_length_code      (pair_length_code),
     .pair_pointer          (pair_pointer),
     .pointer_advance       (pointer_advance),
+    .copy_pending          (copy_pending),
+    .copies_pending        (copies_pending),
     .side_valid            (side_valid),
     .side_write            (side_write),
     .side_broadcast        (side_broadcast),

@@ -3,6 +3,7 @@ module avu_addr_gen (
   input  logic [3:0][11:0] pair_base,
   input  logic [3:0][7:0]  pair_length_code,
   input  logic [3:0][7:0]  pair_pointer,
+  input  logic [7:0]       copy_pending,
   input  logic             frame_start,
   input  logic             issue_valid,
   input  logic [2:0]       issue_slot,
@@ -13,6 +14,9 @@ module avu_addr_gen (
 );
 
   logic [3:0][7:0] tap_offset;
+  logic [3:0][7:0] back_offset;
+  logic            first_round;
+  logic            redirect;
   logic            issue_load;
   logic [11:0]     selected_base;
   logic [7:0]      selected_offset;
@@ -20,19 +24,35 @@ module avu_addr_gen (
 
   assign issue_load = issue_valid & ~gather_stall;
 
+  function automatic logic [7:0] step_back(input logic [7:0] offset, input logic [7:0] length_code);
+    step_back = (offset == 8'd0) ? length_code : offset - 8'd1;
+  endfunction
+
   // offsets count in word pairs
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     always_ff @(posedge clk_core) begin
       if (frame_start) begin
-        tap_offset[pair] <= (pair_pointer[pair] == 8'd0) ? pair_length_code[pair] : pair_pointer[pair] - 8'd1;
+        tap_offset[pair] <= step_back(pair_pointer[pair], pair_length_code[pair]);
+        back_offset[pair] <= step_back(step_back(pair_pointer[pair], pair_length_code[pair]), pair_length_code[pair]);
       end else if (issue_load & issue_round_end) begin
-        tap_offset[pair] <= (tap_offset[pair] == 8'd0) ? pair_length_code[pair] : tap_offset[pair] - 8'd1;
+        tap_offset[pair] <= step_back(tap_offset[pair], pair_length_code[pair]);
       end
     end
   end
 
+  // A channel whose copy is still pending has no word of its own in the newest period, so its first tap reads the
+  // word one period back, which is the value the copy will write.
+  always_ff @(posedge clk_core) begin
+    if (frame_start) begin
+      first_round <= 1'b1;
+    end else if (issue_load & issue_round_end) begin
+      first_round <= 1'b0;
+    end
+  end
+
+  assign redirect = first_round & copy_pending[issue_slot];
   assign selected_base = pair_base[issue_slot[2:1]];
-  assign selected_offset = tap_offset[issue_slot[2:1]];
+  assign selected_offset = redirect ? back_offset[issue_slot[2:1]] : tap_offset[issue_slot[2:1]];
   assign address_next = selected_base + {3'd0, selected_offset, issue_slot[0]};
 
   // issue register

@@ -3,6 +3,7 @@ module avu_descriptors (
   input  logic              core_reset,
   input  logic              scan_en,
   input  logic              frame_window,
+  input  logic              copies_pending,
   input  logic              pointer_advance,
   input  logic              desc_write_valid,
   input  logic [5:0]        desc_write_index,
@@ -17,8 +18,9 @@ module avu_descriptors (
 
   logic write_enable;
 
-  assign desc_write_hold = frame_window;
-  assign write_enable = desc_write_valid & ~frame_window;
+  // the copies of missing samples read the descriptors until they are done
+  assign desc_write_hold = frame_window | copies_pending;
+  assign write_enable = desc_write_valid & ~desc_write_hold;
 
   for (genvar pair = 0; pair < 32; pair++) begin : g_pair
     logic       config_load;

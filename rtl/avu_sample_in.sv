@@ -17,6 +17,8 @@ module avu_sample_in (
   input  logic [31:0][7:0]  pair_length_code,
   input  logic [31:0][7:0]  pair_pointer,
   output logic              pointer_advance,
+  output logic [63:0]       copy_pending,
+  output logic              copies_pending,
   output logic              side_valid,
   output logic              side_write,
   output logic              side_broadcast,
@@ -29,6 +31,7 @@ module avu_sample_in (
   typedef enum logic [2:0] {
     IDLE,
     COPY_SELECT,
+    COPY_BACK,
     COPY_ADDRESS,
     COPY_READ,
     COPY_WAIT,
@@ -60,14 +63,16 @@ module avu_sample_in (
   logic [3:0]       buffer_count_next;
   logic             buffer_request;
   logic             buffer_pop;
+  logic             buffer_empty;
 
   logic [63:0] written;
-  logic        all_written;
-  logic [5:0]  first_missing;
+  logic [63:0] copy_pending_next;
+  logic [5:0]  first_pending;
 
   logic        advance_pending;
   logic        advance_wanted;
   logic        engine_free;
+  logic        copy_active;
   logic        copy_start;
   logic        clear_start;
   logic        clear_finish;
@@ -85,7 +90,7 @@ module avu_sample_in (
 
   // port register
   assign history_busy = history_clear_request | clear_pending;
-  assign sample_in_ready = ~port_reset & ~frame_window & ~history_busy & ~buffer_full;
+  assign sample_in_ready = ~port_reset & ~frame_window & ~history_busy & ~buffer_full & ~copy_start;
   assign accept = sample_in_valid & sample_in_ready;
 
   always_ff @(posedge clk_core) begin
@@ -104,14 +109,13 @@ module avu_sample_in (
   end
 
   // The descriptor select is decoded one edge early into a one-hot register: from the sample's channel when it is
-  // accepted, and from the first missing channel when a copy starts, so the port register's cycle holds only the
+  // accepted, and from the first channel to copy when a copy starts, so the port register's cycle holds only the
   // AND-OR select and the address adder. The select is read in two cycles only: the one after accept (port_valid,
-  // the entry write) and COPY_SELECT, the one after copy_start, and copy_start wins where both fall in one cycle,
-  // as the engine state did before. The copy engine runs only with the buffer empty, so it borrows the sample's
-  // select.
+  // the entry write) and COPY_SELECT, the one after copy_start. Sample input is closed in the copy_start cycle, so
+  // the two never fall in one cycle, and the copy engine borrows the sample's select.
   always_ff @(posedge clk_core) begin
     if (copy_start) begin
-      select_onehot <= 32'(1) << first_missing[5:1];
+      select_onehot <= 32'(1) << first_pending[5:1];
     end else if (accept) begin
       select_onehot <= 32'(1) << sample_in_channel[5:1];
     end
@@ -169,10 +173,12 @@ module avu_sample_in (
     assign entry_channel[entry] = channel;
   end
 
-  assign buffer_request = (buffer_count != 3'd0) & (engine_state != COPY_READ) & (engine_state != COPY_WRITE) & (engine_state != CLEAR);
+  // a copy holds the side port from its read to its write, so no sample write can reach its bank in between
+  assign buffer_request = (buffer_count != 3'd0) & (engine_state == IDLE);
   assign buffer_pop = buffer_request & side_grant;
   assign buffer_count_next = 4'(buffer_count) + 4'(port_valid) - 4'(buffer_pop);
-  assign sample_buffer_empty = ~port_valid & (buffer_count == 3'd0);
+  assign buffer_empty = ~port_valid & (buffer_count == 3'd0);
+  assign sample_buffer_empty = buffer_empty & ~copy_active;
 
   // the port register counts against the four entries so that it never waits
   always_ff @(posedge clk_core) begin
@@ -190,37 +196,51 @@ module avu_sample_in (
   end
 
   // written marks
-  assign all_written = &written;
-
-  always_comb begin
-    first_missing = '0;
-    for (int channel = 63; channel >= 0; channel--) begin
-      if (!written[channel]) begin
-        first_missing = 6'(channel);
-      end
-    end
-  end
-
   always_ff @(posedge clk_core) begin
     if (core_reset | clear_finish) begin
       written <= '1;
     end else if (pointer_advance) begin
       written <= '0;
-    end else begin
-      if (buffer_pop) begin
-        written[entry_channel[read_slot]] <= 1'b1;
-      end
-      if (copy_finish) begin
-        written[copy_channel] <= 1'b1;
+    end else if (buffer_pop) begin
+      written[entry_channel[read_slot]] <= 1'b1;
+    end
+  end
+
+  // copies of missing samples
+  // The advance leaves the channels without a sample pending, and a FRAME's first tap of such a channel reads the
+  // word one period back (avu_addr_gen). The copies run after the period's last gather, so a FRAME never waits for
+  // them, and the next advance waits until they are done.
+  always_comb begin
+    copy_pending_next = copy_pending;
+    if (core_reset | clear_finish) begin
+      copy_pending_next = '0;
+    end else if (pointer_advance) begin
+      copy_pending_next = ~written;
+    end else if (copy_finish) begin
+      copy_pending_next[copy_channel] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    copy_pending <= copy_pending_next;
+    copies_pending <= |copy_pending_next;
+  end
+
+  always_comb begin
+    first_pending = '0;
+    for (int channel = 63; channel >= 0; channel--) begin
+      if (copy_pending[channel]) begin
+        first_pending = 6'(channel);
       end
     end
   end
 
   // copy, advance and clear engine
-  assign engine_free = (engine_state == IDLE) & sample_buffer_empty;
+  assign engine_free = (engine_state == IDLE) & buffer_empty;
+  assign copy_active = (engine_state != IDLE) & (engine_state != CLEAR);
   assign advance_wanted = advance_request | advance_pending;
-  assign pointer_advance = advance_wanted & engine_free & all_written;
-  assign copy_start = advance_wanted & engine_free & ~all_written;
+  assign pointer_advance = advance_wanted & engine_free & ~copies_pending;
+  assign copy_start = copies_pending & engine_free & ~history_busy & (advance_wanted | ~frame_window);
   assign clear_start = history_busy & engine_free & ~advance_wanted;
   assign copy_finish = (engine_state == COPY_WRITE) & side_grant;
   assign clear_finish = (engine_state == CLEAR) & side_grant & clear_last;
@@ -247,6 +267,9 @@ module avu_sample_in (
           end
         end
         COPY_SELECT: begin
+          engine_state <= COPY_BACK;
+        end
+        COPY_BACK: begin
           engine_state <= COPY_ADDRESS;
         end
         COPY_ADDRESS: begin
@@ -277,18 +300,22 @@ module avu_sample_in (
     end
   end
 
-  // source is one period back, target is the current pointer
+  // target is the last period's word, one step behind the advanced pointer, and source is one period before it
   assign copy_previous = (copy_pointer == 8'd0) ? copy_length_code : copy_pointer - 8'd1;
 
   always_ff @(posedge clk_core) begin
     if (copy_start) begin
-      copy_channel <= first_missing;
+      copy_channel <= first_pending;
     end
 
     if (engine_state == COPY_SELECT) begin
       copy_base <= select_base;
       copy_length_code <= select_length_code;
       copy_pointer <= select_pointer;
+    end
+
+    if (engine_state == COPY_BACK) begin
+      copy_pointer <= copy_previous;
     end
 
     if (engine_state == COPY_ADDRESS) begin
