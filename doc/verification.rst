@@ -90,9 +90,9 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - Finding
      - Passes when
    * - ``workload``
-     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then six sample periods of 64 samples in random order, a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. One period is measured with an empty queue and the EMIT right behind the FRAME.
+     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then ten sample periods with their samples in random order, each closed by a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. Period 6 has no sample for channels 5, 42 and 63, period 8 has none at all, and the others have all 64. Periods 3, 6 and 8 are measured, each after a complete period, with the unit idle (``STATUS`` polled), an empty queue and the EMIT right behind the FRAME.
      - R3, R11
-     - Results match, ``frame_cycles`` lies in 568 to 600, ``FRAME_CYCLES`` is at least 511 and at most ``frame_cycles``, ``STALL_CYCLES`` is 0
+     - Results match, every measured ``frame_cycles`` lies in 568 to 600, ``FRAME_CYCLES`` is at least 511 and at most that frame's ``frame_cycles``, ``STALL_CYCLES`` is 0
    * - ``mix``
      - FRAME, then a MIX that reads slot 7 of lane 7, then EMIT. A sum tree of dependent cross-lane MIXes over the eight lanes of slot 7 issued right after a FRAME, a replacing self-MIX, 72 random dependent MIXes with and without ``replace``, and a second sum tree after a FRAME without ``clear``.
      - R2, S1
@@ -118,9 +118,9 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R9
      - Results match
    * - ``samples``
-     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME.
+     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME. Last, a period with no sample at all, and once its results are out, writes of ``DESC_PTR`` of pairs 31 and 0 (two words further on) while the missing words may still be copied, then a read of ``STATUS`` and a period that uses the new pointers.
      - R4, R5, S2, S3
-     - Results match, the FRAME follows its last sample by exactly one edge
+     - Results match, the FRAME follows its last sample by exactly one edge, ``STATUS`` reads idle with an empty queue behind the pointer writes
    * - ``reset_core``
      - ``rst_core_n`` for 4 cycles while results stream and operations wait, with a FENCE, an EMIT and two samples offered at the two edges after the pin falls. ``rst_core_n`` for 30 cycles while a TABLE waits for beats, with two beats, a sample and register reads offered. ``rst_core_n`` for 4 cycles in the middle of a FRAME. ``rst_core_n`` for 4 cycles while MIXes run in every lane, with a CLEAR and an EMIT of all slots offered in the first cycle after it, so that a lost operation that still wrote an accumulator would show. An access on the operation and sample ports in the first cycle after each reset.
      - R8
@@ -141,7 +141,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
 Figures
 -------
 
-``workload`` prints ``FIGURE frame_cycles N``, which becomes ``bench_frame_cycles``. It counts from the edge at which the measured FRAME is accepted on ``op_`` into an empty queue, with the EMIT of all eight slots offered in the next cycle, to the edge at which the 64th result is transferred with ``sample_out_ready`` held high. ``conflict`` prints ``FIGURE conflict_frame_cycles N`` for the same measurement with every gather group in conflict, and has no bound.
+``workload`` prints ``FIGURE frame_cycles N`` once, at the end of the run, which becomes ``bench_frame_cycles``. Each measured frame counts from the edge at which its FRAME is accepted on ``op_`` into an empty queue, with the EMIT of all eight slots offered in the next cycle, to the edge at which the 64th result is transferred with ``sample_out_ready`` held high. Every measured frame is checked against its bounds and printed as a note, and the figure is the largest of the three, so a period with missing samples counts as much as a complete one. The lower bound of 568 cycles holds for all three, because a missing sample changes neither the issue rate nor the number of results. ``conflict`` prints ``FIGURE conflict_frame_cycles N`` for the same measurement with every gather group in conflict, and has no bound.
 
 Running
 -------
@@ -155,6 +155,11 @@ The cases are regenerated and checked with:
    python3 model/gen_cases.py --check
 
 The testbench is built with Verilator (``--binary --timing -DFUNCTIONAL``) from ``tb/avu_tb.sv``, the RTL and the PDK's SRAM models (``RM_IHPSG13_1P_512x32_c2_bm_bist.v`` and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``), and run from the repository's root, for example ``obj/avu_tb +test=reset_both +seed=1 +period_ns=8.68``. The twelve runs take about 4 s of simulation together on the RTL.
+
+Reset masks in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/reset_mask/run.sh`` builds ``avu_reset_mask_tb`` (``tests/reset_mask/avu_reset_mask_tb.sv``) with the same Verilator options and SRAM models, and runs it with ``test_mode`` held at 1. The testbench sets every ready and valid output high, with a result held by ``sample_out_ready`` low, a TABLE waiting for its beats and a read of ``ID`` acknowledged with ``reg_req`` still high. It then lowers ``rst_reg_n`` alone, ``rst_core_n`` alone, and both together, each between clock edges and for six cycles. While the pins move, every other input is still, and ``reg_ack``, ``op_ready``, ``sample_in_ready``, ``table_ready`` and ``sample_out_valid`` may change only at a rising edge of their own clock. Each must be low from the second edge after its pin falls until the second edge after the pin rises, and ``op_ready`` and ``sample_in_ready`` must be high again after that. The script prints ``reset_mask: PASS`` or ``reset_mask: FAIL`` and exits with status 1 on a failure, a missing tool or file, or a run that ends without the PASS line. ``RESET_MASK_RTL`` names another folder that holds the RTL files. CI runs it, and it takes about 30 s on two threads.
 
 The sign-off runs use revision 0. ``tests/revision/run.sh`` builds the testbench with ``-DREVISION_PARAMETER -GREVISION=N`` for every revision it is given, 1 and 165 (0xA5) unless given, and runs ``registers`` on each build. CI runs it, and every build takes about 15 s on two threads. ``REVISION_RTL`` names another folder that holds the RTL files.
 
@@ -210,8 +215,10 @@ The testbench and the model read the following points of the interface chapter a
 - Descriptor bits that the register map does not name are written as 0 and expected to read 0.
 - The unit is assumed to buffer fewer than 24 EMITs (192 results) beyond its queue while ``sample_out_ready`` is low, so that 32 EMITs fill the queue.
 - After a FRAME with no active slot, the next samples are offered only after a FENCE behind it has finished, so the end of its sample-input window is not checked to the cycle.
+- A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with the ``STATUS`` read that the host starts after the writes are acknowledged. That read must find ``idle`` set, and the next period's results show that the copies used the old pointers.
+- Before a measured FRAME the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0, so a measured FRAME never waits for the copies of an earlier period.
 
 Not covered
 -----------
 
-The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here. Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. Sample input is never closed by a full sample write buffer. The unit writes a sample every cycle in which no FRAME or CLEAR uses the delay-line memory, and these close sample input themselves, so no sequence of legal inputs fills the buffer. The reset of the valid bits in a lane's coefficient and operand stages cannot be observed at the ports either, because these stages are already empty when the reset arrives. The section on mutants gives the proofs of both. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.
+The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here, and the reset masks in test mode by ``tests/reset_mask`` (see Running). Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. Sample input is never closed by a full sample write buffer. The unit writes a sample every cycle in which no FRAME or CLEAR uses the delay-line memory, and these close sample input themselves, so no sequence of legal inputs fills the buffer. The reset of the valid bits in a lane's coefficient and operand stages cannot be observed at the ports either, because these stages are already empty when the reset arrives. The section on mutants gives the proofs of both. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.

@@ -235,12 +235,15 @@ def case_workload():
             beats += fir_beats(64, 0.08 + 0.04 * cluster, cluster, slot)
         case.table(cluster, 0, beats)
 
-    periods = 6
-    measured = 3
+    # periods 6 and 8 leave channels without a sample, each measured FRAME
+    # follows a complete period, and the figure is the slowest of the three
+    periods = 10
+    measured = (3, 6, 8)
+    missing = {6: (5, 42, 63), 8: tuple(range(CHANNELS))}
     case.samples(audio_block(generator, 0))
     case.wait_samples()
     for period in range(periods):
-        if period == measured:
+        if period in measured:
             case.wait_idle()
             case.wait_cycles(8)
             case.measured_frame(full_frame(shared=False))
@@ -249,11 +252,11 @@ def case_workload():
             case.emit(0xFF)
         if period + 1 < periods:
             case.wait_closed()
-            order = list(range(CHANNELS))
+            order = [channel for channel in range(CHANNELS) if channel not in missing.get(period + 1, ())]
             generator.shuffle(order)
             case.samples(audio_block(generator, period + 1), order)
             case.wait_samples()
-        if period == measured:
+        if period in measured:
             case.figure(0, case.model.frame_cycle_bounds())
             case.wait_results()
             case.read_below_figure(REG_FRAME_CYCLES, case.model.last_frame_groups - 1)
@@ -811,6 +814,23 @@ def case_samples():
     case.samples(values, order)
     case.wait_samples()
     case.op(full_frame(), flags=AFTER_SAMPLE)
+    case.emit(0xFF)
+    case.wait_results()
+
+    # a period without samples, then pointer writes offered once its results are out
+    case.op(full_frame())
+    case.emit(0xFF)
+    case.wait_results()
+    for pair in (31, 0):
+        case.write(REG_DESC_PTR + pair, (case.model.descriptors[pair].pointer + 2) % case.model.descriptors[pair].length)
+
+    # The missing words are copied after the FRAME, and a descriptor write is held until the copies are
+    # done. The STATUS read starts only after the writes are acknowledged, so it must find the unit idle.
+    case.read(REG_STATUS, 0x01, 0x1F)
+    case.wait_regs()
+    case.samples(audio_block(generator, 6))
+    case.wait_samples()
+    case.op(full_frame())
     case.emit(0xFF)
     return case
 

@@ -167,6 +167,7 @@ module avu_tb #(
   int mark_result_index = -1;
   longint mark_result_edge = -1;
   longint last_figure = 0;
+  longint worst_frame = -1;
 
   logic [63:0] window_ops [$];
   logic [37:0] window_samples [$];
@@ -765,8 +766,12 @@ module avu_tb #(
         CMD_FIGURE: begin
           while (mark_op_edge < 0 || mark_result_edge < 0) begin wait_core(1); stall_check("the measured result"); end
           last_figure = mark_result_edge - mark_op_edge;
-          if (argument == 0) $display("FIGURE frame_cycles %0d", last_figure);
-          else $display("FIGURE conflict_frame_cycles %0d", last_figure);
+          if (argument == 0) begin
+            $display("note: frame measured at %0d cycles", last_figure);
+            if (last_figure > worst_frame) worst_frame = last_figure;
+          end else begin
+            $display("FIGURE conflict_frame_cycles %0d", last_figure);
+          end
           if (value != 0 && last_figure < longint'(value))
             fail($sformatf("frame measured at %0d cycles, below the least possible %0d", last_figure, value));
           if (data[31:0] != 0 && last_figure > longint'(data[31:0]))
@@ -797,6 +802,9 @@ module avu_tb #(
     wait_core(200);
     if (result_index != result_total)
       fail($sformatf("%0d results seen, %0d expected", result_index, result_total));
+
+    // one figure for the run, the slowest of its measured frames
+    if (worst_frame >= 0) $display("FIGURE frame_cycles %0d", worst_frame);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;
