@@ -204,6 +204,13 @@ The top proof ties ``test_mode``, ``scan_en`` and ``scan_in`` to 0, as the Ports
 
 ``tests/formal/mutants/run.sh`` runs every proof, or the ones named, and exits with status 1 unless SymbiYosys reports PASS for each. The three took about 2 minutes together, most of it in ``sample_buffer_full``. A reachable mutation makes the same harnesses fail with a trace within five cycles, as seen for the full flag set by every accepted sample, for the lane 1 operand valid stuck at 0, and for both cluster mutants with the cluster's ports driven directly.
 
+Sample input equivalence
+------------------------
+
+``tests/formal/sample_in_equivalence/run.sh`` compares ``rtl/avu_sample_in.sv`` with the sample input as it was before commit 3a21b01 moved the descriptor select one edge early. Since commit dcd872b a missing sample is copied after the period instead of ahead of the advance, so the two versions agree only in periods in which every channel is written. The proof therefore assumes that every advance finds all 64 written marks set in the cycle in which it takes effect, which still admits an advance requested while the last samples wait in the write buffer. Each version is held to this by its own marks, so the assumption does not rest on the equality being proved. Under this assumption, and with ``scan_en`` low, SymbiYosys proves by k-induction (smtbmc on z3, depth 4) that every output the two versions share is equal in every cycle after the first reset, and that ``copy_pending`` and ``copies_pending`` stay 0. The write buffer has no reset, so the side address is compared only while ``side_valid`` is high and the write data only while a write is offered. The copy of a missing sample is left to the bench, for example ``corners``.
+
+Two mutations of the current RTL are run in bounded mode to depth 30 against the outputs alone, and each must give a counterexample: a sample that takes the copy's descriptor select (``copy_select``), and an odd channel written over its even neighbour (``odd_channel``). Both fail at the side address within five cycles, so the assumption leaves the sample writes open to the comparison. The script fails unless the proof passes by induction and both mutations give a counterexample, and it fails when a run ends without a status, as at the time-out of 900 seconds. The three runs take about 30 seconds.
+
 Reading of the interface chapter
 --------------------------------
 

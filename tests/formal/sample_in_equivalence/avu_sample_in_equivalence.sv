@@ -16,13 +16,11 @@ module avu_sample_in_equivalence (
   input logic [7:0][31:0]  bank_read_data
 );
 
-  // engine state encoding of both versions
-  localparam logic [2:0] COPY_SELECT = 3'd1;
-  localparam logic [2:0] COPY_ADDRESS = 3'd2;
-  localparam logic [2:0] COPY_READ = 3'd3;
-  localparam logic [2:0] COPY_WAIT = 3'd4;
-  localparam logic [2:0] COPY_WRITE = 3'd5;
-  localparam logic [2:0] CLEAR = 3'd6;
+  // engine states outside the copy
+  // COPY_BACK moved CLEAR from 6 to 7 in the current version.
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] PREVIOUS_CLEAR = 3'd6;
+  localparam logic [2:0] CLEAR = 3'd7;
 
   logic              previous_sample_in_ready;
   logic              previous_sample_buffer_empty;
@@ -45,6 +43,8 @@ module avu_sample_in_equivalence (
   logic              side_broadcast;
   logic [11:0]       side_address;
   logic [31:0]       side_write_data;
+  logic [63:0]       copy_pending;
+  logic              copies_pending;
 
   avu_sample_in_previous u_previous (
     .clk_core              (clk_core),
@@ -93,6 +93,8 @@ module avu_sample_in_equivalence (
     .pair_length_code      (pair_length_code),
     .pair_pointer          (pair_pointer),
     .pointer_advance       (pointer_advance),
+    .copy_pending          (copy_pending),
+    .copies_pending        (copies_pending),
     .side_valid            (side_valid),
     .side_write            (side_write),
     .side_broadcast        (side_broadcast),
@@ -127,6 +129,22 @@ module avu_sample_in_equivalence (
     assume (!scan_en);
   end
 
+  // no missing sample
+  // The two versions copy a missing sample at different times, so they are
+  // compared only where no copy runs. An advance takes effect in the cycle in
+  // which it is wanted and the engine is free, and it must find every written
+  // mark set there, which still admits a request while the last samples are
+  // buffered. Each version is held to this by its own marks, so the
+  // assumption does not rest on the equality proved below.
+  always_comb begin
+    if (!first & u_previous.advance_wanted & u_previous.engine_free) begin
+      assume (&u_previous.written);
+    end
+    if (!first & u_current.advance_wanted & u_current.engine_free) begin
+      assume (&u_current.written);
+    end
+  end
+
   // outputs
   // The write buffer has no reset, so an entry not yet written since reset
   // holds its own power-up contents in each version. The side address is
@@ -148,11 +166,13 @@ module avu_sample_in_equivalence (
       if (previous_side_valid & previous_side_write) begin
         assert (side_write_data == previous_side_write_data);
       end
+      assert (copy_pending == '0);
+      assert (!copies_pending);
     end
   end
 
   // The state below is compared so that the proof closes by induction. The
-  // negative run leaves it out with PORTS_ONLY, so that a failure there shows
+  // negative runs leave it out with PORTS_ONLY, so that a failure there shows
   // at an output.
 `ifndef PORTS_ONLY
   // control state
@@ -164,7 +184,9 @@ module avu_sample_in_equivalence (
       assert (u_current.buffer_count == u_previous.buffer_count);
       assert (u_current.buffer_full == u_previous.buffer_full);
       assert (u_current.written == u_previous.written);
-      assert (u_current.engine_state == u_previous.engine_state);
+      assert ((u_current.engine_state == IDLE) | (u_current.engine_state == CLEAR));
+      assert ((u_previous.engine_state == IDLE) | (u_previous.engine_state == PREVIOUS_CLEAR));
+      assert ((u_current.engine_state == CLEAR) == (u_previous.engine_state == PREVIOUS_CLEAR));
       assert (u_current.advance_pending == u_previous.advance_pending);
       assert (u_current.clear_pending == u_previous.clear_pending);
       assert (u_current.advance_done == u_previous.advance_done);
@@ -203,28 +225,7 @@ module avu_sample_in_equivalence (
     if (!first & u_current.port_valid) begin
       assert (u_current.port_data == u_previous.port_data);
       assert (u_current.port_channel == u_previous.port_channel);
-    end
-    if (!first & (u_current.port_valid | (u_current.engine_state == COPY_SELECT))) begin
       assert (u_current.select_onehot == 32'(1) << u_previous.select_pair);
-    end
-  end
-
-  // copy engine
-  always_comb begin
-    if (!first & (u_current.engine_state >= COPY_SELECT) & (u_current.engine_state <= COPY_WRITE)) begin
-      assert (u_current.copy_channel == u_previous.copy_channel);
-    end
-    if (!first & (u_current.engine_state == COPY_ADDRESS)) begin
-      assert (u_current.copy_base == u_previous.copy_base);
-      assert (u_current.copy_length_code == u_previous.copy_length_code);
-      assert (u_current.copy_pointer == u_previous.copy_pointer);
-    end
-    if (!first & (u_current.engine_state >= COPY_READ) & (u_current.engine_state <= COPY_WRITE)) begin
-      assert (u_current.copy_read_address == u_previous.copy_read_address);
-      assert (u_current.copy_write_address == u_previous.copy_write_address);
-    end
-    if (!first & ((u_current.engine_state == COPY_WAIT) | (u_current.engine_state == COPY_WRITE))) begin
-      assert (u_current.copy_bank == u_previous.copy_bank);
     end
   end
 
