@@ -171,7 +171,7 @@ Line and branch coverage over all runs together is measured by the coverage chec
 Mutants
 -------
 
-The mutants check of ``signoff`` runs its mutants through the twelve runs of ``avu_tb``. The cluster has no bench of its own, so at the cluster level the same runs test it in place in the top. With the default draw the runs catch 30 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 30 of 30 and 18 of 20 in the cluster. The three control mutants that survive cannot be reached with legal inputs, so no bench case can catch them. Each is proved output-equivalent to the RTL instead and stays listed as a survivor.
+The mutants check of ``signoff`` runs its mutants through the twelve runs of ``avu_tb``. The cluster has no bench of its own, so at the cluster level the same runs test it in place in the top. With the default draw the runs catch 30 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 30 of 30 and 18 of 20 in the cluster, on the RTL of commit 2baf65d. The two control mutants that survive in the cluster cannot be reached with legal inputs, so no bench case can catch them. Each is proved output-equivalent to the RTL instead and stays listed as a survivor. The survivor at the top, the full flag of the sample write buffer, could not be reached while the advance copied the missing samples with sample input closed. Since the copies run with sample input open (commit dcd872b), the flag rises in the ``workload`` and ``samples`` runs, and its proof fails.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -190,19 +190,21 @@ The mutants check of ``signoff`` runs its mutants through the twelve runs of ``a
      - The stage is empty when the lane's reset arrives
      - ``lane_coefficient_valid_reset``
    * - ``avu``
-     - The value after ``if (core_reset)`` stuck at 0 in ``u_sample_in.buffer_full`` (``rtl/avu_sample_in.sv`` line 165), so the full flag never rises
-     - No legal input sequence fills the sample write buffer
-     - ``sample_buffer_full``
+     - The value after ``if (core_reset)`` stuck at 0 in ``u_sample_in.buffer_full`` (``rtl/avu_sample_in.sv`` line 194), so the full flag never rises
+     - None. A copy of a missing sample holds the side port while sample input is open, so four samples fill the buffer
+     - ``sample_buffer_full`` (fails)
 
-Each proof is a SymbiYosys run in ``tests/formal/mutants/NAME/`` with the smtbmc engine on z3 in ``prove`` mode (k-induction). Yosys elaborates the RTL, copies it, and builds the mutant in the copy by reconnecting the data input of the one register that the mutant changes. ``equiv_make -make_assert`` then asserts in every step that each named signal of the original equals its namesake in the mutant, which takes in every output and every named register. Both copies start from zeros, as in the sign-off's own proofs. ``clk_core`` is generated in the harness and the clock gates are modelled as the latch and AND of ``sg13g2_slgcp_1``, so the gated registers load only when their gate is open.
+Each proof is a SymbiYosys run in ``tests/formal/mutants/NAME/`` with the smtbmc engine in ``prove`` mode (k-induction), on z3 for the cluster proofs and on yices for the top proof. Beyond step 15 of the top proof z3 took more than a minute for each step. Yosys elaborates the RTL, copies it, and builds the mutant in the copy by reconnecting the data input of the one register that the mutant changes. ``equiv_make -make_assert`` then asserts in every step that each named signal of the original equals its namesake in the mutant, which takes in every output and every named register. Both copies start from zeros, as in the sign-off's own proofs. ``clk_core`` is generated in the harness and the clock gates are modelled as the latch and AND of ``sg13g2_slgcp_1``, so the gated registers load only when their gate is open.
 
 Units that play no part in the argument are cut out as shared black boxes. Their inputs stay among the compared signals, and their outputs become free inputs that both copies share. Because a unit's inputs are equal in every cycle, the cut covers any contents and any value it could return, and it hides no difference. The cluster proofs cut the coefficient SRAMs and the FMA units. The top proof keeps the sequencer without its scoreboard, the bank arbiter, the sample input and the reset synchronizers, and cuts every other unit, the clusters included.
 
 The cluster proofs place the cluster behind its strip (``avu_cluster_if``), since every copy stands behind one in the top, with the command registers that the Pipeline section of the specification places in the strip above the cluster. Every input of the strip is free, the core reset and the test pins included, so these proofs rest on no input assumption. The strip drops every lane command from the first cycle of the core reset, while the reset reaches the lanes two edges later, through the strip's register and the cluster's own. The coefficient and operand stages therefore hold no valid bit when the reset reaches them. When the harness drives the cluster's ports directly, both proofs fail within three cycles, on a MAC in the cycle in which the cluster's ``core_reset`` is high or in the cycle before it rises. No chapter defines the cluster's ports apart from the strip, and a bench of the cluster's own that drove that sequence would test an input the design never receives.
 
-The top proof ties ``test_mode``, ``scan_en`` and ``scan_in`` to 0, as the Ports section of the interface chapter requires in functional operation, and leaves every other input free, both resets at any length and ``clk_reg`` included. Induction needs relations between the sequencer, the arbiter and the sample input, which the same run asserts and proves: a gather group is in the arbiter only while a FRAME runs and the buffer is empty, the copy and clear engines run only while sample input is closed, and the buffer never holds more than one sample.
+The top proof ties ``test_mode``, ``scan_en`` and ``scan_in`` to 0, as the Ports section of the interface chapter requires in functional operation, and leaves every other input free, both resets at any length and ``clk_reg`` included. Induction needs relations between the sequencer, the arbiter and the sample input, which the same run asserts in both copies: a gather group is in the arbiter only while a FRAME runs with the buffer empty and no copy active, the buffer is empty while an advance waits, an advance is pending only while the sequencer waits for it, a copy works on a channel that is still pending, and the buffer holds at most four samples, the port register included, with the full flag set at four.
 
-``tests/formal/mutants/run.sh`` runs every proof, or the ones named, and exits with status 1 unless SymbiYosys reports PASS for each. The three took about 2 minutes together, most of it in ``sample_buffer_full``. A reachable mutation makes the same harnesses fail with a trace within five cycles, as seen for the full flag set by every accepted sample, for the lane 1 operand valid stuck at 0, and for both cluster mutants with the cluster's ports driven directly.
+The top proof ends in FAIL. Its depth of 30 steps (15 cycles of ``clk_core``) reaches a trace in which two FRAMEs with ``advance`` and ``last``, with no sample between them, leave a copy pending for every channel. The first copy starts when sample input opens, a sample is accepted in each cycle of the copy while the copy holds the side port, and at step 29 the original holds four samples and raises its full flag while the mutant's flag stays low. In the same step the mutant breaks the relation of the full flag, while every relation holds in the original. Without the mutation the same harness passes by k-induction at depth 4, so the relations are inductive on the current RTL and the failure comes from the mutant alone. Built into the RTL, the mutant also fails the ``workload`` and ``samples`` runs of ``avu_tb`` with wrong results, so the bench can now catch it.
+
+``tests/formal/mutants/run.sh`` runs every proof, or the ones named, and exits with status 1 unless SymbiYosys reports PASS for each. On the current RTL it reports one of three not passed, after about 90 seconds: 12 s and 26 s for the lane proofs and 49 s for the failing top proof. A wrong relation fails as well: the relation of the earlier RTL that a copy runs only while an advance is pending fails in both copies at step 21. A reachable mutation makes the same harnesses fail with a trace within five cycles, as seen for the full flag set by every accepted sample, for the lane 1 operand valid stuck at 0, and for both cluster mutants with the cluster's ports driven directly.
 
 Sample input equivalence
 ------------------------
@@ -228,4 +230,4 @@ The testbench and the model read the following points of the interface chapter a
 Not covered
 -----------
 
-The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here, and the reset masks in test mode by ``tests/reset_mask`` (see Running). Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. Sample input is never closed by a full sample write buffer. The unit writes a sample every cycle in which no FRAME or CLEAR uses the delay-line memory, and these close sample input themselves, so no sequence of legal inputs fills the buffer. The reset of the valid bits in a lane's coefficient and operand stages cannot be observed at the ports either, because these stages are already empty when the reset arrives. The section on mutants gives the proofs of both. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.
+The scan inputs are held at 0 and ``test_mode`` at 0, so scan shift is covered by its own simulation and not here, and the reset masks in test mode by ``tests/reset_mask`` (see Running). Register accesses are not checked for their latency, only for order, values and the hold of descriptor writes. ``STATUS.queue_level`` is checked only at 0 and 8. No run uses a pointer that is odd or beyond its buffer's length in a FRAME, because the result is unspecified. The cycles in which a full sample write buffer closes sample input are not checked, only the results behind them. The reset of the valid bits in a lane's coefficient and operand stages cannot be observed at the ports, because these stages are already empty when the reset arrives. The section on mutants gives the proofs. The frame-cycle figures are bounded by the specification and the issue rate, not predicted cycle by cycle.

@@ -45,25 +45,26 @@ module avu_in_use (
   localparam logic [3:0] FRAME_ADVANCE = 4'd3;
   localparam logic [3:0] FRAME_ISSUE = 4'd4;
   localparam logic [2:0] COPY_SELECT = 3'd1;
-  localparam logic [2:0] COPY_WRITE = 3'd5;
-  localparam logic [2:0] CLEAR = 3'd6;
+  localparam logic [2:0] COPY_WRITE = 3'd6;
+  localparam logic [2:0] CLEAR = 3'd7;
 
   logic [3:0] sequencer_state;
   logic [2:0] engine_state;
   logic       frame_state;
   logic       waiting_state;
-  logic       drained_state;
   logic       copy_state;
+  logic [3:0] buffer_level;
 
   assign sequencer_state = u_avu.u_sequencer.state;
   assign engine_state = u_avu.u_sample_in.engine_state;
   assign frame_state = sequencer_state inside {FRAME_SYNC, FRAME_ADVANCE, FRAME_ISSUE};
   assign waiting_state = sequencer_state inside {FRAME_SYNC, FRAME_ADVANCE};
-  assign drained_state = sequencer_state inside {FRAME_ADVANCE, FRAME_ISSUE};
   assign copy_state = engine_state inside {[COPY_SELECT:COPY_WRITE]};
+  assign buffer_level = 4'(u_avu.u_sample_in.buffer_count) + 4'(u_avu.u_sample_in.port_valid);
 
   // Induction needs these relations between the sequencer, the arbiter and the sample input. They are
-  // asserted, so the run proves them together with the equivalence.
+  // asserted in both copies, so the run checks them with the equivalence. The last one fails in the mutant
+  // as soon as its buffer holds four samples.
   always_comb begin
     assert (u_avu.u_bank_arbiter.group_valid == u_avu.u_sequencer.stage_gather);
     assert (!u_avu.u_sequencer.next_valid || sequencer_state == FRAME_ISSUE);
@@ -73,12 +74,15 @@ module avu_in_use (
     assert (!frame_state || u_avu.u_sequencer.frame_running);
     assert (!u_avu.u_sequencer.stage_gather || u_avu.u_sequencer.frame_running);
     assert (!u_avu.u_sequencer.stage_gather || u_avu.u_sample_in.sample_buffer_empty);
-    assert (!drained_state || u_avu.u_sample_in.sample_buffer_empty);
+    assert (sequencer_state != FRAME_ADVANCE || u_avu.u_sample_in.buffer_empty);
+    assert (sequencer_state != FRAME_ISSUE || u_avu.u_sample_in.sample_buffer_empty);
     assert (engine_state != CLEAR || u_avu.u_sample_in.clear_pending);
-    assert (!copy_state || u_avu.u_sample_in.advance_pending);
+    assert (!copy_state || u_avu.u_sample_in.copy_pending[u_avu.u_sample_in.copy_channel]);
+    assert (u_avu.u_sample_in.copies_pending == |u_avu.u_sample_in.copy_pending);
     assert (!u_avu.u_sample_in.advance_pending || sequencer_state == FRAME_ADVANCE);
     assert (!u_avu.u_sequencer.advance_request || sequencer_state == FRAME_ADVANCE);
-    assert (u_avu.u_sample_in.buffer_count <= 3'd1);
+    assert (buffer_level <= 4'd4);
+    assert (u_avu.u_sample_in.buffer_full == (buffer_level == 4'd4));
   end
 
 endmodule
