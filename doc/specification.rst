@@ -241,7 +241,7 @@ A 64-channel, 64-tap frame issues 512 gather groups. Counted from the edge at wh
    * - Total
      - about 586
 
-The advance copies nothing ahead of the first tap, because the 14 spare cycles would cover only two missing channels at the side port's rate. Each lane's address generator instead reads the first tap of a channel with a pending copy one period back, which is the word that the copy will write, and the copies run after the period's last gather grant, when the banks are free. They take at most 448 cycles (64 channels at seven), so a 48 kHz period of 2,400 cycles holds them together with a 600-cycle frame.
+The advance copies nothing ahead of the first tap, because the 14 spare cycles would cover only two missing channels at the side port's rate. Each lane's address generator instead takes the pending marks at frame start and reads the first tap of a channel with a pending copy one period back, which is the word that the copy will write, and the copies run after the period's last gather grant, when the banks are free. They take at most 448 cycles (64 channels at seven), so a 48 kHz period of 2,400 cycles holds them together with a 600-cycle frame.
 
 The specification's limit is 600 cycles, which leaves about 14 cycles for bank conflicts, so the sustained workload uses the reset placement. The register ``FRAME_CYCLES`` counts from FRAME start to its last accumulator write, near 525.
 
