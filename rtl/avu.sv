@@ -577,4 +577,25 @@ module avu #(
     .beat_data            (table_beat_data)
   );
 
+  // checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // frame_start follows advance_done combinationally, so the tap offsets must
+  // never load in the cycle that moves the pointers
+  // immediate form, because the formal harnesses read this file with its
+  // assertions and their reader takes no concurrent property
+  always_ff @(posedge clk_core) begin
+    if (core_reset_seen && !core_reset) begin
+      start_after_advance: assert (!frame_start || !pointer_advance);
+    end
+  end
+
 endmodule

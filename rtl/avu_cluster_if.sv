@@ -157,4 +157,24 @@ module avu_cluster_if (
     assign strip_result[32*lane+31:32*lane] = result;
   end
 
+  // checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // immediate form, because the formal harnesses read this file with its
+  // assertions and their reader takes no concurrent property
+  always_ff @(posedge clk_core) begin
+    if (core_reset_seen && !core_reset) begin
+      one_operand_source: assert ($countones({gather_valid, shuffle_pending[0] | top_write[0]}) <= 1
+                                  && $countones({gather_valid, shuffle_pending[1] | top_write[1]}) <= 1);
+    end
+  end
+
 endmodule

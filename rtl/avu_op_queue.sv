@@ -67,4 +67,22 @@ module avu_op_queue (
 
   assign queue_data = entry[read_pointer];
 
+  // level checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_seen && !core_reset) begin
+      level_in_range: assert (queue_level <= 4'd8);
+      pointers_match_level: assert (write_pointer - read_pointer == queue_level[2:0]);
+    end
+  end
+
 endmodule

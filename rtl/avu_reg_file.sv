@@ -169,4 +169,23 @@ module avu_reg_file #(
     end
   end
 
+  // handshake checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_seen && !core_reset) begin
+      request_data_stable: assert (!pending || (access_write == command_write && access_address == command_address && access_write_data == command_write_data));
+      ack_after_perform: assert (!access_ack || performed);
+      single_perform: assert (!(pending && performed));
+    end
+  end
+
 endmodule

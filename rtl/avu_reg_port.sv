@@ -100,4 +100,24 @@ module avu_reg_port (
     end
   end
 
+  // handshake checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic reg_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_reset) begin
+      reg_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_reset_seen && !reg_reset) begin
+      host_request_until_ack: assert (!access_request || reg_req);
+      host_access_stable: assert (!access_request || (reg_write == access_write && reg_addr == access_address && reg_wdata == access_write_data));
+      request_after_ack_low: assert (!(start && ack_synced));
+      request_or_ack: assert (!(access_request && acknowledge));
+    end
+  end
+
 endmodule

@@ -118,4 +118,24 @@ module avu_sample_out (
 
   assign sample_out_valid = port_valid & ~port_reset;
 
+  // checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // immediate form, because the formal harnesses read this file with its
+  // assertions and their reader takes no concurrent property
+  always_ff @(posedge clk_core) begin
+    if (core_reset_seen && !core_reset) begin
+      no_overflow: assert (!result_reserve || claimed < 4'(DEPTH));
+      write_was_claimed: assert (!result_write || level < claimed);
+    end
+  end
+
 endmodule

@@ -32,6 +32,19 @@ module avu_scoreboard (
     delay_slot <= {delay_slot[RETIRE_DELAY-2:0], retire_slot};
   end
 
+  // checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset. the checks take the
+  // immediate form, because the formal harnesses read this file with its
+  // assertions and their reader takes no concurrent property
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // counts
   // the increment can come from the stall path late in the cycle, so both
   // results are formed first and the increment only selects between them.
@@ -58,6 +71,13 @@ module avu_scoreboard (
     end
 
     assign entry_busy[entry] = count[entry] != 2'd0;
+
+    always_ff @(posedge clk_core) begin
+      if (core_reset_seen && !core_reset) begin
+        no_overflow: assert (!(increment_valid & up & ~down) || count[entry] != 2'd3);
+        no_underflow: assert (!down || count[entry] != 2'd0 || (increment_valid & up));
+      end
+    end
   end
 
   assign idle = ~|entry_busy;

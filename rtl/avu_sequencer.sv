@@ -653,4 +653,24 @@ module avu_sequencer (
   assign frame_active = frame_counting;
   assign engine_idle = (state == IDLE) & quiet & scoreboard_idle & result_empty & ~frame_counting;
 
+  // checks
+  // the flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // immediate form, because the formal harnesses read this file with its
+  // assertions and their reader takes no concurrent property
+  always_ff @(posedge clk_core) begin
+    if (core_reset_seen && !core_reset) begin
+      one_engine_issue: assert ($countones({(state == FRAME_ISSUE) & next_valid, emit_issue, clear_issue, mix_read_issue, state == MIX_MAC}) <= 1);
+      hold_only_gather: assert (!gather_stall || stage_gather);
+    end
+  end
+
 endmodule
