@@ -821,11 +821,15 @@ def case_samples():
     case.op(full_frame())
     case.emit(0xFF)
     case.wait_results()
+
+    # The 64 copies take 448 cycles from the last gather grant, and the last result leaves about 70 cycles after
+    # that grant. The read is acknowledged within 16 cycles of that result, so it must find the copies pending.
+    case.read(REG_STATUS, 0x00, 0x1F)
     for pair in (31, 0):
         case.write(REG_DESC_PTR + pair, (case.model.descriptors[pair].pointer + 2) % case.model.descriptors[pair].length)
 
     # The missing words are copied after the FRAME, and a descriptor write is held until the copies are
-    # done. The STATUS read starts only after the writes are acknowledged, so it must find the unit idle.
+    # done. The second STATUS read starts only after the writes are acknowledged, so it must find the unit idle.
     case.read(REG_STATUS, 0x01, 0x1F)
     case.wait_regs()
     case.samples(audio_block(generator, 6))
