@@ -118,9 +118,9 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R9
      - Results match
    * - ``samples``
-     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME. Last, a period with no sample at all, and once its results are out, writes of ``DESC_PTR`` of pairs 31 and 0 (two words further on) while the missing words may still be copied, then a read of ``STATUS`` and a period that uses the new pointers.
+     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME. Last, a period with no sample at all, and once its results are out, a read of ``STATUS`` while the missing words are copied, writes of ``DESC_PTR`` of pairs 31 and 0 (two words further on) that the copies hold, then a second read of ``STATUS`` and a period that uses the new pointers.
      - R4, R5, S2, S3
-     - Results match, the FRAME follows its last sample by exactly one edge, ``STATUS`` reads idle with an empty queue behind the pointer writes
+     - Results match, the FRAME follows its last sample by exactly one edge, ``STATUS`` reads not idle with an empty queue right after the results and idle with an empty queue behind the pointer writes
    * - ``reset_core``
      - ``rst_core_n`` for 4 cycles while results stream and operations wait, with a FENCE, an EMIT and two samples offered at the two edges after the pin falls. ``rst_core_n`` for 30 cycles while a TABLE waits for beats, with two beats, a sample and register reads offered. ``rst_core_n`` for 4 cycles in the middle of a FRAME. ``rst_core_n`` for 4 cycles while MIXes run in every lane, with a CLEAR and an EMIT of all slots offered in the first cycle after it, so that a lost operation that still wrote an accumulator would show. An access on the operation and sample ports in the first cycle after each reset.
      - R8
@@ -171,7 +171,9 @@ Line and branch coverage over all runs together is measured by the coverage chec
 Mutants
 -------
 
-The mutants check of ``signoff`` runs its mutants through the twelve runs of ``avu_tb``. The cluster has no bench of its own, so at the cluster level the same runs test it in place in the top. With the default draw the runs catch 30 of 30 mutants over all modules and 19 of 20 in control logic at the top, and 30 of 30 and 18 of 20 in the cluster, on the RTL of commit 2baf65d. The two control mutants that survive in the cluster cannot be reached with legal inputs, so no bench case can catch them. Each is proved output-equivalent to the RTL instead and stays listed as a survivor. The survivor at the top, the full flag of the sample write buffer, could not be reached while the advance copied the missing samples with sample input closed. Since the copies run with sample input open (commit dcd872b), the flag rises in the ``workload`` and ``samples`` runs, and its proof fails.
+The mutants check of ``signoff`` runs its mutants through the twelve runs of ``avu_tb``. The cluster has no bench of its own, so at the cluster level the same runs test it in place in the top. With the default draw at the top the runs catch 30 of 30 mutants over all modules, with two more proved equivalent by the check, and 20 of 20 in control logic (commit 22273fb, ``build/so_mutants_22273fb``). In the cluster they catch 30 of 30 and 18 of 20 on the RTL of commit 2baf65d, and the cluster's RTL has not changed since. The two control mutants that survive in the cluster cannot be reached with legal inputs, so no bench case can catch them. Each is proved output-equivalent to the RTL instead and stays listed as a survivor.
+
+Two mutants of the top that survived earlier draws are now caught by the bench. A ``STATUS.idle`` that ignores pending copies (``copies_pending`` stuck at 0 in ``rtl/avu.sv`` line 177) fails ``samples`` at the first ``STATUS`` read after the period with no sample, which then finds ``idle`` set. The full flag of the sample write buffer stuck so that it never rises (``rtl/avu_sample_in.sv`` line 185) could not be reached while the advance copied the missing samples with sample input closed, and was proved equivalent in use. Since commit dcd872b the copies run with sample input open, so a copy holds the side port while samples arrive and four samples fill the buffer. The mutant then fails ``workload`` at result 473 (channel 11) and ``samples`` at result 133 (channel 40) with wrong data, and its proof has been removed.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -189,22 +191,14 @@ The mutants check of ``signoff`` runs its mutants through the twelve runs of ``a
      - ``u_control.reset stuck at 0 in '!reset'`` in the coefficient valid of lane 0 (``rtl/avu_lane.sv`` line 57)
      - The stage is empty when the lane's reset arrives
      - ``lane_coefficient_valid_reset``
-   * - ``avu``
-     - The value after ``if (core_reset)`` stuck at 0 in ``u_sample_in.buffer_full`` (``rtl/avu_sample_in.sv`` line 194), so the full flag never rises
-     - None. A copy of a missing sample holds the side port while sample input is open, so four samples fill the buffer
-     - ``sample_buffer_full`` (fails)
 
-Each proof is a SymbiYosys run in ``tests/formal/mutants/NAME/`` with the smtbmc engine in ``prove`` mode (k-induction), on z3 for the cluster proofs and on yices for the top proof. Beyond step 15 of the top proof z3 took more than a minute for each step. Yosys elaborates the RTL, copies it, and builds the mutant in the copy by reconnecting the data input of the one register that the mutant changes. ``equiv_make -make_assert`` then asserts in every step that each named signal of the original equals its namesake in the mutant, which takes in every output and every named register. Both copies start from zeros, as in the sign-off's own proofs. ``clk_core`` is generated in the harness and the clock gates are modelled as the latch and AND of ``sg13g2_slgcp_1``, so the gated registers load only when their gate is open.
+Each proof is a SymbiYosys run in ``tests/formal/mutants/NAME/`` with the smtbmc engine on z3 in ``prove`` mode (k-induction). Yosys elaborates the RTL, copies it, and builds the mutant in the copy by reconnecting the data input of the one register that the mutant changes. ``equiv_make -make_assert`` then asserts in every step that each named signal of the original equals its namesake in the mutant, which takes in every output and every named register. Both copies start from zeros, as in the sign-off's own proofs. ``clk_core`` is generated in the harness and the clock gates are modelled as the latch and AND of ``sg13g2_slgcp_1``, so the gated registers load only when their gate is open.
 
-Units that play no part in the argument are cut out as shared black boxes. Their inputs stay among the compared signals, and their outputs become free inputs that both copies share. Because a unit's inputs are equal in every cycle, the cut covers any contents and any value it could return, and it hides no difference. The cluster proofs cut the coefficient SRAMs and the FMA units. The top proof keeps the sequencer without its scoreboard, the bank arbiter, the sample input and the reset synchronizers, and cuts every other unit, the clusters included.
+Units that play no part in the argument are cut out as shared black boxes. Their inputs stay among the compared signals, and their outputs become free inputs that both copies share. Because a unit's inputs are equal in every cycle, the cut covers any contents and any value it could return, and it hides no difference. The proofs cut the coefficient SRAMs and the FMA units.
 
-The cluster proofs place the cluster behind its strip (``avu_cluster_if``), since every copy stands behind one in the top, with the command registers that the Pipeline section of the specification places in the strip above the cluster. Every input of the strip is free, the core reset and the test pins included, so these proofs rest on no input assumption. The strip drops every lane command from the first cycle of the core reset, while the reset reaches the lanes two edges later, through the strip's register and the cluster's own. The coefficient and operand stages therefore hold no valid bit when the reset reaches them. When the harness drives the cluster's ports directly, both proofs fail within three cycles, on a MAC in the cycle in which the cluster's ``core_reset`` is high or in the cycle before it rises. No chapter defines the cluster's ports apart from the strip, and a bench of the cluster's own that drove that sequence would test an input the design never receives.
+The proofs place the cluster behind its strip (``avu_cluster_if``), since every copy stands behind one in the top, with the command registers that the Pipeline section of the specification places in the strip above the cluster. Every input of the strip is free, the core reset and the test pins included, so these proofs rest on no input assumption. The strip drops every lane command from the first cycle of the core reset, while the reset reaches the lanes two edges later, through the strip's register and the cluster's own. The coefficient and operand stages therefore hold no valid bit when the reset reaches them. When the harness drives the cluster's ports directly, both proofs fail within three cycles, on a MAC in the cycle in which the cluster's ``core_reset`` is high or in the cycle before it rises. No chapter defines the cluster's ports apart from the strip, and a bench of the cluster's own that drove that sequence would test an input the design never receives.
 
-The top proof ties ``test_mode``, ``scan_en`` and ``scan_in`` to 0, as the Ports section of the interface chapter requires in functional operation, and leaves every other input free, both resets at any length and ``clk_reg`` included. Induction needs relations between the sequencer, the arbiter and the sample input, which the same run asserts in both copies: a gather group is in the arbiter only while a FRAME runs with the buffer empty and no copy active, the buffer is empty while an advance waits, an advance is pending only while the sequencer waits for it, a copy works on a channel that is still pending, and the buffer holds at most four samples, the port register included, with the full flag set at four.
-
-The top proof ends in FAIL. Its depth of 30 steps (15 cycles of ``clk_core``) reaches a trace in which two FRAMEs with ``advance`` and ``last``, with no sample between them, leave a copy pending for every channel. The first copy starts when sample input opens, a sample is accepted in each cycle of the copy while the copy holds the side port, and at step 29 the original holds four samples and raises its full flag while the mutant's flag stays low. In the same step the mutant breaks the relation of the full flag, while every relation holds in the original. Without the mutation the same harness passes by k-induction at depth 4, so the relations are inductive on the current RTL and the failure comes from the mutant alone. Built into the RTL, the mutant also fails the ``workload`` and ``samples`` runs of ``avu_tb`` with wrong results, so the bench can now catch it.
-
-``tests/formal/mutants/run.sh`` runs every proof, or the ones named, and exits with status 1 unless SymbiYosys reports PASS for each. On the current RTL it reports one of three not passed, after about 90 seconds: 12 s and 26 s for the lane proofs and 49 s for the failing top proof. A wrong relation fails as well: the relation of the earlier RTL that a copy runs only while an advance is pending fails in both copies at step 21. A reachable mutation makes the same harnesses fail with a trace within five cycles, as seen for the full flag set by every accepted sample, for the lane 1 operand valid stuck at 0, and for both cluster mutants with the cluster's ports driven directly.
+``tests/formal/mutants/run.sh`` runs every proof, or the ones named, and exits with status 1 unless SymbiYosys reports PASS for each. On the current RTL both proofs pass, in 18 s for ``lane_coefficient_valid_reset`` and 7 s for ``lane_operand_valid_reset``. A reachable mutation makes the same harnesses fail with a trace within five cycles, as seen for the lane 1 operand valid stuck at 0 and for both cluster mutants with the cluster's ports driven directly.
 
 Sample input equivalence
 ------------------------
@@ -224,7 +218,8 @@ The testbench and the model read the following points of the interface chapter a
 - Descriptor bits that the register map does not name are written as 0 and expected to read 0.
 - The unit is assumed to buffer fewer than 24 EMITs (192 results) beyond its queue while ``sample_out_ready`` is low, so that 32 EMITs fill the queue.
 - After a FRAME with no active slot, the next samples are offered only after a FENCE behind it has finished, so the end of its sample-input window is not checked to the cycle.
-- A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with the ``STATUS`` read that the host starts after the writes are acknowledged. That read must find ``idle`` set, and the next period's results show that the copies used the old pointers.
+- A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with two reads of ``STATUS`` around the writes. The first is started when the last result of the period with no sample arrives and must find ``idle`` clear, and the second is started after the writes are acknowledged and must find it set. Without the hold, the second read would come about 300 cycles before the copies end. The next period's results show that the copies used the old pointers.
+- The 64 copies of a period with no sample take 448 ``clk_core`` cycles from the last gather grant, and the last result leaves 71 cycles after that grant, so the copies end 378 cycles after it. The first read of ``STATUS`` is acknowledged within 16 cycles of that result: up to one ``clk_reg`` cycle before the host raises ``reg_req``, then at most four ``clk_reg`` and four ``clk_core`` cycles (136 ns at 8.68 ns and 20 ns). This leaves a margin of about 360 cycles. In the RTL the core takes the read 7 cycles after the result, with 53 copies still pending.
 - Before a measured FRAME the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0, so a measured FRAME never waits for the copies of an earlier period.
 
 Not covered

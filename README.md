@@ -19,7 +19,7 @@ The flow of this commit is not that flow. It is the flow of release 1.2, which c
 | Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles | `avu-eco-22`, a8178f5 |
 | Bench runs on RTL | all pass | 16 of 16 bench items | `avu-eco-22` |
 | Coverage, in CI | 90% lines and branches | top 99.3% and 97.6%, cluster 100% and 100% | `avu-eco-22`, `avu_cluster-route-20` |
-| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20; the three control survivors proved unreachable | `avu-eco-22`, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
+| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 on commit 22273fb (19 of 20 in `avu-eco-22`), cluster 30 of 30 and 18 of 20; the cluster's two control survivors proved unreachable | `build/so_mutants_22273fb`, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
 | Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-20`, `avu-eco-22` |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-20` |
 | Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-20` |
@@ -48,7 +48,7 @@ Power and IR figures rest on the kit's SRAM Liberty at each corner. Power is tak
 
 ## What is closed and what is open
 
-Closed in release 1.1: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the three surviving mutants.
+Closed in release 1.1: the specification, interface and integration notes (`doc/`), the review table, the RTL of both levels, the reference model and the bench, the approved cell list with a cell check at every stage, both levels from synthesis to GDS signed off by one clean `make signoff`, scan shift simulation, the four-state reset check, flat timing, the hand-off views of both levels with their model check (`make handoff`), and proofs for the surviving mutants, of which the two of the cluster remain (the bench now catches the third).
 
 Release 1.2, by item (Specification: Metal revision, Spare cells, Power; Integration notes: Decoupling, Metal-only ECOs, Hand-off views; `runs/closure.rst`):
 
