@@ -5,7 +5,10 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 THREADS ?= 4
-PLACE_DENSITY ?= 0.60
+# Global placement keeps about a tenth of headroom over each level's utilization, which is 0.58 at the top since
+# the die's area goal sets its outline.
+PLACE_DENSITY_avu_cluster ?= 0.60
+PLACE_DENSITY_avu ?= 0.65
 CLOCK_PERIOD ?= 8.68
 # Synthesis of the top skips the generic ABC pass ahead of cell mapping. That pass turned the counters and pointer
 # sums into ripple chains (frame_cycles: 9.5 ns once placed), and the cell mapping keeps whatever structure it gets.
@@ -93,10 +96,10 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/scan_re
 	$(call level_env,$*) $(openroad) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$*/2_floorplan.log
 
 $(BUILD)/%/3_gpl.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/spares.tcl $(common_scripts) $$(SDC_$$*)
-	$(call level_env,$*) STOP_AFTER=gpl PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/3_gpl.log
+	$(call level_env,$*) STOP_AFTER=gpl PLACE_DENSITY=$(PLACE_DENSITY_$*) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/3_gpl.log
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/spares.tcl $(common_scripts) $$(SDC_$$*)
-	$(call level_env,$*) STOP_AFTER=none PLACE_DENSITY=$(PLACE_DENSITY) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/4_place.log
+	$(call level_env,$*) STOP_AFTER=none PLACE_DENSITY=$(PLACE_DENSITY_$*) $(openroad) flow/place.tcl 2>&1 | tee $(BUILD)/$*/4_place.log
 
 $(BUILD)/%/4_scan.odb $(BUILD)/%/scan_chains.txt &: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl $(common_scripts) flow/$$*/settings.tcl $$(SDC_$$*)
 	$(call level_env,$*) $(openroad) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/$*/4_scan.log

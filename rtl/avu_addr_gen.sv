@@ -13,9 +13,11 @@ module avu_addr_gen (
   output logic [7:0]       lane_bank
 );
 
-  logic [7:0][7:0] slot_offset;
+  logic [3:0][7:0] tap_offset;
+  logic [3:0][7:0] back_offset;
   logic [7:0]      slot_pending;
   logic            first_round;
+  logic            redirect;
   logic            issue_load;
   logic [11:0]     selected_base;
   logic [7:0]      selected_offset;
@@ -27,10 +29,21 @@ module avu_addr_gen (
     step_back = (offset == 8'd0) ? length_code : offset - 8'd1;
   endfunction
 
-  // offsets count in word pairs, one for each slot
+  // offsets count in word pairs
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    always_ff @(posedge clk_core) begin
+      if (frame_start) begin
+        tap_offset[pair] <= step_back(pair_pointer[pair], pair_length_code[pair]);
+        back_offset[pair] <= step_back(step_back(pair_pointer[pair], pair_length_code[pair]), pair_length_code[pair]);
+      end else if (issue_load & issue_round_end) begin
+        tap_offset[pair] <= step_back(tap_offset[pair], pair_length_code[pair]);
+      end
+    end
+  end
+
   // A channel whose copy is still pending has no word of its own in the newest period, so its first tap reads the
-  // word one period back, which is the value the copy will write, and its offset holds for the second tap. The
-  // pending marks are taken at frame start, so they stay off the issue path.
+  // word one period back, which is the value the copy will write. The pending marks are taken at frame start, so
+  // that the issue path sees local flops.
   always_ff @(posedge clk_core) begin
     if (frame_start) begin
       slot_pending <= copy_pending;
@@ -40,22 +53,9 @@ module avu_addr_gen (
     end
   end
 
-  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
-    logic [7:0] newest;
-
-    assign newest = step_back(pair_pointer[slot / 2], pair_length_code[slot / 2]);
-
-    always_ff @(posedge clk_core) begin
-      if (frame_start) begin
-        slot_offset[slot] <= copy_pending[slot] ? step_back(newest, pair_length_code[slot / 2]) : newest;
-      end else if (issue_load & issue_round_end & ~(first_round & slot_pending[slot])) begin
-        slot_offset[slot] <= step_back(slot_offset[slot], pair_length_code[slot / 2]);
-      end
-    end
-  end
-
+  assign redirect = first_round & slot_pending[issue_slot];
   assign selected_base = pair_base[issue_slot[2:1]];
-  assign selected_offset = slot_offset[issue_slot];
+  assign selected_offset = redirect ? back_offset[issue_slot[2:1]] : tap_offset[issue_slot[2:1]];
   assign address_next = selected_base + {3'd0, selected_offset, issue_slot[0]};
 
   // issue register

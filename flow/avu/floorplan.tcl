@@ -77,6 +77,13 @@ while 1 {
     if {$core_width * $core_height - $keepout_core >= $needed_area} break
     set die_height [expr {$die_height + $die_step}]
 }
+if {$die_width * $die_height > $die_area_limit} {
+    set die_height [snap_down [expr {sqrt($die_area_limit / $aspect_ratio)}] $die_step]
+    set die_width [snap_down [expr {$die_area_limit / $die_height}] $die_step]
+    set core_width [expr {$die_width - 2 * $core_margin_x}]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+    set keepout_core [expr {($die_width * $keepout_width_share - $core_margin_x) * ($die_height * $keepout_height_share - $core_margin_y)}]
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [snap_down [expr {$die_width - $core_margin_x}] $site_width]

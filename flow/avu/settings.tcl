@@ -1,5 +1,8 @@
 # outline
-set core_utilization 0.54
+# The die takes the specification's area goal of 5.36 mm2 at most, and the utilization follows from the cells. At
+# 0.54 the top's cells of release 1.2 asked for 2,670 x 2,050 um (5.47 mm2).
+set die_area_limit 5360000.0
+set core_utilization 0.58
 set utilization_tolerance 0.03
 set aspect_ratio 1.3
 set die_step 10.0
