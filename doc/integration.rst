@@ -429,5 +429,5 @@ Known limits
 - The top's abstract, written from the final database of ``avu-eco-22`` as the flow writes it, leaves the keep-out free on Metal1 to TopMetal1 and passes the hand-off's abstract check. On TopMetal2 it has one obstruction over the whole width of the die from y = 30.12 to 2,016.12 um, which covers the gaps between the straps. A monitor wire in those gaps must be placed from the final DEF or the layout, not from the abstract.
 - The sign-off's DRC does not check metal density at either level, and the density rules of Activ, GatPoly and Metal1 have not been run on a layout with decap cells.
 - The SRAMs have no test access from the AVU's pins (see Test), and no capture mode or test pattern exists.
-- Two control mutants survive the bench in the cluster, the operand and coefficient valid resets of the lane, and neither can be reached from the top's ports with legal inputs. At the top the draw of commit 22273fb catches 30 of 30 mutants over all modules and 20 of 20 in control logic. The full flag of the sample write buffer, which survived earlier draws, can rise since missing samples are copied with sample input open, and the ``workload`` and ``samples`` runs catch it. The top's draw on ``avu-eco-19`` also left one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132). The ``corners`` case now runs every descriptor pair at pointers 508 and 510, and the draw of ``avu-eco-22`` caught all 30.
+- Two control mutants survive the bench in the cluster, the operand and coefficient valid resets of the lane, and neither can be reached from the top's ports with legal inputs. At the top the draw of commit f8f0ab6 catches 30 of 30 mutants over all modules and 20 of 20 in control logic. The full flag of the sample write buffer, which survived earlier draws, can rise since missing samples are copied with sample input open, and the ``workload`` and ``samples`` runs catch it. The top's draw on ``avu-eco-19`` also left one mutant over all modules, the select pointer of the sample input buffer stuck at 0 (``rtl/avu_sample_in.sv`` line 132). The ``corners`` case now runs every descriptor pair at pointers 508 and 510, and the draw of ``avu-eco-22`` caught all 30.
 - In the sign-off's comparison of the top's final netlist with the RTL on ``avu-eco-22``, the next state of ``u_sequencer.round_remaining[0]`` is not proved. It rests on 64 random runs of 20,000 cycles, which found no difference.

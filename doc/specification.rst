@@ -373,7 +373,7 @@ The top outline is landscape at 1.3 to 1. A process monitor takes a keep-out in 
 
 Every cluster signal pin is on the cluster's north edge. Inside a cluster lane 0 takes the north half and lane 1 the south half. The two coefficient SRAMs stand back to back across the middle, lane 0's mirrored (MX) so that its pins face north, with a corridor beside them for lane 1's signals.
 
-The RTL of both levels is frozen as of commit 5b416be. An RTL change after the freeze needs a reason from a report, a review finding or a failing test, named in its commit, and commit 3a21b01 made one such change to the sample input buffer, for the setup paths of run ``avu-eco-11``. Both outlines are derived from the frozen RTL's synthesis, with the cell area after scan replacement. A cluster's standard cells fill 52% of the core area that its SRAMs and their halos leave free, and the top's fill 54% of the core area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``), so the outlines below stand as long as the synthesis does. The locked limits hold each level's die area as a goal, at most 727,000 um2 for ``avu_cluster`` and 5,360,000 um2 for ``avu``, and the outlines below meet them at 726,947 um2 and 5,359,200 um2. The floorplan check holds the starting utilization to 54% +- 3% of that free area.
+The RTL of both levels is frozen as of commit 5b416be. An RTL change after the freeze needs a reason from a report, a review finding or a failing test, named in its commit, and commit 3a21b01 made one such change to the sample input buffer, for the setup paths of run ``avu-eco-11``. Both outlines are derived from the frozen RTL's synthesis, with the cell area after scan replacement. A cluster's standard cells fill 52% of the core area that its SRAMs and their halos leave free, and the top's fill the core area that the clusters, banks, halos and the keep-out leave free. The flow repeats the derivation from the measured area of each synthesis (``flow/avu_cluster/floorplan.tcl`` and ``flow/avu/floorplan.tcl``). The locked limits hold each level's die area as a goal, at most 727,000 um2 for ``avu_cluster`` and 5,360,000 um2 for ``avu``, and the outlines below meet them at 726,947 um2 and 5,359,200 um2. The top's die is the smallest whose free area holds its cells at 58% utilization, and at most the goal. With the cells of the current RTL the goal binds, which gives 2,640 x 2,030 um and about 59% utilization. The floorplan check holds the starting utilization to the level's target (52% and 58%) +- 3% of that free area.
 
 .. list-table:: Cluster outline, from the frozen synthesis
    :header-rows: 1
@@ -402,7 +402,7 @@ The narrowest cluster is too tall for the top. Its row, with the 20 um halo and 
 
    * - Term
      - Value
-   * - Top cells after scan replacement, at 54%
+   * - Top cells after scan replacement in release 1.1, at 54%
      - 481,168 / 0.54 = 891,052 um2
    * - Four clusters with 20 um halos
      - 4 x 629.92 x 1,272.28 = 3,205,738 um2

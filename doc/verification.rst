@@ -171,7 +171,7 @@ Line and branch coverage over all runs together is measured by the coverage chec
 Mutants
 -------
 
-The mutants check of ``signoff`` runs its mutants through the twelve runs of ``avu_tb``. The cluster has no bench of its own, so at the cluster level the same runs test it in place in the top. With the default draw at the top the runs catch 30 of 30 mutants over all modules, with two more proved equivalent by the check, and 20 of 20 in control logic (commit 22273fb, ``build/so_mutants_22273fb``). In the cluster they catch 30 of 30 and 18 of 20 on the RTL of commit 2baf65d, and the cluster's RTL has not changed since. The two control mutants that survive in the cluster cannot be reached with legal inputs, so no bench case can catch them. Each is proved output-equivalent to the RTL instead and stays listed as a survivor.
+The mutants check of ``signoff`` runs its mutants through the twelve runs of ``avu_tb``. The cluster has no bench of its own, so at the cluster level the same runs test it in place in the top. With the default draw at the top the runs catch 30 of 30 mutants over all modules, with two more proved equivalent by the check, and 20 of 20 in control logic (commit f8f0ab6). In the cluster they catch 30 of 30 and 18 of 20 on the RTL of commit 2baf65d, and the cluster's RTL has not changed since. The two control mutants that survive in the cluster cannot be reached with legal inputs, so no bench case can catch them. Each is proved output-equivalent to the RTL instead and stays listed as a survivor.
 
 Two mutants of the top that survived earlier draws are now caught by the bench. A ``STATUS.idle`` that ignores pending copies (``copies_pending`` stuck at 0 in ``rtl/avu.sv`` line 177) fails ``samples`` at the first ``STATUS`` read after the period with no sample, which then finds ``idle`` set. The full flag of the sample write buffer stuck so that it never rises (``rtl/avu_sample_in.sv`` line 185) could not be reached while the advance copied the missing samples with sample input closed, and was proved equivalent in use. Since commit dcd872b the copies run with sample input open, so a copy holds the side port while samples arrive and four samples fill the buffer. The mutant then fails ``workload`` at result 473 (channel 11) and ``samples`` at result 133 (channel 40) with wrong data, and its proof has been removed.
 
