@@ -16,15 +16,15 @@ avu,timed_endpoints,20591
 avu,wire_length_um,3.28338e+06
 avu_cluster,bench_conflict_frame_cycles,1100
 avu_cluster,bench_frame_cycles,588
-avu_cluster,cell_area_um2,332561
+avu_cluster,cell_area_um2,338427
 avu_cluster,core_area_um2,685698
 avu_cluster,die_area_um2,726947
 avu_cluster,excepted_endpoints,0
 avu_cluster,exceptions,4
-avu_cluster,hold_slack_ns,0.083739
+avu_cluster,hold_slack_ns,0.089191
 avu_cluster,period_ns,8.68
-avu_cluster,power_mw,17.1841
-avu_cluster,setup_slack_ns,0.848101
+avu_cluster,power_mw,18.9087
+avu_cluster,setup_slack_ns,0.709195
 avu_cluster,synth_cells,16502
 avu_cluster,timed_endpoints,8332
-avu_cluster,wire_length_um,962059
+avu_cluster,wire_length_um,967587
