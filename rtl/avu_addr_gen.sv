@@ -34,11 +34,14 @@ module avu_addr_gen (
     always_ff @(posedge clk_core) begin
       if (frame_start) begin
         tap_offset[pair] <= step_back(pair_pointer[pair], pair_length_code[pair]);
-        back_offset[pair] <= step_back(step_back(pair_pointer[pair], pair_length_code[pair]), pair_length_code[pair]);
       end else if (issue_load & issue_round_end) begin
         tap_offset[pair] <= step_back(tap_offset[pair], pair_length_code[pair]);
       end
     end
+
+    // The first round issues with the tap offset of frame start, so one step back from it is the word one period
+    // back. It is the tap offset's own next value, and needs no register of its own.
+    assign back_offset[pair] = step_back(tap_offset[pair], pair_length_code[pair]);
   end
 
   // A channel whose copy is still pending has no word of its own in the newest period, so its first tap reads the
