@@ -12,14 +12,14 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The signed-off release is still release 1.1, the layout of `avu_cluster-route-20` and `avu-eco-22` from one `make signoff` of a clean checkout of commit a8178f5. Both levels ended that run in SIGNOFF PASS (29 and 30 checks passed), and `signoff run --release` on its build passed for both (30 and 31 checks, commit 2baf65d). Of the project's own checks in that run, all passed except the per-layer antenna check (6 gates at 200.1 to 200.5 against 200). The table below gives that run's figures, and `runs/signoff.csv` holds them.
 
-The RTL and flow of this commit are not those of release 1.1. They are the flow of release 1.2 (spare cells, a metal-programmable `REVISION` register, decap cells) with three RTL repairs on top: a 64 x 64 frame now meets 600 cycles whatever samples of the period are missing (588 cycles with 0, 3 and 64 missing), `reg_ack` is masked by the synchronized reset in test mode, and the RTL's 17 assertions are back, enabled from each domain's first reset. None of this is signed off. The cluster, whose RTL is unchanged, was built again by the flow of this commit (`avu_cluster-route-23`): 28 sign-off checks passed, setup +0.709 ns, hold +0.089 ns, and the record check failed on power only (18.909 mW against 17.184 mW in `runs/signoff.csv`), because the workload run now holds ten periods. The top has no routed layout on this RTL. Its first global route (`avu-grt-49`) ended five repair rounds at -0.941 ns, the second (`avu-grt-50`) read -4.025 ns after its first round and was stopped, and the third (`avu-grt-51`, the outline held to the die's area goal) was in placement when this commit was written (runs/closure.rst, The RTL repairs of release 1.2).
+The RTL and flow of this commit are not those of release 1.1. They are the flow of release 1.2 (spare cells, a metal-programmable `REVISION` register, decap cells) with three RTL repairs on top: a 64 x 64 frame now meets 600 cycles whatever samples of the period are missing (588 cycles with 0, 3 and 64 missing), `reg_ack` is masked by the synchronized reset in test mode, and the RTL's 17 assertions are back, enabled from each domain's first reset. Commit 8899229 then took the address generators' back offsets from their tap offsets, which removed 256 registers and 1,599 cells from the top's synthesis with the bench unchanged. The cluster, whose RTL is unchanged, was built again by this flow (`avu_cluster-route-23`) and signed off: SIGNOFF PASS with 28 checks passed, setup +0.709 ns, hold +0.089 ns, and its figures in `runs/signoff.csv` were renewed from that run with `--record` (b3a55b5), since the workload run now holds ten periods (power 18.909 mW against 17.184 mW before). The top has no routed layout and no sign-off on this RTL: none of its eight trials of the new RTL reached a global route that closes. The best, `avu-grt-53` on commit 8899229, had 704 overflows in its first route and its repair rounds lost ground (-9.051, then -17.120 ns); the others overflowed 7,663 to 45,621 times or stopped earlier (runs/closure.rst, The top at the area goal).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles (`avu-eco-22`); 588 cycles with 0, 3 and 64 channels of the period missing on the RTL of f8f0ab6 (bench, 972 before the repair) | `avu-eco-22`, a8178f5; f8f0ab6 |
+| Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles (`avu-eco-22`); 588 cycles with 0, 3 and 64 channels of the period missing on the RTL of f8f0ab6 and 8899229 (bench, 972 before the repair) | `avu-eco-22`, a8178f5; f8f0ab6, 8899229 |
 | Bench runs on RTL | all pass | 16 of 16 bench items | `avu-eco-22` |
 | Coverage, in CI | 90% lines and branches | top 99.3% and 97.6%, cluster 100% and 100% | `avu-eco-22`, `avu_cluster-route-20` |
-| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 on commit f8f0ab6 (19 of 20 in `avu-eco-22`), cluster 30 of 30 and 18 of 20; the cluster's two control survivors proved unreachable | signoff mutants check on f8f0ab6, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
+| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 on commit f8f0ab6, 100% and 100% on 8899229 (19 of 20 in `avu-eco-22`), cluster 30 of 30 and 18 of 20; the cluster's two control survivors proved unreachable | signoff mutants check on f8f0ab6, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
 | Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-20`, `avu-eco-22` |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-20` |
 | Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-20` |
@@ -63,15 +63,14 @@ Release 1.2, by item (Specification: Metal revision, Spare cells, Power; Integra
 | Hold at the slow corner | cause traced (the resizer's withdrawn trial buffer left a net on a placement estimate), hold buffers at the capturing register fixed it: sign-off hold +0.114 (slow), +0.057 ns (fast) | `avu-hold-3` on a copy of `avu-eco-22` |
 | Same-shape pair in the top's step before global routing | gone; `duplicates` now lists other pairs, added by release 1.2 (see below) | |
 | Metal-only ECO stage with its `[frozen]` configuration | written; on the cluster of release 1.2 a spare-cell edit rerouted only the group's two tie nets and the frozen check passed (9 of 9); revision 1 was not tried on a top of release 1.2, since none closed | `avu_cluster_metal-1` on the build of `avu_cluster-route-22` |
-| Release 1.2 signed off at both levels | open: the top's global route ends at -4.107 ns | `avu-eco-23` |
+| Release 1.2 signed off at both levels | open: the cluster is signed off (`avu_cluster-route-23`); the top's first global route overflows at the area goal and its repair does not converge | `avu-eco-23`, `avu-grt-51` to `avu-grt-55` |
 | Frame budget with missing samples | repaired in the RTL: the advance copies nothing ahead of the first tap, a pending channel's first tap reads the word one period back, and the copies run after the period; the workload measures frames with 0, 3 and 64 channels missing, all 588 cycles, and the locked pending row is gone | bench on f8f0ab6 |
 | `reg_ack` in test mode | masked by the register domain's synchronized reset; `tests/reset_mask` (CI) failed before the repair and passes | f8f0ab6 |
 | RTL assertions | all 17 restored, each enabled once its domain's reset has been seen at a clock edge; the bench passes with them from random starts | f8f0ab6 |
-| Top die area | the floorplan now holds the die to the goal of 5.36 mm2 (2,640 x 2,030 um at 59% utilization); the 1.2 flow had sized it to 5.47 mm2 | floorplan of `avu-grt-51` |
+| Top die area | the floorplan now holds the die to the goal of 5.36 mm2 (2,640 x 2,030 um, 55.7% utilization at the start on 8899229, against the specification's 54%); the 1.2 flow had sized it to 5.47 mm2 | floorplans of `avu-grt-51`, `avu-grt-53` |
 
 Open:
-- The top on the RTL of this commit has no routed layout and no sign-off. With the pending marks of missing samples read straight from the sample input, the first global route (`avu-grt-49`, dcd872b) had 31 overflows and the repair ended at -0.941 ns on `copy_pending[13]` to `g_lane[1].u_addr_gen.lane_bank[0]`. With one offset for each slot (`avu-grt-50`, c9b2403) the first route overflowed 777 times over bank 7 and the gap west of it, and repair round 1 read -4.025 ns on the sample input's descriptor select. The address generator now takes the marks at frame start and keeps one offset a pair (f8f0ab6), and `avu-grt-51` of that commit had not reached global routing at landing.
-- The cluster's record check fails on power until the record is renewed from a signed-off run of the new workload.
+- The top on the RTL of this commit has no routed layout and no sign-off, and the per-layer antenna row stays pending. At the die's area goal the top's global placement runs at a uniform density of 0.89 to 0.99 (0.85 and 0.94 on 8899229), the tree stage's buffers find no room in the strip, and gates and buffers land across the south bank row. Trials at the first global route: `avu-grt-49` (dcd872b, on a die over the goal) 31 overflows and -0.941 ns after five rounds; `avu-grt-50` 777 and -4.025 ns; `avu-grt-51` (the die at the goal) congested, not finished; `avu-grt-52` (smaller bank channel) 45,621; `avu-cts-38` and `avu-cts-39` (no cell padding) failed legalization in the tree stage; `avu-grt-53` (8899229, fewer registers) 704 and -17.120 ns after two rounds; `avu-place-11` crashed in OpenROAD's repair_design; `avu-grt-54` (sample output port in the middle channel) 24,186; `avu-grt-55` (5 um halo above the clusters) 7,663. Only the RTL change of 8899229 is kept. What limits it: about 80% of the free rows are filled after the tree, and the crossing of the south bank row and the strip's east end have no room for the tree's and the repair's buffers. The next step is fewer cells (the placement's own 4,875 timing buffers and the tree stage's 100,000 um2 of buffers are the largest items) or a floorplan that lets the strip's logic and the bank channel meet without crossing the bank row.
 - The frame budget holds when the FRAME is accepted with no copy pending from the previous advance (`STATUS.idle`). A FRAME with `advance` accepted while copies are pending waits up to seven cycles for each.
 - The top of release 1.2 does not close. Its first global route overflowed 245 times over bank 7 and the gap west of it, and the repair rounds ended at -4.107 ns, on paths inside the sample input buffer whose nets the router had sent around the crowded crossing of the south bank row. The same flow on the same netlist with the cluster views of release 1.1 met -0.037 ns with 81 overflows (`avu-grt-47`). The `REVISION` register changed the top's synthesized netlist throughout, and the placements of the new netlist have made the strip's east end and the crossing of the south bank row overflow in seven of nine trials. Three fixes went into the flow (the gap beside the south row blocked outright from the clock tree on, spare groups fixed on two rows, the logic placed again around them), and a fourth (no groups near the corridor) was dropped. What limits it: the crossing of the south bank row has little spare capacity, and the top's global placement decides whether it is overrun.
 - `duplicates` lists pairs that release 1.2 added: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare seeding. They were left as run, so that the flow of the clean run stays the flow of this commit.
