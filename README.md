@@ -12,7 +12,7 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The signed-off release is still release 1.1, the layout of `avu_cluster-route-20` and `avu-eco-22` from one `make signoff` of a clean checkout of commit a8178f5. Both levels ended that run in SIGNOFF PASS (29 and 30 checks passed), and `signoff run --release` on its build passed for both (30 and 31 checks, commit 2baf65d). Of the project's own checks in that run, all passed except the per-layer antenna check (6 gates at 200.1 to 200.5 against 200). The table below gives that run's figures, and `runs/signoff.csv` holds them.
 
-The RTL and flow of this commit are not those of release 1.1. They are the flow of release 1.2 (spare cells, a metal-programmable `REVISION` register, decap cells) with three RTL repairs on top: a 64 x 64 frame now meets 600 cycles whatever samples of the period are missing (588 cycles with 0, 3 and 64 missing), `reg_ack` is masked by the synchronized reset in test mode, and the RTL's 17 assertions are back, enabled from each domain's first reset. Commit 8899229 then took the address generators' back offsets from their tap offsets, which removed 256 registers and 1,599 cells from the top's synthesis with the bench unchanged. The cluster, whose RTL is unchanged, was built again by this flow (`avu_cluster-route-23`) and signed off: SIGNOFF PASS with 28 checks passed, setup +0.709 ns, hold +0.089 ns, and its figures in `runs/signoff.csv` were renewed from that run with `--record` (b3a55b5), since the workload run now holds ten periods (power 18.909 mW against 17.184 mW before). The top has no routed layout and no sign-off on this RTL: none of its eight trials of the new RTL reached a global route that closes. The best, `avu-grt-53` on commit 8899229, had 704 overflows in its first route and its repair rounds lost ground (-9.051, then -17.120 ns); the others overflowed 7,663 to 45,621 times or stopped earlier (runs/closure.rst, The top at the area goal).
+The RTL and flow of this commit are not those of release 1.1. They are the flow of release 1.2 (spare cells, a metal-programmable `REVISION` register, decap cells) with three RTL repairs on top: a 64 x 64 frame now meets 600 cycles whatever samples of the period are missing (588 cycles with 0, 3 and 64 missing), `reg_ack` is masked by the synchronized reset in test mode, and the RTL's 17 assertions are back, enabled from each domain's first reset. Commit 8899229 then took the address generators' back offsets from their tap offsets, which removed 256 registers and 1,599 cells from the top's synthesis with the bench unchanged. The cluster, whose RTL is unchanged, was built again by this flow (`avu_cluster-route-23`) and signed off: SIGNOFF PASS with 28 checks passed, setup +0.709 ns, hold +0.089 ns, and its figures in `runs/signoff.csv` were renewed from that run with `--record` (b3a55b5), since the workload run now holds ten periods (power 18.909 mW against 17.184 mW before). The top has no routed layout and no sign-off on this RTL: none of its ten trials on the repaired RTL reached a global route that closes. The nearest, `avu-grt-49` on a die over the area goal, ended its repair at -0.941 ns; at the goal the best, `avu-grt-53` on commit 8899229, had 704 overflows in its first route and its repair rounds lost ground (-9.051, then -17.120 ns), and the others at the goal overflowed 7,663 to 45,621 times or stopped before routing (runs/closure.rst, The top at the area goal).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
