@@ -70,7 +70,7 @@ Release 1.2, by item (Specification: Metal revision, Spare cells, Power; Integra
 | Top die area | the floorplan now holds the die to the goal of 5.36 mm2 (2,640 x 2,030 um, 55.7% utilization at the start on 8899229, against the specification's 54%); the 1.2 flow had sized it to 5.47 mm2 | floorplans of `avu-grt-51`, `avu-grt-53` |
 
 Open:
-- The top on the RTL of this commit has no routed layout and no sign-off, and the per-layer antenna row stays pending. At the die's area goal the top's global placement runs at a uniform density of 0.89 to 0.99 (0.85 and 0.94 on 8899229), the tree stage's buffers find no room in the strip, and gates and buffers land across the south bank row. Trials at the first global route: `avu-grt-49` (dcd872b, on a die over the goal) 31 overflows and -0.941 ns after five rounds; `avu-grt-50` 777 and -4.025 ns; `avu-grt-51` (the die at the goal) congested, not finished; `avu-grt-52` (smaller bank channel) 45,621; `avu-cts-38` and `avu-cts-39` (no cell padding) failed legalization in the tree stage; `avu-grt-53` (8899229, fewer registers) 704 and -17.120 ns after two rounds; `avu-place-11` crashed in OpenROAD's repair_design; `avu-grt-54` (sample output port in the middle channel) 24,186; `avu-grt-55` (5 um halo above the clusters) 7,663. Only the RTL change of 8899229 is kept. What limits it: about 80% of the free rows are filled after the tree, and the crossing of the south bank row and the strip's east end have no room for the tree's and the repair's buffers. The next step is fewer cells (the placement's own 4,875 timing buffers and the tree stage's 100,000 um2 of buffers are the largest items) or a floorplan that lets the strip's logic and the bank channel meet without crossing the bank row.
+- The top on the RTL of this commit has no routed layout and no sign-off, and the per-layer antenna row stays pending. At the die's area goal the top's global placement runs at a uniform density of 0.89 to 0.99 (0.85 and 0.94 on 8899229), the tree stage's buffers find no room in the strip, and gates and buffers land across the south bank row. Trials at the first global route: `avu-grt-49` (dcd872b, on a die over the goal) 31 overflows and -0.941 ns after five rounds; `avu-grt-50` 777 and -4.025 ns; `avu-grt-51` (the die at the goal) congested, not finished; `avu-grt-52` (smaller bank channel) 45,621; `avu-cts-38` and `avu-cts-39` (no cell padding) failed legalization in the tree stage; `avu-grt-53` (8899229, fewer registers) 704 and -17.120 ns after two rounds; `avu-place-11` crashed in OpenROAD's repair_design; `avu-grt-54` (sample output port in the middle channel) 24,186; `avu-grt-55` (5 um halo above the clusters) 7,663. A diagnostic run over the area goal (`avu-grt-56`, 2,660 x 2,040 um) had 902 overflows and repair rounds that converged to -1.226 ns on the sample output port, not to zero. Only the RTL change of 8899229 is kept. What limits it: about 80% of the free rows are filled after the tree, and the crossing of the south bank row and the strip's east end have no room for the tree's and the repair's buffers. The next step is fewer cells (the placement's own 4,875 timing buffers and the tree stage's 100,000 um2 of buffers are the largest items) or a floorplan that lets the strip's logic and the bank channel meet without crossing the bank row.
 - The frame budget holds when the FRAME is accepted with no copy pending from the previous advance (`STATUS.idle`). A FRAME with `advance` accepted while copies are pending waits up to seven cycles for each.
 - The top of release 1.2 does not close. Its first global route overflowed 245 times over bank 7 and the gap west of it, and the repair rounds ended at -4.107 ns, on paths inside the sample input buffer whose nets the router had sent around the crowded crossing of the south bank row. The same flow on the same netlist with the cluster views of release 1.1 met -0.037 ns with 81 overflows (`avu-grt-47`). The `REVISION` register changed the top's synthesized netlist throughout, and the placements of the new netlist have made the strip's east end and the crossing of the south bank row overflow in seven of nine trials. Three fixes went into the flow (the gap beside the south row blocked outright from the clock tree on, spare groups fixed on two rows, the logic placed again around them), and a fourth (no groups near the corridor) was dropped. What limits it: the crossing of the south bank row has little spare capacity, and the top's global placement decides whether it is overrun.
 - `duplicates` lists pairs that release 1.2 added: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare seeding. They were left as run, so that the flow of the clean run stays the flow of this commit.
