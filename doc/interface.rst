@@ -137,7 +137,7 @@ Channels ``2p`` and ``2p + 1`` form pair ``p`` (0 to 31). Each pair has a descri
 Operations
 ----------
 
-Operations are accepted into a queue of eight entries and executed in order. An operation leaves the queue when it starts executing. The result of every sequence of operations equals the result of executing them one after another. The exceptions are the sample and table rules below, which define how the ports interleave with operations. The class is given by ``op_data[63:60]``. Bits that the tables below do not name are ignored.
+Operations are accepted into a queue of eight entries and executed in order. An operation leaves the queue once the operation before it has issued all its work. The result of every sequence of operations equals the result of executing them one after another. The exceptions are the sample and table rules below, which define how the ports interleave with operations. The class is given by ``op_data[63:60]``. Bits that the tables below do not name are ignored.
 
 .. list-table:: Operation classes
    :header-rows: 1
