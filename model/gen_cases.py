@@ -29,10 +29,12 @@ CMD_WAIT_REGS = 0x13
 CMD_WAIT_RESULTS = 0x14
 CMD_WAIT_CYCLES = 0x15
 CMD_WAIT_CLOSED = 0x16
+CMD_WAIT_EDGE = 0x17
 CMD_OUT_READY = 0x20
 CMD_MARK_OP = 0x21
 CMD_MARK_RESULT = 0x22
 CMD_FIGURE = 0x23
+CMD_ANCHOR = 0x24
 CMD_RESET_CORE = 0x30
 CMD_RESET_REG = 0x31
 CMD_RESET_BOTH = 0x32
@@ -40,6 +42,7 @@ CMD_NOTE = 0x40
 
 WINDOW = 0x80
 AFTER_SAMPLE = 0x01
+EDGE_OPERATION = 0x01
 REG_WRITE = 0x01
 REG_EQUAL = 0 << 1
 REG_RANGE = 1 << 1
@@ -129,6 +132,12 @@ class Case:
 
     def wait_closed(self, quiet=16):
         self.put(CMD_WAIT_CLOSED, value=quiet)
+
+    def anchor(self):
+        self.put(CMD_ANCHOR)
+
+    def wait_edge(self, edge, operation=False):
+        self.put(CMD_WAIT_EDGE, flags=EDGE_OPERATION if operation else 0, value=edge)
 
     def out_ready(self, mode, percent=100):
         self.put(CMD_OUT_READY, argument=mode, value=percent)
@@ -839,6 +848,10 @@ def case_samples():
 
     case.note(1)
     wrapped_taps(case, generator)
+    case.note(2)
+    late_copy(case, generator, {31: 3968}, arriving=[63])
+    case.note(3)
+    late_copy(case, generator, {pair: 128 * pair for pair in range(PAIRS)}, arriving=list(range(CHANNELS)))
     return case
 
 
@@ -902,6 +915,54 @@ def wrapped_taps(case, generator):
         case.op(frame_word(taps=64, slots=slots, clear=True, advance=advance, last=not advance))
         case.emit(slots)
         assert case.model.results[-8 * bin(slots).count("1")] == (0, expected)
+    case.wait_results()
+
+
+def late_copy(case, generator, bases, arriving):
+    # In a buffer of four words the next period's sample goes to the word that the missing
+    # sample is copied from. It is offered from edge 3 of the period without samples, and
+    # so reaches the port before the copy has been made.
+    short_buffers(case, bases, 1)
+    two_taps = frame_word(taps=2, slots=0xFF, clear=True, advance=True, last=True)
+    coefficients = {}
+    for channel in arriving:
+        lane = case.model.coef[channel // 8]
+        coefficients[channel] = lane[64 * (channel % 8):64 * (channel % 8) + 2]
+        assert all(usable(word) for word in coefficients[channel])
+        assert coefficients[channel][0] != coefficients[channel][1]
+
+    before = audio_block(generator, 40)
+    after = audio_block(generator, 41)
+    assert all(usable(before[channel]) and usable(after[channel]) and before[channel] != after[channel]
+               for channel in arriving)
+    case.samples(before)
+    case.wait_samples()
+    case.op(two_taps)
+    case.emit(0xFF)
+    case.wait_idle()
+
+    case.anchor()
+    case.op(two_taps)
+    case.emit(0xFF)
+    case.wait_edge(3)
+    order = list(arriving)
+    generator.shuffle(order)
+    case.samples(after, order)
+    case.wait_samples()
+
+    # a pass without advance, whose tap 0 is the repeated word and tap 1 the new sample
+    if len(arriving) > 1:
+        case.op(frame_word(taps=2, slots=0xFF, clear=True))
+        case.emit(0xFF)
+        for channel, result in case.model.results[-CHANNELS:]:
+            assert result == tap_sum([before[channel], after[channel]], coefficients[channel])
+
+    case.wait_results()
+    case.op(two_taps)
+    case.emit(0xFF)
+    for channel, result in case.model.results[-CHANNELS:]:
+        if channel in arriving:
+            assert result == tap_sum([after[channel], before[channel]], coefficients[channel])
     case.wait_results()
 
 

@@ -23,10 +23,12 @@ module avu_tb #(
   localparam logic [7:0] CMD_WAIT_RESULTS = 8'h14;
   localparam logic [7:0] CMD_WAIT_CYCLES = 8'h15;
   localparam logic [7:0] CMD_WAIT_CLOSED = 8'h16;
+  localparam logic [7:0] CMD_WAIT_EDGE = 8'h17;
   localparam logic [7:0] CMD_OUT_READY = 8'h20;
   localparam logic [7:0] CMD_MARK_OP = 8'h21;
   localparam logic [7:0] CMD_MARK_RESULT = 8'h22;
   localparam logic [7:0] CMD_FIGURE = 8'h23;
+  localparam logic [7:0] CMD_ANCHOR = 8'h24;
   localparam logic [7:0] CMD_RESET_CORE = 8'h30;
   localparam logic [7:0] CMD_RESET_REG = 8'h31;
   localparam logic [7:0] CMD_RESET_BOTH = 8'h32;
@@ -168,6 +170,11 @@ module avu_tb #(
   longint mark_result_edge = -1;
   longint last_figure = 0;
   longint worst_frame = -1;
+
+  int anchor_index = -1;
+  longint anchor_edge = -1;
+  int edge_op_index = -1;
+  longint edge_op_edge = -1;
 
   logic [63:0] window_ops [$];
   logic [37:0] window_samples [$];
@@ -311,6 +318,10 @@ module avu_tb #(
           if (op_flags[0][0] && core_cycle != last_sample_edge + 1)
             fail($sformatf("operation %016h accepted %0d edges after the last sample, the case needs exactly 1", op_data, core_cycle - last_sample_edge));
           if (ops_accepted == mark_op_index) mark_op_edge = core_cycle;
+          if (ops_accepted == anchor_index) anchor_edge = core_cycle;
+          if (ops_accepted == edge_op_index && core_cycle != edge_op_edge)
+            fail($sformatf("operation %016h accepted at edge %0d after the anchor, the case needs edge %0d",
+                           op_data, core_cycle - anchor_edge, edge_op_edge - anchor_edge));
           void'(op_queue.pop_front());
           void'(op_flags.pop_front());
           ops_accepted++;
@@ -740,6 +751,20 @@ module avu_tb #(
         CMD_WAIT_REGS: while (reg_queue.size() != 0) begin wait_core(1); stall_check("register accesses"); end
         CMD_WAIT_RESULTS: while (result_index < int'(value)) begin wait_core(1); stall_check($sformatf("result %0d", value)); end
         CMD_WAIT_CYCLES: wait_core(int'(value));
+        // items queued after this wait are first offered at the given edge after the anchor
+        CMD_WAIT_EDGE: begin
+          while (anchor_edge < 0 || core_cycle < anchor_edge + longint'(value) - 1) begin
+            wait_core(1);
+            stall_check($sformatf("edge %0d after the anchor", value));
+          end
+          if (core_cycle > anchor_edge + longint'(value) - 1)
+            fail($sformatf("stimulus for edge %0d after the anchor is %0d cycles late", value,
+                           core_cycle - (anchor_edge + longint'(value) - 1)));
+          if (flags[0]) begin
+            edge_op_index = ops_accepted + op_queue.size();
+            edge_op_edge = anchor_edge + longint'(value);
+          end
+        end
         CMD_WAIT_CLOSED: begin
           deadline = core_cycle + longint'(STALL_LIMIT);
           while (!( !s_sample_in_ready && sample_queue.size() == 0 && core_cycle - last_sample_edge >= longint'(value))) begin
@@ -762,6 +787,11 @@ module avu_tb #(
         CMD_MARK_RESULT: begin
           mark_result_index = value;
           mark_result_edge = -1;
+        end
+        CMD_ANCHOR: begin
+          anchor_index = ops_accepted + op_queue.size();
+          anchor_edge = -1;
+          edge_op_index = -1;
         end
         CMD_FIGURE: begin
           while (mark_op_edge < 0 || mark_result_edge < 0) begin wait_core(1); stall_check("the measured result"); end
