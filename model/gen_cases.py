@@ -266,12 +266,56 @@ def case_workload():
             case.samples(audio_block(generator, period + 1), order)
             case.wait_samples()
         if period in measured:
-            case.figure(0, case.model.frame_cycle_bounds())
-            case.wait_results()
-            case.read_below_figure(REG_FRAME_CYCLES, case.model.last_frame_groups - 1)
-            case.read(REG_STALL_CYCLES)
-            case.wait_regs()
+            measured_checks(case)
+
+    # the FRAME after a loaded period, accepted while that period's copies still run
+    sixteen = sorted(generator.sample(range(CHANNELS), 16))
+    for number, missing in enumerate((sixteen, range(CHANNELS))):
+        case.note(number + 1)
+        loaded_period(case, generator, periods + 3 * number, missing)
     return case
+
+
+def measured_checks(case):
+    case.figure(0, case.model.frame_cycle_bounds())
+    case.wait_results()
+    case.read_below_figure(REG_FRAME_CYCLES, case.model.last_frame_groups - 1)
+    case.read(REG_STALL_CYCLES)
+    case.wait_regs()
+
+
+def loaded_period(case, generator, period, missing):
+    case.wait_results()
+    order = list(range(CHANNELS))
+    generator.shuffle(order)
+    case.samples(audio_block(generator, period), order)
+    case.wait_samples()
+    case.op(frame_word(taps=1, slots=0xFF, clear=True, advance=True, last=True))
+    case.emit(0xFF)
+    case.wait_results()
+    order = [channel for channel in range(CHANNELS) if channel not in missing]
+    generator.shuffle(order)
+    case.samples(audio_block(generator, period + 1), order)
+    case.wait_idle()
+    case.wait_cycles(8)
+
+    # four passes on edges 0 to 7, the next period offered from edge 8
+    case.anchor()
+    case.op(frame_word(taps=64, slots=0xFF, clear=True, advance=True))
+    case.emit(0xFF)
+    for base in (64, 128, 192):
+        case.op(frame_word(taps=64, slots=0xFF, coef_base=base, clear=True, last=base == 192, shared=True))
+        case.emit(0xFF)
+    case.wait_edge(8)
+    order = list(range(CHANNELS))
+    generator.shuffle(order)
+    case.samples(audio_block(generator, period + 2), order)
+    case.wait_samples()
+    case.wait_results()
+
+    case.wait_edge(2400, operation=True)
+    case.measured_frame(full_frame(shared=False))
+    measured_checks(case)
 
 
 def case_mix():
