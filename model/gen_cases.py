@@ -43,6 +43,7 @@ CMD_NOTE = 0x40
 WINDOW = 0x80
 AFTER_SAMPLE = 0x01
 EDGE_OPERATION = 0x01
+RESET_ABANDON = 0x01
 REG_WRITE = 0x01
 REG_EQUAL = 0 << 1
 REG_RANGE = 1 << 1
@@ -1146,6 +1147,33 @@ def case_reset_reg():
     case.read(REG_DESC_PTR + 4)
     case.read(REG_STALL_CYCLES)
     case.wait_regs()
+
+    # the host gives up a held descriptor write at the first edge after the pin falls
+    case.note(1)
+    case.samples(audio_block(generator, 2))
+    case.wait_samples()
+    case.op(full_frame())
+    case.emit(0xFF)
+    case.wait_closed()
+    case.write(REG_DESC_CFG + 6, (63 << 16) | (128 * 6 + 2), model=False)
+    case.wait_cycles(60)
+    case.put(CMD_RESET_REG, flags=RESET_ABANDON, argument=4)
+    case.read(REG_DESC_CFG + 6)
+    case.read(REG_ID)
+    case.wait_results()
+    case.wait_regs()
+
+    # the same in other phases of a write that the core does not hold, which may have been
+    # performed, so it writes the value that the register already has
+    for step, delay in enumerate((0, 2, 4, 6, 9, 13)):
+        case.note(step + 2)
+        case.write(REG_DESC_CFG + 6, case.model.descriptors[6].config_word())
+        case.wait_cycles(delay)
+        case.put(CMD_RESET_REG, flags=RESET_ABANDON, argument=4)
+        case.write(REG_DESC_PTR + 6, 2 * step + 2)
+        case.read(REG_DESC_PTR + 6)
+        case.read(REG_DESC_CFG + 6)
+        case.wait_regs()
     return case
 
 

@@ -201,6 +201,7 @@ module avu_tb #(
   bit reg_start_in_core_reset = 1'b0;
   int poll_count = 0;
   logic [31:0] reg_first_rdata = '0;
+  bit reg_abandon_early = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -461,7 +462,14 @@ module avu_tb #(
     end
 
     // the host holds reg_req until the port is in reset, then forgets the access,
-    // or keeps it high through the reset and for a while after to see that it is not started again
+    // or keeps it high through the reset and for a while after to see that it is not started again,
+    // or gives the access up at the first edge after the pin falls
+    if (!rst_reg_n && reg_low_edges == 1 && reg_abandon_early && reg_state != 0 && reg_state != 4) begin
+      $display("note: host lowers reg_req after the first edge of the register reset at %0.1f ns, access to %02h in state %0d",
+               $realtime, reg_queue[0].addr, reg_state);
+      void'(reg_queue.pop_front());
+      reg_state = 0;
+    end
     if (!rst_reg_n && reg_low_edges == 2 && reg_state != 0 && reg_state != 4) begin
       $display("note: register reset abandons the access to %02h in state %0d", reg_queue[0].addr, reg_state);
       if (reg_queue[0].keep && reg_state == 1) begin
@@ -475,7 +483,7 @@ module avu_tb #(
     #1;
     if (reg_state == 4) begin
       reg_req = 1'b1;
-    end else if (!rst_reg_n && reg_was_low && reg_low_edges >= 2 || rst_reg_n && reg_high_edges < 2) begin
+    end else if (!rst_reg_n && reg_was_low && (reg_low_edges >= 2 || reg_abandon_early) || rst_reg_n && reg_high_edges < 2) begin
       reg_req = 1'b0;
     end else if (rst_reg_n && reg_state == 0 && reg_queue.size() != 0 && reg_started) begin
       access = reg_queue[0];
@@ -609,13 +617,15 @@ module avu_tb #(
     last_progress = core_cycle;
   endtask
 
-  task automatic reg_reset(input int low_cycles);
+  task automatic reg_reset(input int low_cycles, input bit abandon_early);
     @(posedge clk_reg);
     #1;
+    reg_abandon_early = abandon_early;
     rst_reg_n = 1'b0;
     repeat (low_cycles) @(posedge clk_reg);
     #1;
     rst_reg_n = 1'b1;
+    reg_abandon_early = 1'b0;
     last_progress = core_cycle;
   endtask
 
@@ -811,7 +821,7 @@ module avu_tb #(
           wait_core(1);
           core_reset(int'(argument), value, flags);
         end
-        CMD_RESET_REG: reg_reset(int'(argument));
+        CMD_RESET_REG: reg_reset(int'(argument), flags[0]);
         CMD_RESET_BOTH: both_reset(int'(argument), value);
         CMD_NOTE: $display("note: step %0d", value);
         default: begin
