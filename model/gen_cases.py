@@ -44,6 +44,7 @@ WINDOW = 0x80
 AFTER_SAMPLE = 0x01
 EDGE_OPERATION = 0x01
 RESET_ABANDON = 0x01
+RESET_AFTER_REQUEST = 0x02
 REG_WRITE = 0x01
 REG_EQUAL = 0 << 1
 REG_RANGE = 1 << 1
@@ -1163,13 +1164,12 @@ def case_reset_reg():
     case.wait_results()
     case.wait_regs()
 
-    # the same in other phases of a write that the core does not hold, which may have been
-    # performed, so it writes the value that the register already has
-    for step, delay in enumerate((0, 2, 4, 6, 9, 13)):
+    # the same 0 to 6 clk_reg cycles into a write that the core does not hold, which may have
+    # been performed, so it writes the value that the register already has
+    for step, cycles in enumerate((0, 1, 2, 3, 4, 6)):
         case.note(step + 2)
         case.write(REG_DESC_CFG + 6, case.model.descriptors[6].config_word())
-        case.wait_cycles(delay)
-        case.put(CMD_RESET_REG, flags=RESET_ABANDON, argument=4)
+        case.put(CMD_RESET_REG, flags=RESET_ABANDON | RESET_AFTER_REQUEST, argument=4, value=cycles)
         case.write(REG_DESC_PTR + 6, 2 * step + 2)
         case.read(REG_DESC_PTR + 6)
         case.read(REG_DESC_CFG + 6)

@@ -617,10 +617,20 @@ module avu_tb #(
     last_progress = core_cycle;
   endtask
 
-  task automatic reg_reset(input int low_cycles, input bit abandon_early);
-    @(posedge clk_reg);
+  // flag 0 gives the access up at the first edge, flag 1 places the fall a number of cycles after reg_req rises
+  task automatic reg_reset(input int low_cycles, input logic [7:0] flags, input int after_request);
+    if (flags[1]) begin
+      while (reg_state == 0) begin
+        @(posedge clk_reg);
+        #2;
+        stall_check("a register access before the reset");
+      end
+      repeat (after_request) @(posedge clk_reg);
+    end else begin
+      @(posedge clk_reg);
+    end
     #1;
-    reg_abandon_early = abandon_early;
+    reg_abandon_early = flags[0];
     rst_reg_n = 1'b0;
     repeat (low_cycles) @(posedge clk_reg);
     #1;
@@ -821,7 +831,7 @@ module avu_tb #(
           wait_core(1);
           core_reset(int'(argument), value, flags);
         end
-        CMD_RESET_REG: reg_reset(int'(argument), flags[0]);
+        CMD_RESET_REG: reg_reset(int'(argument), flags, int'(value));
         CMD_RESET_BOTH: both_reset(int'(argument), value);
         CMD_NOTE: $display("note: step %0d", value);
         default: begin
