@@ -272,7 +272,7 @@ Delay lines and samples
 
 A sample for channel ``c`` in pair ``p`` is written to the delay-line word at address ``(base + P + (c & 1)) mod 4096``, where ``base`` and ``P`` are the pair's descriptor in the cycle after the sample is accepted, and the channel is marked as written. A second sample for the same channel before the next advance overwrites the first. The order in which channels arrive has no effect.
 
-An advancing FRAME sets every pointer to ``(P + 2) mod length`` and clears every written mark before its first tap. A channel that was not marked as written repeats the previous period's value: the AVU copies the word at offset ``(P - 2 + (c & 1)) mod length`` of its pair to offset ``P + (c & 1)``, where ``P`` is the pointer before the advance. The copies run after the last gather grant of the FRAME with ``last``, one channel every seven cycles, and a sample write waiting in the buffer goes first. Until a channel's copy is made, the first tap of every FRAME reads the source word in its place, so taps always see the repeated value. While a copy is pending, ``STATUS.idle`` reads 0, descriptor writes are held, and a FRAME with ``advance`` waits for the copies before it advances. A reset or a CLEAR with ``history`` marks every channel as written and leaves no copy pending. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses for that pair's samples and taps, and have no other effect.
+An advancing FRAME sets every pointer to ``(P + 2) mod length`` and clears every written mark before its first tap. A channel that was not marked as written repeats the previous period's value: the AVU copies the word at offset ``(P - 2 + (c & 1)) mod length`` of its pair to offset ``P + (c & 1)``, where ``P`` is the pointer before the advance. The copies start at the advance and take only the bank cycles that gathers leave free, at most one channel every three cycles. Sample writes wait until every copy is made, because with a buffer of four words the next sample of a channel takes the word that its copy reads. Until a channel's copy is made, every tap that reads the copy's target word reads the source word in its place, so taps always see the repeated value, whatever the pair's length and the number of taps. While a copy is pending, ``STATUS.idle`` reads 0, descriptor writes are held, and a FRAME with ``advance`` waits for the copies before it advances. A reset or a CLEAR with ``history`` marks every channel as written and leaves no copy pending. The pointer must be even and below the length. Other pointer values give unspecified delay-line addresses for that pair's samples and taps, and have no other effect.
 
 Sample input is closed (``sample_in_ready`` low) in these cases, and open in every other cycle:
 
@@ -389,4 +389,4 @@ Frame timing
 
 Each cycle the AVU issues one gather group, which is one tap of one slot in all eight lanes, so it performs eight multiply-adds per cycle. The slots of a FRAME are issued in round-robin order, taps outer. A slot is issued at most once every six cycles, so a FRAME with fewer than six active slots has idle cycles. A bank conflict delays a group by one cycle for each extra gather on the bank that the group uses most, because each bank grants one gather a cycle and the banks work in parallel.
 
-The figure ``frame_cycles`` is counted from the edge at which a FRAME with all eight slots and 64 taps is accepted on ``op_`` (queue empty, an EMIT of all eight slots queued behind it) to the edge at which its 64th result is transferred on ``sample_out`` with ``sample_out_ready`` held high. The specification's limit is 600 cycles, whichever channels of the period have no sample. A FRAME with ``advance`` that is accepted while copies of the previous advance are still pending (``STATUS.idle`` low) waits up to seven cycles for each of them.
+The figure ``frame_cycles`` is counted from the edge at which a FRAME with all eight slots and 64 taps is accepted on ``op_`` (queue empty, an EMIT of all eight slots queued behind it) to the edge at which its 64th result is transferred on ``sample_out`` with ``sample_out_ready`` held high. The specification's limit is 600 cycles, whichever channels of the period have no sample.

@@ -241,7 +241,7 @@ A 64-channel, 64-tap frame issues 512 gather groups. Counted from the edge at wh
    * - Total
      - about 586
 
-The advance copies nothing ahead of the first tap, because the 14 spare cycles would cover only two missing channels at the side port's rate. Each lane's address generator instead takes the pending marks at frame start and reads the first tap of a channel with a pending copy one period back, which is the word that the copy will write, and the copies run after the period's last gather grant, when the banks are free. They take at most 448 cycles (64 channels at seven), so a 48 kHz period of 2,400 cycles holds them together with a 600-cycle frame.
+The advance copies nothing ahead of the first tap, because the 14 spare cycles would not cover the copies of more than a few missing channels. Each lane's address generator instead takes the pending marks at frame start, and every tap of a channel with a pending copy that reads the copy's target word reads the word one period back, which holds the value that the copy will write. The copies start at the advance and take the side port in bank cycles that the gathers leave free. One copy is prepared (descriptor select, target, addresses) while the one before it reads and writes, so the side port takes a copy every three cycles, and 64 copies need about 192 free cycles. A 48 kHz period of 2,400 cycles with four 64 x 64 frames at the reset placement has about 350 cycles without gathers, which hold the copies and the next period's 64 sample writes, so the next advance does not wait. Sample writes go after the copies, since with a buffer of four words a channel's next sample takes the word that its copy reads.
 
 The specification's limit is 600 cycles, which leaves about 14 cycles for bank conflicts, so the sustained workload uses the reset placement. The register ``FRAME_CYCLES`` counts from FRAME start to its last accumulator write, near 525.
 

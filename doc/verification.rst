@@ -203,7 +203,7 @@ The proofs place the cluster behind its strip (``avu_cluster_if``), since every 
 Sample input equivalence
 ------------------------
 
-``tests/formal/sample_in_equivalence/run.sh`` compares ``rtl/avu_sample_in.sv`` with the sample input as it was before commit 3a21b01 moved the descriptor select one edge early. Since commit dcd872b a missing sample is copied after the period instead of ahead of the advance, so the two versions agree only in periods in which every channel is written. The proof therefore assumes that every advance finds all 64 written marks set in the cycle in which it takes effect, which still admits an advance requested while the last samples wait in the write buffer. Each version is held to this by its own marks, so the assumption does not rest on the equality being proved. Under this assumption, and with ``scan_en`` low, SymbiYosys proves by k-induction (smtbmc on z3, depth 4) that every output the two versions share is equal in every cycle after the first reset, and that ``copy_pending`` and ``copies_pending`` stay 0. The write buffer has no reset, so the side address is compared only while ``side_valid`` is high and the write data only while a write is offered. The copy of a missing sample is left to the bench, for example ``corners``.
+``tests/formal/sample_in_equivalence/run.sh`` compares ``rtl/avu_sample_in.sv`` with the sample input as it was before commit 3a21b01 moved the descriptor select one edge early. The previous version copied a missing sample ahead of the advance, and the current one copies it after the advance in bank cycles left free by the gathers, so the two versions agree only in periods in which every channel is written. The proof therefore assumes that every advance finds all 64 written marks set in the cycle in which it takes effect, which still admits an advance requested while the last samples wait in the write buffer. Each version is held to this by its own marks, so the assumption does not rest on the equality being proved. Under this assumption, and with ``scan_en`` low, SymbiYosys proves by k-induction (smtbmc on z3, depth 4) that every output the two versions share is equal in every cycle after the first reset, that ``copy_pending`` and ``copies_pending`` stay 0, and that the copy's prepare and access stages stay idle. The write buffer has no reset, so the side address is compared only while ``side_valid`` is high and the write data only while a write is offered. The copy of a missing sample is left to the bench, for example ``corners``.
 
 Two mutations of the current RTL are run in bounded mode to depth 30 against the outputs alone, and each must give a counterexample: a sample that takes the copy's descriptor select (``copy_select``), and an odd channel written over its even neighbour (``odd_channel``). Both fail at the side address within five cycles, so the assumption leaves the sample writes open to the comparison. The script fails unless the proof passes by induction and both mutations give a counterexample, and it fails when a run ends without a status, as at the time-out of 900 seconds. The three runs take about 30 seconds.
 
@@ -218,8 +218,8 @@ The testbench and the model read the following points of the interface chapter a
 - Descriptor bits that the register map does not name are written as 0 and expected to read 0.
 - The unit is assumed to buffer fewer than 24 EMITs (192 results) beyond its queue while ``sample_out_ready`` is low, so that 32 EMITs fill the queue.
 - After a FRAME with no active slot, the next samples are offered only after a FENCE behind it has finished, so the end of its sample-input window is not checked to the cycle.
-- A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with two reads of ``STATUS`` around the writes. The first is started when the last result of the period with no sample arrives and must find ``idle`` clear, and the second is started after the writes are acknowledged and must find it set. Without the hold, the second read would come about 300 cycles before the copies end. The next period's results show that the copies used the old pointers.
-- The 64 copies of a period with no sample take 448 ``clk_core`` cycles from the last gather grant, and the last result leaves 71 cycles after that grant, so the copies end 378 cycles after it. The first read of ``STATUS`` is acknowledged within 16 cycles of that result: up to one ``clk_reg`` cycle before the host raises ``reg_req``, then at most four ``clk_reg`` and four ``clk_core`` cycles (136 ns at 8.68 ns and 20 ns). This leaves a margin of about 360 cycles. In the RTL the core takes the read 7 cycles after the result, with 53 copies still pending.
+- A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with two reads of ``STATUS`` around the writes. The first is started when the last result of the period with no sample arrives and must find ``idle`` clear, and the second is started after the writes are acknowledged and must find it set. Without the hold, the second read would be performed before the copies end. The next period's results show that the copies used the old pointers.
+- In a period with no sample the gathers of the FRAME take every bank cycle, so the 64 copies run after its last gather grant, at one every three cycles. In the RTL the last copy is made 191 ``clk_core`` cycles after that grant, and the last result leaves 71 cycles after it, so the copies end about 120 cycles after the result. The first read of ``STATUS`` is acknowledged within 16 cycles of that result: up to one ``clk_reg`` cycle before the host raises ``reg_req``, then at most four ``clk_reg`` and four ``clk_core`` cycles (136 ns at 8.68 ns and 20 ns). This leaves a margin of about 100 cycles.
 - Before a measured FRAME the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0, so a measured FRAME never waits for the copies of an earlier period.
 
 Not covered

@@ -157,6 +157,7 @@ module avu #(
   // register port and queue
   avu_reg_port u_reg_port (
     .clk_reg           (clk_reg),
+    .rst_reg_n         (rst_reg_n),
     .reg_reset         (reg_reset),
     .port_reset        (reg_port_reset),
     .reg_req           (reg_req),

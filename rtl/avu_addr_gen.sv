@@ -13,10 +13,11 @@ module avu_addr_gen (
   output logic [7:0]       lane_bank
 );
 
+  logic [3:0][7:0] start_offset;
   logic [3:0][7:0] tap_offset;
   logic [3:0][7:0] back_offset;
+  logic [3:0]      target_hit;
   logic [7:0]      slot_pending;
-  logic            first_round;
   logic            redirect;
   logic            issue_load;
   logic [11:0]     selected_base;
@@ -31,32 +32,32 @@ module avu_addr_gen (
 
   // offsets count in word pairs
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    assign start_offset[pair] = step_back(pair_pointer[pair], pair_length_code[pair]);
+
     always_ff @(posedge clk_core) begin
       if (frame_start) begin
-        tap_offset[pair] <= step_back(pair_pointer[pair], pair_length_code[pair]);
+        tap_offset[pair] <= start_offset[pair];
       end else if (issue_load & issue_round_end) begin
         tap_offset[pair] <= step_back(tap_offset[pair], pair_length_code[pair]);
       end
     end
 
-    // The first round issues with the tap offset of frame start, so one step back from it is the word one period
-    // back. It is the tap offset's own next value, and needs no register of its own.
     assign back_offset[pair] = step_back(tap_offset[pair], pair_length_code[pair]);
+    assign target_hit[pair] = tap_offset[pair] == start_offset[pair];
   end
 
-  // A channel whose copy is still pending has no word of its own in the newest period, so its first tap reads the
-  // word one period back, which is the value the copy will write. The pending marks are taken at frame start, so
-  // that the issue path sees local flops.
+  // A channel whose copy is pending has no word of its own in the newest period, so every tap that reads that word
+  // (the first, and any that wrap round the buffer to it) reads the word one period back, which is the value the
+  // copy writes. The source word cannot change before the copy is made, because sample writes wait for the copies
+  // and descriptor writes are held in the frame window. The marks are taken at frame start, so that the issue path
+  // sees local flops.
   always_ff @(posedge clk_core) begin
     if (frame_start) begin
       slot_pending <= copy_pending;
-      first_round <= 1'b1;
-    end else if (issue_load & issue_round_end) begin
-      first_round <= 1'b0;
     end
   end
 
-  assign redirect = first_round & slot_pending[issue_slot];
+  assign redirect = slot_pending[issue_slot] & target_hit[issue_slot[2:1]];
   assign selected_base = pair_base[issue_slot[2:1]];
   assign selected_offset = redirect ? back_offset[issue_slot[2:1]] : tap_offset[issue_slot[2:1]];
   assign address_next = selected_base + {3'd0, selected_offset, issue_slot[0]};

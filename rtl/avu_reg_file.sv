@@ -182,7 +182,10 @@ module avu_reg_file #(
 
   always_ff @(posedge clk_core) begin
     if (core_reset_seen && !core_reset) begin
-      request_data_stable: assert (!pending || (access_write == command_write && access_address == command_address && access_write_data == command_write_data));
+      // the register domain forgets its access from the fall of its pin
+      if (rst_reg_n) begin
+        request_data_stable: assert (!pending || (access_write == command_write && access_address == command_address && access_write_data == command_write_data));
+      end
       ack_after_perform: assert (!access_ack || performed);
       single_perform: assert (!(pending && performed));
     end

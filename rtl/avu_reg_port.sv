@@ -1,5 +1,6 @@
 module avu_reg_port (
   input  logic        clk_reg,
+  input  logic        rst_reg_n,
   input  logic        reg_reset,
   input  logic        port_reset,
   input  logic        reg_req,
@@ -101,8 +102,9 @@ module avu_reg_port (
   end
 
   // handshake checks
-  // the flag takes an initial value instead of a reset, so that a random start
-  // cannot turn the checks on before the first reset
+  // The flag takes an initial value instead of a reset, so that a random start
+  // cannot turn the checks on before the first reset. The checks stop when the
+  // pin falls, since the host may abandon its access from then on.
   logic reg_reset_seen = 1'b0;
 
   always_ff @(posedge clk_reg) begin
@@ -112,7 +114,7 @@ module avu_reg_port (
   end
 
   always_ff @(posedge clk_reg) begin
-    if (reg_reset_seen && !reg_reset) begin
+    if (reg_reset_seen && !reg_reset && rst_reg_n) begin
       host_request_until_ack: assert (!access_request || reg_req);
       host_access_stable: assert (!access_request || (reg_write == access_write && reg_addr == access_address && reg_wdata == access_write_data));
       request_after_ack_low: assert (!(start && ack_synced));

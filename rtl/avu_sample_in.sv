@@ -28,18 +28,28 @@ module avu_sample_in (
   input  logic [7:0][31:0]  bank_read_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic {
     IDLE,
-    COPY_SELECT,
-    COPY_BACK,
-    COPY_ADDRESS,
-    COPY_READ,
-    COPY_WAIT,
-    COPY_WRITE,
     CLEAR
   } engine_state_t;
 
-  engine_state_t engine_state;
+  typedef enum logic [1:0] {
+    PREPARE_IDLE,
+    PREPARE_SELECT,
+    PREPARE_ADDRESS,
+    PREPARE_READY
+  } prepare_state_t;
+
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_READ,
+    ACCESS_WAIT,
+    ACCESS_WRITE
+  } access_state_t;
+
+  engine_state_t  engine_state;
+  prepare_state_t prepare_state;
+  access_state_t  access_state;
 
   logic        port_valid;
   logic [31:0] port_data;
@@ -67,24 +77,29 @@ module avu_sample_in (
 
   logic [63:0] written;
   logic [63:0] copy_pending_next;
+  logic [63:0] copy_claimed;
+  logic [63:0] copy_open;
   logic [5:0]  first_pending;
 
   logic        advance_pending;
   logic        advance_wanted;
   logic        engine_free;
-  logic        copy_active;
   logic        copy_start;
   logic        clear_start;
   logic        clear_finish;
   logic        copy_finish;
+  logic        copy_take;
+  logic        access_free;
   logic [5:0]  copy_channel;
   logic [11:0] copy_base;
   logic [7:0]  copy_length_code;
-  logic [7:0]  copy_pointer;
-  logic [7:0]  copy_previous;
+  logic [7:0]  copy_target;
   logic [11:0] copy_read_address;
   logic [11:0] copy_write_address;
-  logic [2:0]  copy_bank;
+  logic [5:0]  access_channel;
+  logic [11:0] access_read_address;
+  logic [11:0] access_write_address;
+  logic [2:0]  access_bank;
   logic [8:0]  clear_address;
   logic        clear_last;
 
@@ -111,7 +126,7 @@ module avu_sample_in (
   // The descriptor select is decoded one edge early into a one-hot register: from the sample's channel when it is
   // accepted, and from the first channel to copy when a copy starts, so the port register's cycle holds only the
   // AND-OR select and the address adder. The select is read in two cycles only: the one after accept (port_valid,
-  // the entry write) and COPY_SELECT, the one after copy_start. Sample input is closed in the copy_start cycle, so
+  // the entry write) and PREPARE_SELECT, the one after copy_start. Sample input is closed in the copy_start cycle, so
   // the two never fall in one cycle, and the copy engine borrows the sample's select.
   always_ff @(posedge clk_core) begin
     if (copy_start) begin
@@ -173,12 +188,14 @@ module avu_sample_in (
     assign entry_channel[entry] = channel;
   end
 
-  // a copy holds the side port from its read to its write, so no sample write can reach its bank in between
-  assign buffer_request = (buffer_count != 3'd0) & (engine_state == IDLE);
+  // Sample writes wait for the copies of missing samples, because with a four-word buffer the next sample of a
+  // channel takes the word that its copy reads. A CLEAR with history drops the copies, so it lets them through.
+  assign buffer_request = (buffer_count != 3'd0) & (engine_state == IDLE) & (access_state == ACCESS_IDLE)
+                        & (~copies_pending | history_busy);
   assign buffer_pop = buffer_request & side_grant;
   assign buffer_count_next = 4'(buffer_count) + 4'(port_valid) - 4'(buffer_pop);
   assign buffer_empty = ~port_valid & (buffer_count == 3'd0);
-  assign sample_buffer_empty = buffer_empty & ~copy_active;
+  assign sample_buffer_empty = buffer_empty;
 
   // the port register counts against the four entries so that it never waits
   always_ff @(posedge clk_core) begin
@@ -207,9 +224,9 @@ module avu_sample_in (
   end
 
   // copies of missing samples
-  // The advance leaves the channels without a sample pending, and a FRAME's first tap of such a channel reads the
-  // word one period back (avu_addr_gen). The copies run after the period's last gather, so a FRAME never waits for
-  // them, and the next advance waits until they are done.
+  // The advance leaves the channels without a sample pending, and a tap that reads the word of such a channel reads
+  // the word one period back instead (avu_addr_gen). The copies start at the advance and take only banks that the
+  // gathers leave idle, so a FRAME never waits for them, and the next advance waits until they are done.
   always_comb begin
     copy_pending_next = copy_pending;
     if (core_reset | clear_finish) begin
@@ -217,7 +234,7 @@ module avu_sample_in (
     end else if (pointer_advance) begin
       copy_pending_next = ~written;
     end else if (copy_finish) begin
-      copy_pending_next[copy_channel] = 1'b0;
+      copy_pending_next[access_channel] = 1'b0;
     end
   end
 
@@ -226,28 +243,48 @@ module avu_sample_in (
     copies_pending <= |copy_pending_next;
   end
 
+  // a channel is open while no stage holds it
+  always_comb begin
+    copy_claimed = '0;
+    if (prepare_state != PREPARE_IDLE) begin
+      copy_claimed[copy_channel] = 1'b1;
+    end
+    if (access_state != ACCESS_IDLE) begin
+      copy_claimed[access_channel] = 1'b1;
+    end
+  end
+
+  assign copy_open = copy_pending & ~copy_claimed;
+
   always_comb begin
     first_pending = '0;
     for (int channel = 63; channel >= 0; channel--) begin
-      if (copy_pending[channel]) begin
+      if (copy_open[channel]) begin
         first_pending = 6'(channel);
       end
     end
   end
 
   // copy, advance and clear engine
-  assign engine_free = (engine_state == IDLE) & buffer_empty;
-  assign copy_active = (engine_state != IDLE) & (engine_state != CLEAR);
+  // A copy is prepared (descriptor select, target and addresses) while the one before it reads and writes, so the
+  // side port can take a copy every three cycles.
+  assign engine_free = (engine_state == IDLE) & (prepare_state == PREPARE_IDLE) & (access_state == ACCESS_IDLE)
+                     & buffer_empty;
   assign advance_wanted = advance_request | advance_pending;
   assign pointer_advance = advance_wanted & engine_free & ~copies_pending;
-  assign copy_start = copies_pending & engine_free & ~history_busy & (advance_wanted | ~frame_window);
+  assign access_free = (access_state == ACCESS_IDLE) | copy_finish;
+  assign copy_take = (prepare_state == PREPARE_READY) & access_free;
+  assign copy_start = (|copy_open) & ~history_busy & (engine_state == IDLE)
+                    & ((prepare_state == PREPARE_IDLE) | copy_take);
   assign clear_start = history_busy & engine_free & ~advance_wanted;
-  assign copy_finish = (engine_state == COPY_WRITE) & side_grant;
+  assign copy_finish = (access_state == ACCESS_WRITE) & side_grant;
   assign clear_finish = (engine_state == CLEAR) & side_grant & clear_last;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       engine_state <= IDLE;
+      prepare_state <= PREPARE_IDLE;
+      access_state <= ACCESS_IDLE;
       advance_pending <= 1'b0;
       clear_pending <= 1'b0;
       advance_done <= 1'b0;
@@ -258,73 +295,94 @@ module avu_sample_in (
       advance_done <= pointer_advance;
       history_clear_done <= clear_finish;
 
-      case (engine_state)
-        IDLE: begin
+      if (clear_start) begin
+        engine_state <= CLEAR;
+      end else if (clear_finish) begin
+        engine_state <= IDLE;
+      end
+
+      case (prepare_state)
+        PREPARE_IDLE: begin
           if (copy_start) begin
-            engine_state <= COPY_SELECT;
-          end else if (clear_start) begin
-            engine_state <= CLEAR;
+            prepare_state <= PREPARE_SELECT;
           end
         end
-        COPY_SELECT: begin
-          engine_state <= COPY_BACK;
+        PREPARE_SELECT: begin
+          prepare_state <= PREPARE_ADDRESS;
         end
-        COPY_BACK: begin
-          engine_state <= COPY_ADDRESS;
+        PREPARE_ADDRESS: begin
+          prepare_state <= PREPARE_READY;
         end
-        COPY_ADDRESS: begin
-          engine_state <= COPY_READ;
-        end
-        COPY_READ: begin
-          if (side_grant) begin
-            engine_state <= COPY_WAIT;
-          end
-        end
-        COPY_WAIT: begin
-          engine_state <= COPY_WRITE;
-        end
-        COPY_WRITE: begin
-          if (side_grant) begin
-            engine_state <= IDLE;
-          end
-        end
-        CLEAR: begin
-          if (clear_finish) begin
-            engine_state <= IDLE;
+        PREPARE_READY: begin
+          if (copy_take) begin
+            prepare_state <= copy_start ? PREPARE_SELECT : PREPARE_IDLE;
           end
         end
         default: begin
-          engine_state <= IDLE;
+          prepare_state <= PREPARE_IDLE;
+        end
+      endcase
+
+      // a gather can take the bank's read register after the write's first cycle, so a write that waits reads again
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (copy_take) begin
+            access_state <= ACCESS_READ;
+          end
+        end
+        ACCESS_READ: begin
+          if (side_grant) begin
+            access_state <= ACCESS_WAIT;
+          end
+        end
+        ACCESS_WAIT: begin
+          access_state <= ACCESS_WRITE;
+        end
+        ACCESS_WRITE: begin
+          if (copy_take) begin
+            access_state <= ACCESS_READ;
+          end else if (side_grant) begin
+            access_state <= ACCESS_IDLE;
+          end else begin
+            access_state <= ACCESS_READ;
+          end
+        end
+        default: begin
+          access_state <= ACCESS_IDLE;
         end
       endcase
     end
   end
 
-  // target is the last period's word, one step behind the advanced pointer, and source is one period before it
-  assign copy_previous = (copy_pointer == 8'd0) ? copy_length_code : copy_pointer - 8'd1;
+  function automatic logic [7:0] step_back(input logic [7:0] offset, input logic [7:0] length_code);
+    step_back = (offset == 8'd0) ? length_code : offset - 8'd1;
+  endfunction
 
+  // target is the last period's word, one step behind the advanced pointer, and source is one period before it
   always_ff @(posedge clk_core) begin
     if (copy_start) begin
       copy_channel <= first_pending;
     end
 
-    if (engine_state == COPY_SELECT) begin
+    if (prepare_state == PREPARE_SELECT) begin
       copy_base <= select_base;
       copy_length_code <= select_length_code;
-      copy_pointer <= select_pointer;
+      copy_target <= step_back(select_pointer, select_length_code);
     end
 
-    if (engine_state == COPY_BACK) begin
-      copy_pointer <= copy_previous;
+    if (prepare_state == PREPARE_ADDRESS) begin
+      copy_read_address <= copy_base + {3'd0, step_back(copy_target, copy_length_code), copy_channel[0]};
+      copy_write_address <= copy_base + {3'd0, copy_target, copy_channel[0]};
     end
 
-    if (engine_state == COPY_ADDRESS) begin
-      copy_read_address <= copy_base + {3'd0, copy_previous, copy_channel[0]};
-      copy_write_address <= copy_base + {3'd0, copy_pointer, copy_channel[0]};
+    if (copy_take) begin
+      access_channel <= copy_channel;
+      access_read_address <= copy_read_address;
+      access_write_address <= copy_write_address;
     end
 
-    if ((engine_state == COPY_READ) & side_grant) begin
-      copy_bank <= copy_read_address[11:9];
+    if ((access_state == ACCESS_READ) & side_grant) begin
+      access_bank <= access_read_address[11:9];
     end
 
     // clear_last marks the last address one edge ahead, so that the bank grant reaches the written flags through
@@ -346,26 +404,20 @@ module avu_sample_in (
     side_address = entry_address[read_slot];
     side_write_data = entry_data[read_slot];
 
-    case (engine_state)
-      COPY_READ: begin
-        side_valid = 1'b1;
-        side_write = 1'b0;
-        side_address = copy_read_address;
-      end
-      COPY_WRITE: begin
-        side_valid = 1'b1;
-        side_address = copy_write_address;
-        side_write_data = bank_read_data[copy_bank];
-      end
-      CLEAR: begin
-        side_valid = 1'b1;
-        side_broadcast = 1'b1;
-        side_address = {3'd0, clear_address};
-        side_write_data = '0;
-      end
-      default: begin
-      end
-    endcase
+    if (access_state == ACCESS_READ) begin
+      side_valid = 1'b1;
+      side_write = 1'b0;
+      side_address = access_read_address;
+    end else if (access_state == ACCESS_WRITE) begin
+      side_valid = 1'b1;
+      side_address = access_write_address;
+      side_write_data = bank_read_data[access_bank];
+    end else if (engine_state == CLEAR) begin
+      side_valid = 1'b1;
+      side_broadcast = 1'b1;
+      side_address = {3'd0, clear_address};
+      side_write_data = '0;
+    end
 
     // the buffer count and engine state clear only at the edge after core_reset
     // rises, so a request left from before the reset is blocked here

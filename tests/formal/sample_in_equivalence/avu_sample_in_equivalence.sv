@@ -17,10 +17,11 @@ module avu_sample_in_equivalence (
 );
 
   // engine states outside the copy
-  // COPY_BACK moved CLEAR from 6 to 7 in the current version.
-  localparam logic [2:0] IDLE = 3'd0;
+  // The current version keeps the copy in stages of its own, so its engine has two states.
+  localparam logic [2:0] PREVIOUS_IDLE = 3'd0;
   localparam logic [2:0] PREVIOUS_CLEAR = 3'd6;
-  localparam logic [2:0] CLEAR = 3'd7;
+  localparam logic IDLE = 1'b0;
+  localparam logic CLEAR = 1'b1;
 
   logic              previous_sample_in_ready;
   logic              previous_sample_buffer_empty;
@@ -184,8 +185,9 @@ module avu_sample_in_equivalence (
       assert (u_current.buffer_count == u_previous.buffer_count);
       assert (u_current.buffer_full == u_previous.buffer_full);
       assert (u_current.written == u_previous.written);
-      assert ((u_current.engine_state == IDLE) | (u_current.engine_state == CLEAR));
-      assert ((u_previous.engine_state == IDLE) | (u_previous.engine_state == PREVIOUS_CLEAR));
+      assert (u_current.prepare_state == 2'd0);
+      assert (u_current.access_state == 2'd0);
+      assert ((u_previous.engine_state == PREVIOUS_IDLE) | (u_previous.engine_state == PREVIOUS_CLEAR));
       assert ((u_current.engine_state == CLEAR) == (u_previous.engine_state == PREVIOUS_CLEAR));
       assert (u_current.advance_pending == u_previous.advance_pending);
       assert (u_current.clear_pending == u_previous.clear_pending);
