@@ -66,6 +66,12 @@ A stimulus word has 128 bits: the command in bits 127:120, flags in 119:112, a 1
    * - 0x11, 0x13 to 0x16
      - WAIT
      - Wait until the samples or the register accesses are taken, until a number of results has arrived, for a number of cycles, or until sample input has closed.
+   * - 0x17
+     - WAIT_EDGE
+     - Offer the next stimulus at a given edge after the anchor. The run fails if that edge has passed. With flag 0x01 the next operation must be accepted at exactly that edge.
+   * - 0x24
+     - ANCHOR
+     - Take the accept edge of the next operation as edge 0 for WAIT_EDGE.
    * - 0x20
      - OUT_READY
      - ``sample_out_ready`` high, random with a given percentage, or low.
@@ -74,7 +80,7 @@ A stimulus word has 128 bits: the command in bits 127:120, flags in 119:112, a 1
      - Record the accept edge of the next operation and the transfer edge of a result, and print their difference as a figure.
    * - 0x30, 0x31, 0x32
      - RESET
-     - Reset the core domain, the register domain, or both.
+     - Reset the core domain, the register domain, or both. On a register reset, flag 0x01 makes the host give up its access at the first ``clk_reg`` edge after the pin falls, and flag 0x02 lets the pin fall a given number of ``clk_reg`` cycles after ``reg_req`` rises.
 
 Runs
 ----
@@ -90,7 +96,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - Finding
      - Passes when
    * - ``workload``
-     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then ten sample periods with their samples in random order, each closed by a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. Period 6 has no sample for channels 5, 42 and 63, period 8 has none at all, and the others have all 64. Periods 3, 6 and 8 are measured, each after a complete period, with the unit idle (``STATUS`` polled), an empty queue and the EMIT right behind the FRAME.
+     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then ten sample periods with their samples in random order, each closed by a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. Period 6 has no sample for channels 5, 42 and 63, period 8 has none at all, and the others have all 64. Periods 3, 6 and 8 are measured, each after a complete period, with the unit idle (``STATUS`` polled), an empty queue and the EMIT right behind the FRAME. Two loaded periods follow, with 16 and then all 64 channels left without a sample: four 64-tap passes with their EMITs on edges 0 to 7 after the anchor (the first with ``advance``, the last with ``last``, the other three with ``shared`` coefficients), the next period's samples offered from edge 8, and a measured FRAME accepted at edge 2,400 without waiting for ``STATUS.idle``.
      - R3, R11
      - Results match, every measured ``frame_cycles`` lies in 568 to 600, ``FRAME_CYCLES`` is at least 511 and at most that frame's ``frame_cycles``, ``STALL_CYCLES`` is 0
    * - ``mix``
@@ -118,7 +124,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R9
      - Results match
    * - ``samples``
-     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME. Last, a period with no sample at all, and once its results are out, a read of ``STATUS`` while the missing words are copied, writes of ``DESC_PTR`` of pairs 31 and 0 (two words further on) that the copies hold, then a second read of ``STATUS`` and a period that uses the new pointers.
+     - A period in descending channel order, two dropped samples and a sample sent twice, a FRAME accepted one edge after its last sample, a two-pass period (FRAME with ``advance`` over slots 0 to 3, FRAME with ``last`` over slots 4 to 7) with the next period waiting at the port, slots 4 to 7 first, and a burst of samples straight into a FRAME. Last, a period with no sample at all, and once its results are out, a read of ``STATUS`` while the missing words are copied, writes of ``DESC_PTR`` of pairs 31 and 0 (two words further on) that the copies hold, then a second read of ``STATUS`` and a period that uses the new pointers. Three steps follow on short buffers: pair 0 at 8 words with a 64-tap FRAME whose taps wrap to the word of a missing channel 0 before its copy, with passes without ``advance`` behind it; pair 31 at 4 words with channel 63's next sample offered while its copy is pending; and all 32 pairs at 4 words with the next period's samples in random order and a pass without ``advance`` before the copies are done.
      - R4, R5, S2, S3
      - Results match, the FRAME follows its last sample by exactly one edge, ``STATUS`` reads not idle with an empty queue right after the results and idle with an empty queue behind the pointer writes
    * - ``reset_core``
@@ -126,7 +132,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - R8
      - Results match with the transfers of the discard window without effect, ``FENCE_COUNT``, ``ERROR`` and ``DESC_PTR`` read their reset values, register reads started during the reset are acknowledged after it, the first operation and sample are accepted at the third edge
    * - ``reset_reg``
-     - ``rst_reg_n`` for 4 cycles while a descriptor write is held by a FRAME, then a read of that descriptor in the first cycle after the reset. A read request held high through a register reset. Eight more register resets at different points of a read, with results streaming.
+     - ``rst_reg_n`` for 4 cycles while a descriptor write is held by a FRAME, then a read of that descriptor in the first cycle after the reset. A read request held high through a register reset. Eight more register resets at different points of a read, with results streaming. Then a host that gives up its access at the first ``clk_reg`` edge after the pin falls: once on a descriptor write that a FRAME holds, and on writes of a register's own value with the pin falling 0, 1, 2, 3, 4 and 6 ``clk_reg`` cycles after ``reg_req`` rises, each followed by a pointer write and reads.
      - R8, S5
      - The held write has no effect and the read returns the old value, the request held through the reset gets no acknowledge, results match
    * - ``reset_both``
@@ -220,7 +226,7 @@ The testbench and the model read the following points of the interface chapter a
 - After a FRAME with no active slot, the next samples are offered only after a FENCE behind it has finished, so the end of its sample-input window is not checked to the cycle.
 - A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with two reads of ``STATUS`` around the writes. The first is started when the last result of the period with no sample arrives and must find ``idle`` clear, and the second is started after the writes are acknowledged and must find it set. Without the hold, the second read would be performed before the copies end. The next period's results show that the copies used the old pointers.
 - In a period with no sample the gathers of the FRAME take every bank cycle, so the 64 copies run after its last gather grant, at one every three cycles. In the RTL the last copy is made 191 ``clk_core`` cycles after that grant, and the last result leaves 71 cycles after it, so the copies end about 120 cycles after the result. The first read of ``STATUS`` is acknowledged within 16 cycles of that result: up to one ``clk_reg`` cycle before the host raises ``reg_req``, then at most four ``clk_reg`` and four ``clk_core`` cycles (136 ns at 8.68 ns and 20 ns). This leaves a margin of about 100 cycles.
-- Before a measured FRAME the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0, so a measured FRAME never waits for the copies of an earlier period.
+- Before the first three measured FRAMEs of ``workload`` the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0. The two after the loaded periods are accepted at edge 2,400 whatever the copies' state, so they show whether the copies of a loaded period end in time.
 
 Not covered
 -----------
