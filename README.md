@@ -72,7 +72,7 @@ Release 1.2, by item (Specification: Metal revision, Spare cells, Power; Integra
 | Top die area | the floorplan now holds the die to the goal of 5.36 mm2 (2,640 x 2,030 um, 55.7% utilization at the start on 8899229, against the specification's 54%); the 1.2 flow had sized it to 5.47 mm2 | floorplans of `avu-grt-51`, `avu-grt-53` |
 
 Open:
-- The top on the RTL of this commit has no routed layout and no sign-off, and the per-layer antenna row stays pending. At the die's area goal the top's global placement runs at a uniform density of 0.89 to 0.99 (0.85 and 0.94 on 8899229), the tree stage's buffers find no room in the strip, and gates and buffers land across the south bank row. Trials at the first global route: `avu-grt-49` (dcd872b, on a die over the goal) 31 overflows and -0.941 ns after five rounds; `avu-grt-50` 777 and -4.025 ns; `avu-grt-51` (the die at the goal) congested, not finished; `avu-grt-52` (smaller bank channel) 45,621; `avu-cts-38` and `avu-cts-39` (no cell padding) failed legalization in the tree stage; `avu-grt-53` (8899229, fewer registers) 704 and -17.120 ns after two rounds; `avu-place-11` crashed in OpenROAD's repair_design; `avu-grt-54` (sample output port in the middle channel) 24,186; `avu-grt-55` (5 um halo above the clusters) 7,663. A diagnostic run over the area goal (`avu-grt-56`, 2,660 x 2,040 um) had 902 overflows and repair rounds that converged to -1.226 ns on the sample output port, not to zero. On 85b45ce, clusters at 0.60 utilization (`avu_cluster-grt-25`, 117 um lower, but 180 overflows and -1.677 ns in the cluster itself) gave the top 34% more free area, and its first route overflowed 1,580 times over the south bank row (`avu-grt-57`); at 0.56 the cluster read -0.409 ns after its repair (`avu_cluster-grt-26`). No flow setting is changed. What limits it: about 800 nets cross the south bank row, and where the placer puts the units behind them decides whether the row's east half overflows; more area for the strip let the placer spread them and made it worse. The next step is to fix where those units stand (the sample output's FIFO at the top of its channel, the address generators and the crossbar's select on their sides of the row), not the outline.
+- The top on the RTL of this commit has no routed layout and no sign-off, and the per-layer antenna row stays pending. At the die's area goal the top's global placement runs at a uniform density of 0.89 to 0.99 (0.85 and 0.94 on 8899229), the tree stage's buffers find no room in the strip, and gates and buffers land across the south bank row. Trials at the first global route: `avu-grt-49` (dcd872b, on a die over the goal) 31 overflows and -0.941 ns after five rounds; `avu-grt-50` 777 and -4.025 ns; `avu-grt-51` (the die at the goal) congested, not finished; `avu-grt-52` (smaller bank channel) 45,621; `avu-cts-38` and `avu-cts-39` (no cell padding) failed legalization in the tree stage; `avu-grt-53` (8899229, fewer registers) 704 and -17.120 ns after two rounds; `avu-place-11` crashed in OpenROAD's repair_design; `avu-grt-54` (sample output port in the middle channel) 24,186; `avu-grt-55` (5 um halo above the clusters) 7,663. A diagnostic run over the area goal (`avu-grt-56`, 2,660 x 2,040 um) had 902 overflows and repair rounds that converged to -1.226 ns on the sample output port, not to zero. On 85b45ce, clusters at 0.60 utilization (`avu_cluster-grt-25`, 117 um lower, but 180 overflows and -1.677 ns in the cluster itself) gave the top 34% more free area, and its first route overflowed 1,580 times over the south bank row (`avu-grt-57`); at 0.56 the cluster read -0.409 ns after its repair (`avu_cluster-grt-26`). No flow setting is changed. What limits it: about 800 nets cross the south bank row, and where the placer puts the units behind them decides whether the row's east half overflows; more area for the strip let the placer spread them and made it worse. Two probes at that did not move them: a placement region, which the installed placer ignores, and the address generators' issue registers fixed below their banks (`avu-place-12`, 964 nets across the row against 802). The bank channel has room left and the strip has none, so the placer fills the channel with groups of the strip's units. The next step is to fix where those units stand (the sample output's FIFO at the top of its channel, the descriptors and address generators below the row), not the outline.
 - The top of release 1.2 does not close. Its first global route overflowed 245 times over bank 7 and the gap west of it, and the repair rounds ended at -4.107 ns, on paths inside the sample input buffer whose nets the router had sent around the crowded crossing of the south bank row. The same flow on the same netlist with the cluster views of release 1.1 met -0.037 ns with 81 overflows (`avu-grt-47`). The `REVISION` register changed the top's synthesized netlist throughout, and the placements of the new netlist have made the strip's east end and the crossing of the south bank row overflow in seven of nine trials. Three fixes went into the flow (the gap beside the south row blocked outright from the clock tree on, spare groups fixed on two rows, the logic placed again around them), and a fourth (no groups near the corridor) was dropped. What limits it: the crossing of the south bank row has little spare capacity, and the top's global placement decides whether it is overrun.
 - `duplicates` lists pairs that release 1.2 added: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare seeding. They were left as run, so that the flow of the clean run stays the flow of this commit.
 - The per-layer antenna check of release 1.1 stays open in `signoff/pending` until a release with the new stage is signed off.
