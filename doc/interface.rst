@@ -279,7 +279,7 @@ Sample input is closed (``sample_in_ready`` low) in these cases, and open in eve
 - from the start of any FRAME until the cycle after its last gather is granted a bank,
 - from the start of a FRAME with ``advance`` until the cycle after the last gather grant of the next FRAME with ``last`` (which can be the same FRAME),
 - while a CLEAR with ``history`` runs,
-- in the cycle in which a copy of a missing sample starts,
+- while a copy of a missing sample waits to start, except in the two cycles in which the copy engine prepares the copy ahead of it,
 - while the sample write buffer is full, and while the core domain is in reset.
 
 A CLEAR with ``history`` starts only when every accepted sample has been written.

@@ -84,6 +84,7 @@ module avu_sample_in (
   logic        advance_pending;
   logic        advance_wanted;
   logic        engine_free;
+  logic        copy_may_start;
   logic        copy_start;
   logic        clear_start;
   logic        clear_finish;
@@ -105,7 +106,7 @@ module avu_sample_in (
 
   // port register
   assign history_busy = history_clear_request | clear_pending;
-  assign sample_in_ready = ~port_reset & ~frame_window & ~history_busy & ~buffer_full & ~copy_start;
+  assign sample_in_ready = ~port_reset & ~frame_window & ~history_busy & ~buffer_full & ~copy_may_start;
   assign accept = sample_in_valid & sample_in_ready;
 
   always_ff @(posedge clk_core) begin
@@ -126,8 +127,8 @@ module avu_sample_in (
   // The descriptor select is decoded one edge early into a one-hot register: from the sample's channel when it is
   // accepted, and from the first channel to copy when a copy starts, so the port register's cycle holds only the
   // AND-OR select and the address adder. The select is read in two cycles only: the one after accept (port_valid,
-  // the entry write) and PREPARE_SELECT, the one after copy_start. Sample input is closed in the copy_start cycle, so
-  // the two never fall in one cycle, and the copy engine borrows the sample's select.
+  // the entry write) and PREPARE_SELECT, the one after copy_start. Sample input is closed whenever a copy may
+  // start, so the two never fall in one cycle, and the copy engine borrows the sample's select.
   always_ff @(posedge clk_core) begin
     if (copy_start) begin
       select_onehot <= 32'(1) << first_pending[5:1];
@@ -274,8 +275,12 @@ module avu_sample_in (
   assign pointer_advance = advance_wanted & engine_free & ~copies_pending;
   assign access_free = (access_state == ACCESS_IDLE) | copy_finish;
   assign copy_take = (prepare_state == PREPARE_READY) & access_free;
-  assign copy_start = (|copy_open) & ~history_busy & (engine_state == IDLE)
-                    & ((prepare_state == PREPARE_IDLE) | copy_take);
+  // Sample input closes in every cycle in which a copy may start, which follows from registers alone. Whether a copy
+  // prepared in PREPARE_READY starts also depends on the bank grant of the access before it, and that grant comes
+  // back from the bank arbiter through the address compare, too late for the ready output's budget.
+  assign copy_may_start = (|copy_open) & ~history_busy & (engine_state == IDLE)
+                        & ((prepare_state == PREPARE_IDLE) | (prepare_state == PREPARE_READY));
+  assign copy_start = copy_may_start & ((prepare_state == PREPARE_IDLE) | copy_take);
   assign clear_start = history_busy & engine_free & ~advance_wanted;
   assign copy_finish = (access_state == ACCESS_WRITE) & side_grant;
   assign clear_finish = (engine_state == CLEAR) & side_grant & clear_last;
