@@ -134,7 +134,56 @@ proc flow_free_case {} {
 proc flow_repair_setup {args} {
     flow_functional_case
     repair_timing -setup {*}$args
+    if {[info exists ::repair_buffer_series]} {
+        flow_remove_buffer_series $::repair_buffer_series
+    }
     flow_free_case
+}
+
+# The resizer's buffering can leave a series of single-load buffers on a path and then fail on it. A series of at
+# least MIN_LENGTH buffers of its own (rebuffer*), each driving the next alone, is removed.
+proc flow_remove_buffer_series {min_length} {
+    set block [ord::get_db_block]
+    set next {}
+    set has_previous {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL" || [llength [$output getBTerms]] > 0} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} continue
+        dict set next $name [[lindex $loads 0] getName]
+        dict set has_previous [[lindex $loads 0] getName] 1
+    }
+    set names {}
+    set series 0
+    foreach name [dict keys $next] {
+        if {[dict exists $has_previous $name]} continue
+        set members [list $name]
+        while {[dict exists $next [lindex $members end]]} {
+            lappend members [dict get $next [lindex $members end]]
+        }
+        if {[llength $members] >= $min_length} {
+            lappend names {*}$members
+            incr series
+        }
+    }
+    utl::report "buffer series of $min_length or more: $series, [llength $names] buffers removed"
+    # remove_buffers without an argument would remove every buffer, the clock tree's too
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
 }
 
 

@@ -115,6 +115,12 @@ set signal_layers {Metal1 TopMetal1}
 set route_layers {Metal2 TopMetal1}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
+# Setup repair strung series of single-load buffers on the worst paths and then failed on them: after the tree
+# stage of avu-grt-61 the worst path ran through 30 in a row (3.3 ns) and the stage held six series of ten or more,
+# and avu-grt-57 read -1.313 ns through 34. Removing series of four or more there took the tree's total negative
+# slack from -1,103 to -105 ns. Each setup repair removes them once it ends.
+set repair_buffer_series 4
+
 # clock tree
 # the liberty fanout limit of 8 holds on the tree too, and buffers every 300 um took 0.6 ns off the register tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
