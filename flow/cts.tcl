@@ -33,7 +33,7 @@ if {[file exists $flow_dir/$level/post_cts.tcl]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-detailed_placement
+flow_legalize
 
 # port budgets move to the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1
@@ -58,12 +58,12 @@ flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning
 # Legalizing the hold buffers moves their neighbours too, so a level with many can repair setup once more on
 # legal positions.
 if {[info exists setup_repair_after_legalization] && $setup_repair_after_legalization} {
-    detailed_placement
+    flow_legalize
     estimate_parasitics -placement
     flow_repair_setup -setup_margin $tree_setup_margin -skip_gate_cloning
 }
 
-detailed_placement
+flow_legalize
 optimize_mirroring
 check_placement -verbose
 flow_supplies

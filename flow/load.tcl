@@ -131,6 +131,18 @@ proc flow_free_case {} {
     unset_case_analysis [get_ports [dict keys $::setup_case_analysis]]
 }
 
+# Legalization of the tree stage, first within the level's reach where it sets one. The cells that find no site
+# within it, such as long-wire buffers over a macro, are then legalized with the default reach.
+proc flow_legalize {} {
+    if {[info exists ::legalize_max_displacement]} {
+        if {![catch {detailed_placement -max_displacement $::legalize_max_displacement} message]} {
+            return
+        }
+        utl::report "legalization within $::legalize_max_displacement um failed ($message), the rest with the default reach"
+    }
+    detailed_placement
+}
+
 proc flow_repair_setup {args} {
     flow_functional_case
     repair_timing -setup {*}$args

@@ -173,6 +173,26 @@ if {$bank_east_gap_blocked} {
     $gap_blockage setSoft
 }
 
+# the column beside the north row's east bank, a pocket between the bank and the keep-out that nothing needs
+# Global placement put 179 registers of the sample output's FIFO there and in the bank channel's east end, whose
+# nets then crossed the south bank row through the east gap (avu-grt-64).
+if {[info exists bank_north_east_blocked] && $bank_north_east_blocked} {
+    set north_east {}
+    foreach inst [dict values $banks] {
+        set box [$inst getBBox]
+        if {[$box yMin] == round($north_y * $dbu) && ($north_east eq "" || [$box xMax] > [$north_east xMax])} {
+            set north_east $box
+        }
+    }
+    if {$north_east eq ""} {
+        flow_fail "no bank found in the north row"
+    }
+    set halo_dbu [expr {round($bank_halo * $dbu)}]
+    set pocket [odb::dbBlockage_create $block [expr {[$north_east xMax] + $halo_dbu}] [expr {[$north_east yMin] - $halo_dbu}] \
+        [lindex $keepout_dbu 0] [[$block getDieArea] yMax]]
+    $pocket setSoft
+}
+
 # gaps between the south row's banks
 # With cells in them, a descriptor's registers stood in the first gap and across the row from the rest of its
 # group, its clock leaf was routed through the next gaps up to 1,000 um east, and its clock slew reached 385 ps at
@@ -286,6 +306,24 @@ for {set channel 0} {$channel < $cluster_count - 1} {incr channel} {
     }
     odb::dbBlockage_create $block $left [expr {round(($core_y0 + $channel_pocket_rows * $row_height) * $dbu)}] \
         [expr {$left + $spine_sites * round($site_width * $dbu)}] [expr {round(($core_y0 + $spine_rows * $row_height) * $dbu)}]
+}
+
+# Stripes of the strip's east end are kept for buffers: global placement puts no cells in them, and legalization
+# puts only buffers there, so that the buffers of the tree stage and of the repairs find sites beside their loads.
+if {[info exists buffer_reserve_west] && $buffer_reserve_share > 0} {
+    set reserve_step [snap_down $buffer_reserve_pitch $site_width]
+    set reserve_width [snap_down [expr {$reserve_step * $buffer_reserve_share}] $site_width]
+    set reserve_bottom [expr {round(($cluster_top + $cluster_halo) * $dbu)}]
+    set reserve_top [expr {round(($south_y - $bank_halo) * $dbu)}]
+    set reserve_count 0
+    for {set x [snap_down $buffer_reserve_west $site_width]} {$x + $reserve_width <= $keepout_x} {set x [expr {$x + $reserve_step}]} {
+        set reserve [odb::dbBlockage_create $block [expr {round($x * $dbu)}] $reserve_bottom \
+            [expr {round(($x + $reserve_width) * $dbu)}] $reserve_top]
+        $reserve setSoft
+        incr reserve_count
+    }
+    utl::report [format "%d buffer stripes of %.2f um every %.2f um in the strip from x %.2f um" \
+        $reserve_count $reserve_width $reserve_step $buffer_reserve_west]
 }
 
 # The corridor is blocked through global placement, so that cluster 3's interface registers and the sample output

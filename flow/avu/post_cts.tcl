@@ -183,7 +183,7 @@ foreach net [$block getNets] {
 utl::report "gave $tapped registers on upper tree nets a buffer of their own"
 
 # registers far from their leaf buffer
-detailed_placement
+flow_legalize
 set reach [expr {round($clock_leaf_reach * $dbu)}]
 set group_span [expr {round($clock_leaf_group_span * $dbu)}]
 set reach_groups 0

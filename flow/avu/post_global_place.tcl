@@ -18,7 +18,7 @@ foreach blockage [$block getBlockages] {
     }
     set corridor [expr {[$box xMax] == [$die xMax] && [$box yMax] < [$die yMax]}]
     set west_column [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}]
-    set spine [expr {[$box getDX] <= round($channel_spine_width * [$block getDbUnitsPerMicron])}]
+    set spine [expr {![$blockage isSoft] && [$box getDX] <= round($channel_spine_width * [$block getDbUnitsPerMicron])}]
     if {$corridor || $west_column || $spine} {
         odb::dbBlockage_destroy $blockage
         incr opened

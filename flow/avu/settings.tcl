@@ -27,6 +27,15 @@ set channel_spine_width 14.4
 # from any of their pins, and their nets crossed the cluster row where it has no tracks.
 set west_column_open_height 700.0
 
+# buffer stripes in the strip's east end (floorplan.tcl), off
+# After the tree the east end's rows stood at 97%, against 83% in the rest of the strip, because the hold, scan hold
+# and clock buffers of its registers took 22,000 um2 there, and its legalization moved gates over the south bank
+# row (avu-grt-62, avu-grt-65). Stripes of 20% left global placement no room at the area goal (GPL-0301,
+# avu-place-13), and on a die of 2,660 x 2,040 um no room for the spare groups (avu-place-14).
+set buffer_reserve_west 1400.0
+set buffer_reserve_pitch 24.0
+set buffer_reserve_share 0.0
+
 # delay-line banks in two rows of four, pin edges facing the bank channel
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set bank_halo 5.0
@@ -42,6 +51,7 @@ set bank_east_gap 40.0
 # up to 40 um into the keep-out there (avu-route-8, avu-route-10). Blocked outright, it left three long-wire
 # buffers of the placement stage with no legal site within reach.
 set bank_east_gap_blocked 1
+set bank_north_east_blocked 1
 # The same holds for the three gaps inside the south row (floorplan.tcl). With the scan hold repair and the clock
 # tree below, on the inputs of the clean run of b0ad063, the gaps left open gave 7 overflows in the first global
 # route and -0.115 ns after four repair rounds (avu-grt-36); blocked, the first route had no overflow and the third
@@ -120,6 +130,13 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 # and avu-grt-57 read -1.313 ns through 34. Removing series of four or more there took the tree's total negative
 # slack from -1,103 to -105 ns. Each setup repair removes them once it ends.
 set repair_buffer_series 4
+
+# The tree stage's legalization reaches 150 um up or down, less than a bank row with its halos (201.34 um). With
+# the default reach of 100 rows the hold and scan hold buffers of the strip's east end pushed 476 of its gates over
+# the south bank row into the bank channel, among them 150 with nets to the sample output's FIFO, which then
+# crossed the row (avu-grt-62; none crossed after placement). Within the reach 21 cells found no site, and the
+# default reach then placed them: 882 nets crossed the row after the tree instead of 1,226 (avu-grt-65).
+set legalize_max_displacement {240 150}
 
 # clock tree
 # the liberty fanout limit of 8 holds on the tree too, and buffers every 300 um took 0.6 ns off the register tree
