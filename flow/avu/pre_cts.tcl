@@ -22,8 +22,10 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_create $block {*}$gap_box
     incr hardened
 }
-if {$bank_east_gap_blocked && $hardened != 1} {
-    flow_fail "expected one soft blockage in the gap east of the bank block, found $hardened"
+# the pocket beside the north row's east bank ends at the keep-out too
+set expected [expr {$bank_east_gap_blocked + ([info exists bank_north_east_blocked] && $bank_north_east_blocked)}]
+if {$bank_east_gap_blocked && $hardened != $expected} {
+    flow_fail "expected $expected soft blockages east of the bank block, found $hardened"
 }
 
 # Clock loads beside the cluster row, in the west column and the channel pockets, hang on a branch of their own.
