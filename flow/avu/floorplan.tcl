@@ -155,19 +155,25 @@ foreach layer_name $keepout_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout_dbu
 }
 
-# east gap of the south row
-if {$bank_east_gap_blocked} {
+# the easternmost bank of the row whose banks stand at y (um)
+proc east_bank_box {y row_name} {
     set east_bank {}
-    foreach inst [dict values $banks] {
+    foreach inst [dict values $::banks] {
         set box [$inst getBBox]
-        if {[$box yMin] == round($south_y * $dbu) && ($east_bank eq "" || [$box xMax] > [$east_bank xMax])} {
+        if {[$box yMin] == round($y * $::dbu) && ($east_bank eq "" || [$box xMax] > [$east_bank xMax])} {
             set east_bank $box
         }
     }
     if {$east_bank eq ""} {
-        flow_fail "no bank found in the south row"
+        flow_fail "no bank found in the $row_name row"
     }
-    set halo_dbu [expr {round($bank_halo * $dbu)}]
+    return $east_bank
+}
+set halo_dbu [expr {round($bank_halo * $dbu)}]
+
+# east gap of the south row
+if {$bank_east_gap_blocked} {
+    set east_bank [east_bank_box $south_y south]
     set gap_blockage [odb::dbBlockage_create $block [expr {[$east_bank xMax] + $halo_dbu}] [expr {[$east_bank yMin] - $halo_dbu}] \
         [lindex $keepout_dbu 0] [expr {[$east_bank yMax] + $halo_dbu}]]
     $gap_blockage setSoft
@@ -177,17 +183,7 @@ if {$bank_east_gap_blocked} {
 # Global placement put 179 registers of the sample output's FIFO there and in the bank channel's east end, whose
 # nets then crossed the south bank row through the east gap (avu-grt-64).
 if {[info exists bank_north_east_blocked] && $bank_north_east_blocked} {
-    set north_east {}
-    foreach inst [dict values $banks] {
-        set box [$inst getBBox]
-        if {[$box yMin] == round($north_y * $dbu) && ($north_east eq "" || [$box xMax] > [$north_east xMax])} {
-            set north_east $box
-        }
-    }
-    if {$north_east eq ""} {
-        flow_fail "no bank found in the north row"
-    }
-    set halo_dbu [expr {round($bank_halo * $dbu)}]
+    set north_east [east_bank_box $north_y north]
     set pocket [odb::dbBlockage_create $block [expr {[$north_east xMax] + $halo_dbu}] [expr {[$north_east yMin] - $halo_dbu}] \
         [lindex $keepout_dbu 0] [[$block getDieArea] yMax]]
     $pocket setSoft
