@@ -95,7 +95,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check and the reset mask check of `reg_ack`. It ends with a line `N passed, N failed`. On a fresh clone of commit 138662f with an empty HOME, `tests/ci.sh` with THREADS=4 gave 16 passed, 0 failed in 18 minutes, beside the top's trials. The commits after 138662f change only the tree stage's count of blockages (`flow/avu/pre_cts.tcl`, which CI does not run), run records and this file.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check and the reset mask check of `reg_ack`. It ends with a line `N passed, N failed`. On a fresh clone of commit 138662f with an empty HOME, `tests/ci.sh` with THREADS=4 gave 16 passed, 0 failed in 18 minutes, beside the top's trials. The commits after 138662f change only the tree stage's count of blockages (`flow/avu/pre_cts.tcl`) and the top's floorplan script, which CI does not run (the top's floorplan from the same synthesis holds the same blockages before and after that change), run records and this file.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, the spare-cell check of both levels, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. At the top, the per-layer antenna check also judges the repair stage's layout before fill, a diode is placed beside each gate that it lists, and the final stage reads that database (`make antenna-avu`). The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
