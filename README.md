@@ -12,14 +12,14 @@ Every run is recorded in `runs/runs.rst` and `runs/closure.rst` with the commit 
 
 The signed-off release is still release 1.1, the layout of `avu_cluster-route-20` and `avu-eco-22` from one `make signoff` of a clean checkout of commit a8178f5. Both levels ended that run in SIGNOFF PASS (29 and 30 checks passed), and `signoff run --release` on its build passed for both (30 and 31 checks, commit 2baf65d). Of the project's own checks in that run, all passed except the per-layer antenna check (6 gates at 200.1 to 200.5 against 200). The table below gives that run's figures, and `runs/signoff.csv` holds them.
 
-The RTL and flow of this commit are not those of release 1.1. They are the flow of release 1.2 (spare cells, a metal-programmable `REVISION` register, decap cells) with RTL repairs and top-level flow changes on top. A channel without a sample repeats the previous period's value at every tap that reads it, also where taps wrap round a short buffer and where a four-word buffer's next sample would take the copy's source. The copies of missing samples start at the advance, take only bank cycles that the gathers leave free at one every three cycles, and sample writes wait for them, so a 64 x 64 frame meets 600 cycles after a loaded period with channels missing (588 cycles with 16 and with 64 missing, 617 and 953 on d0ef766). Commit e6c93c2 closes sample input in every cycle in which a copy may start, from registers alone, since `sample_in_ready` had waited on a path through the bank arbiter and back that was the worst path after the clock tree in the top's trials. `reg_ack` is masked by the synchronized reset in test mode. The RTL's 17 assertions are back, enabled from each domain's first reset, and the register port's handshake checks stop when `rst_reg_n` falls. Commit 8899229 took the address generators' back offsets from their tap offsets (256 registers and 1,599 cells fewer), and commit 85b45ce added 1,200 cells for the repaired copies: the top's synthesis had 27,656 cells on 85b45ce and has 27,702 on e6c93c2 (1,080,539 um2 with macros). The cluster, whose RTL is unchanged, was built again by this flow (`avu_cluster-route-23`) and signed off: SIGNOFF PASS with 28 checks passed, setup +0.709 ns, hold +0.089 ns. Its figures in `runs/signoff.csv` were renewed from that build with `--record` on commit 85b45ce (e2839d8), since the workload run now ends with two loaded periods (power 21.775 mW). The top has no routed layout and no sign-off on this RTL: none of its trials on the repaired RTL reached a global route that closes. The nearest, `avu-grt-67` on f5f1db1 with a die 5.2% over the area goal (2,710 x 2,080 um), met setup and hold after the tree and overflowed 475 times in its first route, and its repair stopped at -1.153 ns on the address generators' redirect of pending copies; at the goal's outline the first routes of this session overflowed 34,184 times and more (`avu-grt-62`, `avu-grt-65`). The nearest, `avu-grt-49` on a die over the area goal, ended its repair at -0.941 ns; at the goal the best, `avu-grt-53` on commit 8899229, had 704 overflows in its first route and its repair rounds lost ground (-9.051, then -17.120 ns). On shorter clusters that gave the strip 117 um more height, the top on 85b45ce overflowed 1,580 times (`avu-grt-57`), and the others at the goal overflowed 7,663 to 45,621 times or stopped before routing (runs/closure.rst, The top at the area goal).
+The RTL and flow of this commit are not those of release 1.1. They are the flow of release 1.2 (spare cells, a metal-programmable `REVISION` register, decap cells) with RTL repairs and top-level flow changes on top. A channel without a sample repeats the previous period's value at every tap that reads it, also where taps wrap round a short buffer and where a four-word buffer's next sample would take the copy's source. The copies of missing samples start at the advance, take only bank cycles that the gathers leave free at one every three cycles, and sample writes wait for them, so a 64 x 64 frame meets 600 cycles after a loaded period with channels missing (588 cycles with 16 and with 64 missing, 617 and 953 on d0ef766). Commit e6c93c2 closes sample input in every cycle in which a copy may start, from registers alone, since `sample_in_ready` had waited on a path through the bank arbiter and back that was the worst path after the clock tree in the top's trials. Commit c4498cc registers the address generators' compare of the tap offset with the pair's start offset, which was the last worst path of the top's global-route repair. `reg_ack` is masked by the synchronized reset in test mode. The RTL's 17 assertions are back, enabled from each domain's first reset, and the register port's handshake checks stop when `rst_reg_n` falls. Commit 8899229 took the address generators' back offsets from their tap offsets (256 registers and 1,599 cells fewer), and commit 85b45ce added 1,200 cells for the repaired copies: the top's synthesis had 27,656 cells on 85b45ce, 27,702 on e6c93c2 and 27,853 on c4498cc (1,082,164 um2 with macros, the 32 registered compares included). The cluster, whose RTL is unchanged, was built again by this flow (`avu_cluster-route-23`) and signed off: SIGNOFF PASS with 28 checks passed, setup +0.709 ns, hold +0.089 ns. Its figures in `runs/signoff.csv` were renewed from that build with `--record` on commit 85b45ce (e2839d8), since the workload run now ends with two loaded periods (power 21.775 mW). The top has no routed layout and no sign-off on this RTL: none of its trials on the repaired RTL reached a global route that closes. The nearest, `avu-grt-67` on f5f1db1 with a die 5.2% over the area goal (2,710 x 2,080 um), met setup and hold after the tree and overflowed 475 times in its first route, and its repair stopped at -1.153 ns on the address generators' redirect of pending copies; at the goal's outline the first routes of this session overflowed 34,184 times and more (`avu-grt-62`, `avu-grt-65`). The nearest, `avu-grt-49` on a die over the area goal, ended its repair at -0.941 ns; at the goal the best, `avu-grt-53` on commit 8899229, had 704 overflows in its first route and its repair rounds lost ground (-9.051, then -17.120 ns). On shorter clusters that gave the strip 117 um more height, the top on 85b45ce overflowed 1,580 times (`avu-grt-57`), and the others at the goal overflowed 7,663 to 45,621 times or stopped before routing (runs/closure.rst, The top at the area goal).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles (`avu-eco-22`); on the RTL of e6c93c2 588 cycles with 0, 3 and 64 channels of the period missing and after loaded periods with 16 and 64 missing (bench, `bench_frame_cycles` 588; 617 and 953 on d0ef766) | `avu-eco-22`, a8178f5; bench on e6c93c2 |
-| Bench runs on RTL | all pass | 16 of 16 bench items (`avu-eco-22`); 16 of 16 on e6c93c2 | `avu-eco-22`; bench on e6c93c2 |
-| Coverage, in CI | 90% lines and branches | top 99.3% and 97.6% (99.6% and 98.7% on e6c93c2), cluster 100% and 100% | `avu-eco-22`, `avu_cluster-route-20`; signoff coverage check on e6c93c2 |
-| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 on commit e6c93c2 (19 of 20 in `avu-eco-22`), cluster 30 of 30 and 18 of 20; the cluster's two control survivors proved unreachable | signoff mutants check on e6c93c2, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
+| Frame of 64 channels x 64 taps | at most 600 cycles | 588 cycles (`avu-eco-22`); on the RTL of c4498cc 588 cycles with 0, 3 and 64 channels of the period missing and after loaded periods with 16 and 64 missing (bench, `bench_frame_cycles` 588; 617 and 953 on d0ef766) | `avu-eco-22`, a8178f5; bench on c4498cc |
+| Bench runs on RTL | all pass | 16 of 16 bench items (`avu-eco-22`); 16 of 16 on c4498cc | `avu-eco-22`; bench on c4498cc |
+| Coverage, in CI | 90% lines and branches | top 99.3% and 97.6% (99.6% and 98.7% on c4498cc), cluster 100% and 100% | `avu-eco-22`, `avu_cluster-route-20`; signoff coverage check on c4498cc |
+| Mutants (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 on commit c4498cc (19 of 20 in `avu-eco-22`), cluster 30 of 30 and 18 of 20; the cluster's two control survivors proved unreachable | signoff mutants check on c4498cc, `avu_cluster-route-20`, `tests/formal/mutants/run.sh` |
 | Non-approved cell instances | 0 at every level and stage | 0 at both levels and all five stages | `avu_cluster-route-20`, `avu-eco-22` |
 | Cluster setup and hold, 8.68 ns, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | `avu_cluster-route-20` |
 | Cluster static IR drop | at most 1.5% | 0.08% | `avu_cluster-route-20` |
@@ -95,7 +95,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check and the reset mask check of `reg_ack`. It ends with a line `N passed, N failed`. On a fresh clone of commit 138662f with an empty HOME, `tests/ci.sh` with THREADS=4 gave 16 passed, 0 failed in 18 minutes, beside the top's trials. The commits after 138662f change only the tree stage's count of blockages (`flow/avu/pre_cts.tcl`) and the top's floorplan script, which CI does not run (the top's floorplan from the same synthesis holds the same blockages before and after that change), run records and this file.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check and the reset mask check of `reg_ack`. It ends with a line `N passed, N failed`. On a fresh clone of commit c4498cc with an empty HOME, `tests/ci.sh` with THREADS=4 gave 16 passed, 0 failed in 15 minutes, beside a trial of the top. The commits after c4498cc change only run records and this file.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the whole sign-off of both and the project's own checks: scan shift through every chain, strap and via currents, the floorplan and congestion checks, the spare-cell check of both levels, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report. At the top, the per-layer antenna check also judges the repair stage's layout before fill, a diode is placed beside each gate that it lists, and the final stage reads that database (`make antenna-avu`). The cluster's checks run beside the top's flow, every check runs once both levels are built, and the target fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
