@@ -892,11 +892,19 @@ def case_samples():
     case.op(full_frame())
     case.emit(0xFF)
 
+    # a history clear with no slot keeps every accumulator, and the next pass adds only +0 taps
     case.note(1)
-    wrapped_taps(case, generator)
+    kept = case.model.results[-CHANNELS:]
+    case.op(clear_word(0x00, history=True))
+    case.op(full_frame(clear=False, advance=False, last=False))
+    case.emit(0xFF)
+    assert case.model.results[-CHANNELS:] == kept
+
     case.note(2)
-    late_copy(case, generator, {31: 3968}, arriving=[63])
+    wrapped_taps(case, generator)
     case.note(3)
+    late_copy(case, generator, {31: 3968}, arriving=[63])
+    case.note(4)
     late_copy(case, generator, {pair: 128 * pair for pair in range(PAIRS)}, arriving=list(range(CHANNELS)))
     return case
 
