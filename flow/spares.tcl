@@ -240,9 +240,42 @@ proc spare_sparse_seeds {block cells seeds radius window} {
     return [list $moved $reach]
 }
 
+# A line goes to the legal start nearest its centre on the point, in a free span of the row segment between the
+# fixed cells. Returns the start, or an empty string where no span is wide enough.
+proc spare_line_start {segment x width} {
+    lassign $segment row_y row_x row_end site_width site_height
+    set wanted [expr {$x - $width / 2}]
+    set wanted [expr {$row_x + max(0, ($wanted - $row_x) / $site_width) * $site_width}]
+    if {$wanted + $width > $row_end} {
+        set wanted [expr {$row_x + max(0, ($row_end - $width - $row_x) / $site_width) * $site_width}]
+    }
+    set blocked {}
+    foreach box $::spare_fixed_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$row_y < $y1 && $row_y + $site_height > $y0 && $x1 > $row_x && $x0 < $row_end} {
+            lappend blocked [list $x0 $x1]
+        }
+    }
+    set best ""
+    set left $row_x
+    foreach span [concat [lsort -integer -index 0 $blocked] [list [list $row_end $row_end]]] {
+        lassign $span x0 x1
+        set low [expr {$row_x + (($left - $row_x + $site_width - 1) / $site_width) * $site_width}]
+        set high [expr {$row_x + (($x0 - $row_x) / $site_width) * $site_width - $width}]
+        if {$high >= $low} {
+            set start [expr {min(max($wanted, $low), $high)}]
+            if {$best eq "" || abs($start - $wanted) < abs($best - $wanted)} {
+                set best $start
+            }
+        }
+        set left [expr {max($left, $x1)}]
+    }
+    return $best
+}
+
 # Cells are set side by side on legal sites in one or more rows around a point and fixed, so that legalization of
 # the rest cannot scatter them. Legalized together with the logic, a third of the top's groups had a cell over
-# 20 um from the group's centre, one 158 um. A line that would overlap a fixed cell moves east past it.
+# 20 um from the group's centre, one 158 um.
 proc spare_place_fixed {block insts x y row_count} {
     set rows {}
     foreach row [$block getRows] {
@@ -259,23 +292,6 @@ proc spare_place_fixed {block insts x y row_count} {
         }
     }
     set index [expr {max(0, min($index, [llength $heights] - $row_count))}]
-
-    # the row segment at each height that holds the point, or the nearest one
-    set chosen {}
-    foreach height [lrange $heights $index [expr {$index + $row_count - 1}]] {
-        set best ""
-        set best_distance 1e30
-        foreach row $rows {
-            lassign $row row_y row_x row_end
-            if {$row_y != $height} continue
-            set distance [expr {$x < $row_x ? $row_x - $x : ($x > $row_end ? $x - $row_end : 0)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $row
-            }
-        }
-        lappend chosen $best
-    }
 
     # widest first, each to the shorter row
     set lines [lrepeat $row_count {}]
@@ -295,29 +311,54 @@ proc spare_place_fixed {block insts x y row_count} {
             }
         }
     }
+
+    # The lines take the rows, up to eight above or below the point, and the free spans in them that lie nearest
+    # the point. Beside the bank read registers, which stay fixed through global placement, a line at the point's
+    # own rows was pushed up to 100 um along the row, and just below a bank's halo a row stops short of the point.
+    set chosen {}
+    set starts {}
+    set best_cost ""
+    foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+        set first [expr {$index + $offset}]
+        if {$first < 0 || $first + $row_count > [llength $heights]} continue
+        set lines_rows {}
+        set lines_starts {}
+        set cost [expr {abs([lindex $heights $first] - [lindex $heights $index])}]
+        foreach height [lrange $heights $first [expr {$first + $row_count - 1}]] width $widths {
+            set line_row ""
+            set line_start ""
+            foreach row $rows {
+                if {[lindex $row 0] != $height} continue
+                set start [spare_line_start $row $x $width]
+                if {$start eq ""} continue
+                if {$line_start eq "" || abs($start + $width / 2 - $x) < abs($line_start + $width / 2 - $x)} {
+                    set line_row $row
+                    set line_start $start
+                }
+            }
+            if {$line_start eq ""} {
+                set cost ""
+                break
+            }
+            lappend lines_rows $line_row
+            lappend lines_starts $line_start
+            set cost [expr {$cost + abs($line_start + $width / 2 - $x)}]
+        }
+        if {$cost ne "" && ($best_cost eq "" || $cost < $best_cost)} {
+            set best_cost $cost
+            set chosen $lines_rows
+            set starts $lines_starts
+        }
+    }
+    if {$best_cost eq ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        flow_fail "no room in the rows near [expr {double($y) / $dbu}] um for fixed spare cells near [expr {double($x) / $dbu}] um"
+    }
+
     for {set line 0} {$line < $row_count} {incr line} {
         lassign [lindex $chosen $line] row_y row_x row_end site_width site_height orient
         set width [lindex $widths $line]
-        set start [expr {$x - $width / 2}]
-        set start [expr {$row_x + max(0, ($start - $row_x) / $site_width) * $site_width}]
-        if {$start + $width > $row_end} {
-            set start [expr {$row_x + max(0, ($row_end - $width - $row_x) / $site_width) * $site_width}]
-        }
-        set moved 1
-        while {$moved} {
-            set moved 0
-            foreach box $::spare_fixed_boxes {
-                lassign $box x0 y0 x1 y1
-                if {$start < $x1 && $start + $width > $x0 && $row_y < $y1 && $row_y + $site_height > $y0} {
-                    set start [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
-                    set moved 1
-                }
-            }
-        }
-        if {$start + $width > $row_end} {
-            set dbu [$block getDbUnitsPerMicron]
-            flow_fail "no room in the row at [expr {double($row_y) / $dbu}] um for fixed spare cells near [expr {double($x) / $dbu}] um"
-        }
+        set start [lindex $starts $line]
         lappend ::spare_fixed_boxes [list $start $row_y [expr {$start + $width}] [expr {$row_y + $site_height}]]
         foreach inst [lindex $lines $line] {
             $inst setOrient $orient
