@@ -29,6 +29,7 @@ step model python3 model/avu_model.py
 step fma_unit tests/fma/run.sh
 step revision tests/revision/run.sh
 step reset_mask tests/reset_mask/run.sh
+step spares tests/spares/run.sh
 step xcheck tests/xcheck/run.sh
 step sample_in_equivalence tests/formal/sample_in_equivalence/run.sh
 step mutant_proofs tests/formal/mutants/run.sh
