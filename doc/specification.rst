@@ -353,7 +353,7 @@ Both levels carry groups of spare cells, so that a logic fix after tape-out can 
 
 The areas include the two tie cells. The counts give about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster).
 
-The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Six rounds then move each seed to the allowed cell nearest the middle of the cells it serves, and keep the round with the smallest reach. Last, each seed moves within 15 um to the cell whose surroundings hold the least cell area, so that a group takes its rows where placement left room. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and at the top a cell with a cluster less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the bank channel, the gap east of the bank block's channel and the west end at the top and both lane regions in the cluster, and never in the keep-out, the corridor, the blocked gaps of the bank block or the channels between clusters. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it. At the top the logic is then placed again around the fixed groups. Added to a finished global placement, the groups took room in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the corridor, and the first global route overflowed by 1,600 to 3,000 (runs ``avu-grt-42`` and ``avu-grt-46``). Placed again, it overflowed 81 times and the repair rounds ended at -0.037 ns (``avu-grt-47``). Keeping the groups out of the strip's last 150 um before the corridor instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (``avu-grt-48``). On the top's global placement of release 1.2 the seeds leave every counted logic cell within 83.2 um (run ``avu-grt-42``).
+The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Six rounds then move each seed to the allowed cell nearest the middle of the cells it serves, and keep the round with the smallest reach. Last, each seed moves within 15 um to the cell whose surroundings hold the least cell area, so that a group takes its rows where placement left room. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and at the top a cell with a cluster less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the bank channel, the gap east of the bank block's channel and the west end at the top and both lane regions in the cluster, and never in the keep-out, the corridor, the blocked gaps of the bank block or the channels between clusters. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it. The rows at the seed can be cut short by a bank's halo or held by the bank read registers, which stay fixed through global placement, so each line takes the free span of its row that lies nearest the seed, and the group takes the pair of rows within eight rows of the seed whose lines lie nearest it. At the top the logic is then placed again around the fixed groups. Added to a finished global placement, the groups took room in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the corridor, and the first global route overflowed by 1,600 to 3,000 (runs ``avu-grt-42`` and ``avu-grt-46``). Placed again, it overflowed 81 times and the repair rounds ended at -0.037 ns (``avu-grt-47``). Keeping the groups out of the strip's last 150 um before the corridor instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (``avu-grt-48``). On the top's global placement of release 1.2 the seeds leave every counted logic cell within 83.2 um (run ``avu-grt-42``).
 
 ``make check-spares-LEVEL`` holds the final database to the following rules:
 
