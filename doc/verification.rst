@@ -96,7 +96,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
      - Finding
      - Passes when
    * - ``workload``
-     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then ten sample periods with their samples in random order, each closed by a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. Period 6 has no sample for channels 5, 42 and 63, period 8 has none at all, and the others have all 64. Periods 3, 6 and 8 are measured, each after a complete period, with the unit idle (``STATUS`` polled), an empty queue and the EMIT right behind the FRAME. Two loaded periods follow, with 16 and then all 64 channels left without a sample: four 64-tap passes with their EMITs on edges 0 to 7 after the anchor (the first with ``advance``, the last with ``last``, the other three with ``shared`` coefficients), the next period's samples offered from edge 8, and a measured FRAME accepted at edge 2,400 without waiting for ``STATUS.idle``.
+     - CLEAR with history, full TABLEs of all four clusters with separate FIR coefficients for every slot, then twelve sample periods with their samples in random order, each closed by a FRAME of 8 slots and 64 taps with ``clear``, ``advance`` and ``last``, and an EMIT of all slots. The next period's samples wait at the port during each FRAME. Period 6 has no sample for channels 5, 42 and 63, period 8 has none at all, period 10 has none for the 16 channels 1, 5, 9 and so on to 61, and the others have all 64. Periods 3, 6, 8 and 10 are measured, each after a complete period, with the unit idle (``STATUS`` polled), an empty queue and the EMIT right behind the FRAME. Four loaded periods follow, with 3 (channels 5, 42 and 63), 16, 40 and then all 64 channels left without a sample: four 64-tap passes with their EMITs on edges 0 to 7 after the anchor (the first with ``advance``, the last with ``last``, the other three with ``shared`` coefficients), the next period's samples offered from edge 8, and a measured FRAME accepted at edge 2,400 without waiting for ``STATUS.idle``.
      - R3, R11
      - Results match, every measured ``frame_cycles`` lies in 568 to 600, ``FRAME_CYCLES`` is at least 511 and at most that frame's ``frame_cycles``, ``STALL_CYCLES`` is 0
    * - ``mix``
@@ -147,7 +147,7 @@ A run is selected with ``+test=NAME``, and ``+seed=N`` sets the random choices o
 Figures
 -------
 
-``workload`` prints ``FIGURE frame_cycles N`` once, at the end of the run, which becomes ``bench_frame_cycles``. Each measured frame counts from the edge at which its FRAME is accepted on ``op_`` into an empty queue, with the EMIT of all eight slots offered in the next cycle, to the edge at which the 64th result is transferred with ``sample_out_ready`` held high. Every measured frame is checked against its bounds and printed as a note, and the figure is the largest of the three, so a period with missing samples counts as much as a complete one. The lower bound of 568 cycles holds for all three, because a missing sample changes neither the issue rate nor the number of results. ``conflict`` prints ``FIGURE conflict_frame_cycles N`` for the same measurement with every gather group in conflict, and has no bound.
+``workload`` prints ``FIGURE frame_cycles N`` once, at the end of the run, which becomes ``bench_frame_cycles``. Each measured frame counts from the edge at which its FRAME is accepted on ``op_`` into an empty queue, with the EMIT of all eight slots offered in the next cycle, to the edge at which the 64th result is transferred with ``sample_out_ready`` held high. Every measured frame is checked against its bounds and printed as a note, and the figure is the largest of the eight, so a period with missing samples counts as much as a complete one. The lower bound of 568 cycles holds for all eight, because a missing sample changes neither the issue rate nor the number of results. ``conflict`` prints ``FIGURE conflict_frame_cycles N`` for the same measurement with every gather group in conflict, and has no bound.
 
 Running
 -------
@@ -226,7 +226,7 @@ The testbench and the model read the following points of the interface chapter a
 - After a FRAME with no active slot, the next samples are offered only after a FENCE behind it has finished, so the end of its sample-input window is not checked to the cycle.
 - A descriptor write that is held only by the copying of missing samples is acknowledged while sample input is open, so flag 0x10 of REG cannot show that hold. The ``samples`` run shows it with two reads of ``STATUS`` around the writes. The first is started when the last result of the period with no sample arrives and must find ``idle`` clear, and the second is started after the writes are acknowledged and must find it set. Without the hold, the second read would be performed before the copies end. The next period's results show that the copies used the old pointers.
 - In a period with no sample the gathers of the FRAME take every bank cycle, so the 64 copies run after its last gather grant, at one every three cycles. In the RTL the last copy is made 191 ``clk_core`` cycles after that grant, and the last result leaves 71 cycles after it, so the copies end about 120 cycles after the result. The first read of ``STATUS`` is acknowledged within 16 cycles of that result: up to one ``clk_reg`` cycle before the host raises ``reg_req``, then at most four ``clk_reg`` and four ``clk_core`` cycles (136 ns at 8.68 ns and 20 ns). This leaves a margin of about 100 cycles.
-- Before the first three measured FRAMEs of ``workload`` the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0. The two after the loaded periods are accepted at edge 2,400 whatever the copies' state, so they show whether the copies of a loaded period end in time.
+- Before the first four measured FRAMEs of ``workload`` the testbench polls ``STATUS`` until ``idle`` is 1 and ``queue_level`` is 0. The four after the loaded periods are accepted at edge 2,400 whatever the copies' state, so they show whether the copies of a loaded period end in time.
 
 Not covered
 -----------

@@ -246,11 +246,12 @@ def case_workload():
             beats += fir_beats(64, 0.08 + 0.04 * cluster, cluster, slot)
         case.table(cluster, 0, beats)
 
-    # periods 6 and 8 leave channels without a sample, each measured FRAME
-    # follows a complete period, and the figure is the slowest of the three
-    periods = 10
-    measured = (3, 6, 8)
-    missing = {6: (5, 42, 63), 8: tuple(range(CHANNELS))}
+    # periods 6, 8 and 10 leave channels without a sample, each measured FRAME
+    # follows a complete period, and the figure is the slowest of the eight
+    periods = 12
+    measured = (3, 6, 8, 10)
+    three = (5, 42, 63)
+    missing = {6: three, 8: tuple(range(CHANNELS)), 10: tuple(range(1, CHANNELS, 4))}
     case.samples(audio_block(generator, 0))
     case.wait_samples()
     for period in range(periods):
@@ -272,7 +273,8 @@ def case_workload():
 
     # the FRAME after a loaded period, accepted while that period's copies still run
     sixteen = sorted(generator.sample(range(CHANNELS), 16))
-    for number, missing in enumerate((sixteen, range(CHANNELS))):
+    forty = sorted(generator.sample(range(CHANNELS), 40))
+    for number, missing in enumerate((three, sixteen, forty, range(CHANNELS))):
         case.note(number + 1)
         loaded_period(case, generator, periods + 3 * number, missing)
     return case
