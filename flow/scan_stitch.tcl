@@ -18,17 +18,67 @@ proc scan_port {name} {
     flow_fail "no port $name"
 }
 
+# A half column walked in bands of alternating direction keeps each hop short. With a window, every window then
+# takes its gated flops group by group ahead of the flops on the clock's own net. Gated flops are clocked later,
+# so hops from a gated flop to an ungated one keep hold, while a hop the other way needed hold buffers in nine of
+# ten cases (avu-eco-24).
+proc band_walk {flops north} {
+    set band_height [expr {round($::scan_band_height * [[ord::get_db_block] getDefUnits])}]
+    set bands [dict create]
+    foreach entry $flops {
+        dict lappend bands [expr {[lindex $entry 2] / $band_height}] $entry
+    }
+    set order [lsort -integer [dict keys $bands]]
+    if {!$north} {
+        set order [lreverse $order]
+    }
+    set walk {}
+    set east 1
+    foreach band $order {
+        set row [lsort -integer -index 1 [dict get $bands $band]]
+        if {!$east} {
+            set row [lreverse $row]
+        }
+        lappend walk {*}$row
+        set east [expr {!$east}]
+    }
+    return $walk
+}
+
+proc group_windows {walk root_net} {
+    set ordered {}
+    for {set first 0} {$first < [llength $walk]} {incr first $::scan_group_window} {
+        set window [lrange $walk $first [expr {$first + $::scan_group_window - 1}]]
+        set groups [dict create]
+        set ungated {}
+        foreach entry $window {
+            set net [lindex $entry 3]
+            if {$net eq $root_net} {
+                lappend ungated $entry
+            } else {
+                dict lappend groups $net $entry
+            }
+        }
+        foreach net [dict keys $groups] {
+            lappend ordered {*}[dict get $groups $net]
+        }
+        lappend ordered {*}$ungated
+    }
+    return $ordered
+}
+
 # scan flops of each clock, still unstitched
 set stitched {}
 set chains {}
 dict for {clock indices} $scan_chains {
     set flops {}
+    set root_net [[[lindex [lmap bterm [$block getBTerms] { if {[clean_name $bterm] eq $clock} { set bterm } else continue }] 0] getNet] getName]
     foreach register [all_registers -clock $clock -edge_triggered] {
         set inst [sta::sta_to_db_inst $register]
         set pin [$inst findITerm SCD]
         if {$pin eq "NULL" || [$pin getNet] ne "NULL"} continue
         lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+        lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
         dict set stitched [$inst getName] 1
     }
     if {[llength $flops] < [llength $indices]} {
@@ -45,9 +95,15 @@ dict for {clock indices} $scan_chains {
         set end [expr {($k + 1) * $count / $chain_count}]
         set column [lrange $flops $start [expr {$end - 1}]]
         set half [expr {[llength $column] / 2}]
-        set south [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
-        set north [lsort -integer -index 2 [lrange $column $half end]]
-        dict set chains [lindex $indices $k] [lmap entry [concat $south $north] { lindex $entry 0 }]
+        if {[info exists scan_band_height]} {
+            set walk [concat [band_walk [lrange $column 0 [expr {$half - 1}]] 0] [band_walk [lrange $column $half end] 1]]
+            set walk [group_windows $walk $root_net]
+        } else {
+            set south [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+            set north [lsort -integer -index 2 [lrange $column $half end]]
+            set walk [concat $south $north]
+        }
+        dict set chains [lindex $indices $k] [lmap entry $walk { lindex $entry 0 }]
         set start $end
     }
 }

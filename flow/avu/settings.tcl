@@ -111,6 +111,8 @@ set south_pin_groups {
 # Bits 0 to 3 run through the four clusters in series in the rtl, so the top's own flops take bits 4 to 7.
 set scan_chains {clk_core {4 5 6} clk_reg {7}}
 set scan_no_chain_end {*_sync.stage1*}
+set scan_band_height 20.0
+set scan_group_window 96
 
 # grid
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
