@@ -23,7 +23,7 @@ avu_cluster,excepted_endpoints,0
 avu_cluster,exceptions,4
 avu_cluster,hold_slack_ns,0.089191
 avu_cluster,period_ns,8.68
-avu_cluster,power_mw,21.7747
+avu_cluster,power_mw,23.0861
 avu_cluster,setup_slack_ns,0.709195
 avu_cluster,synth_cells,16502
 avu_cluster,timed_endpoints,8332
