@@ -321,7 +321,7 @@ The flow runs each level at a fixed thread count (cluster 4, top 8). Two clean c
 Scan and clock gating
 ---------------------
 
-Clock gates are placed through ``avu_clock_gate`` on ``sg13g2_slgcp_1`` at each lane's operand and FMA stages, each accumulator entry, each descriptor, the operation queue entries and the crossbar, shuffle and FIFO registers. Their test enable is ``scan_en``. Every flop is a scan flop. Chains are stitched by location per clock domain, four in each cluster, and the top's ``scan_in[3:0]`` run through the four clusters in series. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, and in ``func`` mode both are 0.
+Clock gates are placed through ``avu_clock_gate`` on ``sg13g2_slgcp_1`` at each lane's operand and FMA stages, each accumulator entry, each descriptor, the operation queue entries and the crossbar, shuffle and FIFO registers. Their test enable is ``scan_en``. Every flop is a scan flop. Chains are stitched by location per clock domain, four in each cluster, and the top's ``scan_in[3:0]`` run through the four clusters in series. At the top each chain walks its columns in bands of 20 um and takes the gated flops of every 96 along that walk group by group, ahead of the flops on the clock's own net, because a gated flop is clocked later and a hop from an ungated flop to a gated one needs hold buffers. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, and in ``func`` mode both are 0.
 
 Metal revision
 --------------
