@@ -353,13 +353,13 @@ Both levels carry groups of spare cells, so that a logic fix after tape-out can 
 
 The areas include the two tie cells. The counts give about 2% of each level's standard-cell area of release 1.1 (630,400 um2 at the top, 332,600 um2 in the cluster).
 
-The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Six rounds then move each seed to the allowed cell nearest the middle of the cells it serves, and keep the round with the smallest reach. Last, each seed moves within 15 um to the cell whose surroundings hold the least cell area, so that a group takes its rows where placement left room. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and at the top a cell with a cluster less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the bank channel, the gap east of the bank block's channel and the west end at the top and both lane regions in the cluster, and never in the keep-out, the corridor, the blocked gaps of the bank block or the channels between clusters. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it. The rows at the seed can be cut short by a bank's halo or held by the bank read registers, which stay fixed through global placement, so each line takes the free span of its row that lies nearest the seed, and the group takes the pair of rows within eight rows of the seed whose lines lie nearest it. At the top the logic is then placed again around the fixed groups. Added to a finished global placement, the groups took room in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the corridor, and the first global route overflowed by 1,600 to 3,000 (runs ``avu-grt-42`` and ``avu-grt-46``). Placed again, it overflowed 81 times and the repair rounds ended at -0.037 ns (``avu-grt-47``). Keeping the groups out of the strip's last 150 um before the corridor instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (``avu-grt-48``). On the top's global placement of release 1.2 the seeds leave every counted logic cell within 83.2 um (run ``avu-grt-42``).
+The groups are placed after global placement, while the level's placement blockages still stand. The first group stands at the logic cell nearest the centroid of the level's logic, and each further group at the logic cell farthest from every group so far. Six rounds then move each seed to the allowed cell nearest the middle of the cells it serves, and keep the round with the smallest reach. Last, each seed moves within 15 um to the cell whose surroundings hold the least cell area, so that a group takes its rows where placement left room. Logic cells here are gates and flops, so buffers, tie cells and diodes seed no group. A seed keeps 10 um clear of every macro and placement blockage, and at the top a cell with a cluster less than 45 um away on both its west and its east side stands in a channel between clusters and seeds no group, since the channels' pocket rows are kept for the port nets' long-wire buffers. The groups therefore stand only where logic stands, which is the strip, the corridor, the bank channel, the gap east of the bank block's channel and the west end at the top and both lane regions in the cluster, and never in the keep-out, the blocked gaps of the bank block or the channels between clusters. Each group is set on free sites of two adjacent rows around its seed, about 17 um of each row, and fixed, so that no later legalization moves it. The rows at the seed can be cut short by a bank's halo or held by the bank read registers, which stay fixed through global placement, so each line takes the free span of its row that lies nearest the seed, and the group takes the pair of rows within eight rows of the seed whose lines lie nearest it. At the top the logic is then placed again around the fixed groups. Added to a finished global placement, the groups took room in the strip's full east end, the tree stage's legalization pushed gates into the gap beside bank 7 and into the corridor, and the first global route overflowed by 1,600 to 3,000 (runs ``avu-grt-42`` and ``avu-grt-46``). Placed again, it overflowed 81 times and the repair rounds ended at -0.037 ns (``avu-grt-47``). Keeping the groups out of the strip's last 150 um before the corridor instead left 16 overflows in the first route, but its repair rounds ran away to -57 ns (``avu-grt-48``). On the top's global placement of release 1.2 the seeds leave every counted logic cell within 83.2 um (run ``avu-grt-42``).
 
 ``make check-spares-LEVEL`` holds the final database to the following rules:
 
-- every logic cell (gate or flop) lies within 110 um of the centre of a group, and every spare cell within 25 um of its own group's centre. At placement the seeds leave every logic cell within 100 um, and the logic that the repairs move stands a little farther out. Buffers and clock cells (clock gates and tree buffers) are left out, since the long-wire buffers of the channels and the corridor stand where no logic is, and so are the few port gates in the channels between clusters, which the check counts.
+- every logic cell (gate or flop) lies within 110 um of the centre of a group, and every spare cell within 25 um of its own group's centre. At placement the seeds leave every logic cell within 100 um, and the logic that the repairs move stands a little farther out. Buffers and clock cells (clock gates and tree buffers) are left out, since the long-wire buffers of the channels stand where no logic is, and so are the few port gates in the channels between clusters, which the check counts.
 - the count of groups and of cells in each group matches the settings, each spare input is held by the right tie cell of its own group, each spare tie net reaches its own group's cells alone, and every spare output is open.
-- no spare cell overlaps a macro or a placement blockage, and at the top none stands east of the keep-out's west edge, which covers the keep-out and the corridor.
+- no spare cell overlaps a macro or a placement blockage, and at the top none stands within 10 um of the keep-out.
 - at the top, the two cells of each revision pair stand within 10 um of each other, exactly one of them drives a load, and the revision that the ties hold equals the default of ``REVISION`` in ``avu``.
 
 ``make count-cells-LEVEL`` counts spares as a class of their own, and the cell-usage reports give each cell's spare count. The timer lists the spare flops' clock pins as unclocked, and flat timing allows exactly those pins and fails on any other.
@@ -427,9 +427,9 @@ The narrowest cluster is too tall for the top. Its row, with the 20 um halo and 
    * - Strip between bank block and cluster row
      - 250.94 um
 
-The 60 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. Over a bank the SRAM obstructs Metal4 in stripes 0.26 um apart, so no crossing can run there, and the flow obstructs Metal4 over every bank for both routers. TopMetal1 is routed on tracks 3.28 um apart, its wire width plus spacing. With 30 um gaps and that Metal4 counted as free, the detailed route left 4,513 violations over the banks. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out. The gap beside the south row is blocked softly through placement, so that the placement stage's long-wire buffers can still stand there, and outright from the clock tree stage on. In release 1.2 the tree stage's repair filled the strip's east end past 80%, its legalization put 80 to 120 gates into the softly blocked gap, and the first global route overflowed by 400 to 1,600 there and through the keep-out's corner, with or without spare cells (runs ``avu-grt-40`` to ``avu-grt-43``). Blocked outright, the gap held no gate and the first route had no overflow (``avu-grt-45``).
+The 60 um gaps between bank columns carry the crossbar's lane buses down through the south row on Metal2 and Metal4, and the 40 um gap east of the block joins the east end of the bank channel to the strip and the corridor. Over a bank the SRAM obstructs Metal4 in stripes 0.26 um apart, so no crossing can run there, and the flow obstructs Metal4 over every bank for both routers. TopMetal1 is routed on tracks 3.28 um apart, its wire width plus spacing. The global router counts TopMetal1 and Metal4 at their full capacity, because it rounds each 7.2 um cell's capacity down, and TopMetal1, which is the only vertical layer over the banks, has two tracks in a cell, so that a derating of 0.1 took 42% of it. With 30 um gaps and that Metal4 counted as free, the detailed route left 4,513 violations over the banks. With 10 um gaps and the block against the keep-out, the middle of the block overflowed at global route, and nets from the channel's east end to cluster 3 were routed through the keep-out. The gap beside the south row is blocked softly through placement, so that the placement stage's long-wire buffers can still stand there, and outright from the clock tree stage on. In release 1.2 the tree stage's repair filled the strip's east end past 80%, its legalization put 80 to 120 gates into the softly blocked gap, and the first global route overflowed by 400 to 1,600 there and through the keep-out's corner, with or without spare cells (runs ``avu-grt-40`` to ``avu-grt-43``). Blocked outright, the gap held no gate and the first route had no overflow (``avu-grt-45``).
 
-The corridor, and the west column below 700 um, are blocked through global placement and opened afterwards for repair and clock buffers. Cells placed low in the west column lay 600 um and more from their pins, and their nets crossed the cluster row, which has no tracks for them. Cluster 3's interface registers and the sample output buffer then sit west of the keep-out line, and 170 nets cross into the corridor at cluster 3's west halo (run ``avu-cts-7``), for about 370 horizontal tracks on Metal3 and Metal5 at the global router's derating. Placed in the corridor, their inputs crossed it instead of their outputs (373 nets), and global route overflowed there and through the keep-out.
+The west column below 700 um is blocked through global placement and opened afterwards for repair and clock buffers. Cells placed low in the west column lay 600 um and more from their pins, and their nets crossed the cluster row, which has no tracks for them. The corridor is open to global placement and holds the sample output buffer and cluster 3's interface registers. Blocked, it left the strip at a uniform density of 0.88 to 0.99 at the area goal, the strip's units spilled into the bank channel, and 970 nets crossed the south bank row (run ``avu-eco-24``). Open, it took 1,907 cells, 808 nets crossed the row, and the first global route had 2 overflows (run ``avu-grt-72``).
 
 Clusters route signals on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1. The top may use Metal1 to TopMetal2.
 

@@ -148,14 +148,15 @@ foreach inst [$block getInsts] {
     }
 }
 set die [$block getDieArea]
-set east_limit ""
+set keepout_box ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keepouts [list blockage $box]
     if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set east_limit [$box xMin]
+        set keepout_box $box
     }
 }
+set keepout_clearance [expr {round($spare_clearance * $dbu)}]
 dict for {group insts} $groups {
     foreach inst $insts {
         set box [$inst getBBox]
@@ -165,8 +166,9 @@ dict for {group insts} $groups {
                 lappend errors "[$inst getName] overlaps [clean $owner]"
             }
         }
-        if {$east_limit ne "" && [$box xMax] > $east_limit} {
-            lappend errors "[$inst getName] stands in the keep-out's column, east of [expr {double($east_limit) / $dbu}] um"
+        if {$keepout_box ne "" && [$box xMax] > [$keepout_box xMin] - $keepout_clearance &&
+                [$box yMax] > [$keepout_box yMin] - $keepout_clearance} {
+            lappend errors "[$inst getName] stands within $spare_clearance um of the keep-out"
         }
     }
 }

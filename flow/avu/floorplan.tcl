@@ -322,11 +322,8 @@ if {[info exists buffer_reserve_west] && $buffer_reserve_share > 0} {
         $reserve_count $reserve_width $reserve_step $buffer_reserve_west]
 }
 
-# The corridor is blocked through global placement, so that cluster 3's interface registers and the sample output
-# buffer are placed west of the keep-out line. Placed in the corridor, their inputs crossed it instead of their
-# outputs, and global route overflowed there and through the keep-out.
-odb::dbBlockage_create $block [expr {round($keepout_x * $dbu)}] [expr {round($cluster_top * $dbu)}] \
-    [[$block getDieArea] xMax] [expr {round($keepout_y * $dbu)}]
+# The corridor is open to global placement. Blocked, it left the strip at a uniform density of 0.88 to 0.99 at the
+# area goal, and the strip's units spilled into the bank channel across the south bank row (avu-grt-72).
 
 odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
     [expr {round(([lindex $cluster_x 0] - $cluster_halo) * $dbu)}] [expr {round($west_column_open_height * $dbu)}]

@@ -3,7 +3,7 @@ foreach register $bank_read_registers {
     $register setPlacementStatus PLACED
 }
 
-# corridor, west column and channel spines open to repair buffers
+# west column and channel spines open to repair buffers
 # The spines were blocked until the clock tree, and a long-wire buffer of the placement stage's repair, placed at
 # the foot of a cluster, then found no legal site within reach once the channel's pocket was full (avu-place-3).
 set block [ord::get_db_block]
@@ -16,16 +16,15 @@ foreach blockage [$block getBlockages] {
     if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
         set keepout $box
     }
-    set corridor [expr {[$box xMax] == [$die xMax] && [$box yMax] < [$die yMax]}]
     set west_column [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}]
     set spine [expr {![$blockage isSoft] && [$box getDX] <= round($channel_spine_width * [$block getDbUnitsPerMicron])}]
-    if {$corridor || $west_column || $spine} {
+    if {$west_column || $spine} {
         odb::dbBlockage_destroy $blockage
         incr opened
     }
 }
-if {$opened != $cluster_count + 1} {
-    flow_fail "expected the corridor, west column and [expr {$cluster_count - 1}] spine blockages, found $opened"
+if {$opened != $cluster_count} {
+    flow_fail "expected the west column and [expr {$cluster_count - 1}] spine blockages, found $opened"
 }
 
 # Global placement can leave a cell pulled toward cluster 3 inside the keep-out, out of the legalizer's reach.

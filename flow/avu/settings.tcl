@@ -218,7 +218,9 @@ set repair_max_transition 0.75
 # global routing
 # Overall demand is near half of the tracks but crowds the strip, the bank channel and the corridor, so the
 # derating stays light. With 0.5 and 0.4 on Metal2 and Metal3 the diagnostic route overflowed twice as much.
-set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# The router rounds each cell's capacity down, so 0.1 took 42% of TopMetal1, which has two tracks in a 7.2 um
+# cell and is the only vertical layer over the banks, and 14% of Metal4. Both are left underated (avu-grt-72).
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.0 Metal5 0.1 TopMetal1 0.0}
 # After 30 rounds the top's remaining overflow is left to detailed routing, to bound the run time. A round took
 # about 15 s in the diagnostic routes, and the stock 100 rounds had not ended after 30 minutes in avu-grt-1.
 set global_route_iterations 30
