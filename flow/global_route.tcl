@@ -88,6 +88,7 @@ flow_timing_report [file join $level_dir 5_grt_before_repair.rpt]
 # so a level can repeat the repair on the new routes. Cells that a round leaves alone are locked while it
 # legalizes, so that no clock net is routed again behind a moved buffer or register.
 set block [ord::get_db_block]
+set ::flow_global_routes 1
 set repair_rounds [expr {[info exists global_route_repair_rounds] ? $global_route_repair_rounds : 1}]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     set masters_before {}

@@ -193,8 +193,16 @@ proc flow_remove_buffer_series {min_length} {
     }
     utl::report "buffer series of $min_length or more: $series, [llength $names] buffers removed"
     # remove_buffers without an argument would remove every buffer, the clock tree's too
+    # On global routes the merged nets keep the routes of both halves, and the next parasitic estimate stopped on
+    # their disconnected segments (GRT-0267, avu-grt-72), so they are routed again at once.
     if {[llength $names] > 0} {
-        remove_buffers {*}$names
+        if {[info exists ::flow_global_routes] && $::flow_global_routes} {
+            global_route -start_incremental
+            remove_buffers {*}$names
+            global_route -end_incremental -allow_congestion
+        } else {
+            remove_buffers {*}$names
+        }
     }
 }
 
