@@ -34,19 +34,19 @@ module avu_addr_gen (
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     assign start_offset[pair] = step_back(pair_pointer[pair], pair_length_code[pair]);
 
-    // target_hit holds tap_offset == start_offset, taken with each load of the tap offset, so that the compare
-    // with the descriptor's pointer stays off the issue path. The descriptor does not change within a FRAME.
+    // back_offset and target_hit are taken with each load of the tap offset, so that the step back and the compare
+    // with the descriptor's pointer stay off the issue path. The descriptor does not change within a FRAME.
     always_ff @(posedge clk_core) begin
       if (frame_start) begin
         tap_offset[pair] <= start_offset[pair];
+        back_offset[pair] <= step_back(start_offset[pair], pair_length_code[pair]);
         target_hit[pair] <= 1'b1;
       end else if (issue_load & issue_round_end) begin
         tap_offset[pair] <= back_offset[pair];
+        back_offset[pair] <= step_back(back_offset[pair], pair_length_code[pair]);
         target_hit[pair] <= back_offset[pair] == start_offset[pair];
       end
     end
-
-    assign back_offset[pair] = step_back(tap_offset[pair], pair_length_code[pair]);
   end
 
   // A channel whose copy is pending has no word of its own in the newest period, so every tap that reads that word
