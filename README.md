@@ -13,7 +13,7 @@ Release 1.1 is the signed-off layout. It was built by one `make signoff` of a cl
 - A 64 x 64 frame after a period with channels missing takes more than 600 cycles (release 1.1 column of the table below).
 - In test mode, `reg_ack` falls with `rst_reg_n` through two gates and no clock edge, so an output port has a combinational path from a reset pin.
 
-The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: a clean `make signoff` of commit 5dd169d, whose cluster flow and RTL are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed (`avu_cluster-route-24`). The same run gave no routed layout of `avu`. At the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed, and the first global route overflowed 38,350 times (`avu-eco-24`). This commit orders the top's scan chains by place and clock group (c7a3274), which on the same placement cut the scan hold buffers from 2,103 to 362 and the first global route's overflow to 10,585 (`avu-grt-69`, not a clean run). No layout of the current RTL is signed off at the top, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
+The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: a clean `make signoff` of commit 5dd169d, whose cluster flow and RTL are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed (`avu_cluster-route-24`). The same run gave no routed layout of `avu`. At the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed, and the first global route overflowed 38,350 times (`avu-eco-24`). The flow of this commit orders the top's scan chains by place and clock group, opens the corridor under the keep-out to global placement, and lets the global router count TopMetal1 and Metal4 in full, which it had rounded down to 58% and 86% of their tracks. In a scratch run of those changes at the area goal (`avu-grt-72`) the tree met setup within 0.022 ns, 808 nets crossed the south bank row, and the first global route had 2 overflows on 4.53 m of wire. Its repair rounds stopped at -1.021 ns on the address generators' bank decode, and then on a flow error in the third round. This commit repairs both, and a clean `make signoff` of it was started. No layout of the current RTL is signed off at the top yet, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
 
 | Target | Specification | Release 1.1 (`avu-eco-22`, `avu_cluster-route-20`, a8178f5) | This commit |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The RTL of this commit repairs both and adds spare cells, a metal-programmable `
 | Top cells of its own (synthesis) | at most 1.5 x 26,000 | 25,030 | 27,853 (c4498cc) |
 | Placed cells, top and four clusters | about 85,000 | 128,959 as the sign-off counts them, diodes included and fill aside; 90,752 logic cells | no routed top |
 | Top die area | at most 5,360,000 um2 | 5,359,200 um2 | 5,359,200 um2 (floorplan) |
-| Top global route | no overflow in the corridor and channels | no overflow anywhere | 38,350 overflows in the first route (`avu-eco-24`, open) |
+| Top global route | no overflow in the corridor and channels | no overflow anywhere | 38,350 overflows in the first route of the clean run of 5dd169d (`avu-eco-24`); 2 in a scratch run of the flow of efb12d0 (`avu-grt-72`) |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | +0.348 ns, +0.014 ns | no routed top |
 | Top port skew on `clk_core` | at most 0.5 ns | 0.309 ns | no routed top |
 | Top clock slew | at most 150 ps (typical) | 107.6 ps | no routed top |
@@ -52,7 +52,7 @@ Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken 
 
 ## Open
 
-- `route_avu` (pending): `make signoff` gives no routed layout of `avu` at the area goal. The strip between the banks and the cluster row is full (global placement runs at a uniform density of 0.88 to 0.99), about 900 nets cross the south bank row, and the SRAMs leave only TopMetal1 for vertical routes over the row. With the scan order of this commit the first global route at the goal still overflowed 10,585 times, on vertical tracks at the row's height (`avu-grt-69`). The nearest trial routed 475 overflows and reached -1.153 ns after repair on a die 5.2% over the goal (`avu-grt-67`, before the scan order). `runs/closure.rst` gives every trial and what limits it. The area goal is not eased.
+- `route_avu` (pending): `make signoff` has given no routed layout of `avu` at the area goal. The last clean run that ended (5dd169d, `avu-eco-24`) overflowed 38,350 times in its first global route. The flow of this commit brings the first global route at the goal to 2 overflows in a scratch run (`avu-grt-72`), whose repair had not met setup when it stopped (-1.021 ns after two rounds). No clean run of this commit has ended yet. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
 - `antenna_strict` (pending): release 1.1 leaves 6 gates at a per-layer antenna ratio of 200.1 to 200.5. The repair stage of this commit, driven by that check's own list, cleared them on a copy of the release's build (`avu-antenna-1`), and no signed-off layout carries it yet.
 - `duplicates` lists pairs in the flow: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare placement.
 - Release 1.2 (spares, `REVISION`, decap) is not released, since its top is not signed off.
