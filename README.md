@@ -13,7 +13,7 @@ Release 1.1 is the signed-off layout. It was built by one `make signoff` of a cl
 - A 64 x 64 frame after a period with channels missing takes more than 600 cycles (release 1.1 column of the table below).
 - In test mode, `reg_ack` falls with `rst_reg_n` through two gates and no clock edge, so an output port has a combinational path from a reset pin.
 
-The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: a clean `make signoff` of commit 5dd169d, whose cluster flow and RTL are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed (`avu_cluster-route-24`). The same run gave no routed layout of `avu`. At the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed, and the first global route overflowed 38,350 times (`avu-eco-24`). The flow of this commit orders the top's scan chains by place and clock group, opens the corridor under the keep-out to global placement, and lets the global router count TopMetal1 and Metal4 in full, which it had rounded down to 58% and 86% of their tracks. In a scratch run of those changes at the area goal (`avu-grt-72`) the tree met setup within 0.022 ns, 808 nets crossed the south bank row, and the first global route had 2 overflows on 4.53 m of wire. Its repair rounds stopped at -1.021 ns on the address generators' bank decode, and then on a flow error in the third round. This commit repairs both, and a clean `make signoff` of it was started. No layout of the current RTL is signed off at the top yet, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
+The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: a clean `make signoff` of commit 5dd169d, whose cluster flow and RTL are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed (`avu_cluster-route-24`). The same run gave no routed layout of `avu`. At the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed, and the first global route overflowed 38,350 times (`avu-eco-24`). The flow of this commit orders the top's scan chains by place and clock group, opens the corridor under the keep-out to global placement, and lets the global router count TopMetal1 and Metal4 in full, which it had rounded down to 58% and 86% of their tracks. In a scratch run of those changes at the area goal (`avu-grt-72`) the tree met setup within 0.022 ns, 808 nets crossed the south bank row, and the first global route had 2 overflows on 4.53 m of wire. Its repair rounds stopped at -1.021 ns on the address generators' bank decode, and then on a flow error in the third round. Commits 30b9cae and bdf5574 repair both, and a clean `make signoff` of bdf5574 was started. No layout of the current RTL is signed off at the top yet, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
 
 | Target | Specification | Release 1.1 (`avu-eco-22`, `avu_cluster-route-20`, a8178f5) | This commit |
 |---|---|---|---|
