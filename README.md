@@ -20,7 +20,7 @@ The RTL of this commit repairs both and adds spare cells, a metal-programmable `
 | Frame of 64 channels x 64 taps, after a full period | at most 600 cycles | 588 cycles | 588 cycles (bench) |
 | Same frame with k channels of the period missing | at most 600 cycles | 606, 684 and 972 cycles for k = 3, 16 and 64 (bench of 5f5911f on the RTL of a8178f5) | 588 cycles for k = 3, 16 and 64 (bench of 5f5911f) |
 | Same frame after a period of four 64 x 64 passes, k channels missing | at most 600 cycles, accepted on time | for k = 16, 40 and 64 the FRAME is accepted 22, 166 and 310 cycles late, so the bench fails (bench of 5f5911f on the RTL of a8178f5) | 588 cycles for k = 3, 16, 40 and 64, accepted on time (bench of 5f5911f) |
-| No output with a combinational path from a reset pin in test mode | none | `reg_ack` from `rst_reg_n` | none (`tests/reset_mask`, which fails on the RTL of a8178f5) |
+| No output with a combinational path from a reset pin in test mode | none | `reg_ack` falls 7 ns after `rst_reg_n` with no `clk_reg` edge (`tests/reset_mask` on the RTL of a8178f5, 2 of 30 checks failed) | none (`tests/reset_mask`, 30 checks) |
 | Bench runs on RTL | all pass | 16 of 16 | 16 of 16 (CI of c7a3274) |
 | Coverage, lines and branches | 90% each | top 99.3% and 97.6%, cluster 100% and 100% | top 99.6% and 98.7% (CI of c7a3274), cluster 100% and 100% (record run on the build of `avu_cluster-route-24`) |
 | Mutants caught (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20 | top 30 of 30 and 20 of 20 (CI of c7a3274), cluster 30 of 30 and 18 of 20 (record run on the build of `avu_cluster-route-24`); the cluster's two control survivors are proved unreachable (`tests/formal/mutants`) |
