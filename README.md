@@ -17,13 +17,13 @@ The RTL of this commit repairs both and adds spare cells, a metal-programmable `
 
 | Target | Specification | Release 1.1 (`avu-eco-22`, `avu_cluster-route-20`, a8178f5) | This commit |
 |---|---|---|---|
-| Frame of 64 channels x 64 taps, after a full period | at most 600 cycles | 588 cycles | 588 cycles (bench) |
-| Same frame with k channels of the period missing | at most 600 cycles | 606, 684 and 972 cycles for k = 3, 16 and 64 (bench of 5f5911f on the RTL of a8178f5) | 588 cycles for k = 3, 16 and 64 (bench of 5f5911f) |
+| Frame of 64 channels x 64 taps, after a full period | at most 600 cycles | 588 cycles | 588 cycles (CI of c1f3c77) |
+| Same frame with k channels of the period missing | at most 600 cycles | 606, 684 and 972 cycles for k = 3, 16 and 64 (bench of 5f5911f on the RTL of a8178f5) | 588 cycles for k = 3, 16 and 64 (bench of 5f5911f; bench_frame_cycles 588 in the CI of c1f3c77) |
 | Same frame after a period of four 64 x 64 passes, k channels missing | at most 600 cycles, accepted on time | for k = 16, 40 and 64 the FRAME is accepted 22, 166 and 310 cycles late, so the bench fails (bench of 5f5911f on the RTL of a8178f5) | 588 cycles for k = 3, 16, 40 and 64, accepted on time (bench of 5f5911f) |
 | No output with a combinational path from a reset pin in test mode | none | `reg_ack` falls 7 ns after `rst_reg_n` with no `clk_reg` edge (`tests/reset_mask` on the RTL of a8178f5, 2 of 30 checks failed) | none (`tests/reset_mask`, 30 checks) |
-| Bench runs on RTL | all pass | 16 of 16 | 16 of 16 (CI of c7a3274) |
-| Coverage, lines and branches | 90% each | top 99.3% and 97.6%, cluster 100% and 100% | top 99.6% and 98.7% (CI of c7a3274), cluster 100% and 100% (record run on the build of `avu_cluster-route-24`) |
-| Mutants caught (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20 | top 30 of 30 and 20 of 20 (CI of c7a3274), cluster 30 of 30 and 18 of 20 (record run on the build of `avu_cluster-route-24`); the cluster's two control survivors are proved unreachable (`tests/formal/mutants`) |
+| Bench runs on RTL | all pass | 16 of 16 | 16 of 16 (CI of c1f3c77) |
+| Coverage, lines and branches | 90% each | top 99.3% and 97.6%, cluster 100% and 100% | top 99.6% and 98.7% (CI of c1f3c77), cluster 100% and 100% (record run on the build of `avu_cluster-route-24`) |
+| Mutants caught (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20 | top 30 of 30 and 20 of 20 (CI of c1f3c77), cluster 30 of 30 and 18 of 20 (record run on the build of `avu_cluster-route-24`); the cluster's two control survivors are proved unreachable (`tests/formal/mutants`) |
 | Non-approved cell instances | 0 at every level and stage | 0 | 0 in the cluster (`avu_cluster-route-24`); the top has no routed layout |
 | Cluster setup and hold, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | +0.709 ns, +0.089 ns (`avu_cluster-route-24`) |
 | Cluster static IR drop | at most 1.5% | 0.08% | 0.12% on VDD, 0.10% on VSS (record run on the build of `avu_cluster-route-24`) |
@@ -67,7 +67,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check, the reset mask check of `reg_ack` and the spare placement test. It ends with a line `N passed, N failed`. On a fresh clone of commit c7a3274 with an empty HOME, `tests/ci.sh` with THREADS=4 gave 17 passed, 0 failed in 24 minutes.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check, the reset mask check of `reg_ack` and the spare placement test. It ends with a line `N passed, N failed`. On a fresh clone of commit c1f3c77 with an empty HOME, `tests/ci.sh` with THREADS=4 gave 17 passed, 0 failed in 22 minutes. The commits after it change only documents and run records.
 
 `make signoff` rebuilds both levels from a clean checkout, runs the whole sign-off of both and the project's own checks (scan shift through every chain, strap and via currents, floorplan and congestion checks, spare-cell checks, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report), and fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
