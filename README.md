@@ -13,7 +13,7 @@ Release 1.1 is the signed-off layout. It was built by one `make signoff` of a cl
 - A 64 x 64 frame after a period with channels missing takes more than 600 cycles (release 1.1 column of the table below).
 - In test mode, `reg_ack` falls with `rst_reg_n` through two gates and no clock edge, so an output port has a combinational path from a reset pin.
 
-The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: a clean `make signoff` of commit 5dd169d, whose cluster flow and RTL are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed (`avu_cluster-route-24`). The same run gave no routed layout of `avu`. At the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed, and the first global route overflowed 38,350 times (`avu-eco-24`). The flow of this commit orders the top's scan chains by place and clock group, opens the corridor under the keep-out to global placement, and lets the global router count TopMetal1 and Metal4 in full, which it had rounded down to 58% and 86% of their tracks. In a scratch run of those changes at the area goal (`avu-grt-72`) the tree met setup within 0.022 ns, 808 nets crossed the south bank row, and the first global route had 2 overflows on 4.53 m of wire. Its repair rounds stopped at -1.021 ns on the address generators' bank decode, and then on a flow error in the third round. Commits 30b9cae and bdf5574 repair both, and a clean `make signoff` of bdf5574 was started. No layout of the current RTL is signed off at the top yet, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
+The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: `make signoff` of a clean checkout of commit cda03b7, whose RTL and flow are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed and every figure of the record unchanged (`avu_cluster-route-25`). The top of the same run (`avu-eco-25`) is not routed: at the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed (-0.294 and -0.082 ns), and the first global route overflowed 2,069 times, most of it at the gap between banks 5 and 7, where global placement had drawn the crossbar and with it the bank read nets. Its repair rounds read -4.290 and -3.271 ns. The run went on into its third repair round, and these records were written before it ended. No layout of the current RTL is signed off at the top, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
 
 | Target | Specification | Release 1.1 (`avu-eco-22`, `avu_cluster-route-20`, a8178f5) | This commit |
 |---|---|---|---|
@@ -22,18 +22,18 @@ The RTL of this commit repairs both and adds spare cells, a metal-programmable `
 | Same frame after a period of four 64 x 64 passes, k channels missing | at most 600 cycles, accepted on time | for k = 16, 40 and 64 the FRAME is accepted 22, 166 and 310 cycles late, so the bench fails (bench of 5f5911f on the RTL of a8178f5) | 588 cycles for k = 3, 16, 40 and 64, accepted on time (bench of 5f5911f) |
 | No output with a combinational path from a reset pin in test mode | none | `reg_ack` falls 7 ns after `rst_reg_n` with no `clk_reg` edge (`tests/reset_mask` on the RTL of a8178f5, 2 of 30 checks failed) | none (`tests/reset_mask`, 30 checks) |
 | Bench runs on RTL | all pass | 16 of 16 | 16 of 16 (CI of c1f3c77) |
-| Coverage, lines and branches | 90% each | top 99.3% and 97.6%, cluster 100% and 100% | top 99.6% and 98.7% (CI of c1f3c77), cluster 100% and 100% (record run on the build of `avu_cluster-route-24`) |
-| Mutants caught (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20 | top 30 of 30 and 20 of 20 (CI of c1f3c77), cluster 30 of 30 and 18 of 20 (record run on the build of `avu_cluster-route-24`); the cluster's two control survivors are proved unreachable (`tests/formal/mutants`) |
-| Non-approved cell instances | 0 at every level and stage | 0 | 0 in the cluster (`avu_cluster-route-24`); the top has no routed layout |
-| Cluster setup and hold, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | +0.709 ns, +0.089 ns (`avu_cluster-route-24`) |
-| Cluster static IR drop | at most 1.5% | 0.08% | 0.12% on VDD, 0.10% on VSS (record run on the build of `avu_cluster-route-24`) |
-| Cluster DRC and LVS | clean | clean | clean (`avu_cluster-route-24`) |
+| Coverage, lines and branches | 90% each | top 99.3% and 97.6%, cluster 100% and 100% | top 99.6% and 98.7% (CI of c1f3c77), cluster 100% and 100% (`avu_cluster-route-25`) |
+| Mutants caught (all, control) | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20, cluster 30 of 30 and 18 of 20 | top 30 of 30 and 20 of 20 (CI of c1f3c77), cluster 30 of 30 and 18 of 20 (`avu_cluster-route-25`); the cluster's two control survivors are proved unreachable (`tests/formal/mutants`) |
+| Non-approved cell instances | 0 at every level and stage | 0 | 0 in the cluster (`avu_cluster-route-25`); the top has no routed layout |
+| Cluster setup and hold, all corners, both modes | no negative slack | +0.848 ns, +0.084 ns | +0.709 ns, +0.089 ns (`avu_cluster-route-25`) |
+| Cluster static IR drop | at most 1.5% | 0.08% | 0.12% (`avu_cluster-route-25`) |
+| Cluster DRC and LVS | clean | clean | clean (`avu_cluster-route-25`) |
 | Cluster die area | at most 727,000 um2 | 726,947 um2 | 726,947 um2 |
 | Cluster cells (synthesis) | at most 1.5 x 36,000 | 16,502 | 16,502 |
 | Top cells of its own (synthesis) | at most 1.5 x 26,000 | 25,030 | 27,853 (c4498cc) |
 | Placed cells, top and four clusters | about 85,000 | 128,959 as the sign-off counts them, diodes included and fill aside; 90,752 logic cells | no routed top |
 | Top die area | at most 5,360,000 um2 | 5,359,200 um2 | 5,359,200 um2 (floorplan) |
-| Top global route | no overflow in the corridor and channels | no overflow anywhere | 38,350 overflows in the first route of the clean run of 5dd169d (`avu-eco-24`); 2 in a scratch run of the flow of efb12d0 (`avu-grt-72`) |
+| Top global route | no overflow in the corridor and channels | no overflow anywhere | 2,069 overflows in the first route of the clean run of cda03b7 (`avu-eco-25`) |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | +0.348 ns, +0.014 ns | no routed top |
 | Top port skew on `clk_core` | at most 0.5 ns | 0.309 ns | no routed top |
 | Top clock slew | at most 150 ps (typical) | 107.6 ps | no routed top |
@@ -48,11 +48,11 @@ The RTL of this commit repairs both and adds spare cells, a metal-programmable `
 | Top scan shift and TopMetal2 spacing | every chain, no miss | 8 chains, passes | no routed top |
 | Top power, typical corner, workload, four clusters included | reported | 107.0 mW, of which 86.8 mW in the macros | no routed top |
 
-Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken at the typical corner on the bench's workload, with every cluster at cluster 0's activity. `runs/signoff.csv` holds the figures of record: those of release 1.1 for the top, and for the cluster those that `signoff run --record` wrote on the build of `avu_cluster-route-24` from commit 5f5911f (SIGNOFF PASS, 29 checks, power 23.086 mW on the bench's eight-frame workload).
+Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken at the typical corner on the bench's workload, with every cluster at cluster 0's activity. `runs/signoff.csv` holds the figures of record: those of release 1.1 for the top, and for the cluster those that `signoff run --record` wrote on the build of `avu_cluster-route-24` from commit 5f5911f (SIGNOFF PASS, 29 checks, power 23.086 mW on the bench's eight-frame workload); the clean run of cda03b7 matched all 16 of them (`avu_cluster-route-25`).
 
 ## Open
 
-- `route_avu` (pending): `make signoff` has given no routed layout of `avu` at the area goal. The last clean run that ended (5dd169d, `avu-eco-24`) overflowed 38,350 times in its first global route. The flow of this commit brings the first global route at the goal to 2 overflows in a scratch run (`avu-grt-72`), whose repair had not met setup when it stopped (-1.021 ns after two rounds). No clean run of this commit has ended yet. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
+- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. In the clean run of cda03b7 (`avu-eco-25`) the first global route overflowed 2,069 times, 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, and 318 of them were bank read nets drawn to the crossbar at the strip's east end. Three changes were judged and none is kept: units held on one side of the row (placement carried them back), the router alone (more iterations, another engine, more tracks in the gaps), and the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to 129 but left the tree stage's legalization without room in the strip's east end. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
 - `antenna_strict` (pending): release 1.1 leaves 6 gates at a per-layer antenna ratio of 200.1 to 200.5. The repair stage of this commit, driven by that check's own list, cleared them on a copy of the release's build (`avu-antenna-1`), and no signed-off layout carries it yet.
 - `duplicates` lists pairs in the flow: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare placement.
 - Release 1.2 (spares, `REVISION`, decap) is not released, since its top is not signed off.
