@@ -13,7 +13,7 @@ Release 1.1 is the signed-off layout. It was built by one `make signoff` of a cl
 - A 64 x 64 frame after a period with channels missing takes more than 600 cycles (release 1.1 column of the table below).
 - In test mode, `reg_ack` falls with `rst_reg_n` through two gates and no clock edge, so an output port has a combinational path from a reset pin.
 
-The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: `make signoff` of a clean checkout of commit cda03b7, whose RTL and flow are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed and every figure of the record unchanged (`avu_cluster-route-25`). The top of the same run (`avu-eco-25`) is not routed: at the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed (-0.294 and -0.082 ns), and the first global route overflowed 2,069 times, most of it at the gap between banks 5 and 7, where global placement had drawn the crossbar and with it the bank read nets. Its repair rounds read -4.290 and -3.271 ns. The run went on into its third repair round, and these records were written before it ended. No layout of the current RTL is signed off at the top, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
+The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: `make signoff` of a clean checkout of commit cda03b7, whose RTL and flow are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed and every figure of the record unchanged (`avu_cluster-route-25`). The top of the same run (`avu-eco-25`) is not routed: at the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed (-0.294 and -0.082 ns), and the first global route overflowed 2,069 times, most of it at the gap between banks 5 and 7, where global placement had drawn the crossbar and with it the bank read nets. Its repair rounds read -4.290, -3.271 and -6.489 ns, and the run was stopped in its fourth round, since it did not converge. No layout of the current RTL is signed off at the top, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
 
 | Target | Specification | Release 1.1 (`avu-eco-22`, `avu_cluster-route-20`, a8178f5) | This commit |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken 
 
 ## Open
 
-- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. In the clean run of cda03b7 (`avu-eco-25`) the first global route overflowed 2,069 times, 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, and 318 of them were bank read nets drawn to the crossbar at the strip's east end. Three changes were judged and none is kept: units held on one side of the row (placement carried them back), the router alone (more iterations, another engine, more tracks in the gaps), and the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to 129 but left the tree stage's legalization without room in the strip's east end. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
+- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. In the clean run of cda03b7 (`avu-eco-25`) the first global route overflowed 2,069 times, 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, and 318 of them were bank read nets drawn to the crossbar at the strip's east end. Three changes were judged and none is kept: units held on one side of the row (placement carried them back), the router alone (more iterations, another engine, more tracks in the gaps), and the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to 129 but moved other units into the corridor, where the tree stage's legalization then found no room. With 6% more cell area than the RTL of `avu-eco-24`, the strip and the corridor stand at 0.85 to 0.90 after the tree, and no unit can move without filling another part of them. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
 - `antenna_strict` (pending): release 1.1 leaves 6 gates at a per-layer antenna ratio of 200.1 to 200.5. The repair stage of this commit, driven by that check's own list, cleared them on a copy of the release's build (`avu-antenna-1`), and no signed-off layout carries it yet.
 - `duplicates` lists pairs in the flow: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare placement.
 - Release 1.2 (spares, `REVISION`, decap) is not released, since its top is not signed off.
