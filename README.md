@@ -52,7 +52,7 @@ Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken 
 
 ## Open
 
-- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. In the clean run of cda03b7 (`avu-eco-25`) the first global route overflowed 2,069 times, 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, and 318 of them were bank read nets drawn to the crossbar at the strip's east end. Three changes were judged and none is kept: units held on one side of the row (placement carried them back), the router alone (more iterations, another engine, more tracks in the gaps), and the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to 129 but moved other units into the corridor, where the tree stage's legalization then found no room. With 6% more cell area than the RTL of `avu-eco-24`, the strip and the corridor stand at 0.85 to 0.90 after the tree, and no unit can move without filling another part of them. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
+- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. In the clean run of cda03b7 (`avu-eco-25`) the first global route overflowed 2,069 times, 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, and 318 of them were bank read nets drawn to the crossbar at the strip's east end. Three changes were judged and none is kept: units held on one side of the row (placement carried them back), the router alone (more iterations, another engine, more tracks in the gaps), and the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to 129 but moved other units into the corridor, where the tree stage's legalization then found no room. With 6% more cell area than the RTL of `avu-eco-24`, the strip and the corridor are filled to 0.79 to 0.86 of their area after the tree in that run, and each placement that moved a unit filled another part of them. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
 - `antenna_strict` (pending): release 1.1 leaves 6 gates at a per-layer antenna ratio of 200.1 to 200.5. The repair stage of this commit, driven by that check's own list, cleared them on a copy of the release's build (`avu-antenna-1`), and no signed-off layout carries it yet.
 - `duplicates` lists pairs in the flow: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare placement.
 - Release 1.2 (spares, `REVISION`, decap) is not released, since its top is not signed off.
