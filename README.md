@@ -67,7 +67,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check, the reset mask check of `reg_ack` and the spare placement test. It ends with a line `N passed, N failed`. On a fresh clone of commit c1f3c77 with an empty HOME, `tests/ci.sh` with THREADS=4 gave 17 passed, 0 failed in 22 minutes. The commits after it change only documents and run records.
+It runs `signoff` on the lock, design, bench and coverage of both levels and the mutants of the top's bench, the sample input buffer's equivalence proof and the surviving mutants' proofs, the cluster flow through placement with its cell, supply, macro, constraint and floorplan checks, the early sign-off of both levels, the top's synthesis with its cell check, the FMA unit test, the bench's register run at metal revisions 1 and 0xA5, the model's self-test, the case-file check, the four-state reset check, the reset mask check of `reg_ack` and the spare placement test. It ends with a line `N passed, N failed`. On a fresh clone of commit c1f3c77 with an empty HOME, `tests/ci.sh` with THREADS=4 gave 17 passed, 0 failed in 22 minutes, and `make ci` with THREADS=4 on a fresh clone of 5fd2d56, whose code is the same, gave 17 passed, 0 failed in 13 minutes. The commits after c1f3c77 change only documents and run records.
 
 `make signoff` rebuilds both levels from a clean checkout, runs the whole sign-off of both and the project's own checks (scan shift through every chain, strap and via currents, floorplan and congestion checks, spare-cell checks, TopMetal2 wide-metal spacing, the per-layer antenna check, flat timing and the bank data output report), and fails at the end if any failed. `make handoff` then builds the hand-off views of both levels in `build/handoff/` and checks the cluster's timing models against flat timing.
 
