@@ -148,7 +148,10 @@ set repair_buffer_series 4
 # the south bank row into the bank channel, among them 150 with nets to the sample output's FIFO, which then
 # crossed the row (avu-grt-62; none crossed after placement). Within the reach 21 cells found no site, and the
 # default reach then placed them: 882 nets crossed the row after the tree instead of 1,226 (avu-grt-65).
-set legalize_max_displacement {240 150}
+# Across, the reach is 1,000 um. The corridor beside cluster 3 is closed by the keep-out above, the cluster below
+# and the die's edge, so a cell in its east half has no other site within the default 240 um. In the clean run of
+# 192cd45 five of its registers found none after the tree even with the default reach (avu-eco-26).
+set legalize_max_displacement {1000 150}
 
 # clock tree
 # the liberty fanout limit of 8 holds on the tree too, and buffers every 300 um took 0.6 ns off the register tree
