@@ -67,9 +67,11 @@ foreach bank [$block getInsts] {
 utl::report "placed $bank_diodes diodes beside bank inputs"
 
 # clock drivers over the fanout limit
+# The diodes are legalized with the level's reach: with the default 240 um, 24 cells of the full corridor beside
+# cluster 3 found no site (avu-eco-27).
 flow_split_clock_drivers 8
 flow_supplies
-detailed_placement
+flow_legalize
 
 # Over a bank the SRAM leaves only 0.26 um between its Metal4 stripes and supply pins, so no Metal4 track is free
 # there. The global router counted the tracks between them, and the detailed router then shorted the crossings to
