@@ -107,8 +107,3 @@ foreach tie [lrange $ties [llength $tie_groups] end] {
     odb::dbNet_destroy $net
 }
 utl::report "[llength $tied_pins] tied-high pins regrouped by location onto [llength $tie_groups] tie cells"
-if {[info exists crossbar_registers]} {
-    foreach register $crossbar_registers {
-        $register setPlacementStatus PLACED
-    }
-}

@@ -64,16 +64,6 @@ set bank_channel_units {u_delay_memory.* u_bank_arbiter.* u_crossbar.* g_lane*.u
 
 # placement
 set bank_read_register_rows 2
-# Global placement put the crossbar at the strip's east end, so that the bank read data ran along the channel and
-# 382 of 929 nets crossed the south bank row east of x = 1,500 um, against about 450 tracks there, and the first
-# global route overflowed 2,069 times (avu-eco-25). Its output registers fixed beneath the middle of the bank block
-# spread the crossings (129 east of 1,500 um) but took the strip's room, so that the tree stage's legalization found
-# no site in the strip's east end and the corridor (avu-cts-43). They stand in the bank channel instead, which is
-# sized with the crossbar among its units, one lane to each eighth of the bank block.
-set crossbar_register_pattern {^u_crossbar\.g_lane\\?\[(\d+)\\?\]\.crossbar_register\\?\[(\d+)\\?\]}
-set crossbar_lanes 8
-set crossbar_register_rows 4
-set crossbar_register_density 0.6
 set tie_cells_before_placement 1
 set stray_buffer_distance 100.0
 # One tie cell for each of the 4,954 tied reset pins took 36,000 um2, and placement packed the region above the
