@@ -13,7 +13,7 @@ Release 1.1 is the signed-off layout. It was built by one `make signoff` of a cl
 - A 64 x 64 frame after a period with channels missing takes more than 600 cycles (release 1.1 column of the table below).
 - In test mode, `reg_ack` falls with `rst_reg_n` through two gates and no clock edge, so an output port has a combinational path from a reset pin.
 
-The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: `make signoff` of a clean checkout of commit cda03b7, whose RTL and flow are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed and every figure of the record unchanged (`avu_cluster-route-25`). The top of the same run (`avu-eco-25`) is not routed: at the area goal's outline (2,640 x 2,030 um) placement and the clock tree completed (-0.294 and -0.082 ns), and the first global route overflowed 2,069 times, most of it at the gap between banks 5 and 7, where global placement had drawn the crossbar and with it the bank read nets. Its repair rounds read -4.290, -3.271 and -6.489 ns, and the run was stopped in its fourth round, since it did not converge. No layout of the current RTL is signed off at the top, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
+The RTL of this commit repairs both and adds spare cells, a metal-programmable `REVISION` register and decap cells. Its cluster is signed off: `make signoff` of a clean checkout of commit cda03b7, whose RTL and cluster flow are those of this commit, ended in SIGNOFF PASS for `avu_cluster` with 30 checks passed and every figure of the record unchanged (`avu_cluster-route-25`), and the `make signoff` of 192cd45 repeated that result (`avu_cluster-route-26`). The top is not routed on this RTL. With this commit's flow the top's stages from the floorplan on (`avu-grt-79`, commit f21fb97) repeated the placement and clock tree of `avu-eco-25` exactly (-0.294 and -0.082 ns setup), and the first global route at the area goal's outline (2,640 x 2,030 um) overflowed 2,100 times with -6.175 ns of setup, most of it at the gap between banks 5 and 7, where global placement draws the crossbar and with it the bank read nets. In `avu-eco-25` the repair rounds on such a route read -4.290, -3.271 and -6.489 ns and did not converge. No layout of the current RTL is signed off at the top, and `signoff/pending` lists the miss as `route_avu`. Until a top on the current RTL signs off, the signed-off figures of the top are those of release 1.1, faults included.
 
 | Target | Specification | Release 1.1 (`avu-eco-22`, `avu_cluster-route-20`, a8178f5) | This commit |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The RTL of this commit repairs both and adds spare cells, a metal-programmable `
 | Top cells of its own (synthesis) | at most 1.5 x 26,000 | 25,030 | 27,853 (c4498cc) |
 | Placed cells, top and four clusters | about 85,000 | 128,959 as the sign-off counts them, diodes included and fill aside; 90,752 logic cells | no routed top |
 | Top die area | at most 5,360,000 um2 | 5,359,200 um2 | 5,359,200 um2 (floorplan) |
-| Top global route | no overflow in the corridor and channels | no overflow anywhere | 2,069 overflows in the first route of the clean run of cda03b7 (`avu-eco-25`) |
+| Top global route | no overflow in the corridor and channels | no overflow anywhere | 2,100 overflows in the first route of this commit's flow (`avu-grt-79`, f21fb97) |
 | Top setup and hold, extracted, all corners, both modes | no negative slack | +0.348 ns, +0.014 ns | no routed top |
 | Top port skew on `clk_core` | at most 0.5 ns | 0.309 ns | no routed top |
 | Top clock slew | at most 150 ps (typical) | 107.6 ps | no routed top |
@@ -52,7 +52,7 @@ Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken 
 
 ## Open
 
-- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. In the clean run of cda03b7 (`avu-eco-25`) the first global route overflowed 2,069 times, 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, and 318 of them were bank read nets drawn to the crossbar at the strip's east end. Three changes were judged and none is kept: units held on one side of the row (placement carried them back), the router alone (more iterations, another engine, more tracks in the gaps), and the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to 129 but moved other units into the corridor, where the tree stage's legalization then found no room. With 6% more cell area than the RTL of `avu-eco-24`, the strip and the corridor are filled to 0.79 to 0.86 of their area after the tree in that run, and each placement that moved a unit filled another part of them. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
+- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. With this commit's flow the first global route overflows 2,100 times (`avu-grt-79`); in the clean run of cda03b7 (`avu-eco-25`) 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, 318 of them bank read nets drawn to the crossbar at the strip's east end, and its repair rounds did not converge. Five changes were judged and none is kept: units held on one side of the row (placement carried them back); the router alone (more iterations, another engine, more tracks in the gaps); the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to about 130 to 150 but filled the corridor beside cluster 3 so that legalization after the tree found no site for its last cells, even 1,000 um away (`avu-cts-43`, `avu-cts-45`); the same registers in the bank channel, which passed the tree once legalization reached 1,000 um across but overflowed 7,414 times in the first route on 23% more wire (`avu-grt-78`); the same registers beneath the middle with a reach of 2,640 um, which passed the tree at -2.160 ns and whose first global route had not ended after 44 minutes, against about 15 for the flow's own (`avu-grt-80`, cut when these records were written). Global placement counts its movable area, padding and buffers included, at 87.7% of the free rows in its first pass and at 98.2% in its pass after the spare groups (`avu-grt-79`), and after the tree the strip and the corridor stand at 0.85 and 0.93 of their rows with the crossbar placed freely (`avu-grt-79`) and at 0.86 and 0.97 to 0.98 when it moves (`avu-eco-27`, `avu-grt-80`), so each placement that relieves the crossings fills the corridor instead. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
 - `antenna_strict` (pending): release 1.1 leaves 6 gates at a per-layer antenna ratio of 200.1 to 200.5. The repair stage of this commit, driven by that check's own list, cleared them on a copy of the release's build (`avu-antenna-1`), and no signed-off layout carries it yet.
 - `duplicates` lists pairs in the flow: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare placement.
 - Release 1.2 (spares, `REVISION`, decap) is not released, since its top is not signed off.
