@@ -52,7 +52,7 @@ Power and IR drop rest on the kit's SRAM Liberty at each corner. Power is taken 
 
 ## Open
 
-- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. With this commit's flow the first global route overflows 2,100 times (`avu-grt-79`); in the clean run of cda03b7 (`avu-eco-25`) 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, 318 of them bank read nets drawn to the crossbar at the strip's east end, and its repair rounds did not converge. Five changes were judged and none is kept: units held on one side of the row (placement carried them back); the router alone (more iterations, another engine, more tracks in the gaps); the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to about 130 to 150 but filled the corridor beside cluster 3 so that legalization after the tree found no site for its last cells, even 1,000 um away (`avu-cts-43`, `avu-cts-45`); the same registers in the bank channel, which passed the tree once legalization reached 1,000 um across but overflowed 7,414 times in the first route on 23% more wire (`avu-grt-78`); the same registers beneath the middle with a reach of 2,640 um, which passed the tree at -2.160 ns and whose first global route had not ended after 44 minutes, against about 15 for the flow's own (`avu-grt-80`, cut when these records were written). Global placement counts its movable area, padding and buffers included, at 87.7% of the free rows in its first pass and at 98.2% in its pass after the spare groups (`avu-grt-79`), and after the tree the strip and the corridor stand at 0.85 and 0.93 of their rows with the crossbar placed freely (`avu-grt-79`) and at 0.86 and 0.97 to 0.98 when it moves (`avu-eco-27`, `avu-grt-80`), so each placement that relieves the crossings fills the corridor instead. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
+- `route_avu` (pending): `make signoff` has given no routed layout of `avu` on the current RTL at the area goal. With this commit's flow the first global route overflows 2,100 times (`avu-grt-79`); in the clean run of cda03b7 (`avu-eco-25`) 382 nets crossed the south bank row east of x = 1,500 um against about 450 tracks there, 318 of them bank read nets drawn to the crossbar at the strip's east end, and its repair rounds did not converge. Five changes were judged and none is kept: units held on one side of the row (placement carried them back); the router alone (more iterations, another engine, more tracks in the gaps); the crossbar's registers fixed beneath the middle of the bank block, which cut the east crossings to about 130 to 150 but filled the corridor beside cluster 3 so that legalization after the tree found no site for its last cells, even 1,000 um away (`avu-cts-43`, `avu-cts-45`); the same registers in the bank channel, which passed the tree once legalization reached 1,000 um across but overflowed 7,414 times in the first route on 23% more wire (`avu-grt-78`); the same registers beneath the middle with a reach of 2,640 um, which passed the tree at -2.160 ns and overflowed 89,526 times in its first global route on 8.59 m of wire (`avu-grt-80`). Global placement counts its movable area, padding and buffers included, at 87.7% of the free rows in its first pass and at 98.2% in its pass after the spare groups (`avu-grt-79`), and after the tree the strip and the corridor stand at 0.85 and 0.93 of their rows with the crossbar placed freely (`avu-grt-79`) and at 0.86 and 0.97 to 0.98 when it moves (`avu-eco-27`, `avu-grt-80`), so each placement that relieves the crossings fills the corridor instead. `runs/closure.rst` gives every trial and what limited it. The area goal is not eased.
 - `antenna_strict` (pending): release 1.1 leaves 6 gates at a per-layer antenna ratio of 200.1 to 200.5. The repair stage of this commit, driven by that check's own list, cleared them on a copy of the release's build (`avu-antenna-1`), and no signed-off layout carries it yet.
 - `duplicates` lists pairs in the flow: the report parsing of the antenna stage and of the per-layer check, the output writing of the metal-only ECO stage and of the final stage, and two distance loops in the spare placement.
 - Release 1.2 (spares, `REVISION`, decap) is not released, since its top is not signed off.
